@@ -1,0 +1,289 @@
+Delphos-TMO interface
+=====================
+
+Delphos-TMO is seen from outside through two valid/ready pixel streams on the core clock ``clk``,
+an AHB-Lite slave on the fabric clock ``hclk``, a level interrupt, and the scan ports.
+This note gives every port and register, and the outcome wherever two requests can meet on one
+address or resource. Arithmetic and timing inside the block are in the specification.
+
+Ports of ``delphos_tmo``
+------------------------
+
+========================  =====  ======  ============================================================
+port                      dir    clock   meaning
+========================  =====  ======  ============================================================
+``clk``                   in             core clock, 1.0 GHz
+``rst_n``                 in     async   core reset, active low
+``hclk``                  in             fabric clock, 500 MHz, asynchronous to ``clk``
+``hresetn``               in     async   fabric reset, active low
+``pix_in_valid``          in     clk     input beat offered
+``pix_in_ready``          out    clk     input beat accepted when high together with valid
+``pix_in_data[119:0]``    in     clk     four pixels; pixel ``k`` in ``[30k+29:30k]``: Y ``[9:0]``, Cb ``[19:10]``, Cr ``[29:20]``
+``pix_in_sof``            in     clk     first beat of a frame
+``pix_in_eol``            in     clk     last beat of a line
+``pix_out_valid``         out    clk     output beat offered
+``pix_out_ready``         in     clk     output beat taken when high together with valid
+``pix_out_data[119:0]``   out    clk     four SDR pixels, same packing as the input
+``pix_out_sof``           out    clk     first beat of a frame
+``pix_out_eol``           out    clk     last beat of a line
+``hsel``                  in     hclk    AHB-Lite slave select
+``haddr[15:0]``           in     hclk    byte address
+``htrans[1:0]``           in     hclk    IDLE 0, BUSY 1, NONSEQ 2, SEQ 3
+``hwrite``                in     hclk    write when high
+``hsize[2:0]``            in     hclk    only 2 (word) is legal
+``hwdata[31:0]``          in     hclk    write data, in the data phase
+``hready``                in     hclk    previous transfer on the bus has ended
+``hreadyout``             out    hclk    this slave's data phase ends
+``hresp``                 out    hclk    0 OKAY, 1 ERROR
+``hrdata[31:0]``          out    hclk    read data
+``irq``                   out    hclk    level, ``|(STATUS & IRQ_ENABLE)``
+``scan_en``               in     both    scan shift enable, 0 in functional mode
+``test_mode``             in     both    scan test mode, 0 in functional mode
+``scan_in[10:0]``         in     both    chains 0 to 7: lane ``k`` chains ``2k`` and ``2k+1`` (``clk``); 8 and 9: top ``clk``; 10: top ``hclk``
+``scan_out[10:0]``        out    both    chain outputs, same numbering
+========================  =====  ======  ============================================================
+
+Every output of the pixel and AHB interfaces, both ready outputs included, comes straight from a register.
+A transfer on a pixel port happens in a cycle where valid and ready are both high.
+``pix_in_valid`` may fall without a transfer. The block holds ``pix_out_valid`` and the data stable until the transfer.
+
+Pixel stream rules
+~~~~~~~~~~~~~~~~~~
+
+* A frame is ``9 * TILE_H`` lines of ``16 * TILE_W`` pixels, that is ``4 * TILE_W`` beats a line.
+  ``eol`` marks the last beat of each line and ``sof`` the first beat of each frame.
+* The first beat accepted after any reset, or after MBIST, that does not carry ``sof`` is discarded, as is
+  every beat up to the next ``sof``. Discarded beats produce no output.
+* An ``sof`` that arrives before the last line of the current frame has been accepted (an early ``sof``)
+  ends that frame. The ``sof`` beat is held (``pix_in_ready`` low) while the block closes the frame:
+  the partial histogram bank is cleared, tile row 0 is loaded into the lanes, and a grain command that is
+  pending is run. ``STATUS.SOF_EARLY`` is set. The held beat is then accepted as the first beat of a new frame.
+  Lines of the broken frame that were already accepted are output unchanged.
+* A line with more or fewer beats than ``4 * TILE_W`` is not detected. Its pixels take positions from the
+  count of beats since the last ``eol``.
+* The output carries exactly one beat for every input beat that was not discarded, in order, with the
+  same ``sof`` and ``eol``.
+* With no stall at the output, a beat appears on ``pix_out_*`` 22 cycles after the cycle in which it was
+  accepted. ``pix_in_ready`` is low only during a refill of the lane curve banks (at most 262 cycles after
+  the ``eol`` of the line before a tile-row centre), while a held early ``sof`` is being served, while the
+  grain template of the next frame is not ready at ``sof``, during reset and the clearing after it, during
+  MBIST, and when the output has been stalled long enough to fill the output buffer.
+
+Reset behaviour
+~~~~~~~~~~~~~~~
+
+=========================  ====================================================================================
+event                      outcome
+=========================  ====================================================================================
+``rst_n`` low alone        Core domain reset. Both pixel ports idle (``pix_in_ready`` and ``pix_out_valid`` low)
+                           within 3 ``clk`` cycles of ``rst_n`` falling and stay low until the clearing below ends.
+                           Beats in flight are lost. The register file keeps its contents. Core-side memory
+                           accesses from AHB complete with ERROR while the core is in reset.
+``rst_n`` rises            Two ``clk`` cycles of synchronizer, then the core clears both histogram banks
+                           (128 cycles), writes the linear default curve into all four banks of every lane
+                           (256 cycles), receives the fabric's replay of the last committed settings image and
+                           loads it into the active copies, lanes included. Only then does ``pix_in_ready`` rise.
+                           The grain template is invalid, so grain stays off until a grain command completes.
+``hresetn`` low alone      Fabric domain reset. Registers return to reset values, ``hreadyout`` is high,
+                           ``irq`` is low. The core domain keeps running with the settings it has.
+``hresetn`` rises          The slave accepts an address phase in the first ``hclk`` cycle after the rise.
+                           If that is before its synchronized reset has ended, ``hreadyout`` is held low in the data
+                           phase until the slave is out of reset, and the transfer is then performed.
+Both low                   Both domains reset. After both rise, the outcome is that of ``rst_n`` rising, with
+                           the reset values of the settings as the replayed image.
+=========================  ====================================================================================
+
+Ports of ``tmo_lane``
+---------------------
+
+All lane ports are on ``clk``. Every input is registered at the lane boundary, and every output comes from a register.
+``WEIGHT_BITS`` is written ``W``.
+
+=========================  =====  ===================================================================
+port                       dir    meaning
+=========================  =====  ===================================================================
+``clk``                    in     core clock
+``rst_n``                  in     synchronous reset, active low, already synchronized by the top
+``scan_en``                in     scan shift enable
+``test_mode``              in     scan test mode (clock gates open)
+``scan_in[1:0]``           in     scan chain inputs
+``scan_out[1:0]``          out    scan chain outputs
+``in_advance``             in     pipeline enable; when low every stage holds
+``in_valid``               in     the beat is a pixel (a bubble otherwise)
+``in_sof``                 in     first beat of a frame
+``in_eol``                 in     last beat of a line
+``in_switch``              in     with ``in_sof``: stages switch to the pending settings copy
+``in_y[9:0]``              in     input luma (PQ)
+``in_cb[9:0]``             in     input Cb
+``in_cr[9:0]``             in     input Cr
+``in_fx[W-1:0]``           in     horizontal fraction toward tile column ``c0 + 1``
+``in_fy[W-1:0]``           in     vertical fraction toward tile row ``r0 + 1``
+``in_px``                  in     parity of ``c0``
+``in_py``                  in     parity of ``r0``
+``in_edge_x``              in     the neighbour column has zero weight
+``in_edge_y``              in     the neighbour row has zero weight
+``in_col_even[2:0]``       in     index in the even-column banks of the even tile column used
+``in_col_odd[2:0]``        in     index in the odd-column banks of the odd tile column used
+``in_grain[9:0]``          in     signed luma grain sample, 0 when grain is off
+``out_valid``              out    the beat is a pixel
+``out_sof``                out    tag of the beat
+``out_eol``                out    tag of the beat
+``out_switch``             out    tag of the beat
+``out_y[9:0]``             out    SDR luma
+``out_cb[9:0]``            out    SDR Cb
+``out_cr[9:0]``            out    SDR Cr
+``ld_en``                  in     bank refill write
+``ld_row_parity``          in     row parity of the bank pair written
+``ld_addr[7:0]``           in     word address in both banks of the pair
+``ld_data_even[33:0]``     in     word for the even-column bank
+``ld_data_odd[33:0]``      in     word for the odd-column bank
+``cfg_valid``              in     configuration write
+``cfg_addr[5:0]``          in     configuration entry
+``cfg_data[11:0]``         in     configuration value
+``bist_start``             in     one-cycle start of the lane memory test
+``bist_done``              out    level, high from the end of the test until the next start
+``bist_fail[3:0]``         out    fail bit per bank, index ``2 * row_parity + column_parity``
+=========================  ====================================================================================
+
+The top drives ``in_*`` and ``ld_*`` of all four lanes from the same spine registers, except that each lane
+takes its own pixel, fractions, column indices, edge flags and grain sample.
+``in_grain`` is late: it carries the sample of the beat that was presented on the other ``in_*`` ports exactly three
+enabled cycles earlier, so that the top can fetch it from the template in parallel with the lane's first stages.
+A beat with ``in_sof`` and ``in_switch`` high and ``in_valid`` low is a bubble that only switches the settings copies.
+The top sends one after a core reset, once the replayed image has been broadcast. It gives no output pixel
+(``out_valid`` low) but its ``out_sof`` and ``out_switch`` tags come out 18 cycles later like any beat.
+``ld_en`` is never high while a
+beat that reads the pair being written is in the bank read stage: the top drains that stage first.
+``in_advance`` stays low only while the output buffer cannot take what is in flight.
+
+Lane configuration entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  ======================  ========================================================
+``cfg_addr`` entry                   use of ``cfg_data``
+===========  ======================  ========================================================
+0 to 15      ``RANGE_WEIGHT[i]``     ``[W-1:0]`` range weight for distance bin ``i``
+16           ``RANGE_FLOOR``         ``[W-1:0]`` least range weight (0 is taken as 1)
+17 to 33     ``SCALE_POINT[i]``      ``[7:0]`` grain scaling at input luma ``64 * i``
+34           ``SCALE_SHIFT``         ``[1:0]`` grain scaling shift minus 8
+35           ``LUMA_CLIP_LO``        ``[9:0]``
+36           ``LUMA_CLIP_HI``        ``[9:0]``
+37           ``CHROMA_CLIP_LO``      ``[9:0]``
+38           ``CHROMA_CLIP_HI``      ``[9:0]``
+39           ``RATIO_FLOOR``         ``[9:0]`` input luma below which the chroma ratio is 1
+40           ``RATIO_MAX``           ``[11:0]`` largest chroma ratio, 8 fraction bits
+===========  ======================  ========================================================
+
+Each entry is written into the lane's pending copy. The whole pending copy becomes active in each stage
+when a beat with ``in_sof`` and ``in_switch`` passes that stage. Addresses 41 to 63 are ignored.
+After reset the pending and active copies both hold the reset values of the registers below.
+
+Registers
+---------
+
+The slave takes word accesses only (``hsize`` 2, address bits ``[1:0]`` zero). Any other size or an unaligned
+address gets the two-cycle ERROR response and changes nothing. Reads of unmapped addresses return 0 and
+writes to them are ignored, both with OKAY. Fields not listed read 0. Every access has zero wait states,
+except those given below.
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+=======  ===============  ======  ===========  =====================================================================
+address  name             access  reset        fields
+=======  ===============  ======  ===========  =====================================================================
+0x0000   ``ID``           RO      0x544D0100   identification
+0x0004   ``COMMAND``      W / RO  0            write: ``[0]`` COMMIT, ``[1]`` GRAIN, ``[2]`` BIST; read: ``[0]`` transfer in flight, ``[1]`` grain command pending or running, ``[2]`` MBIST pending or running
+0x0008   ``STATUS``       W1C/RO  0            ``[0]`` SOF_EARLY, ``[1]`` BIST_DONE, ``[2]`` GRAIN_DONE, ``[3]`` APPLIED (W1C events); ``[8]`` CORE_RESET, ``[9]`` BIST_FAIL_ANY, ``[10]`` TEMPLATE_VALID (read only)
+0x000C   ``IRQ_ENABLE``   RW      0            ``[3:0]`` enables for the events of ``STATUS``
+0x0010   ``BIST_FAIL``    RO      0            ``[2:0]`` frame store 0 to 2, ``[4:3]`` histogram banks, ``[6:5]`` Gaussian table, ``[10:7]`` template, ``[26:11]`` lane ``k`` bank ``b`` at bit ``11 + 4k + b``
+=======  ===============  ======  ===========  =====================================================================
+
+Settings image
+~~~~~~~~~~~~~~
+
+These registers are read and written freely. They reach the core only through a transfer (below).
+
+=======================  =====================  ============  ======================================================
+address                  name                   reset         fields
+=======================  =====================  ============  ======================================================
+0x0040                   ``TILE_SIZE``          480, 480      ``[9:0]`` TILE_W in pixels (a multiple of 8), ``[25:16]`` TILE_H in lines (even)
+0x0044                   ``INC_X``              2185          ``[W+9:0]`` horizontal fraction step a pixel, ``ceil(2^(W+10) / TILE_W)``
+0x0048                   ``INC_Y``              2185          ``[W+9:0]`` vertical fraction step a line, ``ceil(2^(W+10) / TILE_H)``
+0x004C                   ``CLIP_LIMIT``         0xFFFF        ``[15:0]`` histogram clip limit a bin
+0x0050                   ``GRAIN_APPLY``        0             ``[0]`` add grain to frames that have a valid template
+0x0054                   ``LUMA_CLIP``          0, 1023       ``[9:0]`` low, ``[25:16]`` high
+0x0058                   ``CHROMA_CLIP``        0, 1023       ``[9:0]`` low, ``[25:16]`` high
+0x005C                   ``RATIO``              16, 0x400     ``[9:0]`` RATIO_FLOOR, ``[27:16]`` RATIO_MAX
+0x0060                   ``RANGE_FLOOR``        1             ``[W-1:0]``
+0x0064                   ``SCALE_SHIFT``        0             ``[1:0]``
+0x0080 + 4i, i < 16      ``RANGE_WEIGHT[i]``    2^W - 1       ``[W-1:0]``
+0x00C0 + 4i, i < 17      ``SCALE_POINT[i]``     0             ``[7:0]``
+0x0140                   ``GRAIN_SEED``         0             ``[15:0]``
+0x0144                   ``GRAIN_PARAM``        0             ``[1:0]`` AR_LAG (0 to 3), ``[5:4]`` AR_SHIFT minus 6, ``[9:8]`` GRAIN_SCALE_SHIFT
+0x0180 + 4i, i < 24      ``AR_COEFF[i]``        0             ``[7:0]`` signed coefficient, AV1 order
+=======================  =====================  ============  ======================================================
+
+The reset values of ``INC_X`` and ``INC_Y`` are those for ``W`` = 10.
+
+Gaussian table
+~~~~~~~~~~~~~~
+
+Entry ``i`` (0 to 2047) of the Gaussian table is at ``0x2000 + 4i``, in ``[11:0]`` as a signed value.
+Reads return the 12 bits with zeros above. Each access waits (``hreadyout`` low) until the core has
+performed it, normally 8 to 14 ``hclk`` cycles. While the core domain is in reset, or enters reset during the
+wait, the access ends with ERROR. MBIST overwrites the table: software must load it again after MBIST.
+
+Transfers and commands
+----------------------
+
+A write to ``COMMAND`` with ``[0]`` or ``[1]`` set starts one transfer of the whole settings image to the core.
+With ``[1]`` set the transfer also carries a grain command. While a transfer is in flight, writes to the settings
+image and to ``COMMAND`` wait (``hreadyout`` low) until it ends, so no image is ever half written. Reads never wait.
+The transfer ends when the core has taken the image into its pending copy, 6 to 12 ``hclk`` cycles after
+the write. While the core domain is in reset, a transfer ends at once on the fabric side: the image is kept
+as the one that the core will receive when it leaves reset.
+
+The core makes the image active at the first ``sof`` that is accepted after the lane copies have been
+broadcast (41 cycles after the transfer ends). That ``sof`` beat carries ``in_switch`` through the lanes,
+and ``STATUS.APPLIED`` is set when it leaves the last lane. A second transfer that ends before that beat
+has left the lanes waits in the core: it is broadcast only after the beat has left, so the frame that the
+first image was applied to keeps it throughout. Of images transferred in one frame, the last is applied.
+
+The grain command is taken by the generator when its transfer ends: it copies ``GRAIN_SEED``,
+``GRAIN_PARAM`` and ``AR_COEFF`` at once. It starts after the ``eol`` of the last line of the current frame,
+or at once when no frame is in progress, and generates the template of the next frame. A second grain
+command while one is pending or running replaces the pending one, or waits (``COMMAND[1]`` reads 1) until
+the running one ends. At ``sof`` the template that was completed last, with its seed, becomes the frame's.
+If a generation is still running at ``sof``, the ``sof`` beat is held until it ends.
+``STATUS.GRAIN_DONE`` is set when a generation ends.
+
+Writing ``COMMAND[2]`` requests MBIST. It starts after the last line of the current frame has left the
+output, or at once when no frame is in progress, and holds ``pix_in_ready`` low while it runs.
+It tests all 27 macros and then sets ``STATUS.BIST_DONE`` and ``BIST_FAIL``. Afterwards the histogram banks
+are cleared, the lanes get the linear default curve until one frame of curves has been built, the template
+is invalid and the Gaussian table must be loaded again.
+
+Where requests meet
+-------------------
+
+===================================================  ========================================================================
+requests                                              outcome
+===================================================  ========================================================================
+Loader and curve builder on the frame store           The loader has priority. The builder waits, and row ``r`` of the next
+                                                      frame is written only after row ``r`` of this frame has been loaded.
+Bank refill and pixels in flight                      The refill starts only when no beat is in the bank read stage and
+                                                      ``pix_in_ready`` is low until it ends. Beats read before the refill use
+                                                      the old row.
+Generator and grain fetch on the template             The generator writes only between frames. A frame whose ``sof`` would
+                                                      meet a running generation is held at ``sof``.
+AHB Gaussian access and the generator                 The AHB access takes the next free cycle and the generator pauses for it.
+                                                      An entry written while a generation runs may or may not be used by it.
+AHB Gaussian access and MBIST                         The access waits until MBIST ends.
+MBIST request and pixel traffic                       MBIST waits for the end of the frame. Beats offered while it runs wait.
+Settings transfer and ``sof``                         As in Transfers and commands: an image is applied whole, at one ``sof``,
+                                                      in the top and in every lane stage.
+Settings write while a transfer is in flight          The write waits until the transfer ends, then takes effect.
+Two AHB writes to one register                        Bus order.
+Early ``sof`` and a pending grain command             The command is run while the ``sof`` beat is held.
+===================================================  ========================================================================
