@@ -1,12 +1,12 @@
-# Times in ps, capacitance in fF.
-
 # CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk] ;# ps
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
+# Functional mode holds the scan flops on their data inputs.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode leaves every clock gate to its own enable.
 set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
@@ -20,7 +20,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set_load 4 [all_outputs] ;# fF
 
 # PORT BUDGETS
 # Every lane port is registered beside its pin. The lane keeps 40% of the period on each side,

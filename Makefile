@@ -1,0 +1,19 @@
+# Delphos-TMO build. Each fragment holds the targets of one part of the flow.
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build
+export ROOT BUILD
+
+.PHONY: all ci signoff help
+all: help
+
+help:
+	@echo "make ci        what CI runs (see README)"
+	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and the project's checks"
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+-include flow/flow.mk
+-include scripts/checks.mk

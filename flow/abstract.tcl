@@ -1,0 +1,11 @@
+source $::env(FLOW_DIR)/load.tcl
+
+# VIEWS FOR THE TOP
+# The SDC of this session has no driving cells, since the timing model would count the driver of the
+# clock port into every arc. Each corner has a session of its own, because with several corners loaded
+# the fast view would get the slow clock-to-output.
+estimate_parasitics -placement
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT).lef
+}
+write_timing_model -library_name $::env(TOP)_[string tolower $corner] $::env(VIEW_OUT)_[string tolower $corner].lib

@@ -1,0 +1,220 @@
+# LAYOUT FLOW
+# A stage runs again when the content of its inputs or its settings changes, not their dates. Each
+# stage has a .sha file with the hashes of its inputs and its settings, which is rewritten only when
+# that text changes, and the stage's database depends on that file alone.
+
+.DELETE_ON_ERROR:
+.PHONY: synth-lane floorplan-lane place-lane eqcheck-lane early-lane \
+	synth-top floorplan-top place-top early-top check-floorplan FORCE
+
+LANE := $(BUILD)/tmo_lane
+TOP := $(BUILD)/delphos_tmo
+FLOW_COMMON := flow/load.tcl flow/save.tcl
+
+# $(call stamp,FILE,INPUT FILES,SETTINGS)
+stamp = mkdir -p $(dir $1) && { sha256sum $2 && echo '$3'; } > $1.new && \
+	if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+# $(call stage,LEVEL,STAGE,SCRIPT,PREVIOUS STAGE,SETTINGS)
+define stage
+$(BUILD)/$1/$2.sha: $$($1_INPUTS) $(if $4,$(BUILD)/$1/$4.odb) FORCE
+	@$$(call stamp,$$@,$3 $(FLOW_COMMON) $$($1_INPUTS) $(if $4,$(BUILD)/$1/$4.odb),$5)
+$(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.sha
+	$$($1_ENV) $5 STAGE_IN=$(if $4,$(BUILD)/$1/$4.odb) STAGE_OUT=$(BUILD)/$1/$2 $$(call layout,$3,$(BUILD)/$1/$2.log)
+endef
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $1)
+
+# LANE: SOURCES
+LANE_RTL ?= $(if $(wildcard designs/tmo_lane.json),$(call design_files,designs/tmo_lane.json),$(wildcard rtl/lib/*.sv rtl/lane/*.sv))
+LANE_SDC := constraints/tmo_lane.func.sdc
+LANE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+LANE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+# LANE: FLOORPLAN
+# 56% of the core is cells and banks, in a 2:1 outline. The datapath between the bank columns
+# is 20 um, and the pins take 0.2 um of the east edge each, from 2 um above the south corner.
+LANE_PLAN := --utilization 0.56 --aspect 2.0 --bank-gap 20 --pin-pitch 0.2 --pin-offset 2
+
+# LANE: TAPS
+LANE_MACRO_HALO := 2
+LANE_TAPS := TAP_DISTANCE=25 MACRO_HALO=$(LANE_MACRO_HALO)
+
+# LANE: PLACEMENT
+LANE_PLACE := PLACE_DENSITY=0.65
+
+# LANE: SCAN
+LANE_SCAN_CHAINS := clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
+LANE_SCAN := SCAN_CHAINS="$(LANE_SCAN_CHAINS)" SCAN_BAND_ROWS=10 SCAN_NOT_LAST=""
+
+# LANE: ROUTING
+LANE_SIGNAL_LAYERS := M2-M6
+LANE_ROUTING := SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS)
+
+tmo_lane_INPUTS := $(LANE)/synth.v $(LANE)/plan.tcl $(LANE_SDC)
+tmo_lane_ENV = FLOW_DIR=flow TOP=tmo_lane NETLIST=$(LANE)/synth.v SDC=$(LANE_SDC) PLAN=$(LANE)/plan.tcl \
+	MACRO_LEFS="$(LANE_MACRO_LEFS)" MACRO_LIBS="$(LANE_MACRO_LIBS)" THREADS=$(THREADS)
+
+# LANE: SYNTHESIS
+$(LANE)/synth.sha: FORCE
+	@$(call stamp,$@,$(LANE_RTL) $(LANE_SDC) $(SYNTHESIS_SETUP),$(LANE_MACRO_LIBS))
+$(LANE)/synth.v: $(LANE)/synth.sha
+	$(call synthesize,tmo_lane,$(LANE_RTL),$(LANE_SDC),$(LANE),$(LANE_MACRO_LIBS),$(LANE_MACRO_LEFS))
+
+$(LANE)/plan.sha: $(LANE)/synth.v FORCE
+	@$(call stamp,$@,flow/plan_lane.py $(LANE)/synth.v $(LANE)/synth.cells.txt,$(LANE_PLAN))
+$(LANE)/plan.tcl: $(LANE)/plan.sha
+	$(PYTHON) flow/plan_lane.py --cells $(LANE)/synth.cells.txt --netlist $(LANE)/synth.v \
+		--lef-dir $(PLATFORM_DIR)/lef $(LANE_PLAN) --out $@ > $(LANE)/plan.log
+
+# LANE: STAGES
+$(eval $(call stage,tmo_lane,2_1_floorplan,flow/tmo_lane/floorplan.tcl,,))
+$(eval $(call stage,tmo_lane,2_2_macros,flow/tmo_lane/macros.tcl,2_1_floorplan,))
+$(eval $(call stage,tmo_lane,2_3_pins,flow/tmo_lane/pins.tcl,2_2_macros,))
+$(eval $(call stage,tmo_lane,2_4_taps,flow/taps.tcl,2_3_pins,$(LANE_TAPS)))
+$(eval $(call stage,tmo_lane,2_5_grid,flow/tmo_lane/grid.tcl,2_4_taps,))
+$(eval $(call stage,tmo_lane,2_6_scan_swap,flow/scan_swap.tcl,2_5_grid,))
+$(eval $(call stage,tmo_lane,3_1_place,flow/place.tcl,2_6_scan_swap,$(LANE_PLACE)))
+$(eval $(call stage,tmo_lane,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(LANE_SCAN)))
+$(eval $(call stage,tmo_lane,3_3_repair,flow/repair.tcl,3_2_scan_stitch,))
+
+# LANE: REPORTS
+$(LANE)/reports.sha: $(LANE)/3_3_repair.odb FORCE
+	@$(call stamp,$@,flow/report.tcl $(LANE)/3_3_repair.odb,$(LANE_ROUTING))
+$(LANE)/reports/summary.txt: $(LANE)/reports.sha
+	mkdir -p $(LANE)/reports
+	$(tmo_lane_ENV) $(LANE_ROUTING) STAGE_IN=$(LANE)/3_3_repair.odb REPORT_DIR=$(LANE)/reports \
+		$(call layout,flow/report.tcl,$(LANE)/reports.log)
+$(LANE)/picture.sha: $(LANE)/3_3_repair.odb FORCE
+	@$(call stamp,$@,flow/picture.tcl $(LANE)/3_3_repair.def,)
+$(LANE)/placed.png: $(LANE)/picture.sha
+	MACRO_LEFS="$(LANE_MACRO_LEFS)" PICTURE_DEF=$(LANE)/3_3_repair.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.08 \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LANE)/picture.log 2>&1
+
+# LANE: TARGETS
+synth-lane: $(LANE)/synth.v
+floorplan-lane: $(LANE)/2_6_scan_swap.odb
+place-lane: $(LANE)/3_3_repair.odb $(LANE)/reports/summary.txt $(LANE)/placed.png
+
+# The RTL check compares the placed netlist with scan held off (scan_en and test_mode low).
+$(LANE)/equivalence.sha: $(LANE)/3_3_repair.odb FORCE
+	@$(call stamp,$@,flow/export_netlist.tcl $(EQUIVALENCE_SETUP) $(LANE_RTL) $(LANE)/3_3_repair.odb,)
+$(LANE)/equivalence.pass: $(LANE)/equivalence.sha
+	$(tmo_lane_ENV) STAGE_IN=$(LANE)/3_3_repair.odb DROP_PORTS="scan_out*" NETLIST_OUT=$(LANE)/placed_logic.v \
+		$(call layout,flow/export_netlist.tcl,$(LANE)/export_netlist.log)
+	$(call equivalence,tmo_lane,$(LANE_RTL),$(LANE)/placed_logic.v,$(LANE)/stages,$(LANE_MACRO_LIBS),$(LANE)/equivalence)
+	touch $@
+eqcheck-lane: $(LANE)/equivalence.pass
+
+early-lane: $(LANE)/3_3_repair.odb
+	signoff run signoff/tmo_lane.toml --early $(LANE)/3_3_repair.def --out $(BUILD)/signoff/tmo_lane.early
+
+check_floorplan = $(PYTHON) scripts/check_floorplan.py \
+	$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach lef,$(LANE_MACRO_LEFS),--lef $(lef))
+
+# The planted faults of the bad case must all be found, or the check itself has failed.
+check-floorplan: $(LANE)/3_3_repair.odb
+	$(check_floorplan) --def $(LANE)/3_3_repair.def --macro-halo $(LANE_MACRO_HALO) \
+		--signal-layers $(LANE_SIGNAL_LAYERS) --scan-chains "$(LANE_SCAN_CHAINS)"
+	! $(check_floorplan) --def tests/cases/lane_floorplan_bad.def --macro-halo 2 --signal-layers M2-M7 \
+		--scan-chains "clk:scan_in[0]:scan_out[0]" > $(LANE)/check_floorplan_bad.log
+	grep FAIL $(LANE)/check_floorplan_bad.log | diff - tests/cases/lane_floorplan_bad.expected
+
+# LANE: VIEWS FOR THE TOP
+$(LANE)/views.sha: $(LANE)/3_3_repair.odb FORCE
+	@$(call stamp,$@,flow/abstract.tcl $(LANE_SDC) $(LANE)/3_3_repair.odb,)
+$(LANE)/tmo_lane_ss.lib: $(LANE)/views.sha
+	grep -v set_driving_cell $(LANE_SDC) > $(LANE)/views.sdc
+	for corner in SS TT FF; do \
+		$(tmo_lane_ENV) SDC=$(LANE)/views.sdc STAGE_IN=$(LANE)/3_3_repair.odb VIEW_OUT=$(LANE)/tmo_lane CORNER=$$corner \
+			$(call layout,flow/abstract.tcl,$(LANE)/views_$$corner.log) || exit 1; \
+	done
+
+# TOP: SOURCES
+TOP_RTL ?= $(if $(wildcard design.json),$(call design_files,design.json),$(wildcard rtl/lib/*.sv rtl/top/*.sv))
+TOP_SDC := constraints/delphos_tmo.func.sdc
+TOP_SRAMS := fakeram7_2048x39 fakeram_256x64 fakeregfile_128x64
+TOP_MACRO_LIBS = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(LANE)/tmo_lane_ss.lib
+TOP_MACRO_LEFS = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(LANE)/tmo_lane.lef
+
+# TOP: FLOORPLAN
+# The spine takes the top's cells and SRAMs at 60%. The lane channels are 44 rows (11.88 um). The grain
+# SRAMs face each other in pairs across 6 um, the frame store's second and third across 12 um, and the
+# histogram banks across 12 um. Rows keep 2 um from the lanes.
+TOP_PLAN := --spine-utilization 0.60 --channel 12 --grain-channel 6 --store-channel 12 \
+	--histogram-channel 12 --lane-halo 2
+
+# TOP: TAPS
+TOP_MACRO_HALO := 2
+TOP_TAPS := TAP_DISTANCE=25 MACRO_HALO=$(TOP_MACRO_HALO)
+
+# TOP: PLACEMENT
+TOP_PLACE := PLACE_DENSITY=0.65
+
+# TOP: SCAN
+# Chains 0 to 7 run through the lanes as the RTL wires them. A synchronizer's first stage is its meta flop.
+TOP_SCAN_CHAINS := clk:scan_in[8]:scan_out[8] clk:scan_in[9]:scan_out[9] hclk:scan_in[10]:scan_out[10]
+TOP_SCAN := SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_BAND_ROWS=10 SCAN_NOT_LAST="*.meta*"
+
+# TOP: ROUTING
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_ROUTING := SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS)
+
+delphos_tmo_INPUTS := $(TOP)/synth.v $(TOP)/plan.tcl $(TOP_SDC) $(LANE)/tmo_lane_ss.lib
+delphos_tmo_ENV = FLOW_DIR=flow TOP=delphos_tmo NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) PLAN=$(TOP)/plan.tcl \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" THREADS=$(THREADS)
+
+# TOP: SYNTHESIS
+# Each lane is a cell of its own timing view.
+$(TOP)/synth.sha: $(LANE)/tmo_lane_ss.lib FORCE
+	@$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTHESIS_SETUP) $(LANE)/tmo_lane_ss.lib $(LANE)/tmo_lane.lef,)
+$(TOP)/synth.v: $(TOP)/synth.sha
+	$(call synthesize,delphos_tmo,$(TOP_RTL),$(TOP_SDC),$(TOP),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS))
+
+$(TOP)/plan.sha: $(TOP)/synth.v FORCE
+	@$(call stamp,$@,flow/plan_top.py $(TOP)/synth.v $(TOP)/synth.cells.txt $(LANE)/tmo_lane.lef,$(TOP_PLAN))
+$(TOP)/plan.tcl: $(TOP)/plan.sha
+	$(PYTHON) flow/plan_top.py --cells $(TOP)/synth.cells.txt --lane-lef $(LANE)/tmo_lane.lef \
+		--lef-dir $(PLATFORM_DIR)/lef $(TOP_PLAN) --out $@ > $(TOP)/plan.log
+
+# TOP: STAGES
+$(eval $(call stage,delphos_tmo,2_1_floorplan,flow/delphos_tmo/floorplan.tcl,,))
+$(eval $(call stage,delphos_tmo,2_2_macros,flow/delphos_tmo/macros.tcl,2_1_floorplan,))
+$(eval $(call stage,delphos_tmo,2_3_pins,flow/delphos_tmo/pins.tcl,2_2_macros,))
+$(eval $(call stage,delphos_tmo,2_4_taps,flow/taps.tcl,2_3_pins,$(TOP_TAPS)))
+$(eval $(call stage,delphos_tmo,2_5_grid,flow/delphos_tmo/grid.tcl,2_4_taps,))
+$(eval $(call stage,delphos_tmo,2_6_scan_swap,flow/scan_swap.tcl,2_5_grid,))
+$(eval $(call stage,delphos_tmo,3_1_place,flow/place.tcl,2_6_scan_swap,$(TOP_PLACE)))
+$(eval $(call stage,delphos_tmo,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(TOP_SCAN)))
+$(eval $(call stage,delphos_tmo,3_3_repair,flow/repair.tcl,3_2_scan_stitch,))
+
+# TOP: REPORTS
+$(TOP)/reports.sha: $(TOP)/3_3_repair.odb FORCE
+	@$(call stamp,$@,flow/report.tcl $(TOP)/3_3_repair.odb,$(TOP_ROUTING))
+$(TOP)/reports/summary.txt: $(TOP)/reports.sha
+	mkdir -p $(TOP)/reports
+	$(delphos_tmo_ENV) $(TOP_ROUTING) STAGE_IN=$(TOP)/3_3_repair.odb REPORT_DIR=$(TOP)/reports \
+		$(call layout,flow/report.tcl,$(TOP)/reports.log)
+$(TOP)/picture.sha: $(TOP)/3_3_repair.odb FORCE
+	@$(call stamp,$@,flow/picture.tcl $(TOP)/3_3_repair.def,)
+$(TOP)/placed.png: $(TOP)/picture.sha
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" PICTURE_DEF=$(TOP)/3_3_repair.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+# TOP: SUPPLY SOURCES
+# Bumps at a 50 um pitch, each a 20 um pad that feeds its M9 straps at points 2.5 um apart.
+$(TOP)/bumps.sha: $(TOP)/3_3_repair.odb FORCE
+	@$(call stamp,$@,flow/bumps.py $(TOP)/3_3_repair.def,)
+$(TOP)/bumps.toml: $(TOP)/bumps.sha
+	$(PYTHON) flow/bumps.py --def $(TOP)/3_3_repair.def --pitch 50 --pad 20 --step 2.5 --out $@ > $(TOP)/bumps.log
+
+# TOP: TARGETS
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/2_6_scan_swap.odb
+place-top: $(TOP)/3_3_repair.odb $(TOP)/reports/summary.txt $(TOP)/placed.png $(TOP)/bumps.toml
+
+# CI places the lane alone, so the top's early check reads its synthesized netlist by default.
+# EARLY_TOP=$(TOP)/3_3_repair.def judges the placed top with its taps and chains instead.
+EARLY_TOP ?= $(TOP)/synth.v
+early-top: $(EARLY_TOP)
+	signoff run signoff/delphos_tmo.toml --early $(EARLY_TOP) --out $(BUILD)/signoff/delphos_tmo.early

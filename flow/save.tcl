@@ -1,0 +1,3 @@
+# SAVE
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def
