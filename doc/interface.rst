@@ -52,8 +52,8 @@ Pixel stream rules
 
 * A frame is ``9 * TILE_H`` lines of ``16 * TILE_W`` pixels, that is ``4 * TILE_W`` beats a line.
   ``eol`` marks the last beat of each line and ``sof`` the first beat of each frame.
-* The first beat accepted after any reset, or after MBIST, that does not carry ``sof`` is discarded, as is
-  every beat up to the next ``sof``. Discarded beats produce no output.
+* Beats accepted after any reset or MBIST and before the first ``sof``, and beats accepted between the last line of
+  a frame and the next ``sof``, are discarded. Discarded beats produce no output.
 * An ``sof`` that arrives before the last line of the current frame has been accepted (an early ``sof``)
   ends that frame. The ``sof`` beat is held (``pix_in_ready`` low) while the block closes the frame:
   the partial histogram bank is cleared, tile row 0 is loaded into the lanes, and a grain command that is
@@ -66,7 +66,8 @@ Pixel stream rules
 * With no stall at the output, a beat appears on ``pix_out_*`` 22 cycles after the cycle in which it was
   accepted. ``pix_in_ready`` is low only during a refill of the lane curve banks (at most 262 cycles after
   the ``eol`` of the line before a tile-row centre), while a held early ``sof`` is being served, while the
-  grain template of the next frame is not ready at ``sof``, during reset and the clearing after it, during
+  grain template of the next frame is not ready at ``sof``, while the last tile row of the previous frame is still
+  being built at ``sof`` (at most 820 cycles after its last ``eol``), during reset and the clearing after it, during
   MBIST, and when the output has been stalled long enough to fill the output buffer.
 
 Reset behaviour
@@ -81,7 +82,7 @@ event                      outcome
                            accesses from AHB complete with ERROR while the core is in reset.
 ``rst_n`` rises            Two ``clk`` cycles of synchronizer, then the core clears both histogram banks
                            (128 cycles), writes the linear default curve into all four banks of every lane
-                           (256 cycles), receives the fabric's replay of the last committed settings image and
+                           (512 cycles), receives the fabric's replay of the last committed settings image and
                            loads it into the active copies, lanes included. Only then does ``pix_in_ready`` rise.
                            The grain template is invalid, so grain stays off until a grain command completes.
 ``hresetn`` low alone      Fabric domain reset. Registers return to reset values, ``hreadyout`` is high,

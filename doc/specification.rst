@@ -140,7 +140,8 @@ Chroma
 ~~~~~~
 
 ``ratio = 256`` (1.0 with 8 fraction bits) when ``Y < max(RATIO_FLOOR, 1)``. Otherwise, with ``(e, r1) = recip(Y)``,
-``ratio = min((y12 * r1) >> (e + 14), RATIO_MAX)``. For ``C`` in Cb and Cr:
+``ratio = min((y12 * r1 + 2^(e+13)) >> (e + 14), RATIO_MAX)``, rounded so that the identity curve gives a
+ratio of exactly 256 for every ``Y`` (truncation gives 255 and moves chroma one code toward 512). For ``C`` in Cb and Cr:
 ``c = 512 + (((C - 512) * ratio) >> 8)``, then ``c = clamp(c, 0, 1023)`` and ``c = clamp(c, CHROMA_CLIP_LO, CHROMA_CLIP_HI)``.
 
 Grain
@@ -219,8 +220,14 @@ that row from the idle bank, with the clip limit and tile size of that frame. Fo
 #. It writes the 32 words ``{mean, slope[s], level[s]}`` to the frame store.
 
 The default curve is the identity: ``level[s] = 128 s``, ``slope[s] = 128``, ``mean = 512``.
-The builder has no deadline of its own beyond finishing a tile row before that bank is needed again (``TH`` lines).
-It uses one sequential divider.
+The builder uses one divider, pipelined to retire one division a cycle, and processes the even tiles of a row
+before the odd ones, because the even tiles share a macro with the next refill. A tile row takes 564 cycles from
+its last sample to its last frame-store write, or at most 820 when a refill reads the same macro meanwhile.
+A row must therefore last at least 820 cycles (``TH`` lines with their blanking), which every frame of 8 beats a
+line or more with the 330-cycle blanking meets at ``TH`` = 2 and more.
+Row 8 of a frame and row 0 of the next share bank 0, so the next ``sof`` beat is held while row 8 is still being built.
+With the vertical blanking the generator needs this never happens in a stream, and it is listed among the reasons
+for ``pix_in_ready`` to be low.
 
 Frame store
 -----------

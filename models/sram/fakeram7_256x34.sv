@@ -22,16 +22,22 @@ module fakeram7_256x34 (
             && path.substr(path.len() - sram_fault_pkg::instance_suffix.len(), path.len() - 1) == sram_fault_pkg::instance_suffix;
     end
 
+    logic [33:0] read_word;
+
+    always_comb begin
+        read_word = mem[addr_in];
+        if (faulty && addr_in == sram_fault_pkg::address[7:0]) begin
+            read_word[sram_fault_pkg::bit_index] = sram_fault_pkg::stuck_value;
+        end
+    end
+
     // Read is undefined when the macro is not enabled, as in the kit's view.
     always_ff @(posedge clk) begin
         if (ce_in) begin
             if (we_in) begin
                 mem[addr_in] <= wd_in;
             end
-            rd_out <= mem[addr_in];
-            if (faulty && addr_in == sram_fault_pkg::address[7:0]) begin
-                rd_out[sram_fault_pkg::bit_index] <= sram_fault_pkg::stuck_value;
-            end
+            rd_out <= read_word;
         end else begin
             rd_out <= 'x;
         end

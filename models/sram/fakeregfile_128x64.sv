@@ -25,6 +25,15 @@ module fakeregfile_128x64 (
             && path.substr(path.len() - sram_fault_pkg::instance_suffix.len(), path.len() - 1) == sram_fault_pkg::instance_suffix;
     end
 
+    logic [63:0] read_word;
+
+    always_comb begin
+        read_word = mem[raddr_in];
+        if (faulty && raddr_in == sram_fault_pkg::address[6:0]) begin
+            read_word[sram_fault_pkg::bit_index] = sram_fault_pkg::stuck_value;
+        end
+    end
+
     always_ff @(posedge wclk) begin
         if (wen_in) begin
             mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -34,10 +43,7 @@ module fakeregfile_128x64 (
     // A read of the word being written returns the old word.
     always_ff @(posedge rclk) begin
         if (ren_in) begin
-            rdata_out <= mem[raddr_in];
-            if (faulty && raddr_in == sram_fault_pkg::address[6:0]) begin
-                rdata_out[sram_fault_pkg::bit_index] <= sram_fault_pkg::stuck_value;
-            end
+            rdata_out <= read_word;
         end else begin
             rdata_out <= 'x;
         end

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
+plan. A second set of cases, also found by reading, came later and is in the second table. Each row names the test
+or run that covers it. Run names are those of the top-level testbench (``+test=NAME``) unless a script is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - ``in_advance`` reaches the lanes one cycle after the spine. A collection register frozen one cycle early loses
+       one beat and repeats the next, and an ``eol`` on the lost beat removes a line boundary.
+     - serious
+     - Every register fed by lane outputs uses the lane's copy of the enable. The skid FIFO covers the enable's
+       register stages plus one.
+     - ``stalls`` (single-cycle and long output stalls, every beat with its ``sof`` and ``eol`` checked)
+   * - A bright pixel over dark tiles, or a corner logo, selects range weights that are 0, so the weight sum is 0.
+       ``Y`` of 0 breaks the luma-ratio reciprocal.
+     - serious
+     - Range weights floored at a programmed nonzero minimum, products at full width in both sums. The chroma ratio
+       is 1 below a programmed input-luma floor and clamped to a programmed maximum.
+     - ``directed``; the model asserts ``S >= floor * sum s`` on every pixel of every run
+   * - At ``W`` bits an 8K fraction increment of 1/480 stops 6% short of the next centre or wraps.
+     - serious
+     - Accumulators and increments carry ``W + 10`` fraction bits and restart at each centre; the top ``W`` bits go
+       to the lanes.
+     - ``model/check_fractions.py`` at 8K and 4K geometry for ``W`` of 8, 10 and 12
+   * - Settings are not coherent: a core-only reset leaves the core with reset values, a geometry change straddles
+       ``sof``, and a lane table broadcast lands after the ``sof`` beat has used it.
+     - serious
+     - One handshake moves the whole image, applied at one ``sof`` in the top and in every lane stage. The fabric
+       replays the committed image after a core reset, and ``pix_in_ready`` stays low until it is in place.
+     - ``settings``, ``core_reset``
+   * - Memories are not restored: histograms start from power-up contents, from BIST patterns or from a partial row,
+       BIST overwrites the Gaussian table, and BIST in mid-frame corrupts live banks.
+     - serious
+     - Both histogram banks cleared after reset and BIST, the partial bank on an early ``sof``. BIST only between frames.
+       Grain off after BIST until the table is reloaded and a template generated.
+     - ``from_reset`` (also in gate simulation from random starts), ``bist``, ``early_sof``
+   * - The grain template depends on each frame's seed, but settings applied at ``sof`` reach the generator too late.
+     - serious
+     - The generator captures its own seed and coefficients with the command and runs after the last line of the
+       frame. The fetch keeps a copy switched at ``sof``.
+     - ``workload`` (a new seed every frame, compared with the model)
+   * - Loading both bank pairs at frame start takes 512 cycles against a 330-cycle blanking, so throughput misses 4.0.
+     - serious
+     - Only the row-0 pair at frame start, after the last ``eol`` of the previous frame.
+     - ``workload`` (``FIGURE gpixels_per_s`` across frame boundaries at minimum blanking)
+   * - One source point per bump on the thin M9 reads about 2.0% of drop against a 1.4% top share.
+     - serious
+     - Split of 0.6% in the lane and 1.8% at the top. Each bump is a 20 um pad of source points on the M9 straps
+       under it.
+     - IR maps of each rail at both levels (first full pass)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - An early ``sof`` with a grain command pending deadlocks the input (the generator waits for an ``eol`` that never
+       comes), and without grain the lanes keep the tile rows of the broken frame.
+     - serious
+     - An early ``sof`` ends the frame: the ``sof`` beat is held while the partial bank is cleared, tile row 0 is loaded
+       and a pending grain command is run.
+     - ``early_sof``
+   * - A commit just before ``sof`` gives the lanes a half-broadcast table, and a commit just after ``sof`` overwrites the
+       pending copy before the ``sof`` beat reaches the last stage.
+     - serious
+     - An image is switched only at an ``sof`` that follows the end of its broadcast. No new broadcast starts until that
+       beat has left the lanes.
+     - ``settings``
+   * - A settings write while the core is held in reset waits for an acknowledge that never comes, and locks the bus.
+     - serious
+     - While the core is in reset a transfer ends at once on the fabric side and the image is kept for the replay.
+     - ``fabric_reset``
+   * - After a core reset the replayed image waits for an ``sof`` that may never come, or beats before it run with reset
+       values.
+     - serious
+     - The replayed image goes straight into the active copies, lanes included, before ``pix_in_ready`` rises. Beats up to
+       the first ``sof`` are discarded.
+     - ``core_reset``
+   * - An AHB access in the first cycles after ``hresetn`` rises is lost but answered OKAY.
+     - serious
+     - The address phase is captured while the synchronized reset is released, and ``hreadyout`` is held low until the
+       slave can perform it.
+     - ``fabric_reset``
+   * - The second frame after reset or BIST blends default curves with built ones.
+     - serious
+     - Curves count as ready at the last ``eol`` of a complete frame, and the source is kept for the whole next frame.
+     - ``from_reset``
