@@ -1,0 +1,545 @@
+Verification
+============
+
+Reference model
+---------------
+
+The reference model in ``model/`` is written from the specification and the interface document alone, in Python
+with NumPy. Given the beats offered at ``pix_in`` and the AHB operations of a run, it gives every beat that must
+leave ``pix_out`` and the data of every register read. The datapath, the curve builder and the grain template
+follow the formulas of the specification integer for integer, so the RTL must agree with the model bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``lane.py``
+     - The lane datapath: bank read, curve values, range weights with the floor, spatial weights, blend at full
+       width, reciprocal seed and Newton step, normalization, chroma ratio with its floor and maximum, grain scaling
+       by the 17-point function and the blended slope, add and clip. There is one form for a single pixel in plain
+       integers and one over NumPy arrays, and a test holds them equal.
+   * - ``positions.py``
+     - Tile indices, fractions and edge flags by the formulas of the specification, and the input stage's running
+       sum that restarts at each centre.
+   * - ``curves.py``
+     - Histogram banks with saturating bins and luma sums, the clip-limited CDF builder with truncating division,
+       the identity curve and the frame store map.
+   * - ``grain.py``
+     - The AV1 random register, the template generator (AR lag 0 to 3 and both clamps), block offsets, the grain
+       sample of each pixel, and the Gaussian table generator of the test cases.
+   * - ``registers.py``
+     - Register addresses, field masks, reset values and the settings image.
+   * - ``delphos_model.py``
+     - Frame-level behaviour and the AHB operations (below).
+   * - ``casefile.py``, ``gen_cases.py``
+     - The case files read by the testbench, and the runs that write them.
+   * - ``check_fractions.py``
+     - The fraction check at 8K and 4K tile sizes.
+   * - ``test_model.py``, ``model.mk``
+     - Unit tests, and the targets ``cases``, ``check-cases`` and ``check-model``.
+
+Frame-level behaviour
+~~~~~~~~~~~~~~~~~~~~~
+
+The model keeps the state that decides which curves, settings and grain each pixel sees:
+
+* Four settings images: the register file, the core's pending copy, the active copy that a frame uses in the top
+  and in every lane stage, and the image that the fabric replays after a core reset.
+* The four lane banks as 2 x 2 x 256 words. They are refilled at the ``eol`` events of the Loader table, from the
+  frame store or with the identity curve as ``curves_ready`` decided at the frame's row-0 refill. For every pixel
+  that gives a bank pair weight, the model checks that the pair holds the tile row the pixel needs, so a fault in
+  the refill schedule stops the model.
+* Both histogram banks, the frame store by tile, and ``curves_ready``.
+* The Gaussian table with a known flag per entry, the last completed template and its seed, a pending grain
+  command and the generation in progress.
+* Whether a frame is in progress, and whether beats are being discarded after a reset or MBIST.
+
+Each pixel is checked against ``S >= floor * sum(s)``, and the model stops if the check fails.
+
+Order of events
+~~~~~~~~~~~~~~~
+
+Some outcomes depend on time: whether a settings image is broadcast before an ``sof``, whether an access falls
+inside a core reset, and whether the curve builder has finished a row before its bank or its curves are used
+again. The model runs the ops and beats in the testbench's order and keeps, for each action, the earliest and the
+latest core cycle it can happen in. Each event is a window anchored at the action that caused it, so only the
+spread since that action counts. The model treats an event as past only when it is past in the latest case. Where
+the order cannot be told, it stops with ``ModelError`` and names the case, so no vector depends on an order that
+the documents leave open. The figures it assumes are below. A third, typical figure of each gives the run times
+under Test vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14
+
+   * - Action (core cycles)
+     - Earliest
+     - Latest
+     - Typical
+   * - AHB register access
+     - 2
+     - 24
+     - 24
+   * - Gaussian table access
+     - 16
+     - 40
+     - 28
+   * - End of a transfer after its ``COMMAND`` write
+     - 12
+     - 30
+     - 20
+   * - Lane broadcast after the transfer ends
+     - 41
+     - 60
+     - 45
+   * - Template generation (the specification's bound)
+     - 0
+     - 40,000
+     - 40,000
+   * - MBIST
+     - 0
+     - 60,000
+     - 49,000
+   * - Reset sequence after ``rst_n`` rises
+     - 400
+     - 2,000
+     - 800
+   * - Early ``sof`` hold without a grain command
+     - 256
+     - 2,000
+     - 300
+   * - Curve builder, one tile row
+     - 564
+     - 820
+     - 820
+
+The specification bounds the builder at 820 cycles a tile row (564 alone, plus a refill of the same macro). The
+model marks a row as suspect when a sample reaches its bank or the row is loaded within that time of the ``eol``
+that completes it, and stops if a suspect row gets weight. ``gen_cases.py`` derives from the bound the smallest
+tile height whose row lasts that long with 8-pixel tiles and the 330-cycle blanking, which is 4 lines.
+
+Rules the documents leave open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model applies these rules. Those marked as tested are used by the cases. The others are kept out of them.
+
+* A tile whose spread bins sum to 0 gets the whole identity word, mean 512 included (tested only by the unit tests).
+* ``curves_ready`` is set at the last ``eol`` of a complete frame before the row-0 refill at that ``eol`` samples
+  it, so the second frame after a reset uses the first frame's curves from its first line (tested).
+* A pending image whose broadcast has ended applies at an early ``sof``, which is held for at least 256 cycles.
+* A transfer replaces the pending image and restarts its broadcast. A transfer that ends within 20 cycles of an
+  ``sof`` after an earlier transfer of the same frame therefore leaves that frame on its old image.
+* A fabric reset also returns the replay image to the reset values.
+* A core reset keeps the Gaussian table (tested by ``gauss``). Only MBIST makes it unknown.
+* The template is generated from the Gaussian table as it is when the generation starts.
+* Writes to ``ID`` and ``BIST_FAIL`` are ignored with OKAY (tested by ``gauss``).
+* The reset values of ``INC_X`` and ``INC_Y`` are ``ceil(2^(W+10) / 480)`` for every ``W``.
+* Whether the switch bubble after a core reset sets ``STATUS.APPLIED`` is not decided; the cases clear the bit
+  before they read it.
+
+The identity curve keeps luma exactly, but its chroma ratio truncates to 255 for most input lumas, so chroma
+moves one code toward 512. This follows from the formulas and is what the model gives.
+
+Checks
+~~~~~~
+
+``make check-model`` runs the unit tests (pytest, installed from PyPI) and the fraction check, with thread counts
+pinned to 1. The unit tests
+check the model against values worked by hand from the specification: four reciprocals, one pixel through every
+stage, the identity curve for every input luma at ``W`` of 8, 10 and 12, the CDF of a flat histogram and of a
+clipped one, saturating bins, the random register sequence, block offsets, template samples and the order of the
+AR taps at lag 3, the frame store map, and a few frame-level cases (a late commit, a core reset, a builder given
+too little time). A last test regenerates every case and compares it with the committed files byte for byte.
+On the current model the 26 tests pass.
+
+``check_fractions.py`` is the check of the third design-review finding. At 8K (``TILE_W`` and ``TILE_H`` of 480) and
+4K (240) geometry, for ``W`` of 8, 10 and 12, it runs the input stage's running sum over every column and every
+line. Every fraction must lie within 1 LSB of the exact ``(x - xc) / TW`` scaled to ``2^W`` (the one before each
+centre included), the sum must never reach ``2^(W+10)``, and the fractions must equal the specification's formula.
+With ``INC = ceil(2^(W+10) / TW)`` the worst error is 0.933 LSB and the largest sum at 8K and ``W`` = 10 is 1,046,615
+of 1,048,576, so every line reads ``pass``. With ``--increment w-bit`` (an increment with only ``W`` fraction bits,
+2 at ``W`` = 10) the fraction before each 8K centre is 958, 63.9 LSB short, and the check prints ``RESULT fractions
+FAIL`` and exits 1. With ``--increment w-bit-ceil`` (3 at ``W`` = 10) the sum wraps and the check fails as well.
+
+Test vectors
+------------
+
+Each run of the top-level testbench reads one directory ``tests/cases/NAME/``, written by ``model/gen_cases.py``
+from fixed seeds. The Gaussian table of the runs with grain is a rounded normal distribution (sigma 512, clipped to
+the signed 12-bit range) drawn from a fixed seed by the generator. Every file is read with ``$readmemh``, one word a
+line in hexadecimal, after the line ``// generated by model/gen_cases.py; do not edit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - File
+     - Words
+   * - ``params.hex``
+     - 16 words of 32 bits: [0] frames (beats with ``sof``), [1] beats a line and [2] lines a frame of the first
+       frame, [3] horizontal blanking, [4] vertical blanking, [5] input beats, [6] output beats, [7] ops,
+       [8] output back-pressure (0 none, 1 single-cycle stalls, 2 long stalls, 3 both), [9] source gaps inside
+       lines (0 or 1), [10] seed of the testbench's own random choices, [11] 1 for the power-virus workload,
+       [12] to [15] zero.
+   * - ``input.hex``
+     - 122 bits ``{sof, eol, data[119:0]}`` for every beat the source offers, discarded ones included.
+   * - ``expected.hex``
+     - 122 bits ``{sof, eol, data[119:0]}`` for every beat the design outputs.
+   * - ``ops.hex``
+     - 96 bits ``{when[31:0], op[7:0], 8'h00, addr[15:0], data[31:0]}``, in order of ``when``.
+
+The source offers the beats in order. After a beat with ``eol`` it leaves the vertical blanking if the next beat
+carries ``sof`` and the horizontal blanking otherwise. An early ``sof`` in the middle of a line follows the beat
+before it with no blanking. The ops whose ``when`` equals a beat's index run after that blanking, in file order,
+while the source is idle, and the beat is offered as soon as they have finished. Ops with ``when`` equal to the
+number of input beats run after the last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Op
+     - Action
+   * - 01
+     - AHB write of ``data`` to ``addr``.
+   * - 02
+     - AHB read of ``addr``, compared with ``data`` on all 32 bits (not compared when op 09 expects an ERROR).
+   * - 03
+     - Read ``COMMAND`` until bits [2:0] are 0.
+   * - 04
+     - Drive ``rst_n`` low for ``data`` core cycles. The op returns at once and the reset ends by itself, so later
+       ops can meet the core in reset. Outputs of beats accepted before it may be lost.
+   * - 05
+     - Drive ``hresetn`` low for ``data`` ``hclk`` cycles.
+   * - 06
+     - Wait ``data`` core cycles.
+   * - 07
+     - Read ``STATUS`` until ``STATUS & data`` equals ``data``.
+   * - 08
+     - Inject a stuck-at fault in macro ``addr`` (the bit order of ``BIST_FAIL``): ``data`` is ``{bit[15:0],
+       address[14:0], value}``.
+   * - 09
+     - The next AHB op must end with ERROR.
+   * - 0A
+     - Follows an op 04. ``data`` is the index in ``expected.hex`` of the first beat after the reset. Outputs before
+       it may stop short of it, and outputs after the reset start there with none missing.
+   * - 0B
+     - Follows an op 05: AHB write issued in the first ``hclk`` cycle after ``hresetn`` rises.
+   * - 0C
+     - Wait until every beat offered so far has been output.
+
+A commit whose ``COMMAND`` write is followed only by op 03 before an ``sof`` is a commit just before that ``sof``:
+the transfer ends within a few cycles of the ``sof``, before the 41-cycle broadcast, and the image applies one
+frame later. Every other commit in the cases is followed by at least 200 cycles before the next ``sof``.
+
+Frames are 128 pixels wide (``TILE_W`` 8, 32 beats a line) except the second frame of ``workload``. A frame whose
+curves a later frame uses has ``TILE_H`` 26 (234 lines), which gives the builder 9,380 cycles before a bank is
+reused at the minimum horizontal blanking of 330 cycles. Runs with such frames leave 10,000 cycles or more of
+vertical blanking. Other frames are shorter. Every case starts with 2,500 idle cycles, so that the reset sequence has ended, and clears
+``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 57 10 10 10
+
+   * - Run
+     - Frames and what the run checks
+     - Input beats
+     - Output beats
+     - Typical cycles
+   * - ``workload``
+     - Gaussian table loaded, grain at full strength (scaling points 255, AR lag 3) with a new seed for each frame.
+       Frame 1 (tiles of 8 by 26 pixels, textured, identity curve) builds curves that change from tile to tile.
+       Frame 2 has 7,680-pixel lines (tiles of 480 by 2) of full-swing noise in every lane and updates the
+       histograms. In frame 1 a second grain command replaces a pending one. Minimum blanking: 330 cycles a line
+       and 40,000 between frames.
+     - 42,048
+     - 42,048
+     - 267,966
+   * - ``stalls``
+     - Output back-pressure (single-cycle and long stalls) and source gaps over a building frame and a frame that
+       uses its curves, so refills meet stalls with curves that differ between rows.
+     - 8,064
+     - 8,064
+     - 112,594
+   * - ``directed``
+     - A dark frame (tile means near 80, corner tiles near 200) builds the curves. The next frame has stars of
+       ``Y`` 800 over dark tiles, logos of ``Y`` 940 in the picture corners, input lumas 0, 1, 2, 15, 16, 17 and
+       1023 with extreme chroma, a range table that is 0 from distance bin 8 on with ``RANGE_FLOOR`` 0, and a
+       chroma ratio floor of 16 and maximum of 3.0.
+     - 8,640
+     - 8,640
+     - 111,142
+   * - ``settings``
+     - Four frames. A commit just before the ``sof`` of frame 2 applies at frame 3. A commit just after the
+       ``sof`` of frame 3 and a second one later in it: the second applies at frame 4. The images change tile
+       height, range table and floor, clip limit, luma and chroma clips and the ratio settings.
+     - 23,616
+     - 23,616
+     - 300,930
+   * - ``core_reset``
+     - A commit in frame 1, then ``rst_n`` for 400 cycles in mid-line. The rest of frame 1 is offered during and
+       after the reset and discarded. Frame 2 runs with the replayed image (the commit's) and the identity curve.
+     - 1,728
+     - 1,454
+     - 24,790
+   * - ``fabric_reset``
+     - ``hresetn`` in mid-frame, a write in the first ``hclk`` cycle after it, reset values read back while the
+       core keeps its settings. Then ``rst_n`` for 3,000 cycles, during which a whole image is written and
+       committed (the transfer ends at once). Frame 2 runs with that image.
+     - 1,728
+     - 1,539
+     - 29,686
+   * - ``bist``
+     - A building frame, a frame with its curves and a template generated from an unloaded table (grain not
+       applied), then MBIST between frames with ``GRAIN_APPLY`` committed. The frame after it has the identity
+       curve and no grain. ``STATUS`` and ``BIST_FAIL`` are read before and after.
+     - 8,640
+     - 8,640
+     - 201,259
+   * - ``bist_fault``
+     - One frame, then a stuck-at-0 fault on bit 29 of word 0x5A of lane 2, bank 1 (``BIST_FAIL`` bit 20) and
+       MBIST. ``BIST_FAIL`` and ``STATUS.BIST_FAIL_ANY`` must show it.
+     - 576
+     - 576
+     - 58,524
+   * - ``early_sof``
+     - Gaussian table loaded, lane grain shift 2. Frame 2 ends with an ``sof`` in the middle of a line of tile row 2 while a grain
+       command is pending, and the command runs during the hold. Frame 3 ends early at a line start with no
+       command pending. Frame 4 uses the rows built in frames 3, 2 and 1, so a partial bank left uncleared
+       shows in its rows 0 and 1. ``STATUS.SOF_EARLY`` is read at the end.
+     - 13,450
+     - 13,450
+     - 274,050
+   * - ``from_reset``
+     - Five beats before the first ``sof`` (discarded), a building frame, and a second frame that uses its curves
+       from the first line on.
+     - 8,645
+     - 8,640
+     - 111,075
+   * - ``gauss``
+     - Gaussian entries across both macros and all fields written and read back, register field masks, unmapped
+       addresses, unaligned accesses with ERROR, Gaussian accesses with ERROR during a core reset, and the table
+       read back unchanged after it.
+     - 1,152
+     - 837
+     - 26,086
+
+The typical cycles come from ``make cases`` and add up to 1,518,102, about 30 seconds at 50,000 cycles a second.
+Output stalls lengthen ``stalls`` by an amount that the testbench's random choices set, and a generation or MBIST
+shorter than its bound shortens ``workload``, ``bist``, ``bist_fault`` and ``early_sof``. The largest items are the
+building frames (about 85,000 cycles each), the two Gaussian table loads (2,048 writes, about 57,000 cycles each),
+the generation bound of 40,000 cycles and MBIST. Only ``workload`` and ``early_sof`` load the table.
+
+``make cases`` writes the directories into ``tests/cases/``. ``make check-cases`` writes them into
+``build/model/cases/`` and compares them with the committed files byte for byte. ``gen_cases.py --coverage`` prints
+the lane's corner cases that each run reaches. The clamp of a curve value at 4095 is reached by none, since a built
+or identity curve never exceeds 4095 between segments.
+
+Testbench
+---------
+
+The top-level testbench ``tb_delphos_tmo`` holds one instance of ``delphos_tmo`` (``dut``), with no parameter
+override, and sees it only at its ports. A run is named by ``+test=NAME`` and reads the case directory of that name
+(Test vectors). ``+period_ns`` sets the period of ``clk``, 1.0 ns when it is absent. ``hclk`` runs at 2.0 ns, and its
+first edge falls 0.137 + 0.113 x (seed mod 16) ns after time 0, so the two clocks never share an edge at the nominal
+period. A run that passes ends with the line ``BENCH PASS``. At the first failure the testbench prints what failed
+and ``BENCH FAIL``, and stops with ``$fatal``, so the simulator exits with status 1.
+
+``scripts/run_bench.sh`` builds the testbench once in ``build/tb/`` with Verilator (``--binary --timing``, four build
+threads), runs the eleven cases or those named on its command line, prints one line a run with its time and
+figures, and ends with ``N passed, N failed``. The logs are kept in ``build/tb/logs/``. The files are compiled in the
+order ``tb/sram_fault_pkg.sv``, ``rtl/lib``, ``rtl/lane``, ``rtl/top``, ``models/sram``, ``models/cells`` and
+``tb/tb_delphos_tmo.sv``.
+
+Stimulus
+~~~~~~~~
+
+* ``rst_n`` is low for the first 16 ``clk`` cycles and ``hresetn`` for the first 8 ``hclk`` cycles. The scan inputs
+  are held at 0.
+* Inputs are driven at falling clock edges and outputs are sampled at rising edges, so the design's gated clocks
+  never race with the testbench.
+* The pixel source keeps a beat on the port until it is taken. With source gaps, it idles 1 to 4 cycles before one
+  beat in 8 inside a line, and in one refused cycle in 16 it lowers ``pix_in_valid`` for a cycle without a
+  transfer. Outside the workload, data and tags carry random values while ``pix_in_valid`` is low.
+* The output sink holds ``pix_out_ready`` low for a single cycle in one cycle of 8 when bit 0 of the back-pressure
+  mode is set, and starts a stall of 15 to 142 cycles in one cycle of 512 when bit 1 is set.
+* The AHB master issues single NONSEQ word transfers, and ``hready`` is ``hreadyout``. A write, or a read that is only
+  compared, leaves its data phase open, so the address phase of the next transfer overlaps it as on a real bus.
+  Polls and ``STATUS`` reads end their transfer before the next step. AHB ops wait until ``hresetn`` has been high
+  for four ``hclk`` edges, except op 0B, whose address phase is on the bus in the first ``hclk`` cycle after the rise.
+* Random choices come from the testbench's own generators, seeded by params word 10. A run therefore repeats
+  exactly in every simulator and from every start state of the design.
+
+The ops are applied as the Test vectors section gives them, with these details:
+
+* Ops 04 and 05 return at once, and the pin rises by itself after the given number of cycles.
+* Op 0A takes effect once ``rst_n`` has been low for four edges, because beats may still leave in the first three.
+* Op 0C, and the end of a run, wait until ``pix_out_valid`` has been low for 64 cycles and 64 cycles have passed
+  since the last beat was accepted.
+* Op 08 sets the package ``sram_fault_pkg``, whose SRAM models then return the stuck bit on every read of that word.
+  The macro is found by the end of its instance name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Macro number
+     - Instance below ``dut``
+   * - 0 to 2
+     - ``u_frame_store.macro[m].u_sram.u_macro``
+   * - 3, 4
+     - ``u_histogram.bank[b].u_regfile.u_macro``
+   * - 5, 6
+     - ``u_grain.gauss_bank[m].u_ram.u_macro``
+   * - 7 to 10
+     - ``u_grain.template_bank[m].u_ram.u_macro``
+   * - 11 + 4k + b
+     - ``u_lanek.u_banks.gen_bank[b].u_sram.u_macro``
+
+Checks
+~~~~~~
+
+Nothing is judged until a reset pin has been low for four edges of its clock, and every variable of the testbench is
+set at time 0. A gate-level run that starts from random states is therefore judged as an RTL run is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - Output beats
+     - Every beat taken at ``pix_out`` (``sof``, ``eol`` and 120 data bits) equals the next word of ``expected.hex``,
+       within the segments that ops 0A mark. A mismatch prints the run, the beat index, both words and the pixels
+       that differ.
+   * - Output count
+     - No beat beyond the last expected one, no beat before a core reset past the start of the next segment, and
+       every expected beat of the last segment by the end of the run.
+   * - Held output
+     - While ``pix_out_valid`` is high and ``pix_out_ready`` low, the beat stays on the port unchanged.
+   * - Latency
+     - A beat that met no stall is put on ``pix_out`` exactly 22 edges after the edge that accepted it.
+   * - Input ready
+     - In the workload, ``pix_in_ready`` is high whenever the source offers a beat that does not carry ``sof``.
+   * - Core reset
+     - From the fourth rising edge after ``rst_n`` falls, and while it stays low, ``pix_in_ready`` and
+       ``pix_out_valid`` are low.
+   * - Fabric reset
+     - From the fourth ``hclk`` edge after ``hresetn`` falls, and while it stays low, ``hreadyout`` is high and ``irq``
+       is low.
+   * - Interrupt
+     - After every ``STATUS`` read, ``irq`` at the last edge of the read or at the next one equals
+       ``|(STATUS[3:0] & IRQ_ENABLE)``. ``IRQ_ENABLE`` is the testbench's copy of the last value written with OKAY,
+       cleared by op 05.
+   * - AHB responses
+     - Every transfer ends OKAY, or ERROR where op 09 asks for it. An ERROR takes two cycles, the first with
+       ``hreadyout`` low, and an OKAY has no wait state with ``hresp`` high. Reads compare all 32 bits.
+   * - Known levels
+     - After reset, ``pix_in_ready``, ``pix_out_valid``, ``hreadyout``, ``hresp`` and ``irq`` are never X or Z.
+   * - Time limits
+     - A beat is taken within 200,000 cycles of being offered, a transfer within 200,000 ``hclk`` cycles of wait
+       states, a poll within 100,000 reads, and the whole run within twice its nominal length. A run whose output
+       stays idle for 20,000 cycles with expected beats missing fails.
+   * - Case files
+     - Every file exists, its word count matches ``params.hex``, the ops are in order of ``when``, and all of them
+       run.
+
+A beat met no stall when ``pix_out_ready`` was high from the edge that accepted it to the edge that took it, and
+the beat before it was taken no later than 22 edges after that acceptance, so no queue stood ahead of it. The
+latency counts edges as the specification counts register stages (2 + 18 + 2): the sink takes an unstalled beat
+one edge after the 22nd. Beats that the design discards all precede an ``sof``, so they are dropped from the timing
+queue when an ``sof`` is output.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Line
+     - Run
+     - Meaning
+   * - ``FIGURE cycles``
+     - every run
+     - core cycles from time 0 to the end of the run
+   * - ``FIGURE gpixels_per_s``
+     - ``workload``
+     - 4 x beats accepted / cycles in which ``pix_in_valid`` was high / ``clk`` period in ns, from the first
+       accepted beat on
+   * - ``FIGURE latency_cycles``
+     - ``workload``
+     - the largest latency of a beat that met no stall, counted as in the latency check
+   * - ``FIGURE traffic_start_ns``, ``FIGURE traffic_end_ns``
+     - ``workload``
+     - time of the first accepted beat and of the last output beat, a window for the power analysis
+
+Seen failing
+~~~~~~~~~~~~
+
+Before the RTL existed, the testbench ran against a behavioural stand-in of ``delphos_tmo`` on hand-made cases. The
+stand-in has an identity pixel path with the 22-edge latency and a small AHB slave, and it is not kept in the
+repository. The clean stand-in passed every case in Verilator and in the four-state simulator, with the same cycle
+counts in both. Each check below was then seen to fail once, with a fault planted in the stand-in or a broken case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Failure printed
+   * - one bit of beat 500 in ``expected.hex`` changed
+     - ``output beat 500 differs from expected.hex``
+   * - ``eol`` of beat 40 changed
+     - ``output beat 40 differs from expected.hex``
+   * - one beat more in ``expected.hex``
+     - ``output stopped at beat 1152 of 1153 expected``
+   * - one beat less in ``expected.hex``
+     - ``output beat ... is beyond the 1151 expected beats``
+   * - a read compared with a wrong value
+     - ``read of 0x0000 returned 0x544d0100, expected 0x544d0101``
+   * - op 09 before an access that ends OKAY
+     - ``AHB read of 0x0000 got OKAY, expected ERROR``
+   * - a missing case directory
+     - ``case file tests/cases/nosuch/params.hex is missing``
+   * - latency of 23 edges
+     - ``beat 0 met no stall and took 23 cycles from input to output, not 22``
+   * - ``pix_out_valid`` dropped during a stall
+     - ``pix_out_valid fell ... before beat 51 was taken``
+   * - pixel ports idle 5 cycles after ``rst_n`` falls
+     - ``pix_in_ready (1) or pix_out_valid (0) still high 3 cycles after rst_n fell``
+   * - ``hreadyout`` low in fabric reset
+     - ``hreadyout low at 7.380 ns while hresetn is low``
+   * - ``irq`` not masked by ``IRQ_ENABLE``
+     - ``irq is 1 after STATUS read 0x00000008 with IRQ_ENABLE 0x1, expected 0``
+   * - one output pixel changed, one output beat repeated
+     - ``output beat 100 differs`` and ``output beat 51 differs``
+   * - ``pix_in_ready`` low for a cycle inside a line
+     - ``pix_in_ready low at core cycle 1166 while beat 87 of a line was offered in the workload``
+   * - an ERROR of one cycle
+     - ``ERROR response to 0x2000 without its first cycle``
+   * - a read in the data phase of a write to the same register returns the old value
+     - ``read of 0x0008 returned 0x00000008, expected 0x00000000``
+
+Run time and known limits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All eleven cases together come to about 1.44 million core cycles (the ``FIGURE cycles`` lines, with ``workload``
+and ``early_sof`` run to their end with the data check relaxed). Verilator ran the design at 12,000 to 16,000
+cycles a second on a lightly loaded machine, so ``scripts/run_bench.sh`` takes about 100 s, well over the 40 s
+that all runs may take together. The testbench and the stand-in together cost about 2.3 us a cycle, so the time is
+the design's. The four-state simulator (see ``tools/``) ran the same cases in about a quarter of the time.
+
+The misses of the testbench are listed in ``tb/pending``, one line each, with failing runs first. The limits that
+are known by reasoning are these:
+
+* ``irq`` is compared only after ``STATUS`` reads, and an interrupt one cycle late passes.
+* The latency is checked only on beats with no stall ahead of them.
+* Op 0C and the end of a run wait for quiet output cycles rather than counting the beats in flight.
+* The master sends only single NONSEQ word transfers, so BUSY, SEQ and other sizes never reach the slave.
+* An AHB access that is already waiting when the core enters reset cannot be expressed by the ops.
+* Only one macro of the fault table is exercised (``bist_fault``).
+* The time from ``rst_n`` rising to ``pix_in_ready`` rising is not checked.

@@ -1,0 +1,577 @@
+#!/usr/bin/env python3
+
+import argparse
+import filecmp
+import os
+import sys
+
+import numpy as np
+
+import casefile as cf
+import registers as reg
+from delphos_model import BUILDER_ROW_CYCLES, ZERO, DelphosModel, plus
+from grain import gaussian_table
+
+WEIGHT_BITS = 10
+HBLANK = 330
+GAUSSIAN_SEED = 4111
+NARROW_TILE_W = 8
+
+
+def building_tile_h(tile_w=NARROW_TILE_W, hblank=HBLANK, row_cycles=BUILDER_ROW_CYCLES):
+    """Smallest even TILE_H whose tile row gives the curve builder row_cycles before its bank is reused."""
+    line = 4 * tile_w + hblank
+    tile_h = 2
+    while hblank + (tile_h - 1) * line < row_cycles:
+        tile_h += 2
+    return tile_h
+
+
+BUILD_TH = building_tile_h()
+
+
+# CASE BUILDER
+
+class Case:
+
+    def __init__(self, name, seed, vblank, backpressure=0, gaps=0, virus=0):
+        self.name = name
+        self.seed = seed
+        self.rng = np.random.default_rng(seed)
+        self.vblank = vblank
+        self.backpressure = backpressure
+        self.gaps = gaps
+        self.virus = virus
+        self.beats = []
+        self.ops = []
+        self.geometry = None
+        self.remainder = []
+
+    def op(self, code, addr=0, data=0, when=None):
+        self.ops.append({"when": len(self.beats) if when is None else when, "op": code, "addr": addr, "data": data})
+
+    def write(self, addr, data, when=None):
+        self.op(cf.OP_WRITE, addr, data, when)
+
+    def read(self, addr, when=None):
+        self.op(cf.OP_READ, addr, None, when)
+
+    def idle(self, cycles, when=None):
+        self.op(cf.OP_IDLE, 0, cycles, when)
+
+    def writes(self, pairs, when=None):
+        for addr, data in pairs:
+            self.write(addr, data, when)
+
+    def commit(self, grain=False, poll=True, settle=True, when=None):
+        self.write(reg.COMMAND, reg.COMMAND_COMMIT | (reg.COMMAND_GRAIN if grain else 0), when)
+        if poll:
+            self.op(cf.OP_POLL_COMMAND, when=when)
+        if settle:
+            self.idle(200, when)
+
+    def start(self):
+        self.idle(2500)
+        self.write(reg.STATUS, 0xF)
+
+    def gaussian(self):
+        for index, value in enumerate(gaussian_table(GAUSSIAN_SEED)):
+            self.write(reg.GAUSSIAN + 4 * index, value & 0xFFF)
+
+    def frame(self, tile_w, tile_h, content, lines=None, last_beats=None):
+        """Append a frame of content (lines x width x 3), cut after `lines` lines and `last_beats` beats."""
+        width = 16 * tile_w
+        total = 9 * tile_h
+        if self.geometry is None:
+            self.geometry = (4 * tile_w, total)
+        picture = content(self.rng, tile_w, tile_h)
+        assert picture.shape == (total, width, 3)
+        start = len(self.beats)
+        frame = []
+        for line in range(total):
+            for beat in range(4 * tile_w):
+                pixels = [tuple(int(v) for v in picture[line, 4 * beat + lane]) for lane in range(4)]
+                sof = 1 if line == 0 and beat == 0 else 0
+                eol = 1 if beat == 4 * tile_w - 1 else 0
+                frame.append((sof, eol, cf.pack_pixels(pixels)))
+        count = len(frame)
+        if lines is not None:
+            count = lines * 4 * tile_w if last_beats is None else (lines - 1) * 4 * tile_w + last_beats
+        self.beats.extend(frame[:count])
+        self.remainder = frame[count:]
+        return start
+
+    def resume(self):
+        """Offer the rest of the frame that was cut last; after a reset the block discards it."""
+        self.beats.extend(self.remainder)
+        self.remainder = []
+
+    def discarded(self, count):
+        for _ in range(count):
+            pixels = [tuple(int(v) for v in self.rng.integers(0, 1024, 3)) for _ in range(4)]
+            self.beats.append((0, 0, cf.pack_pixels(pixels)))
+
+    def finish(self):
+        self.ops.sort(key=lambda op: op["when"])
+        params = [0] * cf.PARAM_WORDS
+        params[cf.PARAM_FRAMES] = sum(beat[0] for beat in self.beats)
+        params[cf.PARAM_BEATS_PER_LINE], params[cf.PARAM_LINES_PER_FRAME] = self.geometry or (0, 0)
+        params[cf.PARAM_HBLANK] = HBLANK
+        params[cf.PARAM_VBLANK] = self.vblank
+        params[cf.PARAM_BACKPRESSURE] = self.backpressure
+        params[cf.PARAM_GAPS] = self.gaps
+        params[cf.PARAM_SEED] = self.seed
+        params[cf.PARAM_VIRUS] = self.virus
+        model = DelphosModel(params, WEIGHT_BITS)
+        expected, ops = model.run(self.beats, self.ops)
+        params[cf.PARAM_INPUT_BEATS] = len(self.beats)
+        params[cf.PARAM_OUTPUT_BEATS] = len(expected)
+        params[cf.PARAM_OPS] = len(ops)
+        return params, expected, ops, model
+
+
+# SETTINGS
+
+def geometry(tile_w, tile_h):
+    return [(reg.TILE_SIZE, tile_w | (tile_h << 16)),
+            (reg.INC_X, reg.increment(tile_w, WEIGHT_BITS)),
+            (reg.INC_Y, reg.increment(tile_h, WEIGHT_BITS))]
+
+
+def pair(address, low, high):
+    return [(address, low | (high << 16))]
+
+
+def table(address, values):
+    return [(address + 4 * index, value) for index, value in enumerate(values)]
+
+
+def falling_weights(scale, width):
+    full = (1 << WEIGHT_BITS) - 1
+    return [int(round(full * np.exp(-(index / width) ** 2) * scale)) for index in range(16)]
+
+
+def grain_settings(seed, lag, ar_shift_field, scale_shift, coefficients):
+    values = [coefficient & 0xFF for coefficient in coefficients] + [0] * (24 - len(coefficients))
+    return ([(reg.GRAIN_SEED, seed), (reg.GRAIN_PARAM, lag | (ar_shift_field << 4) | (scale_shift << 8))]
+            + table(reg.AR_COEFF, values))
+
+
+def random_coefficients(rng, lag, bound):
+    return [int(value) for value in rng.integers(-bound, bound + 1, 2 * lag * (lag + 1))]
+
+
+# CONTENT
+
+def textured(rng, tile_w, tile_h):
+    """Each tile its own luma level and spread, so that curves and means differ from tile to tile."""
+    lines = 9 * tile_h
+    width = 16 * tile_w
+    base = rng.integers(40, 980, (9, 16))
+    spread = rng.integers(8, 300, (9, 16))
+    rows = np.arange(lines) // tile_h
+    columns = np.arange(width) // tile_w
+    level = base[rows][:, columns]
+    width_of = spread[rows][:, columns]
+    luma = level + rng.normal(0.0, 1.0, (lines, width)) * width_of
+    picture = np.empty((lines, width, 3), dtype=np.int64)
+    picture[:, :, 0] = np.clip(np.rint(luma), 0, 1023)
+    picture[:, :, 1:] = rng.integers(0, 1024, (lines, width, 2))
+    return picture
+
+
+def full_swing(rng, tile_w, tile_h):
+    return rng.integers(0, 1024, (9 * tile_h, 16 * tile_w, 3))
+
+
+def dark(rng, tile_w, tile_h):
+    """Dark picture (tile means near 80) with brighter corner tiles (means near 200)."""
+    lines = 9 * tile_h
+    width = 16 * tile_w
+    picture = np.empty((lines, width, 3), dtype=np.int64)
+    picture[:, :, 0] = rng.integers(60, 101, (lines, width))
+    for row, column in ((0, 0), (8, 15), (0, 15), (8, 0)):
+        block = picture[row * tile_h:(row + 1) * tile_h, column * tile_w:(column + 1) * tile_w, 0]
+        block[:] = rng.integers(180, 221, block.shape)
+    picture[:, :, 1:] = rng.integers(0, 1024, (lines, width, 2))
+    picture[0, 0:4, 0] = (0, 1, 0, 1)
+    return picture
+
+
+def dark_with_highlights(rng, tile_w, tile_h):
+    """Stars (Y 800) over dark tiles, logos (Y 940) at the corners, and the smallest input lumas."""
+    picture = dark(rng, tile_w, tile_h)
+    lines, width, _ = picture.shape
+    for _ in range(200):
+        line = int(rng.integers(0, lines))
+        x = int(rng.integers(0, width))
+        picture[line, x, 0] = 800
+    picture[0, :, 0][::37] = 800
+    picture[-1, :, 0][::29] = 800
+    picture[:, 0, 0][::5] = 800
+    picture[:, -1, 0][::7] = 800
+    for line_slice, column_slice in ((slice(0, 2), slice(0, 4)), (slice(-2, None), slice(-4, None)),
+                                     (slice(0, 2), slice(-4, None)), (slice(-2, None), slice(0, 4))):
+        picture[line_slice, column_slice, 0] = 940
+    special = [0, 1, 2, 15, 16, 17, 1023]
+    for index in range(300):
+        line = int(rng.integers(0, lines))
+        x = int(rng.integers(0, width))
+        picture[line, x, 0] = special[index % len(special)]
+        picture[line, x, 1] = (0, 1023, 512, 300, 700)[index % 5]
+        picture[line, x, 2] = (1023, 0, 512, 700, 300)[index % 5]
+    return picture
+
+
+# RUNS
+
+def run_from_reset():
+    case = Case("from_reset", 11, vblank=10000)
+    case.start()
+    case.writes(geometry(NARROW_TILE_W, BUILD_TH))
+    case.writes(table(reg.RANGE_WEIGHT, falling_weights(1.0, 5.0)) + [(reg.RANGE_FLOOR, 3)])
+    case.commit()
+    case.discarded(5)
+    first = case.frame(NARROW_TILE_W, BUILD_TH, textured)
+    case.writes(geometry(NARROW_TILE_W, 4), when=first + 3 * 32)
+    case.commit(when=first + 3 * 32)
+    case.frame(NARROW_TILE_W, 4, textured)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    case.read(reg.TILE_SIZE)
+    return case
+
+
+def run_workload():
+    case = Case("workload", 1, vblank=40000, virus=1)
+    rng = np.random.default_rng(101)
+    case.start()
+    case.gaussian()
+    case.writes(geometry(NARROW_TILE_W, BUILD_TH))
+    case.writes(table(reg.RANGE_WEIGHT, falling_weights(1.0, 6.0)) + [(reg.RANGE_FLOOR, 8)])
+    case.writes(table(reg.SCALE_POINT, [255] * 17) + [(reg.SCALE_SHIFT, 0), (reg.GRAIN_APPLY, 1)])
+    case.writes(grain_settings(0x3A5C, 3, 1, 0, random_coefficients(rng, 3, 40)))
+    case.commit(grain=True)
+    first = case.frame(NARROW_TILE_W, BUILD_TH, textured)
+
+    # a second grain command in the frame replaces the first, which never runs
+    when = first + 32 + 9
+    case.writes(grain_settings(0x1111, 2, 0, 1, random_coefficients(rng, 2, 20)), when=when)
+    case.commit(grain=True, poll=False, settle=False, when=when)
+    when = first + 2 * 32
+    case.writes(geometry(480, 2), when=when)
+    case.writes(grain_settings(0xC3B1, 3, 1, 0, random_coefficients(rng, 3, 40)), when=when)
+    case.commit(grain=True, poll=False, settle=False, when=when)
+    case.frame(480, 2, full_swing)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    return case
+
+
+def run_stalls():
+    case = Case("stalls", 2, vblank=10000, backpressure=3, gaps=1)
+    case.start()
+    case.writes(geometry(NARROW_TILE_W, BUILD_TH))
+    case.writes(table(reg.RANGE_WEIGHT, falling_weights(1.0, 4.0)) + [(reg.RANGE_FLOOR, 5)])
+    case.commit()
+    first = case.frame(NARROW_TILE_W, BUILD_TH, textured)
+    case.writes(geometry(NARROW_TILE_W, 2), when=first + 5 * 32 + 7)
+    case.commit(when=first + 5 * 32 + 7)
+    case.frame(NARROW_TILE_W, 2, textured)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    return case
+
+
+def run_directed():
+    case = Case("directed", 3, vblank=10000)
+    case.start()
+    case.writes(geometry(NARROW_TILE_W, BUILD_TH) + pair(reg.RATIO, 0, 0x400))
+    case.commit()
+    first = case.frame(NARROW_TILE_W, BUILD_TH, dark)
+    when = first + 3 * 32
+    weights = [1023, 900, 700, 450, 250, 120, 40, 8, 0, 0, 0, 0, 0, 0, 0, 0]
+    case.writes(geometry(NARROW_TILE_W, 4) + table(reg.RANGE_WEIGHT, weights) + [(reg.RANGE_FLOOR, 0)], when=when)
+    case.writes(pair(reg.RATIO, 16, 0x300) + pair(reg.CHROMA_CLIP, 16, 1008) + pair(reg.LUMA_CLIP, 4, 1019),
+                when=when)
+    case.commit(when=when)
+    case.frame(NARROW_TILE_W, 4, dark_with_highlights)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    return case
+
+
+def run_settings():
+    case = Case("settings", 4, vblank=10000)
+    case.start()
+    case.writes(geometry(NARROW_TILE_W, BUILD_TH))
+    case.commit()
+    case.frame(NARROW_TILE_W, BUILD_TH, textured)
+
+    # image B, committed just before the sof of frame 2, applies at frame 3
+    case.writes(geometry(NARROW_TILE_W, BUILD_TH + 2) + table(reg.RANGE_WEIGHT, falling_weights(1.0, 3.0)))
+    case.writes([(reg.RANGE_FLOOR, 24), (reg.CLIP_LIMIT, 3)] + pair(reg.LUMA_CLIP, 16, 1000)
+                + pair(reg.CHROMA_CLIP, 32, 990) + pair(reg.RATIO, 8, 0x200))
+    case.commit(settle=False)
+    case.frame(NARROW_TILE_W, BUILD_TH, textured)
+    third = len(case.beats)
+
+    # images C1 just after the sof of frame 3 and C2 later in it; C2 applies at frame 4
+    case.writes(geometry(NARROW_TILE_W, 2) + pair(reg.LUMA_CLIP, 100, 900) + [(reg.RANGE_FLOOR, 100)],
+                when=third + 1)
+    case.commit(when=third + 1)
+    case.frame(NARROW_TILE_W, BUILD_TH + 2, textured)
+    when = third + 10 * 32 + 5
+    case.writes(geometry(NARROW_TILE_W, 2) + pair(reg.LUMA_CLIP, 40, 980) + [(reg.RANGE_FLOOR, 200)], when=when)
+    case.writes([(reg.CLIP_LIMIT, 2)] + pair(reg.RATIO, 64, 0x180) + table(reg.RANGE_WEIGHT, falling_weights(0.5, 8.0)),
+                when=when)
+    case.commit(when=when)
+    case.frame(NARROW_TILE_W, 2, textured)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    case.read(reg.LUMA_CLIP)
+    return case
+
+
+def run_core_reset():
+    case = Case("core_reset", 5, vblank=1000)
+    case.start()
+    case.writes(geometry(NARROW_TILE_W, 2) + pair(reg.LUMA_CLIP, 32, 1000))
+    case.commit()
+    first = case.frame(NARROW_TILE_W, 2, textured, lines=10, last_beats=14)
+    when = first + 6 * 32
+    case.writes(geometry(NARROW_TILE_W, 4) + pair(reg.LUMA_CLIP, 64, 940) + pair(reg.CHROMA_CLIP, 100, 900)
+                + pair(reg.RATIO, 40, 0x180), when=when)
+    case.commit(when=when)
+    case.op(cf.OP_CORE_RESET, data=400)
+    case.op(cf.OP_SEGMENT, data=None)
+    case.idle(16)
+    case.resume()
+    second = case.frame(NARROW_TILE_W, 4, textured)
+    case.write(reg.STATUS, 0xF, when=second + 32)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    case.read(reg.LUMA_CLIP)
+    return case
+
+
+def run_fabric_reset():
+    case = Case("fabric_reset", 6, vblank=1000)
+    case.start()
+    case.writes(geometry(NARROW_TILE_W, 2) + pair(reg.LUMA_CLIP, 32, 1000) + pair(reg.CHROMA_CLIP, 48, 976))
+    case.write(reg.IRQ_ENABLE, 0xF)
+    case.commit()
+    first = case.frame(NARROW_TILE_W, 2, textured, lines=13, last_beats=3)
+    when = first + 4 * 32 + 7
+    case.op(cf.OP_FABRIC_RESET, data=20, when=when)
+    case.op(cf.OP_WRITE_AFTER_RESET, reg.IRQ_ENABLE, 0x5, when=when)
+    for address in (reg.IRQ_ENABLE, reg.TILE_SIZE, reg.LUMA_CLIP, reg.CHROMA_CLIP, reg.ID):
+        case.read(address, when=when)
+
+    # core held in reset while software writes and commits a whole image
+    case.op(cf.OP_CORE_RESET, data=3000)
+    case.op(cf.OP_SEGMENT, data=None)
+    case.idle(100)
+    case.writes(geometry(NARROW_TILE_W, 4) + pair(reg.LUMA_CLIP, 64, 940) + pair(reg.CHROMA_CLIP, 100, 900))
+    case.commit(settle=False)
+    case.read(reg.LUMA_CLIP)
+    case.idle(6000)
+    case.resume()
+    second = case.frame(NARROW_TILE_W, 4, textured)
+    case.write(reg.STATUS, 0xF, when=second + 32)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    case.read(reg.IRQ_ENABLE)
+    return case
+
+
+def run_bist():
+    case = Case("bist", 7, vblank=10000)
+    case.start()
+    case.writes(geometry(NARROW_TILE_W, BUILD_TH) + table(reg.SCALE_POINT, [200] * 17))
+    case.commit()
+    first = case.frame(NARROW_TILE_W, BUILD_TH, textured)
+    when = first + 2 * 32
+    case.writes(geometry(NARROW_TILE_W, 2) + grain_settings(0x1234, 1, 0, 0, [5, -3, 7, 2]), when=when)
+    case.commit(grain=True, poll=False, settle=False, when=when)
+    case.frame(NARROW_TILE_W, 2, textured)
+
+    # MBIST between frames, after a template exists and curves have been built
+    case.read(reg.STATUS)
+    case.write(reg.GRAIN_APPLY, 1)
+    case.commit()
+    case.write(reg.STATUS, 0xF)
+    case.write(reg.COMMAND, reg.COMMAND_BIST)
+    case.op(cf.OP_POLL_COMMAND)
+    case.op(cf.OP_POLL_STATUS, data=reg.STATUS_BIST_DONE)
+    case.read(reg.BIST_FAIL)
+    case.read(reg.STATUS)
+    case.write(reg.STATUS, 0xF)
+    case.frame(NARROW_TILE_W, 2, textured)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    return case
+
+
+def run_bist_fault():
+    case = Case("bist_fault", 8, vblank=1000)
+    case.start()
+    case.writes(geometry(NARROW_TILE_W, 2))
+    case.commit()
+    case.frame(NARROW_TILE_W, 2, textured)
+    case.op(cf.OP_DRAIN)
+    lane, bank, address, bit, stuck = 2, 1, 0x5A, 29, 0
+    case.op(cf.OP_FAULT, reg.lane_bank_macro(lane, bank), (bit << 16) | (address << 1) | stuck)
+    case.write(reg.STATUS, 0xF)
+    case.write(reg.COMMAND, reg.COMMAND_BIST)
+    case.op(cf.OP_POLL_COMMAND)
+    case.op(cf.OP_POLL_STATUS, data=reg.STATUS_BIST_DONE)
+    case.read(reg.BIST_FAIL)
+    case.read(reg.STATUS)
+    return case
+
+
+def run_early_sof():
+    case = Case("early_sof", 9, vblank=10000)
+    rng = np.random.default_rng(109)
+    case.start()
+    case.gaussian()
+    case.writes(geometry(NARROW_TILE_W, BUILD_TH) + table(reg.SCALE_POINT, [120] * 17) + [(reg.GRAIN_APPLY, 1)])
+    case.writes([(reg.SCALE_SHIFT, 2)])
+    case.writes(table(reg.RANGE_WEIGHT, falling_weights(1.0, 5.0)))
+    case.commit()
+    case.frame(NARROW_TILE_W, BUILD_TH, textured)
+
+    # frame 2 ends early at row 2 with a grain command pending
+    second = case.frame(NARROW_TILE_W, BUILD_TH, textured, lines=2 * BUILD_TH + 3, last_beats=10)
+    when = second + 3 * 32
+    case.writes(grain_settings(0x5EED, 2, 0, 1, random_coefficients(rng, 2, 30)), when=when)
+    case.commit(grain=True, poll=False, settle=False, when=when)
+
+    # frame 3 ends early at a line start with no command pending, after a commit for frame 4
+    third = case.frame(NARROW_TILE_W, BUILD_TH, textured, lines=3 * BUILD_TH + 1)
+    when = third + 2 * 32
+    case.writes(geometry(NARROW_TILE_W, 6), when=when)
+    case.commit(when=when)
+    case.frame(NARROW_TILE_W, 6, textured)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    return case
+
+
+def run_gauss():
+    case = Case("gauss", 10, vblank=1000)
+    case.start()
+    indices = list(range(0, 8)) + list(range(1020, 1028)) + list(range(2040, 2048)) + [255, 256, 511, 512, 1535, 1536]
+    values = {index: int(case.rng.integers(-2048, 2048)) for index in indices}
+    values[0], values[1], values[2], values[3] = -2048, 2047, -1, 0
+    for index in indices:
+        case.write(reg.GAUSSIAN + 4 * index, values[index] & 0xFFF if index % 2 else values[index] & 0xFFFFFFFF)
+    for index in indices:
+        case.read(reg.GAUSSIAN + 4 * index)
+
+    # register fields, unmapped addresses and the error response
+    for address in (reg.TILE_SIZE, reg.INC_X, reg.RATIO, reg.GRAIN_PARAM, reg.AR_COEFF + 8, reg.IRQ_ENABLE,
+                    reg.RANGE_FLOOR, reg.SCALE_POINT + 64, reg.LUMA_CLIP):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+    case.write(reg.ID, 0x12345678)
+    case.write(0x0068, 0xFFFFFFFF)
+    for address in (reg.ID, 0x0014, 0x0068, 0x007C, 0x0104, 0x01E0, 0x1FFC, 0x4000, 0xFFFC):
+        case.read(address)
+    case.op(cf.OP_EXPECT_ERROR)
+    case.write(reg.TILE_SIZE + 2, 0x00100010)
+    case.op(cf.OP_EXPECT_ERROR)
+    case.read(reg.GAUSSIAN + 1)
+    case.read(reg.TILE_SIZE)
+
+    case.writes(geometry(NARROW_TILE_W, 2) + pair(reg.LUMA_CLIP, 0, 1023) + [(reg.RANGE_FLOOR, 1)])
+    case.write(reg.IRQ_ENABLE, 0)
+    case.commit()
+    first = case.frame(NARROW_TILE_W, 2, textured, lines=9, last_beats=5)
+
+    # Gaussian accesses while the core is in reset end with ERROR; the table keeps its contents
+    case.op(cf.OP_CORE_RESET, data=4000)
+    case.op(cf.OP_SEGMENT, data=None)
+    case.idle(100)
+    case.op(cf.OP_EXPECT_ERROR)
+    case.write(reg.GAUSSIAN + 4 * 7, 0x123)
+    case.op(cf.OP_EXPECT_ERROR)
+    case.read(reg.GAUSSIAN + 4 * 7)
+    case.read(reg.TILE_SIZE)
+    case.idle(6500)
+    for index in indices[:8]:
+        case.read(reg.GAUSSIAN + 4 * index)
+    case.write(reg.GAUSSIAN + 4 * 7, 0x9AB)
+    case.read(reg.GAUSSIAN + 4 * 7)
+    case.resume()
+    case.frame(NARROW_TILE_W, 2, textured)
+    case.op(cf.OP_DRAIN)
+    case.write(reg.STATUS, 0xF)
+    case.read(reg.STATUS)
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "stalls": run_stalls,
+    "directed": run_directed,
+    "settings": run_settings,
+    "core_reset": run_core_reset,
+    "fabric_reset": run_fabric_reset,
+    "bist": run_bist,
+    "bist_fault": run_bist_fault,
+    "early_sof": run_early_sof,
+    "from_reset": run_from_reset,
+    "gauss": run_gauss,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case directories.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--compare", metavar="DIR", help="compare the written cases with those in DIR, byte for byte")
+    parser.add_argument("--coverage", action="store_true", help="print the lane corner cases that each run reaches")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+
+    total = ZERO
+    coverage = {}
+    print("%-13s %8s %8s %6s %10s %10s %10s" % ("run", "input", "output", "ops", "earliest", "latest", "typical"))
+    for name in arguments.runs:
+        case = RUNS[name]()
+        params, expected, ops, model = case.finish()
+        cf.write_case(os.path.join(arguments.out, name), params, case.beats, expected, ops)
+        total = plus(total, model.now)
+        coverage[name] = model.coverage
+        print("%-13s %8d %8d %6d %10d %10d %10d" % ((name, len(case.beats), len(expected), len(ops)) + model.now))
+    print("%-13s %24s %10d %10d %10d" % (("total", "") + total))
+    if arguments.coverage:
+        names = sorted({name for counters in coverage.values() for name in counters})
+        print("%-45s" % "pixels reaching" + "".join("%13s" % run for run in coverage))
+        for name in names:
+            print("%-45s" % name + "".join("%13d" % counters.get(name, 0) for counters in coverage.values()))
+    if arguments.compare:
+        return compare(arguments.out, arguments.compare, arguments.runs)
+    return 0
+
+
+def compare(written, committed, runs):
+    differ = []
+    for name in runs:
+        new = os.path.join(written, name)
+        old = os.path.join(committed, name)
+        files = sorted(os.listdir(new))
+        if not os.path.isdir(old) or sorted(os.listdir(old)) != files:
+            differ.append(name)
+            continue
+        _, mismatch, errors = filecmp.cmpfiles(new, old, files, shallow=False)
+        differ.extend(os.path.join(name, file) for file in mismatch + errors)
+    for item in differ:
+        print("differs: %s" % item)
+    print("RESULT cases %s" % ("FAIL" if differ else "pass"))
+    return 1 if differ else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
