@@ -55,9 +55,12 @@ Pixel stream rules
 * Beats accepted after any reset or MBIST and before the first ``sof``, and beats accepted between the last line of
   a frame and the next ``sof``, are discarded. Discarded beats produce no output.
 * An ``sof`` that arrives before the last line of the current frame has been accepted (an early ``sof``)
-  ends that frame. The ``sof`` beat is held (``pix_in_ready`` low) while the block closes the frame:
+  ends that frame. Because ``pix_in_ready`` comes from a register, the ``sof`` beat is accepted, then held in the
+  input register with ``pix_in_ready`` low while the block closes the frame:
   the partial histogram bank is cleared, tile row 0 is loaded into the lanes, and a grain command that is
-  pending is run. ``STATUS.SOF_EARLY`` is set. The held beat is then accepted as the first beat of a new frame.
+  pending is run. ``STATUS.SOF_EARLY`` is set. The held beat then goes on as the first beat of a new frame. It
+  counts as a stalled beat for the latency, and the same holds for an ``sof`` beat held for the grain generator or
+  the curve builder.
   Lines of the broken frame that were already accepted are output unchanged.
 * A line with more or fewer beats than ``4 * TILE_W`` is not detected. Its pixels take positions from the
   count of beats since the last ``eol``.

@@ -132,8 +132,11 @@ Normalization
 With ``(e, r1) = recip(S)`` and ``sh = e - 15``, shift ``N`` and ``P`` alike: ``Nn = N >> sh`` and ``Pn = P >> sh``
 when ``sh >= 0``, else ``N << -sh`` and ``P << -sh``. Then
 
-* ``y12 = min((Nn * r1) >> 35, 4095)``, the tone-mapped luma with two fraction bits
-* ``slope_b = min((Pn * r1) >> 35, 4095)``, the weight-blended local slope
+* ``y12 = min((Nn * r1 + 2^34) >> 35, 4095)``, the tone-mapped luma with two fraction bits
+* ``slope_b = min((Pn * r1 + 2^34) >> 35, 4095)``, the weight-blended local slope
+
+Both round, so that where every weighted tile has the same curve value the result is that value exactly
+(truncation gives one less, because ``r1`` lies slightly below ``2^35 / m``).
 * ``y10 = min((y12 + 2) >> 2, 1023)``
 
 Chroma

@@ -368,8 +368,10 @@ Stimulus
   mode is set, and starts a stall of 15 to 142 cycles in one cycle of 512 when bit 1 is set.
 * The AHB master issues single NONSEQ word transfers, and ``hready`` is ``hreadyout``. A write, or a read that is only
   compared, leaves its data phase open, so the address phase of the next transfer overlaps it as on a real bus.
-  Polls and ``STATUS`` reads end their transfer before the next step. AHB ops wait until ``hresetn`` has been high
-  for four ``hclk`` edges, except op 0B, whose address phase is on the bus in the first ``hclk`` cycle after the rise.
+  Polls and ``STATUS`` reads end their transfer before the next step. Between transfers the bus stays on the slave
+  with ``hsel`` high, ``htrans`` IDLE, ``hwrite`` high and inverted write data, so a slave that takes an IDLE cycle
+  for a write corrupts a register. AHB ops wait until ``hresetn`` has been high for four ``hclk`` edges, except op
+  0B, whose address phase is on the bus in the first ``hclk`` cycle after the rise.
 * Random choices come from the testbench's own generators, seeded by params word 10. A run therefore repeats
   exactly in every simulator and from every start state of the design.
 
@@ -523,15 +525,24 @@ counts in both. Each check below was then seen to fail once, with a fault plante
      - ``ERROR response to 0x2000 without its first cycle``
    * - a read in the data phase of a write to the same register returns the old value
      - ``read of 0x0008 returned 0x00000008, expected 0x00000000``
+   * - the slave takes IDLE cycles with ``hsel`` high for transfers
+     - ``watchdog: run exceeded 410848 core cycles`` (a poll never ends)
+
+On the RTL, the latency check found that an early ``sof`` is accepted at once and held inside the block, where the
+interface holds it at the port (``early_sof`` in ``tb/pending``).
 
 Run time and known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All eleven cases together come to about 1.44 million core cycles (the ``FIGURE cycles`` lines, with ``workload``
-and ``early_sof`` run to their end with the data check relaxed). Verilator ran the design at 12,000 to 16,000
-cycles a second on a lightly loaded machine, so ``scripts/run_bench.sh`` takes about 100 s, well over the 40 s
-that all runs may take together. The testbench and the stand-in together cost about 2.3 us a cycle, so the time is
-the design's. The four-state simulator (see ``tools/``) ran the same cases in about a quarter of the time.
+All eleven cases together come to about 755,000 core cycles (the ``FIGURE cycles`` lines, with ``workload`` and
+``early_sof`` run to their end with the data check relaxed). With the SRAM models as they stand, Verilator took
+237 s for the eleven runs, ``workload`` and ``early_sof`` stopping at their first failure, because each of the 27
+models formats its instance name again at every evaluation to match the fault target. With that match moved into a
+block that runs only when ``sram_fault_pkg`` changes, tried in a copy of the models outside the repository, the same
+runs took 58 s (12,000 to 17,000 cycles a second), and about 70 s would be needed with every run at its end. Both
+are over the 40 s that all runs may take together. The testbench and the stand-in together cost about 2 us a
+cycle, so the time is the design's and the models'. The four-state simulator (see ``tools/``) ran the same cases in
+about 20 s.
 
 The misses of the testbench are listed in ``tb/pending``, one line each, with failing runs first. The limits that
 are known by reasoning are these:
@@ -541,5 +552,6 @@ are known by reasoning are these:
 * Op 0C and the end of a run wait for quiet output cycles rather than counting the beats in flight.
 * The master sends only single NONSEQ word transfers, so BUSY, SEQ and other sizes never reach the slave.
 * An AHB access that is already waiting when the core enters reset cannot be expressed by the ops.
-* Only one macro of the fault table is exercised (``bist_fault``).
+* Only one macro of the fault table is exercised (``bist_fault``), and the table holds RTL instance names, which a
+  netlist that flattens the hierarchy may not keep.
 * The time from ``rst_n`` rising to ``pix_in_ready`` rising is not checked.

@@ -1,0 +1,1046 @@
+module tb_delphos_tmo;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // LIMITS
+    localparam int MAX_BEATS = 65536;
+    localparam int MAX_OPS = 8192;
+    localparam longint NOMINAL_LATENCY = 22;  // edges from the one accepting a beat to the one putting it on pix_out
+    localparam int RESET_GRACE = 3;           // edges after a reset pin falls before the ports must be idle
+    localparam longint BEAT_TIMEOUT = 200000; // core cycles that one offered beat may wait
+    localparam longint OUTPUT_GAP_LIMIT = 20000; // quiet core cycles at the end before missing beats fail
+    localparam int AHB_WAIT_LIMIT = 200000;   // hclk cycles of wait states in one transfer
+    localparam int POLL_LIMIT = 100000;
+    localparam longint DRAIN_QUIET = 64;
+    localparam real HCLK_PERIOD_NS = 2.0;
+    localparam int START_CORE_RESET = 16;     // clk cycles of rst_n low at time 0
+    localparam int START_FABRIC_RESET = 8;    // hclk cycles of hresetn low at time 0
+
+    // REGISTER ADDRESSES
+    localparam logic [15:0] ADDR_COMMAND = 16'h0004;
+    localparam logic [15:0] ADDR_STATUS = 16'h0008;
+    localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h000C;
+
+    // DUT PORTS
+    logic         clk = 1'b0;                 // initialised here so that time 0 brings no edge
+    logic         rst_n;
+    logic         hclk = 1'b0;
+    logic         hresetn;
+    logic         pix_in_valid;
+    logic         pix_in_ready;
+    logic [119:0] pix_in_data;
+    logic         pix_in_sof;
+    logic         pix_in_eol;
+    logic         pix_out_valid;
+    logic         pix_out_ready;
+    logic [119:0] pix_out_data;
+    logic         pix_out_sof;
+    logic         pix_out_eol;
+    logic         hsel;
+    logic [15:0]  haddr;
+    logic [1:0]   htrans;
+    logic         hwrite;
+    logic [2:0]   hsize;
+    logic [31:0]  hwdata;
+    logic         hready;
+    logic         hreadyout;
+    logic         hresp;
+    logic [31:0]  hrdata;
+    logic         irq;
+    logic         scan_en;
+    logic         test_mode;
+    logic [10:0]  scan_in;
+    logic [10:0]  scan_out;
+
+    // Single slave on the bus, so the bus ready is the slave's own.
+    assign hready = hreadyout;
+
+    delphos_tmo dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .hclk          (hclk),
+        .hresetn       (hresetn),
+        .pix_in_valid  (pix_in_valid),
+        .pix_in_ready  (pix_in_ready),
+        .pix_in_data   (pix_in_data),
+        .pix_in_sof    (pix_in_sof),
+        .pix_in_eol    (pix_in_eol),
+        .pix_out_valid (pix_out_valid),
+        .pix_out_ready (pix_out_ready),
+        .pix_out_data  (pix_out_data),
+        .pix_out_sof   (pix_out_sof),
+        .pix_out_eol   (pix_out_eol),
+        .hsel          (hsel),
+        .haddr         (haddr),
+        .htrans        (htrans),
+        .hwrite        (hwrite),
+        .hsize         (hsize),
+        .hwdata        (hwdata),
+        .hready        (hready),
+        .hreadyout     (hreadyout),
+        .hresp         (hresp),
+        .hrdata        (hrdata),
+        .irq           (irq),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // CASE DATA
+    string        run_name;
+    string        case_folder;
+    logic [31:0]  params [0:15];
+    logic [121:0] source_beat [0:MAX_BEATS-1];     // {sof, eol, data}
+    logic [121:0] expected_beat [0:MAX_BEATS-1];   // {sof, eol, data}
+    logic [95:0]  op_word [0:MAX_OPS-1];
+    int           source_count;
+    int           expected_count;
+    int           op_count;
+    int           hblank_cycles;
+    int           vblank_cycles;
+    logic [1:0]   stall_mode;
+    bit           gap_mode;
+    bit           is_workload;
+    longint       cycle_limit;
+    real          clk_period_ns;
+    real          hclk_phase_ns;
+
+    // RUN STATE
+    bit           failed;
+    longint       core_cycle;
+    int           core_reset_edges;
+    bit           core_armed;
+    int           core_reset_request;
+    int           core_reset_countdown;
+    bit           accepted_last_edge;
+    int           source_index;
+    int           op_index;
+    bit [31:0]    source_random;
+    bit [31:0]    sink_random;
+    int           sink_hold;
+
+    // CHECKER STATE
+    int           expected_index;
+    int           output_count;
+    int           accepted_count;
+    longint       offered_cycles;
+    bit           traffic_started;
+    real          traffic_start_ns;
+    real          traffic_end_ns;
+    longint       last_accept_cycle;
+    longint       last_ready_low_cycle;
+    longint       previous_output_cycle;
+    longint       accept_cycle_queue [$];
+    bit           accept_sof_queue [$];
+    int           latency_max;
+    int           unstalled_count;
+    bit           held_valid;
+    logic [121:0] held_beat;
+    longint       quiet_edges;
+
+    // FABRIC STATE
+    int           fabric_reset_edges;
+    int           fabric_high_edges;
+    bit           fabric_armed;
+    int           fabric_reset_request;
+    int           fabric_reset_countdown;
+    logic         bus_ready;
+    logic         bus_resp;
+    logic [31:0]  bus_rdata;
+    logic         bus_irq;
+    logic [3:0]   irq_enable_shadow;
+    bit           expect_error;
+    bit           open_valid;                 // a data phase is in progress
+    int           open_op;
+    bit           open_write;
+    logic [15:0]  open_address;
+    logic [31:0]  open_data;                  // write data, or the value a read must return
+    bit           open_compare;
+    bit           open_want_error;
+    logic [31:0]  last_rdata;
+    logic         last_error;
+
+    // FAILURE AND RANDOM CHOICES
+    function automatic void fail(input string message);
+        if (!failed) begin
+            failed = 1'b1;
+            $display("run %s: %s", run_name, message);
+            $display("run %s stopped at core cycle %0d (%.3f ns): %0d beats accepted, %0d of %0d expected beats output",
+                     run_name, core_cycle, $realtime, accepted_count, expected_index, expected_count);
+            $display("BENCH FAIL");
+            $fatal(1, "stopped at the first failure");
+        end
+    endfunction
+
+    function automatic bit [31:0] xorshift(input bit [31:0] state);
+        bit [31:0] next;
+        next = state ^ (state << 13);
+        next = next ^ (next >> 17);
+        next = next ^ (next << 5);
+        return next;
+    endfunction
+
+    function automatic bit [31:0] next_source_random();
+        source_random = xorshift(source_random);
+        return source_random;
+    endfunction
+
+    function automatic bit [31:0] next_sink_random();
+        sink_random = xorshift(sink_random);
+        return sink_random;
+    endfunction
+
+    // CASE LOADING
+    function automatic int count_words(input string path);
+        int    handle;
+        int    count;
+        int    length;
+        int    position;
+        byte   character;
+        string line;
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            return -1;
+        end
+        count = 0;
+        while ($fgets(line, handle) != 0) begin
+            length = line.len();
+            position = 0;
+            while (position < length && (line.getc(position) == " " || line.getc(position) == "\t")) begin
+                position++;
+            end
+            if (position < length) begin
+                character = line.getc(position);
+                if ((character >= "0" && character <= "9") || (character >= "a" && character <= "f")
+                    || (character >= "A" && character <= "F")) begin
+                    count++;
+                end
+            end
+        end
+        $fclose(handle);
+        return count;
+    endfunction
+
+    function automatic int load_words(input string name, input int limit);
+        int count;
+        count = count_words({case_folder, "/", name});
+        if (count < 0) begin
+            fail($sformatf("case file %s/%s is missing", case_folder, name));
+            return 0;
+        end
+        if (count > limit) begin
+            fail($sformatf("%s/%s holds %0d words, more than the bench takes (%0d)", case_folder, name, count, limit));
+            return 0;
+        end
+        return count;
+    endfunction
+
+    task automatic load_case();
+        int     count;
+        int     eol_count;
+        int     sof_count;
+        longint idle_sum;
+        if (!$value$plusargs("test=%s", run_name)) begin
+            run_name = "none";
+            fail("no +test=<run> given");
+            return;
+        end
+        case_folder = {"tests/cases/", run_name};
+
+        count = load_words("params.hex", 16);
+        if (failed) begin
+            return;
+        end
+        if (count < 12) begin
+            fail($sformatf("params.hex holds %0d words, 12 or more are needed", count));
+            return;
+        end
+        $readmemh({case_folder, "/params.hex"}, params, 0, count - 1);
+        for (int i = count; i < 16; i++) begin
+            params[i] = 32'h0;
+        end
+        if ($isunknown(params[0]) || $isunknown(params[11])) begin
+            fail("params.hex could not be read");
+            return;
+        end
+
+        source_count = load_words("input.hex", MAX_BEATS);
+        expected_count = load_words("expected.hex", MAX_BEATS);
+        op_count = load_words("ops.hex", MAX_OPS);
+        if (failed) begin
+            return;
+        end
+        if (source_count != int'(params[5]) || expected_count != int'(params[6]) || op_count != int'(params[7])) begin
+            fail($sformatf("word counts %0d, %0d, %0d of input, expected and ops differ from params.hex (%0d, %0d, %0d)",
+                           source_count, expected_count, op_count, params[5], params[6], params[7]));
+            return;
+        end
+        if (source_count > 0) begin
+            $readmemh({case_folder, "/input.hex"}, source_beat, 0, source_count - 1);
+        end
+        if (expected_count > 0) begin
+            $readmemh({case_folder, "/expected.hex"}, expected_beat, 0, expected_count - 1);
+        end
+        if (op_count > 0) begin
+            $readmemh({case_folder, "/ops.hex"}, op_word, 0, op_count - 1);
+        end
+        if (params[8] > 3 || params[9] > 1 || params[11] > 1) begin
+            fail($sformatf("params.hex modes out of range: back-pressure %0d, gaps %0d, workload %0d",
+                           params[8], params[9], params[11]));
+            return;
+        end
+
+        hblank_cycles = int'(params[3]);
+        vblank_cycles = int'(params[4]);
+        stall_mode = params[8][1:0];
+        gap_mode = params[9][0];
+        is_workload = params[11][0];
+        source_random = params[10] ^ 32'h5EED_0001;
+        sink_random = params[10] ^ 32'h5EED_0002;
+        if (source_random == 0) begin
+            source_random = 32'h1;
+        end
+        if (sink_random == 0) begin
+            sink_random = 32'h2;
+        end
+
+        // Watchdog budget: twice the nominal length of the run, with room for MBIST and table loads.
+        eol_count = 0;
+        sof_count = 0;
+        for (int i = 0; i < source_count; i++) begin
+            eol_count += int'(source_beat[i][120]);
+            sof_count += int'(source_beat[i][121]);
+        end
+        idle_sum = 0;
+        for (int i = 0; i < op_count; i++) begin
+            if (op_word[i][63:56] == 8'h04 || op_word[i][63:56] == 8'h06) begin
+                idle_sum += longint'(op_word[i][31:0]);
+            end
+            if (op_word[i][63:56] == 8'h05) begin
+                idle_sum += 2 * longint'(op_word[i][31:0]);
+            end
+        end
+        cycle_limit = 2 * (longint'(source_count) + longint'(expected_count)
+                           + longint'(eol_count) * (longint'(hblank_cycles) + 300)
+                           + longint'(sof_count) * (longint'(vblank_cycles) + 45000)
+                           + longint'(op_count) * 100 + idle_sum + 100000);
+    endtask
+
+    // MAIN SEQUENCE
+    // Every variable is set here at time 0, because gate-level runs start the testbench's own
+    // uninitialised variables at random values.
+    initial begin : MAIN
+        failed = 1'b0;
+        run_name = "";
+        core_cycle = 0;
+        core_reset_edges = 0;
+        core_armed = 1'b0;
+        core_reset_request = 0;
+        core_reset_countdown = START_CORE_RESET;
+        accepted_last_edge = 1'b0;
+        source_index = 0;
+        op_index = 0;
+        sink_hold = 0;
+        expected_index = 0;
+        output_count = 0;
+        accepted_count = 0;
+        offered_cycles = 0;
+        traffic_started = 1'b0;
+        traffic_start_ns = 0.0;
+        traffic_end_ns = 0.0;
+        last_accept_cycle = -1000;
+        last_ready_low_cycle = -1000;
+        previous_output_cycle = -1000;
+        accept_cycle_queue.delete();
+        accept_sof_queue.delete();
+        latency_max = 0;
+        unstalled_count = 0;
+        held_valid = 1'b0;
+        held_beat = '0;
+        quiet_edges = 0;
+        fabric_reset_edges = 0;
+        fabric_high_edges = 0;
+        fabric_armed = 1'b0;
+        fabric_reset_request = 0;
+        fabric_reset_countdown = START_FABRIC_RESET;
+        bus_ready = 1'b0;
+        bus_resp = 1'b0;
+        bus_rdata = '0;
+        bus_irq = 1'b0;
+        irq_enable_shadow = 4'h0;
+        expect_error = 1'b0;
+        open_valid = 1'b0;
+        open_op = 0;
+        open_write = 1'b0;
+        open_address = '0;
+        open_data = '0;
+        open_compare = 1'b0;
+        open_want_error = 1'b0;
+        last_rdata = '0;
+        last_error = 1'b0;
+        source_random = 32'h1;
+        sink_random = 32'h2;
+
+        rst_n = 1'b0;
+        hresetn = 1'b0;
+        pix_in_valid = 1'b0;
+        pix_in_data = '0;
+        pix_in_sof = 1'b0;
+        pix_in_eol = 1'b0;
+        pix_out_ready = 1'b1;
+        hsel = 1'b0;
+        haddr = '0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        hsize = 3'b010;
+        hwdata = '0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = '0;
+
+        if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+            clk_period_ns = 1.0;
+        end
+        load_case();
+
+        // The first hclk edge falls between 0.137 and 1.832 ns, never on a clk edge at 1.0 ns.
+        if (!failed) begin
+            hclk_phase_ns = 0.137 + 0.113 * real'(params[10] % 16);
+            fork
+                forever begin
+                    #(clk_period_ns / 2.0);
+                    clk = ~clk;
+                end
+                begin
+                    #(hclk_phase_ns);
+                    forever begin
+                        hclk = ~hclk;
+                        #(HCLK_PERIOD_NS / 2.0);
+                    end
+                end
+            join_none
+
+            run_source();
+            finish_run();
+        end
+    end
+
+    // RESET TIMERS
+    // A request is taken on the timer's own edge, so the pin is low for exactly the requested cycles.
+    always @(negedge clk) begin : CORE_RESET_TIMER
+        if (core_reset_request > 0) begin
+            rst_n = 1'b0;
+            core_reset_countdown = core_reset_request;
+            core_reset_request = 0;
+        end else if (core_reset_countdown > 0) begin
+            core_reset_countdown--;
+            if (core_reset_countdown == 0) begin
+                rst_n = 1'b1;
+            end
+        end
+    end
+
+    always @(negedge hclk) begin : FABRIC_RESET_TIMER
+        if (fabric_reset_request > 0) begin
+            hresetn = 1'b0;
+            fabric_reset_countdown = fabric_reset_request;
+            fabric_reset_request = 0;
+        end else if (fabric_reset_countdown > 0) begin
+            fabric_reset_countdown--;
+            if (fabric_reset_countdown == 0) begin
+                hresetn = 1'b1;
+            end
+        end
+    end
+
+    // OUTPUT SINK
+    always @(negedge clk) begin : SINK
+        bit [31:0] choice;
+        choice = next_sink_random();
+        if (sink_hold > 0) begin
+            sink_hold--;
+            pix_out_ready = 1'b0;
+        end else if (stall_mode[1] && choice[8:0] == 9'd0) begin
+            sink_hold = 15 + int'(choice[15:9]);
+            pix_out_ready = 1'b0;
+        end else if (stall_mode[0] && choice[18:16] == 3'd0) begin
+            pix_out_ready = 1'b0;
+        end else begin
+            pix_out_ready = 1'b1;
+        end
+    end
+
+    // CORE MONITOR
+    // Ports are sampled at the rising edge, before the design's registers update.
+    always @(posedge clk) begin : CORE_MONITOR
+        core_cycle++;
+        if (core_cycle > cycle_limit) begin
+            fail($sformatf("watchdog: run exceeded %0d core cycles", cycle_limit));
+        end
+
+        if (rst_n) begin
+            if (core_reset_edges != 0) begin
+                accept_cycle_queue.delete();
+                accept_sof_queue.delete();
+            end
+            core_reset_edges = 0;
+        end else begin
+            core_reset_edges++;
+            if (core_reset_edges > RESET_GRACE) begin
+                core_armed = 1'b1;
+            end
+        end
+
+        accepted_last_edge = 1'b0;
+        if (core_armed) begin
+            if ($isunknown(pix_in_ready) || $isunknown(pix_out_valid)) begin
+                fail($sformatf("pix_in_ready (%b) or pix_out_valid (%b) unknown at core cycle %0d",
+                               pix_in_ready, pix_out_valid, core_cycle));
+            end
+            if (core_reset_edges > RESET_GRACE && (pix_in_ready || pix_out_valid)) begin
+                fail($sformatf("pix_in_ready (%b) or pix_out_valid (%b) still high %0d cycles after rst_n fell",
+                               pix_in_ready, pix_out_valid, core_reset_edges - 1));
+            end
+
+            // output held while refused
+            if (rst_n && held_valid) begin
+                if (!pix_out_valid) begin
+                    fail($sformatf("pix_out_valid fell at core cycle %0d before beat %0d was taken",
+                                   core_cycle, expected_index));
+                end else if ({pix_out_sof, pix_out_eol, pix_out_data} !== held_beat) begin
+                    fail($sformatf("pix_out data or tags changed at core cycle %0d before beat %0d was taken",
+                                   core_cycle, expected_index));
+                end
+            end
+            held_valid = pix_out_valid && !pix_out_ready;
+            held_beat = {pix_out_sof, pix_out_eol, pix_out_data};
+
+            // input side
+            if (pix_in_valid && traffic_started) begin
+                offered_cycles++;
+            end
+            if (is_workload && rst_n && pix_in_valid && !pix_in_sof && !pix_in_ready) begin
+                fail($sformatf("pix_in_ready low at core cycle %0d while beat %0d of a line was offered in the workload",
+                               core_cycle, source_index));
+            end
+            if (pix_in_valid && pix_in_ready) begin
+                accepted_last_edge = 1'b1;
+                if (!traffic_started) begin
+                    traffic_started = 1'b1;
+                    offered_cycles = 1;
+                    traffic_start_ns = $realtime;
+                end
+                accepted_count++;
+                last_accept_cycle = core_cycle;
+                accept_cycle_queue.push_back(core_cycle);
+                accept_sof_queue.push_back(pix_in_sof);
+            end
+
+            // output side
+            if (pix_out_valid && pix_out_ready) begin
+                check_output();
+                quiet_edges = 0;
+            end else if (pix_out_valid) begin
+                quiet_edges = 0;
+            end else begin
+                quiet_edges++;
+            end
+            if (!pix_out_ready) begin
+                last_ready_low_cycle = core_cycle;
+            end
+        end
+    end
+
+    // CHECKER
+    task automatic report_mismatch(input logic [121:0] expected, input logic [121:0] seen);
+        $display("MISMATCH run %s beat %0d at core cycle %0d", run_name, expected_index, core_cycle);
+        $display("  expected sof %b eol %b data %030h", expected[121], expected[120], expected[119:0]);
+        $display("  seen     sof %b eol %b data %030h", seen[121], seen[120], seen[119:0]);
+        for (int k = 0; k < 4; k++) begin
+            if (seen[30*k +: 30] !== expected[30*k +: 30]) begin
+                $display("  pixel %0d: expected Y %0d Cb %0d Cr %0d, seen Y %0d Cb %0d Cr %0d", k,
+                         expected[30*k +: 10], expected[30*k+10 +: 10], expected[30*k+20 +: 10],
+                         seen[30*k +: 10], seen[30*k+10 +: 10], seen[30*k+20 +: 10]);
+            end
+        end
+    endtask
+
+    task automatic check_output();
+        logic [121:0] seen;
+        longint       accepted_at;
+        longint       latency;
+        bit           accepted_sof;
+        seen = {pix_out_sof, pix_out_eol, pix_out_data};
+        if (failed) begin
+            return;
+        end
+        if (expected_index >= expected_count) begin
+            $display("  seen sof %b eol %b data %030h", seen[121], seen[120], seen[119:0]);
+            fail($sformatf("output beat at core cycle %0d is beyond the %0d expected beats", core_cycle, expected_count));
+            return;
+        end
+        if (seen !== expected_beat[expected_index]) begin
+            report_mismatch(expected_beat[expected_index], seen);
+            fail($sformatf("output beat %0d differs from expected.hex", expected_index));
+            return;
+        end
+        expected_index++;
+        output_count++;
+        traffic_end_ns = $realtime;
+
+        // Discarded beats all come before an sof, so an output sof drops them from the queue.
+        if (pix_out_sof) begin
+            while (accept_sof_queue.size() > 0 && !accept_sof_queue[0]) begin
+                void'(accept_cycle_queue.pop_front());
+                void'(accept_sof_queue.pop_front());
+            end
+        end
+        if (accept_cycle_queue.size() > 0) begin
+            accepted_at = accept_cycle_queue.pop_front();
+            accepted_sof = accept_sof_queue.pop_front();
+            // The beat was put on pix_out one edge before the edge at which the sink took it.
+            latency = core_cycle - 1 - accepted_at;
+            // Unstalled: the sink was ready from acceptance on, and no earlier beat queued ahead of it.
+            // An sof beat may be held inside after it was accepted (early sof, grain generation, curve
+            // builder), so the interface counts it as stalled.
+            if (!accepted_sof && last_ready_low_cycle < accepted_at && previous_output_cycle <= accepted_at + NOMINAL_LATENCY) begin
+                unstalled_count++;
+                if (latency > longint'(latency_max)) begin
+                    latency_max = int'(latency);
+                end
+                if (latency != NOMINAL_LATENCY) begin
+                    fail($sformatf("beat %0d met no stall and took %0d cycles from input to output, not %0d",
+                                   expected_index - 1, latency, NOMINAL_LATENCY));
+                end
+            end
+        end
+        previous_output_cycle = core_cycle;
+    endtask
+
+    // FABRIC MONITOR
+    always @(posedge hclk) begin : FABRIC_MONITOR
+        if (hresetn) begin
+            fabric_reset_edges = 0;
+            if (fabric_high_edges < 1000000) begin
+                fabric_high_edges++;
+            end
+        end else begin
+            fabric_high_edges = 0;
+            fabric_reset_edges++;
+            if (fabric_reset_edges > RESET_GRACE) begin
+                fabric_armed = 1'b1;
+            end
+        end
+
+        if (fabric_armed) begin
+            if ($isunknown(hreadyout) || $isunknown(hresp) || $isunknown(irq)) begin
+                fail($sformatf("hreadyout (%b), hresp (%b) or irq (%b) unknown at %.3f ns",
+                               hreadyout, hresp, irq, $realtime));
+            end
+            if (fabric_reset_edges > RESET_GRACE && !hreadyout) begin
+                fail($sformatf("hreadyout low at %.3f ns while hresetn is low", $realtime));
+            end
+            if (fabric_reset_edges > RESET_GRACE && irq) begin
+                fail($sformatf("irq high at %.3f ns while hresetn is low", $realtime));
+            end
+        end
+
+        bus_ready = hreadyout;
+        bus_resp = hresp;
+        bus_rdata = hrdata;
+        bus_irq = irq;
+    end
+
+    // AHB-LITE MASTER
+    // Single transfers, each step at a falling edge of hclk. The monitor captures the slave outputs at the
+    // rising edge before it. A write or a plain read leaves its data phase open, so the next transfer's
+    // address phase overlaps it as on a real bus.
+    function automatic string response_name(input logic error);
+        return error ? "ERROR" : "OKAY";
+    endfunction
+
+    function automatic string access_name(input bit write);
+        return write ? "write" : "read";
+    endfunction
+
+    task automatic close_transfer(input logic wait_resp);
+        if (bus_resp && !wait_resp) begin
+            fail($sformatf("ERROR response to 0x%04h without its first cycle (hresp high, hreadyout low)",
+                           open_address));
+        end
+        if (!bus_resp && wait_resp) begin
+            fail($sformatf("hresp high in a wait state of an OKAY response to 0x%04h", open_address));
+        end
+        if (bus_resp !== open_want_error) begin
+            fail($sformatf("AHB %s of 0x%04h got %s, expected %s", access_name(open_write), open_address,
+                           response_name(bus_resp), response_name(open_want_error)));
+        end
+        if (!bus_resp && open_write && open_address == ADDR_IRQ_ENABLE) begin
+            irq_enable_shadow = open_data[3:0];
+        end
+        if (!bus_resp && !open_write && open_compare && bus_rdata !== open_data) begin
+            fail($sformatf("op %0d: read of 0x%04h returned 0x%08h, expected 0x%08h", open_op, open_address,
+                           bus_rdata, open_data));
+        end
+        last_rdata = bus_rdata;
+        last_error = bus_resp;
+        open_valid = 1'b0;
+    endtask
+
+    // Waits for the rising edge with hready high, which ends the open data phase if there is one.
+    task automatic wait_ready(input logic [15:0] address);
+        int   waits;
+        logic wait_resp;
+        waits = 0;
+        wait_resp = 1'b0;
+        forever begin
+            @(negedge hclk);
+            if (bus_ready) begin
+                break;
+            end
+            wait_resp = bus_resp;
+            waits++;
+            if (waits > AHB_WAIT_LIMIT) begin
+                fail($sformatf("AHB transfer to 0x%04h still waiting after %0d hclk cycles", address, AHB_WAIT_LIMIT));
+            end
+        end
+        if (open_valid) begin
+            close_transfer(wait_resp);
+        end
+    endtask
+
+    // Between transfers the bus stays parked on the slave with IDLE, as a decoder selecting it by address
+    // would leave it. A slave that takes an IDLE cycle for a transfer then rewrites the last register.
+    task automatic park_bus();
+        hsel = 1'b1;
+        htrans = 2'b00;
+        hwrite = 1'b1;
+    endtask
+
+    task automatic ahb_finish();
+        if (open_valid) begin
+            park_bus();
+            wait_ready(open_address);
+            hwdata = ~hwdata;
+        end
+    endtask
+
+    task automatic ahb_start(input int op, input bit write, input logic [15:0] address, input logic [31:0] data,
+                             input bit compare, input bit first_cycle);
+        bit want_error;
+        want_error = expect_error;
+        expect_error = 1'b0;
+        if (first_cycle) begin
+            ahb_finish();
+            if (hresetn) begin
+                fail($sformatf("op %0d found hresetn already high, with no fabric reset to follow", op));
+            end
+            @(posedge hresetn);
+        end else if (!open_valid) begin
+            do begin
+                @(negedge hclk);
+            end while (!(hresetn && fabric_high_edges > RESET_GRACE));
+        end
+
+        // address phase
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = address;
+        hwrite = write;
+        hsize = 3'b010;
+        wait_ready(address);
+
+        // data phase
+        park_bus();
+        hwdata = write ? data : 32'h0;
+        open_valid = 1'b1;
+        open_op = op;
+        open_write = write;
+        open_address = address;
+        open_data = data;
+        open_compare = compare;
+        open_want_error = want_error;
+    endtask
+
+    task automatic bus_read(input int op, input logic [15:0] address, output logic [31:0] data, output logic error);
+        ahb_start(op, 1'b0, address, 32'h0, 1'b0, 1'b0);
+        ahb_finish();
+        data = last_rdata;
+        error = last_error;
+    endtask
+
+    // irq may trail or lead the read data by one cycle when an event lands during the read.
+    task automatic check_irq(input logic [31:0] status);
+        logic predicted;
+        logic irq_at_read;
+        predicted = |(status[3:0] & irq_enable_shadow);
+        irq_at_read = bus_irq;
+        @(negedge hclk);
+        if (irq_at_read !== predicted && bus_irq !== predicted) begin
+            fail($sformatf("irq is %b after STATUS read 0x%08h with IRQ_ENABLE 0x%h, expected %b",
+                           irq_at_read, status, irq_enable_shadow, predicted));
+        end
+    endtask
+
+    // MEMORY FAULTS
+    // Macro numbers follow the bit order of BIST_FAIL.
+    function automatic string macro_suffix(input int number);
+        int lane;
+        int bank;
+        if (number < 3) begin
+            return $sformatf("dut.u_frame_store.macro[%0d].u_sram.u_macro", number);
+        end else if (number < 5) begin
+            return $sformatf("dut.u_histogram.bank[%0d].u_regfile.u_macro", number - 3);
+        end else if (number < 7) begin
+            return $sformatf("dut.u_grain.gauss_bank[%0d].u_ram.u_macro", number - 5);
+        end else if (number < 11) begin
+            return $sformatf("dut.u_grain.template_bank[%0d].u_ram.u_macro", number - 7);
+        end
+        lane = (number - 11) / 4;
+        bank = (number - 11) % 4;
+        return $sformatf("dut.u_lane%0d.u_banks.gen_bank[%0d].u_sram.u_macro", lane, bank);
+    endfunction
+
+    task automatic inject_fault(input logic [15:0] macro, input logic [31:0] data);
+        if (macro > 26) begin
+            fail($sformatf("op 08 names macro %0d, beyond the 27 macros", macro));
+            return;
+        end
+        sram_fault_pkg::instance_suffix = macro_suffix(int'(macro));
+        sram_fault_pkg::address = int'(data[15:1]);
+        sram_fault_pkg::bit_index = int'(data[31:16]);
+        sram_fault_pkg::stuck_value = data[0];
+        sram_fault_pkg::enable = 1'b1;
+        $display("run %s: bit %0d of word %0d in %s stuck at %0d", run_name, data[31:16], data[15:1],
+                 sram_fault_pkg::instance_suffix, data[0]);
+    endtask
+
+    // OPS
+    task automatic run_op(input int index);
+        logic [7:0]  code;
+        logic [15:0] address;
+        logic [31:0] data;
+        logic [31:0] value;
+        logic        error;
+        int          polls;
+        code = op_word[index][63:56];
+        address = op_word[index][47:32];
+        data = op_word[index][31:0];
+        if (!(code inside {8'h01, 8'h02, 8'h03, 8'h07, 8'h09, 8'h0B})) begin
+            ahb_finish();
+        end
+        case (code)
+            8'h01: begin
+                ahb_start(index, 1'b1, address, data, 1'b0, 1'b0);
+            end
+            8'h02: begin
+                if (address == ADDR_STATUS) begin
+                    bus_read(index, address, value, error);
+                    if (!error && value !== data) begin
+                        fail($sformatf("op %0d: read of 0x%04h returned 0x%08h, expected 0x%08h", index, address,
+                                       value, data));
+                    end
+                    if (!error) begin
+                        check_irq(value);
+                    end
+                end else begin
+                    ahb_start(index, 1'b0, address, data, 1'b1, 1'b0);
+                end
+            end
+            8'h03: begin
+                polls = 0;
+                do begin
+                    bus_read(index, ADDR_COMMAND, value, error);
+                    polls++;
+                    if (polls > POLL_LIMIT) begin
+                        fail($sformatf("op %0d: COMMAND still reads 0x%08h after %0d polls", index, value, POLL_LIMIT));
+                    end
+                end while (error || value[2:0] !== 3'b000);
+            end
+            8'h04: begin
+                core_reset_request = (data == 0) ? 1 : int'(data);
+                wait (core_reset_request == 0);
+            end
+            8'h05: begin
+                irq_enable_shadow = 4'h0;
+                fabric_reset_request = (data == 0) ? 1 : int'(data);
+                wait (fabric_reset_request == 0);
+            end
+            8'h06: begin
+                repeat (data) @(negedge clk);
+            end
+            8'h07: begin
+                polls = 0;
+                do begin
+                    bus_read(index, ADDR_STATUS, value, error);
+                    if (!error) begin
+                        check_irq(value);
+                    end
+                    polls++;
+                    if (polls > POLL_LIMIT) begin
+                        fail($sformatf("op %0d: STATUS still reads 0x%08h after %0d polls, waiting for 0x%08h",
+                                       index, value, POLL_LIMIT, data));
+                    end
+                end while (error || (value & data) !== data);
+            end
+            8'h08: begin
+                inject_fault(address, data);
+            end
+            8'h09: begin
+                expect_error = 1'b1;
+            end
+            8'h0A: begin
+                // Outputs may still leave for RESET_GRACE edges after rst_n falls.
+                wait (rst_n || core_reset_edges > RESET_GRACE);
+                if (expected_index > int'(data)) begin
+                    fail($sformatf("op %0d: %0d beats were output before the reset, past the next segment at %0d",
+                                   index, expected_index, data));
+                end
+                if (int'(data) > expected_count) begin
+                    fail($sformatf("op %0d: segment start %0d is beyond expected.hex", index, data));
+                end
+                expected_index = int'(data);
+            end
+            8'h0B: begin
+                ahb_start(index, 1'b1, address, data, 1'b0, 1'b1);
+            end
+            8'h0C: begin
+                wait (quiet_edges >= DRAIN_QUIET && core_cycle - last_accept_cycle >= DRAIN_QUIET);
+            end
+            default: begin
+                fail($sformatf("op %0d has unknown code 0x%02h", index, code));
+            end
+        endcase
+    endtask
+
+    function automatic int op_when(input int index);
+        return int'(op_word[index][95:64]);
+    endfunction
+
+    task automatic run_ops_before(input int beat);
+        bit ran;
+        ran = 1'b0;
+        while (op_index < op_count && op_when(op_index) <= beat) begin
+            if (op_when(op_index) < beat) begin
+                fail($sformatf("ops.hex: op %0d is due before beat %0d, after an op due at beat %0d",
+                               op_index, op_when(op_index), beat));
+            end
+            run_op(op_index);
+            op_index++;
+            ran = 1'b1;
+        end
+        if (ran) begin
+            ahb_finish();
+            @(negedge clk);
+        end
+    endtask
+
+    // PIXEL SOURCE
+    // The source drives at falling edges of clk and learns of an acceptance from the monitor.
+    task automatic drive_idle();
+        bit [31:0] junk;
+        pix_in_valid = 1'b0;
+        if (!is_workload) begin
+            junk = next_source_random();
+            pix_in_data = {4{junk[29:0]}};
+            pix_in_sof = junk[30];
+            pix_in_eol = junk[31];
+        end
+    endtask
+
+    task automatic offer_beat(input int index);
+        longint    offered_at;
+        bit [31:0] choice;
+        pix_in_data = source_beat[index][119:0];
+        pix_in_eol = source_beat[index][120];
+        pix_in_sof = source_beat[index][121];
+        pix_in_valid = 1'b1;
+        offered_at = core_cycle;
+        forever begin
+            @(negedge clk);
+            if (accepted_last_edge) begin
+                break;
+            end
+            if (core_cycle - offered_at > BEAT_TIMEOUT) begin
+                fail($sformatf("input beat %0d offered for %0d core cycles and not accepted", index, BEAT_TIMEOUT));
+            end
+            // Withdraw the offer now and then: valid may fall without a transfer.
+            choice = next_source_random();
+            if (gap_mode && choice[3:0] == 4'd0) begin
+                drive_idle();
+                @(negedge clk);
+                pix_in_data = source_beat[index][119:0];
+                pix_in_eol = source_beat[index][120];
+                pix_in_sof = source_beat[index][121];
+                pix_in_valid = 1'b1;
+            end
+        end
+    endtask
+
+    task automatic run_source();
+        bit [31:0] choice;
+        int        idle;
+        wait (rst_n && hresetn);
+        @(negedge clk);
+        for (source_index = 0; source_index < source_count; source_index++) begin
+            if (source_index > 0 && source_beat[source_index - 1][120]) begin
+                idle = source_beat[source_index][121] ? vblank_cycles : hblank_cycles;
+                repeat (idle) @(negedge clk);
+            end
+            run_ops_before(source_index);
+            if (gap_mode && source_index > 0 && !source_beat[source_index - 1][120]) begin
+                choice = next_source_random();
+                if (choice[2:0] == 3'd0) begin
+                    repeat (1 + int'(choice[5:4])) @(negedge clk);
+                end
+            end
+            offer_beat(source_index);
+            drive_idle();
+        end
+        run_ops_before(source_count);
+        if (op_index != op_count) begin
+            fail($sformatf("ops.hex: op %0d is due at beat %0d, after the last of %0d beats",
+                           op_index, op_when(op_index), source_count));
+        end
+    endtask
+
+    // END OF RUN
+    task automatic finish_run();
+        longint started;
+        real    throughput;
+        wait (rst_n && hresetn && core_reset_countdown == 0 && fabric_reset_countdown == 0);
+        started = core_cycle;
+        while (!(expected_index == expected_count && quiet_edges >= DRAIN_QUIET
+                 && core_cycle - last_accept_cycle >= DRAIN_QUIET)) begin
+            @(negedge clk);
+            if (quiet_edges > OUTPUT_GAP_LIMIT || core_cycle - started > BEAT_TIMEOUT) begin
+                fail($sformatf("output stopped at beat %0d of %0d expected", expected_index, expected_count));
+            end
+        end
+
+        if (failed) begin
+            return;
+        end
+        $display("run %s: %0d beats offered, %0d accepted, %0d output, %0d ops, %0d core cycles",
+                 run_name, source_count, accepted_count, output_count, op_count, core_cycle);
+        $display("FIGURE cycles %0d", core_cycle);
+        if (is_workload) begin
+            if (offered_cycles == 0 || unstalled_count == 0) begin
+                fail("the workload accepted no beat or output none without a stall, so its figures cannot be formed");
+                return;
+            end
+            throughput = 4.0 * real'(accepted_count) / real'(offered_cycles) / clk_period_ns;
+            $display("run %s: %0d beats accepted in %0d cycles with a beat offered, %0d unstalled beats timed",
+                     run_name, accepted_count, offered_cycles, unstalled_count);
+            $display("FIGURE gpixels_per_s %.4f", throughput);
+            $display("FIGURE latency_cycles %0d", latency_max);
+            $display("FIGURE traffic_start_ns %.1f", traffic_start_ns);
+            $display("FIGURE traffic_end_ns %.1f", traffic_end_ns);
+        end
+        $display("BENCH PASS");
+        $finish;
+    endtask
+
+endmodule
