@@ -212,8 +212,8 @@ These registers are read and written freely. They reach the core only through a 
 address                  name                   reset         fields
 =======================  =====================  ============  ======================================================
 0x0040                   ``TILE_SIZE``          480, 480      ``[9:0]`` TILE_W in pixels (a multiple of 8), ``[25:16]`` TILE_H in lines (even)
-0x0044                   ``INC_X``              2185          ``[W+9:0]`` horizontal fraction step a pixel, ``ceil(2^(W+10) / TILE_W)``
-0x0048                   ``INC_Y``              2185          ``[W+9:0]`` vertical fraction step a line, ``ceil(2^(W+10) / TILE_H)``
+0x0044                   ``INC_X``              4370          ``[W+9:0]`` horizontal fraction step a pixel, ``ceil(2^(W+10) / TILE_W)``
+0x0048                   ``INC_Y``              4370          ``[W+9:0]`` vertical fraction step a line, ``ceil(2^(W+10) / TILE_H)``
 0x004C                   ``CLIP_LIMIT``         0xFFFF        ``[15:0]`` histogram clip limit a bin
 0x0050                   ``GRAIN_APPLY``        0             ``[0]`` add grain to frames that have a valid template
 0x0054                   ``LUMA_CLIP``          0, 1023       ``[9:0]`` low, ``[25:16]`` high
@@ -228,7 +228,7 @@ address                  name                   reset         fields
 0x0180 + 4i, i < 24      ``AR_COEFF[i]``        0             ``[7:0]`` signed coefficient, AV1 order
 =======================  =====================  ============  ======================================================
 
-The reset values of ``INC_X`` and ``INC_Y`` are those for ``W`` = 10.
+The reset values of ``INC_X`` and ``INC_Y`` are those for 480-pixel tiles at ``W`` = 11.
 
 Gaussian table
 ~~~~~~~~~~~~~~

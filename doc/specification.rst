@@ -9,7 +9,7 @@ the next frame. The SoC carries two copies, one per video plane.
 
 This document is the specification from which the RTL, the reference model (``model/``) and the testbench are
 written. Ports and registers are in the interface document. Every formula below is exact: the model and the
-RTL must agree bit for bit. ``W`` is ``WEIGHT_BITS``, 10 in this release (see Sizing).
+RTL must agree bit for bit. ``W`` is ``WEIGHT_BITS``, 11 in this release (see Sizing).
 Integer division ``/`` truncates, ``>>`` is an arithmetic shift (it rounds toward minus infinity on signed
 values), and ``clamp(x, lo, hi) = min(max(x, lo), hi)``.
 
@@ -293,8 +293,9 @@ macro ``w & 3`` at address ``w >> 2``. Gaussian entry ``i`` is in macro ``i >> 1
 (bits ``16f + 11`` down to ``16f``).
 
 The generator starts after the ``eol`` of the last line of the frame in which its command arrived (or at once when
-no frame is in progress, or while an early ``sof`` is held) and finishes within 40,000 cycles. This bound is the
-minimum vertical blanking that the block needs when grain is on.
+no frame is in progress, or while an early ``sof`` is held) and finishes within 30,000 cycles (29,519 at lag 1 to 3
+with no table access meanwhile, 5,999 at lag 0), which the plan's bound of 40,000 allows. This bound is the minimum
+vertical blanking that the block needs when grain is on.
 At ``sof`` the last completed template and its seed become the frame's, and the frame has grain when
 GRAIN_APPLY is set and a valid template exists. Reset and MBIST make the template invalid.
 
@@ -334,8 +335,8 @@ MBIST
 -----
 
 The MBIST controller runs March C- (``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``) on each
-of the 11 top macros, with an all-zero and an all-one background, and starts the engine of each lane, which tests its
-four banks the same way at the same time. A mismatch sets the macro's fail bit. It starts between frames, and the
+of the 11 top macros with a solid data pattern (its elements write and read both values of every bit), about
+24,500 cycles, and starts the engine of each lane, which tests its four banks the same way at the same time. A mismatch sets the macro's fail bit. It starts between frames, and the
 sequence after it is given in the interface document.
 
 Scan

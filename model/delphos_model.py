@@ -25,8 +25,8 @@ AHB_GAUSSIAN = (16, 40, 28)
 TRANSFER_END = (12, 30, 20)
 BROADCAST = (41, 60, 45)
 POLL_RETURN = (4, 40, 24)
-GENERATION = (0, 40000, 40000)
-MBIST = (0, 60000, 49000)
+GENERATION = (0, 30000, 30000)
+MBIST = (0, 30000, 25000)
 AFTER_MBIST = (640, 1500, 800)
 RESET_SEQUENCE = (400, 2000, 800)
 OUTPUT_LATENCY = (22, 60, 22)
@@ -180,7 +180,7 @@ class Pending:
 
 class DelphosModel:
 
-    def __init__(self, params, weight_bits=10, builder_row_cycles=BUILDER_ROW_CYCLES):
+    def __init__(self, params, weight_bits=11, builder_row_cycles=BUILDER_ROW_CYCLES):
         self.weight_bits = weight_bits
         self.builder_row_cycles = builder_row_cycles
         self.hblank = params[cf.PARAM_HBLANK]

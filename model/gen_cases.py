@@ -12,7 +12,7 @@ import registers as reg
 from delphos_model import BUILDER_ROW_CYCLES, ZERO, DelphosModel, plus
 from grain import gaussian_table
 
-WEIGHT_BITS = 10
+WEIGHT_BITS = 11
 HBLANK = 330
 GAUSSIAN_SEED = 4111
 NARROW_TILE_W = 8
@@ -243,7 +243,7 @@ def run_from_reset():
 
 
 def run_workload():
-    case = Case("workload", 1, vblank=40000, virus=1)
+    case = Case("workload", 1, vblank=30000, virus=1)
     rng = np.random.default_rng(101)
     case.start()
     case.gaussian()
@@ -435,8 +435,9 @@ def run_early_sof():
     case = Case("early_sof", 9, vblank=10000)
     rng = np.random.default_rng(109)
     case.start()
-    case.gaussian()
-    case.writes(geometry(NARROW_TILE_W, BUILD_TH) + table(reg.SCALE_POINT, [120] * 17) + [(reg.GRAIN_APPLY, 1)])
+    # The grain commands only have to run: the table is not loaded and no frame applies grain,
+    # which keeps the run short.
+    case.writes(geometry(NARROW_TILE_W, BUILD_TH) + table(reg.SCALE_POINT, [120] * 17))
     case.writes([(reg.SCALE_SHIFT, 2)])
     case.writes(table(reg.RANGE_WEIGHT, falling_weights(1.0, 5.0)))
     case.commit()

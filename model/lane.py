@@ -106,8 +106,8 @@ def lane_pixel(pixel, banks, config, weight_bits):
     else:
         numerator <<= -shift
         slope_sum <<= -shift
-    luma12 = min((numerator * inverse) >> 35, 4095)
-    slope_blend = min((slope_sum * inverse) >> 35, 4095)
+    luma12 = min((numerator * inverse + (1 << 34)) >> 35, 4095)
+    slope_blend = min((slope_sum * inverse + (1 << 34)) >> 35, 4095)
     luma10 = min((luma12 + 2) >> 2, 1023)
 
     if luma < max(config["ratio_floor"], 1):
@@ -197,8 +197,8 @@ def lane_array(pixels, banks, config, weight_bits, coverage=None):
     left = np.clip(-shift, 0, None)
     numerator = (numerator >> right) << left
     slope_sum = (slope_sum >> right) << left
-    luma12 = np.minimum((numerator * inverse) >> 35, 4095)
-    slope_blend = np.minimum((slope_sum * inverse) >> 35, 4095)
+    luma12 = np.minimum((numerator * inverse + (np.int64(1) << 34)) >> 35, 4095)
+    slope_blend = np.minimum((slope_sum * inverse + (np.int64(1) << 34)) >> 35, 4095)
     luma10 = np.minimum((luma12 + 2) >> 2, 1023)
 
     below = luma < max(config["ratio_floor"], 1)

@@ -133,8 +133,8 @@ def test_floor_holds_the_weight_sum():
     luma, _, _ = lane_array(pixels, banks, config(range_weight=[0] * 16, range_floor=0), 10, coverage)
     assert coverage["weight sum equal to floor times spatial sum"] == 1
     assert coverage["one tile carries all weight"] == 1
-    # v = 100 + (10 * 8 >> 5) = 102; S = 1024, so N << 5 times r1 = 1048512 gives y12 = 101 and y10 = 25
-    assert luma[0] == ((102 * 1048512) >> 20) + 2 >> 2 == 25
+    # v = 100 + (10 * 8 >> 5) = 102; S = 1024, so N << 5 times r1 = 1048512, rounded, gives y12 = 102 and y10 = 26
+    assert luma[0] == ((102 * 1048512 + (1 << 19)) >> 20) + 2 >> 2 == 26
 
 
 # POSITIONS

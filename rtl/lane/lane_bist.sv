@@ -15,9 +15,8 @@ module lane_bist (
 
     // MARCH SEQUENCER
     // Elements of March C-: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0).
-    // Data 0 is the background bit, run once with all zeros and once with all ones.
+    // A solid data pattern: the elements write and read both values of every bit.
     logic       running;
-    logic       background;
     logic [2:0] element;
     logic       second;
     logic [7:0] address;
@@ -32,12 +31,12 @@ module lane_bist (
 
     assign single          = element == 3'd0 || element == 3'd5;
     assign op_read         = element != 3'd0 && !second;
-    assign op_value        = background ^ (op_read ? (element == 3'd2 || element == 3'd4)
-                                                   : (element == 3'd1 || element == 3'd3));
+    assign op_value        = op_read ? (element == 3'd2 || element == 3'd4)
+                                     : (element == 3'd1 || element == 3'd3);
     assign descending      = element == 3'd3 || element == 3'd4;
     assign next_descending = element == 3'd2 || element == 3'd3;
     assign address_end     = descending ? address == 8'd0 : address == 8'd255;
-    assign sequence_end    = (single || second) && address_end && element == 3'd5 && background;
+    assign sequence_end    = (single || second) && address_end && element == 3'd5;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -45,7 +44,6 @@ module lane_bist (
             active      <= 1'b0;
             done        <= 1'b0;
             drain_count <= 2'd0;
-            background  <= 1'b0;
             element     <= 3'd0;
             second      <= 1'b0;
             address     <= 8'd0;
@@ -54,7 +52,6 @@ module lane_bist (
             active      <= 1'b1;
             done        <= 1'b0;
             drain_count <= 2'd0;
-            background  <= 1'b0;
             element     <= 3'd0;
             second      <= 1'b0;
             address     <= 8'd0;
@@ -72,9 +69,8 @@ module lane_bist (
                     element <= element + 3'd1;
                     address <= next_descending ? 8'd255 : 8'd0;
                 end else begin
-                    element    <= 3'd0;
-                    address    <= 8'd0;
-                    background <= !background;
+                    element <= 3'd0;
+                    address <= 8'd0;
                 end
             end
         end else if (active) begin

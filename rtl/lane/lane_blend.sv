@@ -1,6 +1,6 @@
 // Curve evaluation, range and spatial weights, and the weighted sums of the four tiles.
 module lane_blend #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic [7:1]                     stage_clk,
     input  logic [WEIGHT_BITS-1:0]         fx_s0,

@@ -1,6 +1,6 @@
 // Reciprocal of the weight sum and normalization of the blended luma and slope.
 module lane_normalize #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic [13:6]                stage_clk,
     input  logic [2*WEIGHT_BITS-1:0]   weight_sum_s5,

@@ -1,6 +1,6 @@
 // Pending and active copies of the lane configuration entries.
 module lane_settings #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic                         clk,
     input  logic                         rst_n,

@@ -1,6 +1,6 @@
 // Lane partition: local tone mapping, chroma scaling and grain for one pixel of every beat.
 module tmo_lane #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic                   clk,
     input  logic                   rst_n,

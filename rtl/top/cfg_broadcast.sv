@@ -1,6 +1,6 @@
 // Sends the 41 lane configuration entries of the pending image, one a cycle.
 module cfg_broadcast #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic                         clk,
     input  logic                         rst_n,

@@ -1,6 +1,6 @@
 // Register interface, settings and status crossings, and memory test of the top.
 module control_unit #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic                   clk,
     input  logic                   rst_n,              // core reset, synchronized

@@ -41,7 +41,7 @@ module delphos_tmo (
     output logic [10:0]   scan_out
 );
 
-    localparam int W = 10;  // WEIGHT_BITS, the lanes' default
+    localparam int W = 11;  // WEIGHT_BITS, the lanes' default
 
     // RESETS
     logic                   core_rst_n;

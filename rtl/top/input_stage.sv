@@ -1,6 +1,6 @@
 // Pixel input register, raster position, tile fractions and the spine registers that feed the lanes.
 module input_stage #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic                             clk,
     input  logic                             rst_n,

@@ -126,9 +126,8 @@ module mbist_ctrl (
 
     // MARCH SEQUENCER
     // Elements of March C-: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0).
-    // Data 0 is the background bit, run once with all zeros and once with all ones.
+    // A solid data pattern: the elements write and read both values of every bit.
     logic [1:0]  group;
-    logic        background;
     logic [2:0]  element;
     logic        second;           // second operation of a two-operation element
     logic [10:0] address;
@@ -152,24 +151,22 @@ module mbist_ctrl (
     assign run_start       = state == STARTING && state_next == RUN;
     assign single          = element == 3'd0 || element == 3'd5;
     assign op_read         = element != 3'd0 && !second;
-    assign op_value        = background ^ (op_read ? (element == 3'd2 || element == 3'd4)
-                                                   : (element == 3'd1 || element == 3'd3));
+    assign op_value        = op_read ? (element == 3'd2 || element == 3'd4)
+                                     : (element == 3'd1 || element == 3'd3);
     assign descending      = element == 3'd3 || element == 3'd4;
     assign next_descending = element == 3'd2 || element == 3'd3;
     assign address_end     = descending ? address == 11'd0 : address == address_max;
     assign sequence_end    = state == RUN && (single || second) && address_end && element == 3'd5
-                             && background && group == 2'd2;
+                             && group == 2'd2;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             group      <= 2'd0;
-            background <= 1'b0;
             element    <= 3'd0;
             second     <= 1'b0;
             address    <= 11'd0;
         end else if (run_start) begin
             group      <= 2'd0;
-            background <= 1'b0;
             element    <= 3'd0;
             second     <= 1'b0;
             address    <= 11'd0;
@@ -184,12 +181,9 @@ module mbist_ctrl (
                     element <= element + 3'd1;
                     address <= next_descending ? address_max : 11'd0;
                 end else begin
-                    element    <= 3'd0;
-                    address    <= 11'd0;
-                    background <= !background;
-                    if (background) begin
-                        group <= group + 2'd1;
-                    end
+                    element <= 3'd0;
+                    address <= 11'd0;
+                    group   <= group + 2'd1;
                 end
             end
         end

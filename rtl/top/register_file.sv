@@ -1,6 +1,6 @@
 // Control, status and settings registers of the AHB slave, on hclk.
 module register_file #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic                         hclk,
     input  logic                         hrst_n,

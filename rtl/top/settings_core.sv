@@ -1,6 +1,6 @@
 // Core side of the settings transfer: pending image, lane broadcast, switch and replay, grain command.
 module settings_core #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic                         clk,
     input  logic                         rst_n,

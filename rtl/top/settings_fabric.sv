@@ -1,6 +1,6 @@
 // Fabric side of the settings transfer: committed image, request and acknowledge, replay.
 module settings_fabric #(
-    parameter int WEIGHT_BITS = 10
+    parameter int WEIGHT_BITS = 11
 ) (
     input  logic                         hclk,
     input  logic                         hrst_n,

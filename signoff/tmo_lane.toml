@@ -1,0 +1,45 @@
+include = "signoff/tmo_lane.limits.toml"
+design = "designs/tmo_lane.json"
+
+[files]
+synth = "build/tmo_lane/synth.v"
+def = "build/tmo_lane/3_3_repair.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmo_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmo_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/sram/fakeram7_256x34.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# The lane keeps 40% of the period on each side of its registered pins.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# The bench runs the lane inside the top, whose macros need only their models here.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/sram/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/sram/fakeregfile_128x64.sv"]
