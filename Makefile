@@ -8,6 +8,9 @@ export ROOT BUILD
 .PHONY: all ci signoff help
 all: help
 
+ci:
+	bash scripts/ci.sh
+
 help:
 	@echo "make ci        what CI runs (see README)"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and the project's checks"

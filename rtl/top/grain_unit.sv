@@ -148,7 +148,11 @@ module grain_unit (
 
     always_comb begin
         merged_word = access_word;
-        merged_word[16 * access_index[1:0] +: 16] = {4'd0, access_value};
+        for (int field = 0; field < 4; field++) begin
+            if (access_index[1:0] == 2'(field)) begin
+                merged_word[16*field +: 16] = {4'd0, access_value};
+            end
+        end
     end
 
     always_ff @(posedge clk) begin

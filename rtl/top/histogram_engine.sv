@@ -338,9 +338,15 @@ module histogram_engine (
     assign count_old = count_base[16*count_field_q +: 16];
     assign count_new = count_old == 16'hFFFF ? count_old : count_old + 16'd1;
 
+    // One constant slice a field: a part-select at a variable offset is read back wrongly from the
+    // netlist form that the mutation check simulates.
     always_comb begin
         count_updated = count_base;
-        count_updated[16*count_field_q +: 16] = count_new;
+        for (int field = 0; field < 4; field++) begin
+            if (count_field_q == 2'(field)) begin
+                count_updated[16*field +: 16] = count_new;
+            end
+        end
     end
 
     // store: write back

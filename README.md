@@ -1,0 +1,59 @@
+# Delphos-TMO
+
+Delphos-TMO is the HDR-to-SDR tone mapper of an 8K TV decoder SoC. It takes four 10-bit PQ YCbCr 4:4:4 pixels a
+cycle at 1.0 GHz, maps each through a bilinear, range-weighted blend of four local tone curves built from the
+previous frame's tile histograms, scales chroma by the luma ratio, and adds AV1 luma film grain. It is built in
+ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partitions (`tmo_lane`, 4 SRAMs each).
+
+![Placed top level](runs/pictures/delphos_tmo_placed_small.png)
+
+## Status
+
+The design is **not signed off**. The RTL is complete at full size and passes the top-level testbench; both levels
+are synthesized, floorplanned and globally placed. Clock trees, routing, GDS and the full sign-off run are open.
+The figures below come from commit `FIGURES_COMMIT`; the runs behind them are recorded in `runs/`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| Throughput, workload at minimum blanking | 4.0 Gpixel/s | 4.0000 Gpixel/s | bench `workload` |
+| Latency with no stall | 24 cycles | 22 cycles | bench `workload` |
+| Top-level testbench | every run passes | 11 of 11 | `signoff --only bench`, `runs/2026-12-21-bench.rst` |
+| Setup at SS, placed lane (ideal clocks) | 0 ps (issue gate -50 ps) | LANE_WNS ps | `runs/2026-12-21-lane-placement.rst` |
+| Setup at SS, placed top (ideal clocks) | 0 ps (issue gate -50 ps) | TOP_WNS ps | `runs/2026-12-21-top-placement.rst` |
+| Lane utilization | 56% | LANE_UTIL | `runs/2026-12-21-lane-placement.rst` |
+| SLVT share of cells | 35% | lane LANE_SLVT, top TOP_SLVT | placement reports |
+| Lane equivalence, placed netlist to RTL | proven | equivalent | `make eqcheck-lane` |
+| Hold, routing, DRC, LVS, IR drop (3% at 1.25 x virus power) | | not run yet | |
+
+What is open stands in `signoff/pending` and `tb/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog: `lib/` wrappers (SRAMs, clock gate, synchronizers), `lane/`, `top/` |
+| `models/` | simulation models of the SRAM macros and the clock-gate cell |
+| `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
+| `tb/` | top-level self-checking testbench |
+| `tests/` | generated cases (`cases/`) and unit testbenches (`unit/`) |
+| `constraints/` | SDC by level and mode |
+| `flow/` | layout stages (floorplan, pins, macros, grid, scan, placement) and their Python helpers |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `doc/` | specification, interface, floorplan, verification and design review |
+| `runs/` | run table, run records, pictures and report excerpts |
+
+## Running
+
+The test command, which CI runs, is
+
+    make ci
+
+It checks the model and regenerates the cases, runs the sign-off command on the top's lock, design, bench and
+mutants, takes the lane through global placement with its floorplan check and equivalence proof, and runs the early
+sign-off checks of both levels. Other targets: `make place-lane`, `make place-top`, `make cases`, `make check-model`,
+`bash scripts/run_bench.sh [RUN...]`.
+
+The project needs the machine's `signoff` command, the open tools OpenROAD, Verilator, Yosys and KLayout, the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the four tools named in `tools/README.rst`, which says
+which tool runs each step. `build/` holds every generated file and can be deleted.
