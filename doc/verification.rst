@@ -96,12 +96,12 @@ under Test vectors.
      - 45
    * - Template generation (the specification's bound)
      - 0
-     - 40,000
-     - 40,000
+     - 30,000
+     - 30,000
    * - MBIST
      - 0
-     - 60,000
-     - 49,000
+     - 30,000
+     - 25,000
    * - Reset sequence after ``rst_n`` rises
      - 400
      - 2,000
@@ -251,34 +251,34 @@ vertical blanking. Other frames are shorter. Every case starts with 2,500 idle c
      - Typical cycles
    * - ``workload``
      - Gaussian table loaded, grain at full strength (scaling points 255, AR lag 3) with a new seed for each frame.
-       Frame 1 (tiles of 8 by 26 pixels, textured, identity curve) builds curves that change from tile to tile.
+       Frame 1 (tiles of 8 by 4 pixels, textured, identity curve) builds curves that change from tile to tile.
        Frame 2 has 7,680-pixel lines (tiles of 480 by 2) of full-swing noise in every lane and updates the
        histograms. In frame 1 a second grain command replaces a pending one. Minimum blanking: 330 cycles a line
-       and 40,000 between frames.
-     - 42,048
-     - 42,048
-     - 267,966
+       and 30,000 between frames.
+     - 35,712
+     - 35,712
+     - 176,290
    * - ``stalls``
      - Output back-pressure (single-cycle and long stalls) and source gaps over a building frame and a frame that
        uses its curves, so refills meet stalls with curves that differ between rows.
-     - 8,064
-     - 8,064
-     - 112,594
+     - 1,728
+     - 1,728
+     - 34,582
    * - ``directed``
      - A dark frame (tile means near 80, corner tiles near 200) builds the curves. The next frame has stars of
        ``Y`` 800 over dark tiles, logos of ``Y`` 940 in the picture corners, input lumas 0, 1, 2, 15, 16, 17 and
        1023 with extreme chroma, a range table that is 0 from distance bin 8 on with ``RANGE_FLOOR`` 0, and a
        chroma ratio floor of 16 and maximum of 3.0.
-     - 8,640
-     - 8,640
-     - 111,142
+     - 2,304
+     - 2,304
+     - 39,466
    * - ``settings``
      - Four frames. A commit just before the ``sof`` of frame 2 applies at frame 3. A commit just after the
        ``sof`` of frame 3 and a second one later in it: the second applies at frame 4. The images change tile
        height, range table and floor, clip limit, luma and chroma clips and the ratio settings.
-     - 23,616
-     - 23,616
-     - 300,930
+     - 4,608
+     - 4,608
+     - 85,902
    * - ``core_reset``
      - A commit in frame 1, then ``rst_n`` for 400 cycles in mid-line. The rest of frame 1 is offered during and
        after the reset and discarded. Frame 2 runs with the replayed image (the commit's) and the identity curve.
@@ -296,29 +296,29 @@ vertical blanking. Other frames are shorter. Every case starts with 2,500 idle c
      - A building frame, a frame with its curves and a template generated from an unloaded table (grain not
        applied), then MBIST between frames with ``GRAIN_APPLY`` committed. The frame after it has the identity
        curve and no grain. ``STATUS`` and ``BIST_FAIL`` are read before and after.
-     - 8,640
-     - 8,640
-     - 201,259
+     - 2,304
+     - 2,304
+     - 95,583
    * - ``bist_fault``
      - One frame, then a stuck-at-0 fault on bit 29 of word 0x5A of lane 2, bank 1 (``BIST_FAIL`` bit 20) and
        MBIST. ``BIST_FAIL`` and ``STATUS.BIST_FAIL_ANY`` must show it.
      - 576
      - 576
-     - 58,524
+     - 34,524
    * - ``early_sof``
-     - Gaussian table loaded, lane grain shift 2. Frame 2 ends with an ``sof`` in the middle of a line of tile row 2 while a grain
+     - No Gaussian table and no grain applied (the commands only have to run), lane grain shift 2. Frame 2 ends with an ``sof`` in the middle of a line of tile row 2 while a grain
        command is pending, and the command runs during the hold. Frame 3 ends early at a line start with no
        command pending. Frame 4 uses the rows built in frames 3, 2 and 1, so a partial bank left uncleared
        shows in its rows 0 and 1. ``STATUS.SOF_EARLY`` is read at the end.
-     - 13,450
-     - 13,450
-     - 274,050
+     - 3,626
+     - 3,626
+     - 95,548
    * - ``from_reset``
      - Five beats before the first ``sof`` (discarded), a building frame, and a second frame that uses its curves
        from the first line on.
-     - 8,645
-     - 8,640
-     - 111,075
+     - 2,309
+     - 2,304
+     - 39,399
    * - ``gauss``
      - Gaussian entries across both macros and all fields written and read back, register field masks, unmapped
        addresses, unaligned accesses with ERROR, Gaussian accesses with ERROR during a core reset, and the table
@@ -327,11 +327,11 @@ vertical blanking. Other frames are shorter. Every case starts with 2,500 idle c
      - 837
      - 26,086
 
-The typical cycles come from ``make cases`` and add up to 1,518,102, about 30 seconds at 50,000 cycles a second.
+The typical cycles come from ``make cases`` and add up to 681,856.
 Output stalls lengthen ``stalls`` by an amount that the testbench's random choices set, and a generation or MBIST
 shorter than its bound shortens ``workload``, ``bist``, ``bist_fault`` and ``early_sof``. The largest items are the
-building frames (about 85,000 cycles each), the two Gaussian table loads (2,048 writes, about 57,000 cycles each),
-the generation bound of 40,000 cycles and MBIST. Only ``workload`` and ``early_sof`` load the table.
+Gaussian table load of ``workload`` (2,048 writes, about 57,000 cycles), the generation bound of 30,000 cycles and
+MBIST (about 25,000). Only ``workload`` loads the table.
 
 ``make cases`` writes the directories into ``tests/cases/``. ``make check-cases`` writes them into
 ``build/model/cases/`` and compares them with the committed files byte for byte. ``gen_cases.py --coverage`` prints

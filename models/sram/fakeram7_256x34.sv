@@ -10,34 +10,27 @@ module fakeram7_256x34 (
 
     logic [33:0] mem [0:255];
     string       path;
-    logic        faulty;
 
     initial begin
         path = $sformatf("%m");
     end
 
-    always_comb begin
-        faulty = sram_fault_pkg::enable
+    // The name is compared only while a fault is armed, which keeps the model fast.
+    function automatic logic [33:0] read_word(input logic [7:0] address);
+        read_word = mem[address];
+        if (sram_fault_pkg::enable && address == sram_fault_pkg::address[7:0]
             && path.len() >= sram_fault_pkg::instance_suffix.len()
-            && path.substr(path.len() - sram_fault_pkg::instance_suffix.len(), path.len() - 1) == sram_fault_pkg::instance_suffix;
-    end
-
-    logic [33:0] read_word;
-
-    always_comb begin
-        read_word = mem[addr_in];
-        if (faulty && addr_in == sram_fault_pkg::address[7:0]) begin
+            && path.substr(path.len() - sram_fault_pkg::instance_suffix.len(), path.len() - 1) == sram_fault_pkg::instance_suffix) begin
             read_word[sram_fault_pkg::bit_index] = sram_fault_pkg::stuck_value;
         end
-    end
+    endfunction
 
-    // Read is undefined when the macro is not enabled, as in the kit's view.
     always_ff @(posedge clk) begin
         if (ce_in) begin
             if (we_in) begin
                 mem[addr_in] <= wd_in;
             end
-            rd_out <= read_word;
+            rd_out <= read_word(addr_in);
         end else begin
             rd_out <= 'x;
         end

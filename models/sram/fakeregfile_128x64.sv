@@ -13,26 +13,20 @@ module fakeregfile_128x64 (
 
     logic [63:0] mem [0:127];
     string       path;
-    logic        faulty;
 
     initial begin
         path = $sformatf("%m");
     end
 
-    always_comb begin
-        faulty = sram_fault_pkg::enable
+    // The name is compared only while a fault is armed, which keeps the model fast.
+    function automatic logic [63:0] read_word(input logic [6:0] address);
+        read_word = mem[address];
+        if (sram_fault_pkg::enable && address == sram_fault_pkg::address[6:0]
             && path.len() >= sram_fault_pkg::instance_suffix.len()
-            && path.substr(path.len() - sram_fault_pkg::instance_suffix.len(), path.len() - 1) == sram_fault_pkg::instance_suffix;
-    end
-
-    logic [63:0] read_word;
-
-    always_comb begin
-        read_word = mem[raddr_in];
-        if (faulty && raddr_in == sram_fault_pkg::address[6:0]) begin
+            && path.substr(path.len() - sram_fault_pkg::instance_suffix.len(), path.len() - 1) == sram_fault_pkg::instance_suffix) begin
             read_word[sram_fault_pkg::bit_index] = sram_fault_pkg::stuck_value;
         end
-    end
+    endfunction
 
     always_ff @(posedge wclk) begin
         if (wen_in) begin
@@ -43,7 +37,7 @@ module fakeregfile_128x64 (
     // A read of the word being written returns the old word.
     always_ff @(posedge rclk) begin
         if (ren_in) begin
-            rdata_out <= read_word;
+            rdata_out <= read_word(raddr_in);
         end else begin
             rdata_out <= 'x;
         end

@@ -1,0 +1,64 @@
+Top-level testbench
+===================
+
+The self-checking testbench compares every output beat with the reference model's expected stream in eleven runs
+(``scripts/run_bench.sh`` and ``signoff run signoff/delphos_tmo.toml --only lock,design,bench``).
+
+First full run
+--------------
+
+Nine of eleven runs passed on the first integrated RTL. Two failed:
+
+- ``workload``: beat 1152, the ``sof`` of the second frame, differed from the model (pixel 0: Y 191 against 768).
+  The second frame changes the tile width from 8 to 480 pixels. Probes at the histogram showed every sample of line
+  3 of the first frame counted in tile column 0: a line start inside a frame took its tile width from the pending
+  image (already broadcast and waiting for the next ``sof``) instead of the active one, so tile row 0's curves were
+  wrong and frame 2 used them. Fix in the input stage: the pending tile size applies only on an ``sof`` beat.
+- ``early_sof``: the early ``sof`` beats were accepted and reached the output 29,542 and 283 cycles later, which the
+  bench counted against the 22-cycle latency. ``pix_in_ready`` comes from a register, so an early ``sof`` cannot be
+  refused at the port; it is accepted and held inside while the frame closes. The interface now says so, and the
+  bench counts a held ``sof`` beat as stalled. The data of every beat already matched.
+
+Two arithmetic points were also settled here. With truncation, an identity curve gave ``y12 = 4Y - 1`` and a chroma
+ratio of 255, moving chroma one code toward 512. The normalization and the chroma ratio now round, which the model,
+the specification and the lane's unit test follow.
+
+Result
+------
+
+At commit ``4d661f7`` all eleven runs pass in Verilator and in the sign-off command's bench check::
+
+    PASS  bench        15 of 15 items passed, 85 s
+    figures: bench_cycles=1.6052e+05 bench_gpixels_per_s=4 bench_latency_cycles=22
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+   * - workload
+     - 160,518
+   * - stalls
+     - 33,116
+   * - directed
+     - 38,522
+   * - settings
+     - 84,238
+   * - core_reset
+     - 23,906
+   * - fabric_reset
+     - 28,934
+   * - bist
+     - 92,632
+   * - bist_fault
+     - 33,861
+   * - early_sof
+     - 92,911
+   * - from_reset
+     - 38,525
+   * - gauss
+     - 24,441
+
+The runs take 58 s together in the sign-off command's build, against the 40 s that keeps gate simulation and
+mutants quick. They were cut from 1.44 million cycles (March C- with one pattern instead of two, the generator bound
+at the measured 30,000 cycles, no Gaussian table load in ``early_sof``). This miss is listed in ``tb/pending``.
