@@ -147,7 +147,7 @@ port                       dir    meaning
 ``bist_start``             in     one-cycle start of the lane memory test
 ``bist_done``              out    level, high from the end of the test until the next start
 ``bist_fail[3:0]``         out    fail bit per bank, index ``2 * row_parity + column_parity``
-=========================  ====================================================================================
+=========================  =====  ===================================================================
 
 The top drives ``in_*`` and ``ld_*`` of all four lanes from the same spine registers, except that each lane
 takes its own pixel, fractions, column indices, edge flags and grain sample.
@@ -164,7 +164,7 @@ Lane configuration entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ===========  ======================  ========================================================
-``cfg_addr`` entry                   use of ``cfg_data``
+address      entry                   use of ``cfg_data``
 ===========  ======================  ========================================================
 0 to 15      ``RANGE_WEIGHT[i]``     ``[W-1:0]`` range weight for distance bin ``i``
 16           ``RANGE_FLOOR``         ``[W-1:0]`` least range weight (0 is taken as 1)
@@ -235,7 +235,7 @@ Gaussian table
 
 Entry ``i`` (0 to 2047) of the Gaussian table is at ``0x2000 + 4i``, in ``[11:0]`` as a signed value.
 Reads return the 12 bits with zeros above. Each access waits (``hreadyout`` low) until the core has
-performed it, normally 8 to 14 ``hclk`` cycles. While the core domain is in reset, or enters reset during the
+performed it, normally 7 to 14 ``hclk`` cycles. While the core domain is in reset, or enters reset during the
 wait, the access ends with ERROR. MBIST overwrites the table: software must load it again after MBIST.
 
 Transfers and commands
@@ -246,11 +246,15 @@ With ``[1]`` set the transfer also carries a grain command. While a transfer is 
 image and to ``COMMAND`` wait (``hreadyout`` low) until it ends, so no image is ever half written. Reads never wait.
 The transfer ends when the core has taken the image into its pending copy, 6 to 12 ``hclk`` cycles after
 the write. While the core domain is in reset, a transfer ends at once on the fabric side: the image is kept
-as the one that the core will receive when it leaves reset.
+as the one that the core will receive when it leaves reset, and a grain or MBIST request in that write is dropped
+(``COMMAND`` reads 0). The fabric keeps a copy of the image of the last transfer for the replay. A fabric reset
+returns that copy to the reset values, so a later core-only reset replays the reset values.
+A ``COMMAND`` write with bit 2 alone uses the same handshake but carries no image.
 
 The core makes the image active at the first ``sof`` that is accepted after the lane copies have been
 broadcast (41 cycles after the transfer ends). That ``sof`` beat carries ``in_switch`` through the lanes,
-and ``STATUS.APPLIED`` is set when it leaves the last lane. A second transfer that ends before that beat
+and ``STATUS.APPLIED`` is set when it leaves the last lane. The replay after a core reset does not set it.
+A transfer that ends while a broadcast runs restarts the broadcast with the newer image. A second transfer that ends before that beat
 has left the lanes waits in the core: it is broadcast only after the beat has left, so the frame that the
 first image was applied to keeps it throughout. Of images transferred in one frame, the last is applied.
 

@@ -16,15 +16,16 @@ values), and ``clamp(x, lo, hi) = min(max(x, lo), hi)``.
 Structure
 ---------
 
-=================  ==============  ============================================================================
-level              module          contents
-=================  ==============  ============================================================================
-top                ``delphos_tmo``  input stage, histogram engine, curve builder, frame store, loader, grain
-                                   generator, grain fetch, output stage, AHB-Lite slave and register file,
-                                   settings crossing, configuration bus, MBIST controller; 11 SRAMs
-lane partition     ``tmo_lane``    the per-pixel datapath of one pixel of every beat; 4 SRAMs;
-                                   instances ``u_lane0`` to ``u_lane3``
-=================  ==============  ============================================================================
+=================  ================  ============================================================================
+level              module            contents
+=================  ================  ============================================================================
+top                ``delphos_tmo``   input stage, histogram engine, curve builder, frame store, loader, grain
+                                     generator, grain fetch, output stage, AHB-Lite slave and register file,
+                                     settings crossing, configuration bus, MBIST controller; 11 SRAMs
+lane partition     ``tmo_lane``      the per-pixel datapath of one pixel of every beat; 4 SRAMs;
+                                     instances ``u_lane0`` to ``u_lane3``
+=================  ================  ============================================================================
+
 
 Lane ``k`` processes pixel ``k`` of every beat.
 
@@ -160,10 +161,20 @@ linear between 17 points at input luma ``64i``: with ``i = Y >> 6`` and ``j = Y 
 
 The lane outputs ``yo`` and the two chroma values.
 
+Bank ports
+~~~~~~~~~~
+
+Each bank serves the lane's memory test, the refill and the stage-1 read, in that order of priority. A bank is
+read only for a valid beat, so the outputs of a bubble are undefined (its tags are defined). The bank clock stops
+with the pipeline, so that a beat held in stage 1 keeps its read data. A refill therefore needs lane stages 0 and 1
+to hold no valid beat: ``ld_en`` may rise at the earliest in the third spine-enabled cycle after the last valid
+beat was presented, and the next valid beat may be presented in the cycle after the last ``ld_en``.
+
 Settings in the lane
 ~~~~~~~~~~~~~~~~~~~~
 
-The lane's settings are the configuration entries of the interface document. Each pipeline stage that uses a
+The lane's settings are the configuration entries of the interface document. A ``RANGE_FLOOR`` or
+``RATIO_FLOOR`` of 0 is stored as 1. Each pipeline stage that uses a
 setting reads the active copy, and switches from the pending to the active copy when a beat with ``sof`` and
 ``switch`` passes it. A frame therefore sees one image in every stage of every lane.
 
@@ -222,6 +233,8 @@ that row from the idle bank, with the clip limit and tile size of that frame. Fo
 #. ``mean = sum_c / ((TW / 4) * TH)``, at most 1023.
 #. It writes the 32 words ``{mean, slope[s], level[s]}`` to the frame store.
 
+A mean divisor of 0 (``TILE_W`` below 4) gives a mean of 1023, and luma sums saturate at 28 bits.
+
 The default curve is the identity: ``level[s] = 128 s``, ``slope[s] = 128``, ``mean = 512``.
 The builder uses one divider, pipelined to retire one division a cycle, and processes the even tiles of a row
 before the odd ones, because the even tiles share a macro with the next refill. A tile row takes 564 cycles from
@@ -279,6 +292,10 @@ lag ``L`` (AR_LAG), ``AR_SHIFT``, ``GRAIN_SCALE_SHIFT`` and the 24 coefficients 
 
 The random number generator is a 16-bit register ``R``. ``next(bits)``:
 ``bit = (R ^ (R >> 1) ^ (R >> 3) ^ (R >> 12)) & 1``, ``R = (R >> 1) | (bit << 15)``, result ``(R >> (16 - bits)) & (2^bits - 1)``.
+
+A lag of 0 leaves every sample of the first pass unchanged, so the generator skips the second pass. A command
+cancels a pending one. Reset and MBIST cancel a pending or running generation, which then ends without
+``GRAIN_DONE``.
 
 #. ``R = seed``. For rows ``y = 0..72`` and columns ``x = 0..81`` in raster order:
    ``T[y][x] = clamp((G[next(11)] + 2^(n-1)) >> n, -512, 511)`` with ``n = 2 + GRAIN_SCALE_SHIFT`` and ``G`` the

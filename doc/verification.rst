@@ -235,9 +235,9 @@ the transfer ends within a few cycles of the ``sof``, before the 41-cycle broadc
 frame later. Every other commit in the cases is followed by at least 200 cycles before the next ``sof``.
 
 Frames are 128 pixels wide (``TILE_W`` 8, 32 beats a line) except the second frame of ``workload``. A frame whose
-curves a later frame uses has ``TILE_H`` 26 (234 lines), which gives the builder 9,380 cycles before a bank is
-reused at the minimum horizontal blanking of 330 cycles. Runs with such frames leave 10,000 cycles or more of
-vertical blanking. Other frames are shorter. Every case starts with 2,500 idle cycles, so that the reset sequence has ended, and clears
+curves a later frame uses has ``TILE_H`` 4 (36 lines), which gives the builder 1,448 cycles before a bank is
+reused at the minimum horizontal blanking of 330 cycles, against its bound of 820. Other frames are shorter.
+Every case starts with 2,500 idle cycles, so that the reset sequence has ended, and clears
 ``STATUS``.
 
 .. list-table::
@@ -528,23 +528,19 @@ counts in both. Each check below was then seen to fail once, with a fault plante
    * - the slave takes IDLE cycles with ``hsel`` high for transfers
      - ``watchdog: run exceeded 410848 core cycles`` (a poll never ends)
 
-On the RTL, the latency check found that an early ``sof`` is accepted at once and held inside the block, where the
-interface holds it at the port (``early_sof`` in ``tb/pending``).
+On the RTL, the latency check found that an early ``sof`` is accepted at once and held inside the block. Because
+``pix_in_ready`` comes from a register this is the only possible behaviour; the interface now says so, and the
+bench counts an ``sof`` beat as stalled.
 
 Run time and known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All eleven cases together come to about 755,000 core cycles (the ``FIGURE cycles`` lines, with ``workload`` and
-``early_sof`` run to their end with the data check relaxed). With the SRAM models as they stand, Verilator took
-237 s for the eleven runs, ``workload`` and ``early_sof`` stopping at their first failure, because each of the 27
-models formats its instance name again at every evaluation to match the fault target. With that match moved into a
-block that runs only when ``sram_fault_pkg`` changes, tried in a copy of the models outside the repository, the same
-runs took 58 s (12,000 to 17,000 cycles a second), and about 70 s would be needed with every run at its end. Both
-are over the 40 s that all runs may take together. The testbench and the stand-in together cost about 2 us a
-cycle, so the time is the design's and the models'. The four-state simulator (see ``tools/``) ran the same cases in
-about 20 s.
+All eleven cases together come to about 680,000 core cycles. The SRAM models compare their instance name with the
+fault target only while a fault is armed, and the runs take 58 s in the sign-off command's build (12,000 to 17,000
+cycles a second), over the 40 s that all runs may take together. The testbench costs about 2 us a cycle, so the
+time is the design's and the models'. The four-state simulator (see ``tools/``) runs the same cases in about 20 s.
 
-The misses of the testbench are listed in ``tb/pending``, one line each, with failing runs first. The limits that
+The misses of the testbench are listed in ``signoff/pending`` under keys that start with ``bench``, one line each. The limits that
 are known by reasoning are these:
 
 * ``irq`` is compared only after ``STATUS`` reads, and an interrupt one cycle late passes.

@@ -61,4 +61,4 @@ At commit ``4d661f7`` all eleven runs pass in Verilator and in the sign-off comm
 
 The runs take 58 s together in the sign-off command's build, against the 40 s that keeps gate simulation and
 mutants quick. They were cut from 1.44 million cycles (March C- with one pattern instead of two, the generator bound
-at the measured 30,000 cycles, no Gaussian table load in ``early_sof``). This miss is listed in ``tb/pending``.
+at the measured 30,000 cycles, no Gaussian table load in ``early_sof``). This miss is listed in ``signoff/pending``.

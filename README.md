@@ -25,7 +25,7 @@ The figures below come from commit `FIGURES_COMMIT`; the runs behind them are re
 | Lane equivalence, placed netlist to RTL | proven | equivalent | `make eqcheck-lane` |
 | Hold, routing, DRC, LVS, IR drop (3% at 1.25 x virus power) | | not run yet | |
 
-What is open stands in `signoff/pending` and `tb/pending`.
+What is open stands in `signoff/pending`.
 
 ## Layout of the repository
 
