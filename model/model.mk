@@ -13,5 +13,6 @@ check-cases:
 	$(MODEL_ENV) $(MODEL_PYTHON) model/gen_cases.py --out $(MODEL_BUILD)/cases --compare tests/cases
 
 check-model:
+	mkdir -p $(MODEL_BUILD)
 	$(MODEL_ENV) $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(MODEL_BUILD)/pytest model/test_model.py
 	$(MODEL_ENV) $(MODEL_PYTHON) model/check_fractions.py
