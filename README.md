@@ -11,18 +11,19 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 
 The design is **not signed off**. The RTL is complete at full size and passes the top-level testbench; both levels
 are synthesized, floorplanned and globally placed. Clock trees, routing, GDS and the full sign-off run are open.
-The figures below come from commit `FIGURES_COMMIT`; the runs behind them are recorded in `runs/`.
+The figures below come from the runs recorded in `runs/`: placement at commit `6803e5a` (the RTL has changed since only in two field writes of the top's histogram engine and grain unit), the testbench and the mutation check at commit `4d661f7`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Throughput, workload at minimum blanking | 4.0 Gpixel/s | 4.0000 Gpixel/s | bench `workload` |
 | Latency with no stall | 24 cycles | 22 cycles | bench `workload` |
 | Top-level testbench | every run passes | 11 of 11 | `signoff --only bench`, `runs/2026-12-21-bench.rst` |
-| Setup at SS, placed lane (ideal clocks) | 0 ps (issue gate -50 ps) | LANE_WNS ps | `runs/2026-12-21-lane-placement.rst` |
-| Setup at SS, placed top (ideal clocks) | 0 ps (issue gate -50 ps) | TOP_WNS ps | `runs/2026-12-21-top-placement.rst` |
-| Lane utilization | 56% | LANE_UTIL | `runs/2026-12-21-lane-placement.rst` |
-| SLVT share of cells | 35% | lane LANE_SLVT, top TOP_SLVT | placement reports |
+| Setup at SS, placed lane (ideal clocks) | 0 ps (-50 ps allowed at placement) | -13.6 ps | `runs/2026-12-21-lane-placement.rst` |
+| Setup at SS, placed top (ideal clocks) | 0 ps (-50 ps allowed at placement) | +24.4 ps | `runs/2026-12-21-top-placement.rst` |
+| Lane utilization | 56% | 57% placed (outline sized for 56%) | `runs/2026-12-21-lane-placement.rst` |
+| SLVT share of cells | 35% | lane 13.0%, top 6.9% | placement reports |
 | Lane equivalence, placed netlist to RTL | proven | equivalent | `make eqcheck-lane` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 70% (21 of 30), 80% (16 of 20) | `runs/2026-12-21-mutants.rst` |
 | Hold, routing, DRC, LVS, IR drop (3% at 1.25 x virus power) | | not run yet | |
 
 What is open stands in `signoff/pending`.
