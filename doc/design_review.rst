@@ -102,3 +102,33 @@ Second review
      - serious
      - Curves count as ready at the last ``eol`` of a complete frame, and the source is kept for the whole next frame.
      - ``from_reset``
+
+Changes after the plan
+----------------------
+
+Work that changed the plan's figures was reviewed in the same way, against the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The plan's die of about 226 by 266 um leaves a spine of about 100 um. The six grain SRAMs (16.7 um each)
+       take 100.3 um side by side, so their pins cannot be reached.
+     - serious
+     - The spine is 122.6 um: the grain SRAMs in three facing pairs with 6 um pin channels across its north edge.
+       The die is 254.5 by 276.5 um, and the same power over the larger die keeps the plan's split of the drop.
+     - top placement (``runs/2026-12-21-top-placement.rst``); IR maps at the first full pass
+   * - With one sequential divider the curve builder needs about 15,000 cycles a tile row, more than a tile row of
+       small frames lasts, and row 8 of a frame shares its histogram bank with row 0 of the next.
+     - serious
+     - A pipelined divider takes one division a cycle (564 cycles a row, 820 with a refill of the same macro). The
+       next frame's ``sof`` is held while row 8 is still being built.
+     - every run that builds curves (``directed``, ``stalls``, ``settings``, ``from_reset``, ``early_sof``)
+   * - The plan's ``WEIGHT_BITS`` of 10 gave 22,083 lane cells against the planned 24,000.
+     - minor
+     - ``WEIGHT_BITS`` is 11 (23,629 cells), as the sizing rule asks.
+     - ``runs/2026-12-21-first-synthesis.rst``
