@@ -148,10 +148,19 @@ module ahb_slave (
         end
     end
 
+    // A transfer taken in reset waits in DEFER for at most one more reset cycle, which covers a release
+    // that the synchronizer delays by a cycle. Holding DEFER longer would keep an unknown start state,
+    // and hreadyout low, through the whole reset.
+    logic        accepted_in_reset;
+
+    always_ff @(posedge hclk) begin
+        accepted_in_reset <= accept && !hrst_n;
+    end
+
     always_ff @(posedge hclk) begin
         if (!hrst_n) begin
-            state         <= accept || state == DEFER ? DEFER : DONE;
-            hreadyout     <= !(accept || state == DEFER);
+            state         <= accept || accepted_in_reset ? DEFER : DONE;
+            hreadyout     <= !(accept || accepted_in_reset);
             hresp         <= 1'b0;
             write_pending <= 1'b0;
         end else begin
