@@ -219,7 +219,8 @@ number of input beats run after the last beat.
      - Read ``STATUS`` until ``STATUS & data`` equals ``data``.
    * - 08
      - Inject a stuck-at fault in macro ``addr`` (the bit order of ``BIST_FAIL``): ``data`` is ``{bit[15:0],
-       address[14:0], value}``.
+       address[14:0], value}``. Each op 08 arms one more fault, up to 16, and all stay armed to the end of
+       the run.
    * - 09
      - The next AHB op must end with ERROR.
    * - 0A
@@ -232,7 +233,10 @@ number of input beats run after the last beat.
 
 A commit whose ``COMMAND`` write is followed only by op 03 before an ``sof`` is a commit just before that ``sof``:
 the transfer ends within a few cycles of the ``sof``, before the 41-cycle broadcast, and the image applies one
-frame later. Every other commit in the cases is followed by at least 200 cycles before the next ``sof``.
+frame later. Every other commit in the cases is followed by at least 200 cycles before the next ``sof``, except
+the commit of image E in ``core_reset``, whose ``sof`` is held until the reset sequence ends. For that commit the
+model takes the fabric's replay as done at most 200 cycles after ``rst_n`` rises (about 20 in the RTL), and it
+stops with ``ModelError`` on a commit that may come before the replay or after the end of the sequence.
 
 Frames are 128 pixels wide (``TILE_W`` 8, 32 beats a line) except the second frame of ``workload``. A frame whose
 curves a later frame uses has ``TILE_H`` 4 (36 lines), which gives the builder 1,448 cycles before a bank is
@@ -273,18 +277,25 @@ Every case starts with 2,500 idle cycles, so that the reset sequence has ended, 
      - 2,304
      - 39,466
    * - ``settings``
-     - Four frames. A commit just before the ``sof`` of frame 2 applies at frame 3. A commit just after the
-       ``sof`` of frame 3 and a second one later in it: the second applies at frame 4. The images change tile
-       height, range table and floor, clip limit, luma and chroma clips and the ratio settings.
+     - Four frames. A commit just before the ``sof`` of frame 2 applies at frame 3, and ``STATUS.APPLIED``,
+       cleared in frame 1, is read as clear in frame 2. A commit just after the ``sof`` of frame 3 and a second
+       one later in it: the second applies at frame 4. The images change tile height, range table and floor,
+       clip limit, luma and chroma clips and the ratio settings.
      - 4,608
      - 4,608
-     - 85,902
+     - 85,950
    * - ``core_reset``
      - A commit in frame 1, then ``rst_n`` for 400 cycles in mid-line. The rest of frame 1 is offered during and
        after the reset and discarded. Frame 2 runs with the replayed image (the commit's) and the identity curve.
-     - 1,728
-     - 1,454
-     - 24,790
+       Then image D is committed and ``rst_n`` is low for 50 cycles. Image E, with half the tile height of D,
+       is committed about 240 cycles after ``rst_n`` rises, after the replay of D and before the reset sequence
+       ends. The ``sof`` of frame 3 waits for the end of the sequence and must keep image D, because the
+       broadcast of E waits for the replay's switch bubble to leave the lanes. Frame 3 is offered for 19
+       lines of image D's 36, one more than a frame of image E holds, since the identity curve hides the
+       other settings.
+     - 2,336
+     - 2,062
+     - 33,624
    * - ``fabric_reset``
      - ``hresetn`` in mid-frame, a write in the first ``hclk`` cycle after it, reset values read back while the
        core keeps its settings. Then ``rst_n`` for 3,000 cycles, during which a whole image is written and
@@ -300,19 +311,22 @@ Every case starts with 2,500 idle cycles, so that the reset sequence has ended, 
      - 2,304
      - 95,583
    * - ``bist_fault``
-     - One frame, then a stuck-at-0 fault on bit 29 of word 0x5A of lane 2, bank 1 (``BIST_FAIL`` bit 20) and
-       MBIST. ``BIST_FAIL`` and ``STATUS.BIST_FAIL_ANY`` must show it.
+     - One frame, then one stuck bit in each of eight macros and MBIST. ``BIST_FAIL`` must read exactly those
+       eight bits, and ``STATUS.BIST_FAIL_ANY`` must be set. The faults are listed below the table.
      - 576
      - 576
      - 34,524
    * - ``early_sof``
-     - No Gaussian table and no grain applied (the commands only have to run), lane grain shift 2. Frame 2 ends with an ``sof`` in the middle of a line of tile row 2 while a grain
-       command is pending, and the command runs during the hold. Frame 3 ends early at a line start with no
-       command pending. Frame 4 uses the rows built in frames 3, 2 and 1, so a partial bank left uncleared
-       shows in its rows 0 and 1. ``STATUS.SOF_EARLY`` is read at the end.
-     - 3,626
-     - 3,626
-     - 95,548
+     - No Gaussian table and no grain applied (the command only has to run, at lag 0), lane grain shift 2.
+       ``STATUS.APPLIED`` is cleared in frame 1 and read as clear in frame 2, whose ``sof`` no image reaches.
+       Frame 2 ends with an ``sof`` ten beats into tile row 4 while a grain command is pending, and the command
+       runs during the hold. The curve builder is then on the odd tiles of row 3, which share a frame-store
+       macro with the row-0 refill, so it must wait. Frame 3 ends early at a line start with no command
+       pending. Frame 4 uses the rows built in frames 3, 2 and 1 (row 3 from frame 2), so a partial bank left
+       uncleared shows in its rows 0 and 1. ``STATUS.SOF_EARLY`` is read at the end.
+     - 3,818
+     - 3,818
+     - 97,768
    * - ``from_reset``
      - Five beats before the first ``sof`` (discarded), a building frame, and a second frame that uses its curves
        from the first line on.
@@ -320,14 +334,68 @@ Every case starts with 2,500 idle cycles, so that the reset sequence has ended, 
      - 2,304
      - 39,399
    * - ``gauss``
-     - Gaussian entries across both macros and all fields written and read back, register field masks, unmapped
-       addresses, unaligned accesses with ERROR, Gaussian accesses with ERROR during a core reset, and the table
-       read back unchanged after it.
+     - Gaussian entries across both macros and all fields written and read back, register field masks,
+       ``INC_Y`` and ``CLIP_LIMIT`` read back with values of their own, unmapped addresses, unaligned accesses
+       with ERROR, a settings write that waits for a transfer in flight, Gaussian accesses with ERROR during a
+       core reset, and the table read back unchanged after it.
      - 1,152
      - 837
-     - 26,086
+     - 26,206
 
-The typical cycles come from ``make cases`` and add up to 681,856.
+The faults of ``bist_fault`` cover every group of the memory test and every lane. The other 19 macros stay
+clean, so a fail bit that is set without a fault shows as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 16 16
+
+   * - Macro
+     - Instance
+     - Word
+     - Bit
+     - Stuck at
+   * - 1
+     - frame store 1
+     - 0x3A5
+     - 37 (written as zero)
+     - 1
+   * - 3
+     - histogram bank 0
+     - 0x41
+     - 63
+     - 0
+   * - 6
+     - Gaussian table 1
+     - 0xC7
+     - 11
+     - 1
+   * - 9
+     - template 2
+     - 0x2B
+     - 40
+     - 0
+   * - 11
+     - lane 0, bank 0
+     - 0x00
+     - 0
+     - 1
+   * - 18
+     - lane 1, bank 3
+     - 0xFF
+     - 33
+     - 1
+   * - 20
+     - lane 2, bank 1
+     - 0x5A
+     - 29
+     - 0
+   * - 25
+     - lane 3, bank 2
+     - 0x80
+     - 17
+     - 0
+
+The typical cycles come from ``make cases`` and add up to 693,078.
 Output stalls lengthen ``stalls`` by an amount that the testbench's random choices set, and a generation or MBIST
 shorter than its bound shortens ``workload``, ``bist``, ``bist_fault`` and ``early_sof``. The largest items are the
 Gaussian table load of ``workload`` (2,048 writes, about 57,000 cycles), the generation bound of 30,000 cycles and
@@ -381,25 +449,34 @@ The ops are applied as the Test vectors section gives them, with these details:
 * Op 0A takes effect once ``rst_n`` has been low for four edges, because beats may still leave in the first three.
 * Op 0C, and the end of a run, wait until ``pix_out_valid`` has been low for 64 cycles and 64 cycles have passed
   since the last beat was accepted.
-* Op 08 sets the package ``sram_fault_pkg``, whose SRAM models then return the stuck bit on every read of that word.
-  The macro is found by the end of its instance name:
+* Op 08 adds a fault to the table of the package ``sram_fault_pkg``, whose SRAM models then return
+  the stuck bit on every read of that word. A model compares its instance name with the table only while a fault
+  is armed. A macro is matched by the instance of the block that holds it, anywhere in the name, and by the end of
+  the name. The sign-off command's flattened netlists rename the first level inside a block (``u_lane0.u_u_banks``),
+  so a single suffix of the RTL name would not match them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 30 50
 
    * - Macro number
-     - Instance below ``dut``
+     - Block
+     - End of the name
    * - 0 to 2
-     - ``u_frame_store.macro[m].u_sram.u_macro``
+     - ``u_frame_store``
+     - ``macro[m].u_sram.u_macro``
    * - 3, 4
-     - ``u_histogram.bank[b].u_regfile.u_macro``
+     - ``u_histogram``
+     - ``bank[b].u_regfile.u_macro``
    * - 5, 6
-     - ``u_grain.gauss_bank[m].u_ram.u_macro``
+     - ``u_grain``
+     - ``gauss_bank[m].u_ram.u_macro``
    * - 7 to 10
-     - ``u_grain.template_bank[m].u_ram.u_macro``
+     - ``u_grain``
+     - ``template_bank[m].u_ram.u_macro``
    * - 11 + 4k + b
-     - ``u_lanek.u_banks.gen_bank[b].u_sram.u_macro``
+     - ``u_lanek``
+     - ``gen_bank[b].u_sram.u_macro``
 
 Checks
 ~~~~~~
@@ -527,6 +604,8 @@ counts in both. Each check below was then seen to fail once, with a fault plante
      - ``read of 0x0008 returned 0x00000008, expected 0x00000000``
    * - the slave takes IDLE cycles with ``hsel`` high for transfers
      - ``watchdog: run exceeded 410848 core cycles`` (a poll never ends)
+   * - ``bist_fault`` with 17 ops 08, on the RTL
+     - ``op 08 arms more than the 16 faults that the SRAM models hold``
 
 On the RTL, the latency check found that an early ``sof`` is accepted at once and held inside the block. Because
 ``pix_in_ready`` comes from a register this is the only possible behaviour; the interface now says so, and the
@@ -535,9 +614,11 @@ bench counts an ``sof`` beat as stalled.
 Run time and known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All eleven cases together come to about 680,000 core cycles. The SRAM models compare their instance name with the
-fault target only while a fault is armed, and the runs take 58 s in the sign-off command's build (12,000 to 17,000
-cycles a second), over the 40 s that all runs may take together. The testbench costs about 2 us a cycle, so the
+All eleven cases together come to about 693,000 core cycles by the model's typical figures, and to 638,670 in
+the RTL runs, where generations and MBIST end before their bounds. The SRAM models compare their instance name
+with the fault table only while a fault is armed. The runs took 51 s and 59 s in two bench checks of the sign-off
+command (12,000 to 17,000 cycles a second, depending on the load of the machine), over the 40 s that all runs may
+take together. The testbench costs about 2 us a cycle, so the
 time is the design's and the models'. The four-state simulator (see ``tools/``) runs the same cases in about 20 s.
 
 The misses of the testbench are listed in ``signoff/pending`` under keys that start with ``bench``, one line each. The limits that
@@ -548,6 +629,250 @@ are known by reasoning are these:
 * Op 0C and the end of a run wait for quiet output cycles rather than counting the beats in flight.
 * The master sends only single NONSEQ word transfers, so BUSY, SEQ and other sizes never reach the slave.
 * An AHB access that is already waiting when the core enters reset cannot be expressed by the ops.
-* Only one macro of the fault table is exercised (``bist_fault``), and the table holds RTL instance names, which a
-  netlist that flattens the hierarchy may not keep.
+* Eight of the 27 macros of the fault table are exercised (``bist_fault``). With the lanes as the sign-off
+  command flattens their synthesized netlist, ``bist_fault`` passed in one run of our own from a zero start. The
+  sign-off command's gate-level runs were not repeated, and the final netlists were not tried.
 * The time from ``rst_n`` rising to ``pix_in_ready`` rising is not checked.
+
+Project checks
+--------------
+
+The sign-off command leaves a few targets to the project: the scan shift through every chain, a four-state
+run after reset, flat timing across the lane boundary, and the floorplan targets that it does not measure.
+Each has a make target, and ``make checks`` runs them all and ends with ``checks: N passed, N failed``. A check
+reads the final layout of a level (``6_2_final``) where one exists and the placed one (``3_3_repair``) before
+that, and prints which. It copies the netlists it reads into ``build/checks/``, because other runs may rewrite
+``build/`` meanwhile. Every check also runs on its own bad case in ``tests/cases/`` and fails unless that case
+fails as recorded. A missing file or tool, a crash or a report line that is not there fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - Files
+     - Bad case
+   * - ``check-scan``
+     - ``scripts/scan_chains.py``, ``scripts/scan_shift_tb.sv``, ``scripts/liberty_cells.py``,
+       ``scripts/write_netlist.tcl``
+     - ``tests/cases/scan_bad/``
+   * - ``check-xreset``
+     - ``scripts/xreset_tb.sv``, ``scripts/liberty_cells.py``
+     - ``tests/cases/xreset_bad.patch``
+   * - ``check-targets``
+     - ``scripts/check_targets.py`` (it takes the DEF reader of ``check_floorplan.py``)
+     - ``tests/cases/targets_bad/``
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing.tcl``, ``scripts/write_netlist.tcl``
+     - ``tests/cases/flat_timing_bad.sdc``
+
+The targets are in ``scripts/checks.mk``. The simulator and the timer are called as ``tools/`` defines them,
+with at most three threads.
+
+Scan shift
+~~~~~~~~~~
+
+``scan_chains.py`` follows each chain from its ``scan_in`` pin through the ``SI`` pins of the scan flops, through
+buffers and inverters, and at the top through each lane instance's own chain, to its ``scan_out`` pin. It fails
+when a chain forks or stops, when a flop is on two chains or on none, when a chain holds flops of another clock,
+and when a chain ends on the first stage of a synchronizer (a ``meta`` flop). It reports each chain's length and
+whether it inverts (the kit's scan flops have ``QN`` alone).
+
+The testbench then shifts a pseudo-random pattern through every chain at once, with ``scan_en`` and
+``test_mode`` high and ``clk`` and ``hclk`` both at 10 ns. The cells are zero-delay models that
+``liberty_cells.py`` writes from the kit's Liberty into ``build/checks/``, with a latch model of its own for the
+clock gate. The functional inputs are left open. Since every flop takes its scan input, an unknown value from
+them that reaches a scan output shows a flop that does not shift. A chain passes when its output stays unknown
+for exactly its traced length from the all-X start, and the next 256 bits equal the pattern, inverted where the
+chain inverts.
+
+The run of ``make check-scan`` on ``6_2_final`` of both levels gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 16 44
+
+   * - Chains
+     - Path
+     - Flops
+     - Result
+   * - lane 0, 1
+     - ``tmo_lane`` alone
+     - 1,999 and 1,998
+     - pass, known after exactly 1,999 and 1,998 shifts
+   * - top 0 to 7
+     - two through each lane instance
+     - 1,999 and 1,998 each
+     - pass
+   * - top 8, 9
+     - top ``clk`` flops
+     - 2,912 each
+     - pass
+   * - top 10
+     - top ``hclk`` flops
+     - 1,300
+     - pass, last flop ``u_control.u_ahb_slave.address_q[13]``
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``xreset_tb`` starts ``delphos_tmo`` from all X with both resets low, then releases them, applies a core reset
+alone (30 cycles) and a fabric reset alone (10 ``hclk`` cycles), and reads ``STATUS`` after each. Data, tags and the
+AHB address and control carry X whenever they are not valid or selected, and ``hready`` is ``hreadyout``. The
+control outputs ``pix_in_ready``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``hreadyout``, ``hresp``
+and ``irq`` are sampled at every falling edge of their clock from the fourth rising edge after time 0 on, through
+all three resets (3,387 core cycles on the RTL). One of them unknown in any sample fails the run, and so does a
+read that does not end within 200 ``hclk`` cycles. The check runs the top RTL and the synthesized netlists of
+both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Result of ``make check-xreset``
+   * - RTL
+     - pass. ``pix_in_ready`` rises 522 ns after the end of both resets and of the core reset.
+   * - synthesized netlists
+     - **fails**. ``hreadyout`` is unknown from 8.37 ns, ``hresp`` and ``irq`` follow, no ``STATUS`` read ends,
+       and ``pix_in_ready`` stays unknown because the replay after reset never completes.
+
+The netlist failure is a weakness of the AHB slave, not of the netlist. In reset the slave keeps ``state`` at
+``DEFER`` if it is there already, so that a transfer accepted during the reset is performed afterwards, and
+``hreadyout`` is then low. An unknown state therefore stays unknown through the reset. The RTL run passes only
+because ``if (!hrst_n)`` takes its else branch while the reset synchronizer is still unknown, which happens to
+move ``state`` to ``DONE``. A probe run of our own on the RTL, with ``state`` forced to ``DEFER`` and the
+fabric reset synchronizer to 0 at power-up, held ``hreadyout`` low through the whole fabric reset, which the
+interface document (Reset behaviour) forbids, and then left ``DEFER`` to perform a transfer that no master
+issued. A random start state of the sign-off command's gate-level runs can land there as well. The miss is
+listed in ``signoff/pending`` under ``four_state_reset``.
+
+Floorplan targets
+~~~~~~~~~~~~~~~~~
+
+``check_targets.py`` reads a DEF and prints one ``PASS`` or ``FAIL`` line per target. Taps, fill and decoupling
+cells are not counted as cells, and macros and lane instances are not counted as cells either.
+
+* SLVT share at each level: SLVT cells over all cells, at most 35%.
+* Partition utilization of the lane: cells and banks over the core, at least 56%, since the partition is
+  sized for that figure and is paid for four times.
+* Plain channels at both levels: from each side of a macro or lane instance to the next macro or the die
+  edge across their common span (at least 1 um), a gap that no placement row enters. None may be wider
+  than 12 um.
+* Lane instances at the top: orientation and quadrant as the floorplan document gives them, their pins on
+  the side facing the spine and in the half nearer the die centre.
+* SRAMs at the top: eleven, upright (R0 or MY), each with its pin edge free of other macros and of the die
+  edge.
+* Top pins: ``pix_in_*`` on the west edge and ``pix_out_*`` on the east edge, both within the channel between
+  the lanes, and the AHB, ``irq``, test, clock and reset pins on the north edge over the spine.
+
+The lane's own bank orientation, pin order and chains stay with ``check_floorplan.py``. The run of
+``make check-targets`` on ``6_2_final`` gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Limit
+     - Lane
+     - Top
+   * - SLVT share
+     - 35%
+     - 12.9% (3,367 of 26,090)
+     - 10.6% (4,119 of 38,797)
+   * - partition utilization
+     - at least 56%
+     - 57.8%
+     -
+   * - widest plain channel
+     - 12 um
+     - 1.20 um
+     - 11.88 um (between the lanes of one side)
+   * - lane orientation, pin sides, SRAMs, top pins
+     -
+     -
+     - pass
+
+Flat timing
+~~~~~~~~~~~
+
+``flat_timing.tcl`` reads the lane netlist once, so that each of ``u_lane0`` to ``u_lane3`` is timed flat inside
+the top, with the top's functional constraints at SS and FF. When both levels are routed it reads the top's
+SPEF and the lane's SPEF at each lane path (``read_spef -path``) and times propagated clocks. Before that it
+times the placed netlists with ideal clocks and no wire load, and says so. A path crosses the boundary when it
+passes a pin of a lane instance. The check fails when the worst such path at either corner has negative setup
+or hold slack, or when no path crosses. The worst slack of the whole block is printed and not judged here,
+because the sign-off command times each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Corner
+     - Check
+     - Worst boundary path, ``make check-flat-timing`` on ``6_2_final`` with both SPEF files
+   * - SS
+     - setup
+     - +92.8 ps, ``scan_in[2]`` to ``u_lane1/u_settings.gen_entry[9].pending_q[8]`` (``SI``)
+   * - SS
+     - hold
+     - +87.1 ps, ``u_lane3/u_grain.luma_s18[9]`` to ``u_output.collect_data[99]``
+   * - FF
+     - setup
+     - +301.2 ps, ``scan_in[6]`` to ``u_lane3/u_settings.gen_entry[9].pending_q[8]`` (``SI``)
+   * - FF
+     - hold
+     - +42.1 ps, ``u_lane3/u_grain.luma_s18[9]`` to ``u_output.collect_data[99]``
+
+The same run gave +44.8 ps setup and +25.0 ps hold at SS, and +9.9 ps hold at FF, over the whole block. Note that
+the FF view of the kit's SIMPLE RVT cells lacks the ``A`` to ``Y`` arc of ``XNOR2x2``, ``XNOR2xp5``, ``XOR2x2`` and
+``XOR2xp5``, which the timer passes by (warning STA-1122), so paths through those cells are not timed at FF.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The crossings of the top are listed under ``[[crossing]]`` in ``signoff/delphos_tmo.toml``, each with its reason:
+the two reset pins into their ``reset_sync``, the settings request, acknowledge and replay request, the Gaussian
+access request and acknowledge, the status toggles and levels through ``sync_bit``, and as ``qualified`` the
+settings image, the grain command registers, the Gaussian index and data both ways and the ``BIST_FAIL`` bits,
+which those handshakes hold stable. The lane has one clock and no asynchronous input, so its configuration
+lists none. With these entries the crossings check of the sign-off command (``--only crossings``, on
+``6_2_final``) found no unlisted crossing at either level. At the top it passed 11 of 12 items, and the twelfth
+is the stale pending row ``delphos_tmo:crossings``, which now covers nothing. The lane passed 2 of 2. The check
+judges structure alone, so the stability of held data rests on the testbench's runs.
+
+Seen failing
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Bad case
+     - Failure printed
+   * - ``scan_bad/tmo_lane.v``: a flop with its scan enable tied low in chain 0, chain 1 ending on
+       ``u_sync.meta``, a flop on no chain
+     - ``chain 0: 3 flops, known after 2 shifts, 256 bits compared, 110 wrong``, ``scan_in[1] ends on
+       u_sync.meta``, ``1 scan flops are on no chain`` (``scan_bad/expected``)
+   * - ``xreset_bad.patch``: the reset of ``pix_out_sof`` removed from a copy of the RTL
+     - ``FAIL pix_out_sof unknown``
+   * - ``targets_bad/``: a lane at 20.8% with only SLVT cells and a 12.07 um channel, a top with a lane in the
+       wrong orientation, two wide plain channels, SRAMs turned or against a neighbour, and three pins on
+       the wrong edge
+     - the 15 lines of ``targets_bad/expected``
+   * - ``flat_timing_bad.sdc``: 900 ps of setup and 300 ps of hold uncertainty on ``clk``
+     - ``FAIL 4 of 4 checks``
+
+Limits
+~~~~~~
+
+* The scan shift runs with zero delay, so it finds broken, misordered or mis-clocked chains, not hold
+  violations in shift. Those are the sign-off command's timing of the shift mode.
+* Capture is not simulated. Only the shift path of every flop is exercised.
+* The four-state run covers reset and idle traffic. No beat is sent, so X that a first frame would bring out
+  is not looked for.
+* A channel is plain when no placement row enters it. A gap with rows in it is taken as placement area at any
+  width.
+* Flat timing before routing has no wire load and ideal clocks, so its figures are only a check of logic and
+  boundary registers.

@@ -29,6 +29,7 @@ GENERATION = (0, 30000, 30000)
 MBIST = (0, 30000, 25000)
 AFTER_MBIST = (640, 1500, 800)
 RESET_SEQUENCE = (400, 2000, 800)
+REPLAY_DONE = (20, 200, 60)
 OUTPUT_LATENCY = (22, 60, 22)
 EARLY_SOF_HOLD = (256, 2000, 300)
 EVENT_SYNC = (0, 40, 10)
@@ -74,6 +75,11 @@ class Window:
 
 
 PAST = Window(ZERO, exact(-1))
+
+
+def spread(time):
+    """A window over an absolute time, which shares no anchor with other events."""
+    return Window((time[0],) * 3, (0, time[1] - time[0], time[2] - time[0]))
 
 
 # STATUS BITS
@@ -176,6 +182,7 @@ class Pending:
         self.image = dict(image)
         self.ready = ready
         self.late = True
+        self.after_reset = None
 
 
 class DelphosModel:
@@ -190,6 +197,7 @@ class DelphosModel:
 
         self.now = ZERO
         self.ready = Window(ZERO, RESET_SEQUENCE)
+        self.held_by = None
         self.outputs = []
         self.batch = []
         self.last_accept = ZERO
@@ -382,8 +390,11 @@ class DelphosModel:
 
     # RESETS
 
-    def core_state(self, time, duration):
-        """'reset', 'running' or 'ambiguous' for an access that starts at time and takes duration."""
+    def core_state(self, time, duration, sequence=False):
+        """'reset', 'running' or 'ambiguous' for an access that starts at time and takes duration.
+
+        With sequence, 'sequence' for an access that certainly follows the fabric's replay and
+        starts before the reset sequence has ended."""
         if self.reset is None:
             return "running"
         start, end, ready = self.reset
@@ -392,6 +403,8 @@ class DelphosModel:
             return "reset"
         if ready.shifted(exact(WINDOW_MARGIN)).done_by(time):
             return "running"
+        if sequence and end.shifted(REPLAY_DONE).done_by(time) and ready.not_by(time):
+            return "sequence"
         return "ambiguous"
 
     def core_reset(self, cycles):
@@ -445,7 +458,7 @@ class DelphosModel:
 
     def transfer(self, grain, time):
         image = dict(self.registers)
-        state = self.core_state(time, TRANSFER_END)
+        state = self.core_state(time, TRANSFER_END, sequence=True)
         if state == "ambiguous":
             raise ModelError("settings transfer at the edge of a core reset")
         if state == "reset":
@@ -461,13 +474,24 @@ class DelphosModel:
             after_switch = self.last_switch.shifted(SWITCH_LEAVES)
             if not after_switch.done_by(self.transfer_end.absolute()):
                 ready = after_switch.shifted(BROADCAST)
+        if state == "sequence":
+            # The replay bubble holds the broadcast until it has left the lanes, so the image is not
+            # ready for an sof that waited for the end of the reset sequence.
+            if grain:
+                raise ModelError("grain command during the reset sequence")
+            bubble = self.reset[2].shifted(plus(SWITCH_LEAVES, BROADCAST))
+            ready = spread(later(bubble.absolute(), self.transfer_end.shifted(BROADCAST).absolute()))
         self.pending = Pending(image, ready)
+        if state == "sequence":
+            self.pending.after_reset = self.reset[2]
         if grain:
             self.grain_command(image, self.transfer_end.absolute())
 
     def switch_at_sof(self, accept, held):
         pending = self.pending
         if pending is None:
+            return
+        if pending.after_reset is not None and self.held_by is pending.after_reset:
             return
         if pending.late and not held:
             pending.late = False
@@ -485,6 +509,7 @@ class DelphosModel:
     def accept(self, sof):
         accept = later(self.now, self.ready.absolute())
         held = not self.ready.done_by(self.now)
+        self.held_by = self.ready if self.ready.not_by(self.now) else None
         if sof and self.generation is not None:
             if not self.generation.done_by(self.now):
                 held = True

@@ -306,15 +306,19 @@ def run_settings():
     case.start()
     case.writes(geometry(NARROW_TILE_W, BUILD_TH))
     case.commit()
-    case.frame(NARROW_TILE_W, BUILD_TH, textured)
+    first = case.frame(NARROW_TILE_W, BUILD_TH, textured)
+    case.write(reg.STATUS, reg.STATUS_APPLIED, when=first + 2 * 32)
 
     # image B, committed just before the sof of frame 2, applies at frame 3
     case.writes(geometry(NARROW_TILE_W, BUILD_TH + 2) + table(reg.RANGE_WEIGHT, falling_weights(1.0, 3.0)))
     case.writes([(reg.RANGE_FLOOR, 24), (reg.CLIP_LIMIT, 3)] + pair(reg.LUMA_CLIP, 16, 1000)
                 + pair(reg.CHROMA_CLIP, 32, 990) + pair(reg.RATIO, 8, 0x200))
     case.commit(settle=False)
-    case.frame(NARROW_TILE_W, BUILD_TH, textured)
+    second = case.frame(NARROW_TILE_W, BUILD_TH, textured)
     third = len(case.beats)
+
+    # frame 2 starts with no image ready, so APPLIED stays clear
+    case.read(reg.STATUS, when=second + 2 * 32)
 
     # images C1 just after the sof of frame 3 and C2 later in it; C2 applies at frame 4
     case.writes(geometry(NARROW_TILE_W, 2) + pair(reg.LUMA_CLIP, 100, 900) + [(reg.RANGE_FLOOR, 100)],
@@ -352,6 +356,22 @@ def run_core_reset():
     case.op(cf.OP_DRAIN)
     case.read(reg.STATUS)
     case.read(reg.LUMA_CLIP)
+
+    # Image D is replayed after a short reset. Image E is committed after the replay and before the
+    # reset sequence ends, so it waits for the replay bubble and frame 3 keeps image D. Frame 3 runs
+    # past the end of a frame of image E, because the identity curve hides every other setting of E.
+    case.writes(geometry(NARROW_TILE_W, 4) + pair(reg.LUMA_CLIP, 20, 1010))
+    case.commit()
+    case.op(cf.OP_CORE_RESET, data=50)
+    case.op(cf.OP_SEGMENT, data=None)
+    case.idle(280)
+    case.writes(geometry(NARROW_TILE_W, 2) + pair(reg.LUMA_CLIP, 120, 800))
+    case.commit(poll=False, settle=False)
+    third = case.frame(NARROW_TILE_W, 4, textured, lines=19)
+    case.write(reg.STATUS, 0xF, when=third + 6 * 32)
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    case.read(reg.TILE_SIZE)
     return case
 
 
@@ -420,8 +440,20 @@ def run_bist_fault():
     case.commit()
     case.frame(NARROW_TILE_W, 2, textured)
     case.op(cf.OP_DRAIN)
-    lane, bank, address, bit, stuck = 2, 1, 0x5A, 29, 0
-    case.op(cf.OP_FAULT, reg.lane_bank_macro(lane, bank), (bit << 16) | (address << 1) | stuck)
+
+    # one stuck bit in a macro of each group and in a bank of each lane; the others stay clean
+    faults = [
+        (1, 0x3A5, 37, 1),                       # frame store 1, a bit that is written as zero
+        (3, 0x41, 63, 0),                        # histogram bank 0
+        (6, 0xC7, 11, 1),                        # Gaussian table 1
+        (9, 0x2B, 40, 0),                        # template 2
+        (reg.lane_bank_macro(0, 0), 0x00, 0, 1),
+        (reg.lane_bank_macro(1, 3), 0xFF, 33, 1),
+        (reg.lane_bank_macro(2, 1), 0x5A, 29, 0),
+        (reg.lane_bank_macro(3, 2), 0x80, 17, 0),
+    ]
+    for macro, address, bit, stuck in faults:
+        case.op(cf.OP_FAULT, macro, (bit << 16) | (address << 1) | stuck)
     case.write(reg.STATUS, 0xF)
     case.write(reg.COMMAND, reg.COMMAND_BIST)
     case.op(cf.OP_POLL_COMMAND)
@@ -433,20 +465,23 @@ def run_bist_fault():
 
 def run_early_sof():
     case = Case("early_sof", 9, vblank=10000)
-    rng = np.random.default_rng(109)
     case.start()
-    # The grain commands only have to run: the table is not loaded and no frame applies grain,
+    # The grain command only has to run, at lag 0: the table is not loaded and no frame applies grain,
     # which keeps the run short.
     case.writes(geometry(NARROW_TILE_W, BUILD_TH) + table(reg.SCALE_POINT, [120] * 17))
     case.writes([(reg.SCALE_SHIFT, 2)])
     case.writes(table(reg.RANGE_WEIGHT, falling_weights(1.0, 5.0)))
     case.commit()
-    case.frame(NARROW_TILE_W, BUILD_TH, textured)
+    first = case.frame(NARROW_TILE_W, BUILD_TH, textured)
+    case.write(reg.STATUS, reg.STATUS_APPLIED, when=first + 2 * 32)
 
-    # frame 2 ends early at row 2 with a grain command pending
-    second = case.frame(NARROW_TILE_W, BUILD_TH, textured, lines=2 * BUILD_TH + 3, last_beats=10)
+    # Frame 2 ends early with a grain command pending, ten beats into tile row 4. The builder is then on
+    # the odd tiles of row 3, which share macro 1 with the row-0 refill and must wait for it.
+    # No new image reaches the sof of frame 2.
+    second = case.frame(NARROW_TILE_W, BUILD_TH, textured, lines=4 * BUILD_TH + 1, last_beats=10)
+    case.read(reg.STATUS, when=second + 2 * 32)
     when = second + 3 * 32
-    case.writes(grain_settings(0x5EED, 2, 0, 1, random_coefficients(rng, 2, 30)), when=when)
+    case.writes(grain_settings(0x5EED, 0, 0, 1, []), when=when)
     case.commit(grain=True, poll=False, settle=False, when=when)
 
     # frame 3 ends early at a line start with no command pending, after a commit for frame 4
@@ -476,6 +511,10 @@ def run_gauss():
                     reg.RANGE_FLOOR, reg.SCALE_POINT + 64, reg.LUMA_CLIP):
         case.write(address, 0xFFFFFFFF)
         case.read(address)
+    case.write(reg.INC_Y, 0x0A5C3)
+    case.write(reg.CLIP_LIMIT, 0x1234)
+    case.read(reg.INC_Y)
+    case.read(reg.CLIP_LIMIT)
     case.write(reg.ID, 0x12345678)
     case.write(0x0068, 0xFFFFFFFF)
     for address in (reg.ID, 0x0014, 0x0068, 0x007C, 0x0104, 0x01E0, 0x1FFC, 0x4000, 0xFFFC):
@@ -488,7 +527,13 @@ def run_gauss():
 
     case.writes(geometry(NARROW_TILE_W, 2) + pair(reg.LUMA_CLIP, 0, 1023) + [(reg.RANGE_FLOOR, 1)])
     case.write(reg.IRQ_ENABLE, 0)
-    case.commit()
+
+    # a settings write right after the COMMAND write waits for the transfer and changes only the register
+    case.commit(poll=False, settle=False)
+    case.write(reg.GRAIN_SEED, 0x5A5A)
+    case.op(cf.OP_POLL_COMMAND)
+    case.read(reg.GRAIN_SEED)
+    case.idle(200)
     first = case.frame(NARROW_TILE_W, 2, textured, lines=9, last_beats=5)
 
     # Gaussian accesses while the core is in reset end with ERROR; the table keeps its contents

@@ -337,6 +337,32 @@ def test_core_reset_discards_until_sof_and_replays():
     assert min(pixel[0] for beat in outputs[200:] for pixel in cf.unpack_pixels(beat[2])) >= 100
 
 
+def reset_sequence_commit(idle):
+    params, beats, _ = small_case(2, [])
+    ops = setup_ops() + [
+        {"when": 576, "op": cf.OP_CORE_RESET, "addr": 0, "data": 50},
+        {"when": 576, "op": cf.OP_SEGMENT, "addr": 0, "data": None},
+        {"when": 576, "op": cf.OP_IDLE, "addr": 0, "data": idle},
+        {"when": 576, "op": cf.OP_WRITE, "addr": reg.LUMA_CLIP, "data": 100 | (900 << 16)},
+        {"when": 576, "op": cf.OP_WRITE, "addr": reg.COMMAND, "data": 1}]
+    return params, beats, ops
+
+
+def test_commit_in_reset_sequence_waits_for_the_bubble():
+    params, beats, ops = reset_sequence_commit(280)
+    model = DelphosModel(params)
+    model.run(beats, ops)
+    assert model.frame_log[1]["settings"]["tile_h"] == 2
+    assert model.frame_log[1]["settings"]["luma_clip_lo"] == 0
+    assert model.pending.image[reg.LUMA_CLIP] == 100 | (900 << 16)
+
+
+def test_commit_before_the_replay_is_ambiguous():
+    params, beats, ops = reset_sequence_commit(60)
+    with pytest.raises(ModelError, match="edge of a core reset"):
+        DelphosModel(params).run(beats, ops)
+
+
 def test_second_frame_needs_builder_time():
     params, beats, ops = small_case(2, setup_ops())
     with pytest.raises(ModelError, match="curve builder"):

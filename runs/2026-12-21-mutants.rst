@@ -23,43 +23,138 @@ Result at commit ``4d661f7``
     FAIL  mutants      1 of 2 items passed, 588 s
           fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
 
-Control logic: 16 of 20 caught (bar 70%), which passes. The survivors of the first draw, each of which needs a
-better test:
+Control logic: 16 of 20 caught (bar 70%), which passes. Nine mutants of the first draw and four in control logic
+survived.
+
+Better tests
+------------
+
+The RTL and the draw were left as they were. The survivors were read in the RTL to find what each one changes, and
+the tests below were written from the interface document. Most were first run against a hand-made copy of the
+mutant, before the whole check was repeated.
+
+* 8, 15 and control 91 and 96: the only faulted macro was lane 2, bank 1. ``bist_fault`` now arms eight faults at
+  once, one in each group of the top's memory test and one in each lane (Verification, Test vectors), and
+  ``BIST_FAIL`` must read exactly those bits. The SRAM models hold a table of up to 16 faults for this. Mutant 8
+  loses the compare of lane 0, mutant 15 masks bit 40 of template macro 2, and the control mutants end the top's
+  test after the frame store or never read.
+* 11: the replay pulse is inverted, so the top's settings follow the pending image for the whole reset sequence.
+  ``core_reset`` now commits an image after the replay and before the sequence ends, with an ``sof`` waiting for
+  the sequence. That frame must keep the replayed tile height. The identity curve after a reset hides every
+  other setting, so the frame is offered past the end of a frame of the new image.
+* 16: ``gauss`` writes ``INC_Y`` and ``CLIP_LIMIT`` with values of their own and reads them back.
+* 27: the broadcast never stops, so the image is offered again after every pass and every ``sof`` applies it.
+  ``early_sof`` and ``settings`` now clear ``STATUS.APPLIED`` and read it back as clear after an ``sof`` that no new
+  image reaches. ``core_reset`` also catches it, because the endless broadcast carries the new image into the lanes.
+
+Typical cycles of all runs grew from 681,856 to 693,078, most of it the third frame of ``core_reset``. The rest is
+a longer frame 2 in ``early_sof``, which makes the curve builder wait for a refill (Coverage, Directed
+additions). The RTL runs take fewer cycles than before (638,670 against 651,504), because the grain command of
+``early_sof`` now runs at lag 0.
+
+Result with the new tests
+-------------------------
+
+The first run with the new tests caught 26 of 30 and 18 of 20, and failed only on the open item in
+``signoff/pending``, which has been removed. After the fault table and ``early_sof`` were changed once more
+(Coverage, Directed additions), the check was run again on the working tree with
+``--out build/signoff/verif_mutants``::
+
+    PASS  mutants      2 of 2 items passed, 841 s
+          pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+          pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - What a test must do
+     - Before
+     - Now
    * - 2
      - grain command accepted while a generation is being cancelled
-     - a grain command in the cycle that MBIST or a reset cancels the generator
+     - survived
+     - survived, no effect (below)
    * - 5
      - builder waits on a frame-store macro that the loader does not read
-     - a builder row whose timing the output depends on, against a refill of the other macro
+     - survived
+     - survived, not reachable (below)
    * - 8
-     - lane memory test's compare register not reset
-     - a reset during or right after a lane memory test
+     - lane 0's memory test compare held in reset
+     - survived
+     - caught by ``bist_fault``: ``read of 0x0010 returned 0x0214024a, expected 0x02140a4a``
    * - 9
      - builder's last-row flag not reset
-     - a core reset while the builder runs, then a frame that uses the built curves
+     - survived
+     - survived, no effect (below)
    * - 11
      - settings replay pulse inverted
-     - pending settings that differ from the active ones across a frame
+     - survived
+     - caught by ``core_reset``: ``output stopped at beat 2030 of 2062 expected``
    * - 15
-     - one bit of a template macro's compare stuck
-     - a fault in a template macro, on that bit or on the whole word
+     - bit 40 of template macro 2 left out of the compare
+     - survived
+     - caught by ``bist_fault``: ``read of 0x0010 returned 0x0214084a, expected 0x02140a4a``
    * - 16
-     - ``INC_Y`` read back from another register
-     - a read of ``INC_Y`` after writing a distinct value
+     - ``INC_Y`` read decoded at ``CLIP_LIMIT``
+     - survived
+     - caught by ``gauss``: ``read of 0x004c returned 0x00001204, expected 0x00001234``
    * - 18
-     - start value of the row centre counter (masked by the edge flag)
-     - probably no effect on any output; to be proved or shown
+     - start value of the row centre counter
+     - survived
+     - survived, no effect (below)
    * - 27
      - configuration broadcast never ends
-     - a settings change whose image must reach the lanes
+     - survived
+     - caught by ``core_reset``: ``output beat 1455 differs from expected.hex``
+   * - 91 (control)
+     - memory test never makes its second operation
+     - survived
+     - caught by ``bist_fault``
+   * - 96 (control)
+     - memory test ends after the frame store
+     - survived
+     - caught by ``bist_fault``
+   * - 93 (control)
+     - a lane's pending entry 27 skips its reset value
+     - survived
+     - survived (below)
+   * - 100 (control)
+     - reset value of a lane 2 ``sof`` tag at stage 15
+     - survived
+     - survived (below)
 
-Control survivors 91, 93, 96 and 100 point at the memory test's second operation, a settings clock gate's reset
-enable, the memory test ending after the frame store's group, and a lane tag's reset. A fault in a macro of the
-second or third group would catch 96.
+Survivors
+---------
+
+The proof of the sign-off command left these undecided. By reasoning on the RTL, none of them can change an
+output under inputs that the interface allows, so no test was written for them.
+
+* 2: a command that meets a cancel still loads the generator's parameter registers, but the cancel forces the
+  state back to idle in the same cycle. The core offers the command again in the next cycles, and that accept loads
+  the same values. A generation only starts from an accept without a cancel, which loads every parameter register
+  at once, so no generation ever reads a value that differs.
+* 5: the mutated compare only differs from the RTL when the builder writes macro 1 while the loader reads macro 1
+  as its even macro, that is while it loads tile row 1, 4 or 7. Those rows are loaded in the middle of rows 0, 3 and
+  6, when the builder is still on the row before (rows 8, 2 and 5, in macros 2 and 0) or idle. A builder that is
+  further behind would need a tile row shorter than the 820 cycles that the specification requires, and both sof
+  kinds wait for the builder. With macro 0 as the even macro, the odd macro is 1 and the RTL waits as well.
+* 9: without its reset the flag still clears in the first reset cycle after the result pipeline has been reset,
+  and the cancel that follows every reset clears it again. A word it might let out before the cancel goes to the
+  frame store, whose rows are all written again by the next complete frame before ``curves_ready`` lets a frame
+  read them.
+* 18: the row centre counter starts at 4 instead of 0, but while the line is above the first centre only its
+  parity reaches the lanes (4 and 0 agree), the refill row is taken from the edge flag, and the first centre
+  crossing loads 0 in both.
+* Control 93: lane 1's pending entry 27 keeps an unknown value through reset, but the replay after every core reset
+  broadcasts all 41 entries before the switch bubble makes them active.
+* Control 100: the ``sof`` tag of lane 2 at stage 15 starts at 1 after reset. A settings stage switches only on
+  ``sof`` and ``switch`` together, and the ``switch`` tag starts at 0. The bubble after every core reset passes
+  that stage before any beat, and the output stage takes its tags from lane 0.
+
+Not checked
+-----------
+
+The reasoning above was not confirmed by a proof, which the command left undecided after its time limit. The
+hand-made copies of mutants 11, 15, 16, 27 and control 96 were run with the project's bench on the RTL. Mutant 8
+changes one lane instance only and was seen caught in the sign-off run alone.

@@ -785,36 +785,53 @@ module tb_delphos_tmo;
     endtask
 
     // MEMORY FAULTS
-    // Macro numbers follow the bit order of BIST_FAIL.
-    function automatic string macro_suffix(input int number);
-        int lane;
-        int bank;
+    // Macro numbers follow the bit order of BIST_FAIL. A macro is named by the block that holds it and
+    // by the end of its name inside that block.
+    function automatic string macro_owner(input int number);
         if (number < 3) begin
-            return $sformatf("dut.u_frame_store.macro[%0d].u_sram.u_macro", number);
+            return "u_frame_store";
         end else if (number < 5) begin
-            return $sformatf("dut.u_histogram.bank[%0d].u_regfile.u_macro", number - 3);
-        end else if (number < 7) begin
-            return $sformatf("dut.u_grain.gauss_bank[%0d].u_ram.u_macro", number - 5);
+            return "u_histogram";
         end else if (number < 11) begin
-            return $sformatf("dut.u_grain.template_bank[%0d].u_ram.u_macro", number - 7);
+            return "u_grain";
         end
-        lane = (number - 11) / 4;
-        bank = (number - 11) % 4;
-        return $sformatf("dut.u_lane%0d.u_banks.gen_bank[%0d].u_sram.u_macro", lane, bank);
+        return $sformatf("u_lane%0d", (number - 11) / 4);
     endfunction
 
+    function automatic string macro_tail(input int number);
+        if (number < 3) begin
+            return $sformatf("macro[%0d].u_sram.u_macro", number);
+        end else if (number < 5) begin
+            return $sformatf("bank[%0d].u_regfile.u_macro", number - 3);
+        end else if (number < 7) begin
+            return $sformatf("gauss_bank[%0d].u_ram.u_macro", number - 5);
+        end else if (number < 11) begin
+            return $sformatf("template_bank[%0d].u_ram.u_macro", number - 7);
+        end
+        return $sformatf("gen_bank[%0d].u_sram.u_macro", (number - 11) % 4);
+    endfunction
+
+    // Each op 08 arms one more fault, and all of them stay armed to the end of the run.
     task automatic inject_fault(input logic [15:0] macro, input logic [31:0] data);
+        int slot;
+        slot = int'(sram_fault_pkg::count);
         if (macro > 26) begin
             fail($sformatf("op 08 names macro %0d, beyond the 27 macros", macro));
             return;
         end
-        sram_fault_pkg::instance_suffix = macro_suffix(int'(macro));
-        sram_fault_pkg::address = int'(data[15:1]);
-        sram_fault_pkg::bit_index = int'(data[31:16]);
-        sram_fault_pkg::stuck_value = data[0];
+        if (slot >= sram_fault_pkg::SLOTS) begin
+            fail($sformatf("op 08 arms more than the %0d faults that the SRAM models hold", sram_fault_pkg::SLOTS));
+            return;
+        end
+        sram_fault_pkg::owner[slot] = macro_owner(int'(macro));
+        sram_fault_pkg::tail[slot] = macro_tail(int'(macro));
+        sram_fault_pkg::address[slot] = int'(data[15:1]);
+        sram_fault_pkg::bit_index[slot] = int'(data[31:16]);
+        sram_fault_pkg::stuck_value[slot] = data[0];
+        sram_fault_pkg::count = slot + 1;
         sram_fault_pkg::enable = 1'b1;
-        $display("run %s: bit %0d of word %0d in %s stuck at %0d", run_name, data[31:16], data[15:1],
-                 sram_fault_pkg::instance_suffix, data[0]);
+        $display("run %s: bit %0d of word %0d in %s, %s stuck at %0d", run_name, data[31:16], data[15:1],
+                 sram_fault_pkg::owner[slot], sram_fault_pkg::tail[slot], data[0]);
     endtask
 
     // OPS

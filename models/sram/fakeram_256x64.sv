@@ -15,13 +15,15 @@ module fakeram_256x64 (
         path = $sformatf("%m");
     end
 
-    // The name is compared only while a fault is armed, which keeps the model fast.
+    // The names are compared only while a fault is armed, which keeps the model fast.
     function automatic logic [63:0] read_word(input logic [7:0] address);
         read_word = mem[address];
-        if (sram_fault_pkg::enable && address == sram_fault_pkg::address[7:0]
-            && path.len() >= sram_fault_pkg::instance_suffix.len()
-            && path.substr(path.len() - sram_fault_pkg::instance_suffix.len(), path.len() - 1) == sram_fault_pkg::instance_suffix) begin
-            read_word[sram_fault_pkg::bit_index] = sram_fault_pkg::stuck_value;
+        if (sram_fault_pkg::enable) begin
+            for (int i = 0; i < sram_fault_pkg::count; i++) begin
+                if (address == sram_fault_pkg::address[i][7:0] && sram_fault_pkg::names_match(path, i)) begin
+                    read_word[sram_fault_pkg::bit_index[i]] = sram_fault_pkg::stuck_value[i];
+                end
+            end
         end
     endfunction
 

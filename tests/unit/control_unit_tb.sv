@@ -699,11 +699,13 @@ module control_unit_tb;
     endtask
 
     task automatic set_fault(input string suffix, input int address, input int bit_index, input bit value);
-        sram_fault_pkg::instance_suffix = suffix;
-        sram_fault_pkg::address         = address;
-        sram_fault_pkg::bit_index       = bit_index;
-        sram_fault_pkg::stuck_value     = value;
-        sram_fault_pkg::enable          = 1'b1;
+        sram_fault_pkg::owner[0]       = "";
+        sram_fault_pkg::tail[0]        = suffix;
+        sram_fault_pkg::address[0]     = address;
+        sram_fault_pkg::bit_index[0]   = bit_index;
+        sram_fault_pkg::stuck_value[0] = value;
+        sram_fault_pkg::count          = 1;
+        sram_fault_pkg::enable         = 1'b1;
     endtask
 
     // No control output is unknown once both resets have acted.

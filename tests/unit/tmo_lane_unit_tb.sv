@@ -846,11 +846,13 @@ module tmo_lane_unit_tb #(
 
         // Memory test, clean and with a stuck bit in bank 2
         run_bist(4'b0000);
-        sram_fault_pkg::enable          = 1'b1;
-        sram_fault_pkg::instance_suffix = "gen_bank[2].u_sram.u_macro";
-        sram_fault_pkg::address         = 77;
-        sram_fault_pkg::bit_index       = 30;
-        sram_fault_pkg::stuck_value     = 1'b1;
+        sram_fault_pkg::owner[0]       = "";
+        sram_fault_pkg::tail[0]        = "gen_bank[2].u_sram.u_macro";
+        sram_fault_pkg::address[0]     = 77;
+        sram_fault_pkg::bit_index[0]   = 30;
+        sram_fault_pkg::stuck_value[0] = 1'b1;
+        sram_fault_pkg::count          = 1;
+        sram_fault_pkg::enable         = 1'b1;
         run_bist(4'b0100);
         sram_fault_pkg::enable = 1'b0;
 
