@@ -28,7 +28,7 @@ step model make -s check-model
 step cases make -s check-cases
 
 # FUNCTION: lock, design, bench and mutants at the top; the lane's own bench is the top's
-step signoff_top signoff run signoff/delphos_tmo.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
+step signoff_top signoff run signoff/delphos_tmo.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 step signoff_lane signoff run signoff/tmo_lane.toml --only lock,design,bench -j 4 --out build/signoff/ci_lane
 
 # LANE THROUGH GLOBAL PLACEMENT, ITS CHECKS AND EQUIVALENCE

@@ -23,7 +23,8 @@ The figures below come from the runs recorded in `runs/`: placement at commit `6
 | Lane utilization | 56% | 57% placed (outline sized for 56%) | `runs/2026-12-21-lane-placement.rst` |
 | SLVT share of cells | 35% | lane 13.0%, top 6.9% | placement reports |
 | Lane equivalence, placed netlist to RTL | proven | equivalent | `make eqcheck-lane` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 70% (21 of 30), 80% (16 of 20) | `runs/2026-12-21-mutants.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst` |
+| Coverage, lines and branches | 90% | 98.9% and 96.9% | `runs/2026-12-21-coverage.rst` |
 | Hold, routing, DRC, LVS, IR drop (3% at 1.25 x virus power) | | not run yet | |
 
 What is open stands in `signoff/pending`.
