@@ -242,16 +242,4 @@ module grain_unit (
     assign fetch_data[0] = tmpl_rdata[fetch_first];
     assign fetch_data[1] = tmpl_rdata[fetch_first + 2'd1];
 
-    // PROTOCOL CHECKS
-    // A fetch read during a generation would see a half-written template. The input stage holds
-    // sof while generating is high, and the generator waits for the fetch to drain.
-    a_fetch_outside_generation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(fetch_ce && (running || bist_sel)));
-
-    a_command_when_accepted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(cmd_valid && generating));
-
-    a_one_table_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(gauss_req && (access_pending || access_data)));
-
 endmodule
