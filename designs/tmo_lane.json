@@ -74,7 +74,13 @@
    "+test=stalls",
    "+test=directed",
    "+test=settings",
-   "+test=bist_fault"
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=bist",
+   "+test=bist_fault",
+   "+test=early_sof",
+   "+test=from_reset",
+   "+test=gauss"
   ]
  },
  "spec": "doc/specification.rst",

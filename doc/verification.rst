@@ -136,11 +136,10 @@ The model applies these rules. Those marked as tested are used by the cases. The
 * The template is generated from the Gaussian table as it is when the generation starts.
 * Writes to ``ID`` and ``BIST_FAIL`` are ignored with OKAY (tested by ``gauss``).
 * The reset values of ``INC_X`` and ``INC_Y`` are ``ceil(2^(W+10) / 480)`` for every ``W``.
-* Whether the switch bubble after a core reset sets ``STATUS.APPLIED`` is not decided; the cases clear the bit
-  before they read it.
+* The switch bubble after a core reset does not set ``STATUS.APPLIED`` (the interface says so); the cases clear
+  the bit before they read it.
 
-The identity curve keeps luma exactly, but its chroma ratio truncates to 255 for most input lumas, so chroma
-moves one code toward 512. This follows from the formulas and is what the model gives.
+The identity curve keeps luma and chroma exactly, because the normalization and the chroma ratio round.
 
 Checks
 ~~~~~~
@@ -254,7 +253,7 @@ Every case starts with 2,500 idle cycles, so that the reset sequence has ended, 
      - Output beats
      - Typical cycles
    * - ``workload``
-     - Gaussian table loaded, grain at full strength (scaling points 255, AR lag 3) with a new seed for each frame.
+     - Gaussian table loaded, grain near full strength (scaling points from 225 to 255, with steps of both signs, AR lag 3) with a new seed for each frame.
        Frame 1 (tiles of 8 by 4 pixels, textured, identity curve) builds curves that change from tile to tile.
        Frame 2 has 7,680-pixel lines (tiles of 480 by 2) of full-swing noise in every lane and updates the
        histograms. In frame 1 a second grain command replaces a pending one. Minimum blanking: 330 cycles a line

@@ -249,7 +249,9 @@ def run_workload():
     case.gaussian()
     case.writes(geometry(NARROW_TILE_W, BUILD_TH))
     case.writes(table(reg.RANGE_WEIGHT, falling_weights(1.0, 6.0)) + [(reg.RANGE_FLOOR, 8)])
-    case.writes(table(reg.SCALE_POINT, [255] * 17) + [(reg.SCALE_SHIFT, 0), (reg.GRAIN_APPLY, 1)])
+    # Scaling points stay near full scale for activity, but vary in their low bits and steps both ways.
+    points = [255, 247, 252, 236, 244, 255, 229, 240, 232, 248, 255, 225, 241, 250, 236, 243, 255]
+    case.writes(table(reg.SCALE_POINT, points) + [(reg.SCALE_SHIFT, 0), (reg.GRAIN_APPLY, 1)])
     case.writes(grain_settings(0x3A5C, 3, 1, 0, random_coefficients(rng, 3, 40)))
     case.commit(grain=True)
     first = case.frame(NARROW_TILE_W, BUILD_TH, textured)

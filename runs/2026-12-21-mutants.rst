@@ -158,3 +158,83 @@ Not checked
 The reasoning above was not confirmed by a proof, which the command left undecided after its time limit. The
 hand-made copies of mutants 11, 15, 16, 27 and control 96 were run with the project's bench on the RTL. Mutant 8
 changes one lane instance only and was seen caught in the sign-off run alone.
+
+Lane level
+----------
+
+``signoff run signoff/tmo_lane.toml --only mutants`` draws its mutants in the lane's own modules and runs the same
+eleven runs, with the lane inside the top. The run in ``build/signoff/lane_mutants`` caught 23 of 30 (bar 26) and
+18 of 20 in control logic.
+
+Three survivors were in the grain scaling. ``workload`` is the only run that loads the Gaussian table, so it is the
+only one whose grain reaches the output, and it set all 17 scaling points to 255. A point stuck at 1 in bit 1 then
+changes nothing, the steps between points are all 0, and entry 25 (``SCALE_POINT[8]``) that never loads keeps the
+all-ones start of the mutant runs, which is 255 again. The points of ``workload`` now lie between 225 and 255, with
+bit 1 clear in ten of them and steps of both signs, seven of which have bit 3 set. The grain stays near full strength
+for the power run, and the run takes the same cycles as before (160,518 on the RTL).
+
+The run in ``build/signoff/lane_mutants2``, with ``-j 4`` on the working tree::
+
+    FAIL  mutants      2 of 3 items passed, 720 s
+            fail pending/*: nothing fails under the pending row tmo_lane:mutants: remove the row
+
+    all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The only failure was the open item in ``signoff/pending``, which has been removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - Now
+   * - 7
+     - ``SCALE_POINT[8]`` never loads
+     - survived
+     - caught by ``workload``: ``pixel 0: expected Y 949 Cb 344 Cr 591, seen Y 971``
+   * - 8
+     - bit 1 of the stage-2 scaling point stuck at 1
+     - survived
+     - caught by ``workload``: ``pixel 0: expected Y 949 Cb 344 Cr 591, seen Y 953``
+   * - 25
+     - bit 3 of the scaling step stuck at 0
+     - survived
+     - caught by ``workload``: ``pixel 0: expected Y 949 Cb 344 Cr 591, seen Y 941``
+   * - 5
+     - memory test starts elements 1, 2 and 5 at address 255
+     - survived
+     - survived (below)
+   * - 11
+     - ratio maximum loads on ``switch`` without ``sof``
+     - survived
+     - survived (below)
+   * - 13
+     - leading-one search never stops at bit 4
+     - survived
+     - survived (below)
+   * - 24
+     - bit 16 of the truncated chroma ratio lost
+     - survived
+     - survived (below)
+
+The four survivors below were read in the RTL and the model. None of them was confirmed by a proof, and no test was
+written for them.
+
+* 5: the shortened test still reads every cell as 0 in element 3 and as 1 in element 4, so it finds every stuck-at
+  fault that the SRAM models can inject. It ends after about 1,290 cycles instead of 2,570, but the top's own
+  macros take about 24,500 and ``BIST_DONE`` waits for all of them. A test would need a fault that appears after
+  element 4 has passed its cell, or a transition or coupling fault. The fault table arms faults only before MBIST,
+  and the model fixes ``BIST_FAIL`` when MBIST starts, so both would have to change first.
+* 11: the input stage sets ``switch`` only together with ``sof`` (a switching ``sof`` beat or the bubble), and the
+  lane carries both tags through the same stage registers with the same reset. ``switch`` without ``sof`` cannot
+  reach stage 14 from the top.
+* 13: a range floor of 0 is stored as 1, so the weight sum is at least ``2^W - 2`` and its leading one is never
+  below bit 10. The search result is the same whenever any bit above bit 4 is set.
+* 24: a curve starts at level 0 and its first segment rises by at most 4095 over 32 codes, so the blended luma is
+  at most about 128 times the input luma. The chroma ratio is therefore at most about 8,192 (bit 14 of the
+  truncated ratio), and bits 16 to 19 are always 0. A luma of 0 takes the bypass.
+
+Not checked: the gate-level runs were not repeated after the change, and ``Verification, Test vectors`` still
+describes the scaling points of ``workload`` as 255.
