@@ -14,21 +14,23 @@ Outline
 ~~~~~~~
 
 The lane is a 2:1 rectangle, long edge upright, sized so that cells and banks fill 56% of the core. The core
-fills the die, so rows run up to the edge that abuts the top's channels.
+fills the die, so rows run up to the edge that abuts the top's channels. The height is rounded up to 4 rows over
+a multiple of 8 rows. The top mirrors two lanes about the x axis, which puts each pin at the outline's height less
+its own place, and only such a height keeps the mirrored M4 pins on the top's M4 tracks (0.048 um pitch).
 
-The figures below come from the latest placement of the lane RTL before RTL freeze (``make place-lane``),
-and move with it:
+The figures below come from the placement of the lane RTL at ``W`` = 11 (``make place-lane``, recorded in
+``runs/2026-12-21-lane-route.rst``), and move with it:
 
 =====================================  ===========================================
 quantity                               value
 =====================================  ===========================================
-cells after synthesis                  22,083 (3,901 flops)
-standard cell area                     2,899 um2
-added by the scan flop swap            284 um2 (0.073 um2 a flop)
+cells after synthesis                  23,629 (3,997 flops)
+standard cell area with scan           3,362 um2
 four curve banks (8.93 x 42 um)        1,500 um2
-core for 56%                           8,364 um2
-outline                                64.692 x 129.6 um (1198 sites, 480 rows)
-utilization after placement            56.7%
+outline                                65.934 x 132.84 um (1221 sites, 492 rows)
+planned utilization                    55.5%
+utilization after placement            56.5%
+utilization after routing              58.4% (with tree, repair and hold buffers, lane sign-off)
 =====================================  ===========================================
 
 Curve banks
@@ -40,8 +42,11 @@ so its pins face west. The two columns therefore face each other across a 20 um 
 address logic and the curve evaluation of stage 2. Both columns are flush with the south edge, next to the
 pins, which keeps the one-cycle bank read of stage 1 short.
 
-* A bank is 42 um high, which is off the 0.27 um row grid, so the upper bank of each column starts on the
-  next row (42.12 um) and leaves a 0.12 um gap.
+* A bank's pins are M4 stubs 0.024 um high, which the router reaches only where they lie on an M4 track. A bank
+  is 42 um high, and the upper bank of each column starts at 43.2 um, the first height above it that is on both
+  the row grid (0.27 um) and the M4 grid (0.048 um). This leaves a gap of 1.2 um, and no height closer to the
+  lower bank keeps both grids. ``make check-floorplan`` allows one row between stacked banks and fails on
+  this gap, which stands among the open items.
 * Rows stop 2 um short of every bank, which leaves the router room to reach the bank pins.
 * At placement the paths into the banks had 400 ps of slack or more, and the paths from the bank outputs
   into stage 2 had 30 ps.
@@ -50,17 +55,19 @@ Pins
 ~~~~
 
 Every port sits on the east edge, which faces the spine, in groups by prefix from the south end, which is
-the end nearest the die centre for ``u_lane0``. Pins take 0.2 um of edge each, on M4 and M6.
+the end nearest the die centre for ``u_lane0``. Pins take 0.2 um of edge each, on M4 alone. M6 pins beside the
+M6 straps broke the end-of-line rules, and the mirrored copies could not keep M4 and M6 pins on the top's tracks
+at once.
 
 =====================  ====  ==============
 group                  pins  from, to (um)
 =====================  ====  ==============
-``in_``                75    2.0, 17.0
-``ld_``                78    18.0, 33.6
-``out_``               34    34.6, 41.4
-``cfg_``               19    42.4, 46.2
-``bist_``              6     47.2, 48.4
-clock, reset and scan  8     49.4, 51.0
+``in_``                77    2.0, 17.4
+``ld_``                78    18.4, 34.0
+``out_``               34    35.0, 41.8
+``cfg_``               19    42.8, 46.6
+``bist_``              6     47.6, 48.8
+clock, reset and scan  8     49.8, 51.4
 =====================  ====  ==============
 
 Power grid
@@ -84,6 +91,28 @@ and M7 straps halfway between the regular ones, and M6 straps over the height of
 twice as dense on M5 to M7 while M2 to M4 keep their tracks for the blend and normalization paths. The
 banks' own supply is on M4 inside their outline and is reached by M4 to M5 vias from the straps above.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built after placement with a skew limit of 20 ps, since the sign-off command holds the port registers
+to within 30 ps of the mean arrival and the builder keeps part of its limit for routing. Clock wires are estimated
+at M5's resistance (19 ohm/um against the platform's 51), since the tree is routed on M4 to M6. The banks sit
+behind their own clock gate, which the builder balances against the register tree. The clock stage prints each
+bank's arrival against the registers' mean and stops if one strays by more than 30 ps. The timing SDC is then read
+again with the tree flagged as built, so the port budgets count from the mean arrival, and setup and hold are
+repaired at SS and FF together.
+
+Routing and finishing
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals and clocks are routed on M2 to M6. Global routing must end without overflow and is followed by a second
+repair on the routed wires. Every input port drives a buffer first, so that the block outside sees one known
+load. The kit has no antenna rules, so the antenna stage only checks. Gaps in the rows are filled with the filler
+cells of all three thresholds. No decap cells are added after routing, because they can break spacing to the wires.
+The GDS is streamed from the final DEF with the platform's layer map and the kit's cell layouts, and the curve
+banks stay empty, since the kit has no layout for them. The lane's pin shapes are also drawn on their metal layer,
+because the top's wires end on them.
+
 Scan
 ~~~~
 
@@ -100,17 +129,19 @@ Outline
 
 Two lanes stand on each side of the spine, one above the other, with a 44-row (11.88 um) channel between
 them that holds no cells. The die is therefore twice the lane's height plus the channel high
-(2 x 129.6 + 11.88 = 271.08 um). The spine is as wide as the top's cells and SRAMs need at 60%, but no
-narrower than the row of grain SRAMs across its north edge:
+(2 x 132.84 + 11.88 = 277.56 um). The upper lanes then stand at 144.72 um, on the 2.16 um grid where rows and
+M4 tracks meet, so their pins are on the top's tracks. The spine is as wide as the top's cells and SRAMs need at
+60%, but no narrower than the row of grain SRAMs across its north edge:
 
-* six ``fakeram_256x64`` of 16.74 um (a whole number of sites),
+* six ``fakeram_256x64`` slots of 16.848 um (the macro's 16.72 um and at least 0.08 um of free edge, in whole
+  sites, because two abutting SRAMs 0.02 um apart broke the M4 spacing rule between their edge shapes),
 * three 6 um channels, one inside each facing pair,
 * 2 um from the lanes on each side,
 
-which gives 122.6 um. With the lane above the die is 252.0 um wide. This is wider than the plan's estimate
+which gives 123.3 um. With the lane beside it the die is 255.15 um wide. This is wider than the plan's estimate
 of 226 um, which leaves a spine of 100 um: six grain SRAMs side by side take 100.3 um alone, so their pins
-could not be reached. The top's cells at 60% would need a spine of 116 um (3,908 um2 of cells with scan and
-14,936 um2 of SRAMs over 271 um), so the grain row, not the cells, sets the width.
+could not be reached. The top's cells at 60% would need a spine of 113 um (3,885 um2 of cells with scan and
+14,936 um2 of SRAMs over 278 um), so the grain row, not the cells, sets the width.
 
 ====================  ============  ===================================================
 instance              orientation   place
@@ -134,30 +165,54 @@ Spine
   histogram engine on the west side. The third (R0) faces the second across a 12 um channel that holds the
   loader's read side. Each is flush with its neighbour or with the grain SRAM above it.
 * The two histogram banks (``fakeregfile_128x64``) stand upright against the south edge under the frame
-  store, pins facing each other across 12 um.
+  store, pins facing each other across 12 um. Their 213 pins are the densest edge of the die. Where an M5
+  track crossed the pin stubs, the router dropped vias onto neighbouring pins and broke the cut spacing, so each
+  bank is moved by whole sites until its pin edge lies between M5 tracks (90.99 and 111.618 um).
+* Every SRAM stands at a height on the 2.16 um grid, so that its M4 pins lie on tracks, as in the lane.
 * The input stage sits west of the frame store at the west channel, the output stage east of it at the east
   channel. Rows keep 2 um from every lane and SRAM.
 
 Pins
 ~~~~
 
-Pixels enter on the west edge and leave on the east edge, both within the channel between the lanes, one
-M4 or M6 track apart. The AHB-Lite slave, ``irq``, the test ports and the clocks and resets sit on the north
-edge over the spine, on M5 and M7.
+Pixels enter on the west edge and leave on the east edge, both within the channel between the lanes. The
+AHB-Lite slave, ``irq``, the test ports and the clocks and resets sit on the north edge over the spine, on M5 and
+M7. Pins are placed after the power grid, and every strap that reaches a pin edge is kept clear with 0.2 um on each
+side. Pins take every second track. With the straps kept clear, M4 and M6 hold only 97 of the 124 pins of a pixel
+bus in the 11.88 um channel, so the pixel pins also use M2, which is free there because the channel has no rows.
+Pins on every track had left the router no way out of them without shorts.
 
 Power grid
 ~~~~~~~~~~
 
-Signals go up to M7, and M8 and M9 carry power alone. The top has M1 and M2 rails, M5 and M6 straps as in
-the lane, and 1.6 um straps on M8 and M9 at a 10 um pitch. M8 crosses the lanes' M7 supply pins, and the
-bumps (VDD and VSS alternating at 50 um) land on M9. Vias from M6 to M8 and from M7 to M8 are given a cut
-pitch of 0.34 by 0.08 um, and vias from M8 to M9 one of 0.114 um, because the default via arrays break the
-kit's spacing rules there.
+Signals go up to M7, and M8 and M9 carry power alone. The top has M1 and M2 rails, M5, M6 and M7 straps as in
+the lane, and 1.6 um straps on M8 and M9 at a 5 um pitch. At a 10 um pitch the lanes' supply pins and the
+histogram banks read 2.3 to 2.7% of drop. M6 and M8 both run east to west, so without M7 they
+met only where their straps happened to overlap, and the first sign-off run read a drop of 20% on VDD at the
+histogram banks. The M7 straps (0.544 um at 8.64 um) cross both and take about 13% of the M7 tracks over the
+spine. M8 crosses the lanes' M7 supply pins, and the bumps (VDD and VSS alternating at 50 um) land on M9. Vias
+from M6 to M7 and from M7 to M8 are given a cut pitch of 0.34 by 0.08 um, and vias from M8 to M9 one of 0.114 um,
+because the default via arrays break the kit's spacing rules there.
 
 The drop analysis is fed at the bumps alone. ``flow/bumps.py`` writes them for the sign-off configuration
-(``build/delphos_tmo/bumps.toml``, made by ``make place-top``): a 5 by 5 array at 50 um from 25 um in,
-VDD and VSS alternating like a chessboard, each bump a 20 um pad given as points 2.5 um apart along every
-M9 strap of its net under the pad.
+(``build/delphos_tmo/bumps.toml``, made by ``make place-top``): as many bumps at 50 um as fit with their whole
+pad on the die, the array centred on it (5 columns from 27.58 um and 6 rows from 13.78 um), VDD and VSS
+alternating like a chessboard, each bump a 20 um pad given as points 2.5 um apart along every M9 strap of its
+net under the pad. An earlier array of 5 by 5 from 25 um in left the die's northern 52 um without a bump row,
+and the cells along the north edge read 2.2 to 2.4% of drop.
+
+Each SRAM has M5 straps of its own at 1.08 um over its outline, a quarter of the core's pitch, because the
+histogram banks read 21.5 mV (3.1%) at their own pins with the core's M5 straps alone. The figures of both
+sign-off runs of the top are in ``runs/2026-12-21-top-signoff.rst``.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree is built with the same 20 ps skew limit. The lanes' timing views give their insertion delay, and
+the builder balances the spine's registers and SRAMs against it, so a spine register and a lane register are
+clocked together. The SRAMs' clock pins are checked against the mean of the ``clk`` registers as in the lane.
+Signals and clocks are routed on M2 to M7. The lanes' own layout is merged into the top's GDS, with their pin
+shapes drawn as metal.
 
 Scan
 ~~~~

@@ -1,10 +1,12 @@
 source $::env(FLOW_DIR)/load.tcl
 
+# PARASITICS
+read_spef $::env(SPEF)
+
 # VIEWS FOR THE TOP
 # The SDC of this session has no driving cells, since the timing model would count the driver of the
 # clock port into every arc. Each corner has a session of its own, because with several corners loaded
 # the fast view would get the slow clock-to-output.
-estimate_parasitics -placement
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT).lef
 }

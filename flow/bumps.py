@@ -35,15 +35,18 @@ def main():
     nets = {"VDD": straps(text, "VDD", layer, units), "VSS": straps(text, "VSS", layer, units)}
 
     # BUMPS
-    # A bump every pitch both ways, half a pitch in from the corner, VDD and VSS alternating like a
-    # chessboard. Each pad feeds every strap of its net under it, at points a step apart along the strap.
+    # A bump every pitch both ways, as many as fit with their whole pad on the die, the array centred on
+    # it, VDD and VSS alternating like a chessboard. Each pad feeds every strap of its net under it, at
+    # points a step apart along the strap.
     points = {"VDD": [], "VSS": []}
-    columns = int(width // args.pitch)
-    rows = int(height // args.pitch)
+    columns = int((width - args.pad) // args.pitch) + 1
+    rows = int((height - args.pad) // args.pitch) + 1
+    left = (width - (columns - 1) * args.pitch) / 2
+    bottom = (height - (rows - 1) * args.pitch) / 2
     for column in range(columns):
         for row in range(rows):
-            x = args.pitch / 2 + column * args.pitch
-            y = args.pitch / 2 + row * args.pitch
+            x = left + column * args.pitch
+            y = bottom + row * args.pitch
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             under = [strap for strap in nets[net] if abs(strap[0] - x) <= args.pad / 2]
             if not under:
@@ -56,7 +59,7 @@ def main():
                         points[net].append((strap_x, round(point_y, 3)))
 
     lines = [f"# written by flow/bumps.py from {args.def_file}: {columns} x {rows} bumps at {args.pitch} um,"
-             f" pads of {args.pad} um", "[power]"]
+             f" pads of {args.pad} um, the first at ({left:.2f}, {bottom:.2f})", "[power]"]
     for net, found in points.items():
         entries = ", ".join(f'["{layer}", {x}, {y}]' for x, y in found)
         lines.append(f"sources.{net} = [{entries}]")

@@ -4,8 +4,8 @@
 # that text changes, and the stage's database depends on that file alone.
 
 .DELETE_ON_ERROR:
-.PHONY: synth-lane floorplan-lane place-lane eqcheck-lane early-lane \
-	synth-top floorplan-top place-top early-top check-floorplan FORCE
+.PHONY: synth-lane floorplan-lane place-lane route-lane gds-lane views-lane equivalence-lane early-lane \
+	synth-top floorplan-top place-top route-top gds-top views-top early-top check-floorplan FORCE
 
 LANE := $(BUILD)/tmo_lane
 TOP := $(BUILD)/delphos_tmo
@@ -23,6 +23,12 @@ $(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.sha
 	$$($1_ENV) $5 STAGE_IN=$(if $4,$(BUILD)/$1/$4.odb) STAGE_OUT=$(BUILD)/$1/$2 $$(call layout,$3,$(BUILD)/$1/$2.log)
 endef
 
+# $(call stream,DEF,MACRO LEFS,BLOCK GDS,OPTIONS,GDS): the layout with the kit's cells, SRAMs left empty
+stream = $(PYTHON) flow/gds.py --def $1 --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach lef,$2,--lef $(lef)) $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(foreach gds,$3,--gds $(gds)) --empty 'fakeram*' --empty 'fakeregfile*' $4 --out $5
+
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $1)
 
 # LANE: SOURCES
@@ -36,6 +42,10 @@ LANE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 # is 20 um, and the pins take 0.2 um of the east edge each, from 2 um above the south corner.
 LANE_PLAN := --utilization 0.56 --aspect 2.0 --bank-gap 20 --pin-pitch 0.2 --pin-offset 2
 
+# The upper bank of a column starts on the next 2.16 um step (rows and M4 tracks meet there), so the
+# check of the floorplan takes banks up to that far apart as stacked.
+LANE_BANK_GAP := 2.16
+
 # LANE: TAPS
 LANE_MACRO_HALO := 2
 LANE_TAPS := TAP_DISTANCE=25 MACRO_HALO=$(LANE_MACRO_HALO)
@@ -47,9 +57,24 @@ LANE_PLACE := PLACE_DENSITY=0.65
 LANE_SCAN_CHAINS := clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
 LANE_SCAN := SCAN_CHAINS="$(LANE_SCAN_CHAINS)" SCAN_BAND_ROWS=10 SCAN_NOT_LAST=""
 
+# LANE: CLOCK TREE
+# Port registers must sit within 30 ps of the mean arrival, and the builder keeps a reserve for
+# routing inside its limit. The banks behind their clock gate may stray no further than that.
+LANE_CTS := CTS_MAX_SKEW=20 CTS_SRAMS=fakeram* CTS_SRAM_CLOCK=clk CTS_SRAM_SPREAD=30
+
+# LANE: TIMING REPAIR
+# Setup and hold are repaired at SS and FF together. The margins cover what routing and extraction add.
+LANE_REPAIR := CORNERS="SS FF" CLOCK_TREE=1 SETUP_MARGIN=15 HOLD_MARGIN=10
+
 # LANE: ROUTING
 LANE_SIGNAL_LAYERS := M2-M6
 LANE_ROUTING := SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS)
+LANE_GLOBAL_ROUTE := $(LANE_REPAIR) $(LANE_ROUTING) CLOCK_LAYERS=M4-M6
+LANE_DETAILED_ROUTE := CORNERS="SS FF" CLOCK_TREE=1 $(LANE_ROUTING)
+
+# LANE: FINISH
+LANE_FILL := FILL_CELLS="$(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))"
+LANE_FINAL := CORNERS="SS FF" CLOCK_TREE=1 REPORT_DIR=$(LANE)/final
 
 tmo_lane_INPUTS := $(LANE)/synth.v $(LANE)/plan.tcl $(LANE_SDC)
 tmo_lane_ENV = FLOW_DIR=flow TOP=tmo_lane NETLIST=$(LANE)/synth.v SDC=$(LANE_SDC) PLAN=$(LANE)/plan.tcl \
@@ -77,6 +102,13 @@ $(eval $(call stage,tmo_lane,2_6_scan_swap,flow/scan_swap.tcl,2_5_grid,))
 $(eval $(call stage,tmo_lane,3_1_place,flow/place.tcl,2_6_scan_swap,$(LANE_PLACE)))
 $(eval $(call stage,tmo_lane,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(LANE_SCAN)))
 $(eval $(call stage,tmo_lane,3_3_repair,flow/repair.tcl,3_2_scan_stitch,))
+$(eval $(call stage,tmo_lane,4_1_cts,flow/cts.tcl,3_3_repair,$(LANE_CTS)))
+$(eval $(call stage,tmo_lane,4_2_timing,flow/timing.tcl,4_1_cts,$(LANE_REPAIR)))
+$(eval $(call stage,tmo_lane,5_1_global_route,flow/global_route.tcl,4_2_timing,$(LANE_GLOBAL_ROUTE)))
+$(eval $(call stage,tmo_lane,5_2_detailed_route,flow/detailed_route.tcl,5_1_global_route,$(LANE_DETAILED_ROUTE)))
+$(eval $(call stage,tmo_lane,5_3_antenna,flow/antenna.tcl,5_2_detailed_route,$(LANE_ROUTING)))
+$(eval $(call stage,tmo_lane,6_1_fill,flow/fill.tcl,5_3_antenna,$(LANE_FILL)))
+$(eval $(call stage,tmo_lane,6_2_final,flow/final.tcl,6_1_fill,$(LANE_FINAL)))
 
 # LANE: REPORTS
 $(LANE)/reports.sha: $(LANE)/3_3_repair.odb FORCE
@@ -95,6 +127,7 @@ $(LANE)/placed.png: $(LANE)/picture.sha
 synth-lane: $(LANE)/synth.v
 floorplan-lane: $(LANE)/2_6_scan_swap.odb
 place-lane: $(LANE)/3_3_repair.odb $(LANE)/reports/summary.txt $(LANE)/placed.png
+route-lane: $(LANE)/6_2_final.odb
 
 # The RTL check compares the placed netlist with scan held off (scan_en and test_mode low).
 $(LANE)/equivalence.sha: $(LANE)/3_3_repair.odb FORCE
@@ -104,7 +137,7 @@ $(LANE)/equivalence.pass: $(LANE)/equivalence.sha
 		$(call layout,flow/export_netlist.tcl,$(LANE)/export_netlist.log)
 	$(call equivalence,tmo_lane,$(LANE_RTL),$(LANE)/placed_logic.v,$(LANE)/stages,$(LANE_MACRO_LIBS),$(LANE)/equivalence)
 	touch $@
-eqcheck-lane: $(LANE)/equivalence.pass
+equivalence-lane: $(LANE)/equivalence.pass
 
 early-lane: $(LANE)/3_3_repair.odb
 	signoff run signoff/tmo_lane.toml --early $(LANE)/3_3_repair.def --out $(BUILD)/signoff/tmo_lane.early
@@ -114,21 +147,39 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py \
 
 # The planted faults of the bad case must all be found, or the check itself has failed.
 check-floorplan: $(LANE)/3_3_repair.odb
-	$(check_floorplan) --def $(LANE)/3_3_repair.def --macro-halo $(LANE_MACRO_HALO) \
+	$(check_floorplan) --def $(LANE)/3_3_repair.def --macro-halo $(LANE_MACRO_HALO) --stack-gap $(LANE_BANK_GAP) \
 		--signal-layers $(LANE_SIGNAL_LAYERS) --scan-chains "$(LANE_SCAN_CHAINS)"
 	! $(check_floorplan) --def tests/cases/lane_floorplan_bad.def --macro-halo 2 --signal-layers M2-M7 \
 		--scan-chains "clk:scan_in[0]:scan_out[0]" > $(LANE)/check_floorplan_bad.log
 	grep FAIL $(LANE)/check_floorplan_bad.log | diff - tests/cases/lane_floorplan_bad.expected
 
 # LANE: VIEWS FOR THE TOP
-$(LANE)/views.sha: $(LANE)/3_3_repair.odb FORCE
-	@$(call stamp,$@,flow/abstract.tcl $(LANE_SDC) $(LANE)/3_3_repair.odb,)
+# The views come from the routed lane and its extracted parasitics, one session a corner, from an SDC
+# without driving cells.
+$(LANE)/views.sha: $(LANE)/6_2_final.odb FORCE
+	@$(call stamp,$@,flow/abstract.tcl $(LANE_SDC) $(LANE)/6_2_final.odb $(LANE)/6_2_final.spef,)
 $(LANE)/tmo_lane_ss.lib: $(LANE)/views.sha
 	grep -v set_driving_cell $(LANE_SDC) > $(LANE)/views.sdc
 	for corner in SS TT FF; do \
-		$(tmo_lane_ENV) SDC=$(LANE)/views.sdc STAGE_IN=$(LANE)/3_3_repair.odb VIEW_OUT=$(LANE)/tmo_lane CORNER=$$corner \
-			$(call layout,flow/abstract.tcl,$(LANE)/views_$$corner.log) || exit 1; \
+		$(tmo_lane_ENV) SDC=$(LANE)/views.sdc STAGE_IN=$(LANE)/6_2_final.odb SPEF=$(LANE)/6_2_final.spef CLOCK_TREE=1 \
+			VIEW_OUT=$(LANE)/tmo_lane CORNER=$$corner $(call layout,flow/abstract.tcl,$(LANE)/views_$$corner.log) || exit 1; \
 	done
+$(LANE)/tmo_lane.lef: $(LANE)/tmo_lane_ss.lib
+
+# LANE: LAYOUT
+# The lane's pins are drawn as metal too, since the top's wires end on them.
+$(LANE)/gds.sha: $(LANE)/6_2_final.odb FORCE
+	@$(call stamp,$@,flow/gds.py $(LANE)/6_2_final.def $(LANE_MACRO_LEFS),)
+$(LANE)/tmo_lane.gds: $(LANE)/gds.sha
+	$(call stream,$(LANE)/6_2_final.def,$(LANE_MACRO_LEFS),,--pin-layers,$@) > $(LANE)/gds.log
+
+# LANE: PICTURE OF THE ROUTED LAYOUT
+$(LANE)/routed.png: $(LANE)/6_2_final.odb
+	MACRO_LEFS="$(LANE_MACRO_LEFS)" PICTURE_DEF=$(LANE)/6_2_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.08 \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LANE)/routed_picture.log 2>&1
+
+views-lane: $(LANE)/tmo_lane_ss.lib
+gds-lane: $(LANE)/tmo_lane.gds $(LANE)/routed.png
 
 # TOP: SOURCES
 TOP_RTL ?= $(if $(wildcard design.json),$(call design_files,design.json),$(wildcard rtl/lib/*.sv rtl/top/*.sv))
@@ -156,9 +207,23 @@ TOP_PLACE := PLACE_DENSITY=0.65
 TOP_SCAN_CHAINS := clk:scan_in[8]:scan_out[8] clk:scan_in[9]:scan_out[9] hclk:scan_in[10]:scan_out[10]
 TOP_SCAN := SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_BAND_ROWS=10 SCAN_NOT_LAST="*.meta*"
 
+# TOP: CLOCK TREE
+# The lanes' views give their insertion delay, which the tree balances the spine against. The SRAMs
+# are held to the registers' mean as in the lane.
+TOP_CTS := CTS_MAX_SKEW=20 CTS_SRAMS=fake* CTS_SRAM_CLOCK=clk CTS_SRAM_SPREAD=30
+
+# TOP: TIMING REPAIR
+TOP_REPAIR := CORNERS="SS FF" CLOCK_TREE=1 SETUP_MARGIN=15 HOLD_MARGIN=10
+
 # TOP: ROUTING
 TOP_SIGNAL_LAYERS := M2-M7
 TOP_ROUTING := SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS)
+TOP_GLOBAL_ROUTE := $(TOP_REPAIR) $(TOP_ROUTING) CLOCK_LAYERS=M4-M7
+TOP_DETAILED_ROUTE := CORNERS="SS FF" CLOCK_TREE=1 $(TOP_ROUTING)
+
+# TOP: FINISH
+TOP_FILL := $(LANE_FILL)
+TOP_FINAL := CORNERS="SS FF" CLOCK_TREE=1 REPORT_DIR=$(TOP)/final
 
 delphos_tmo_INPUTS := $(TOP)/synth.v $(TOP)/plan.tcl $(TOP_SDC) $(LANE)/tmo_lane_ss.lib
 delphos_tmo_ENV = FLOW_DIR=flow TOP=delphos_tmo NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) PLAN=$(TOP)/plan.tcl \
@@ -180,13 +245,21 @@ $(TOP)/plan.tcl: $(TOP)/plan.sha
 # TOP: STAGES
 $(eval $(call stage,delphos_tmo,2_1_floorplan,flow/delphos_tmo/floorplan.tcl,,))
 $(eval $(call stage,delphos_tmo,2_2_macros,flow/delphos_tmo/macros.tcl,2_1_floorplan,))
-$(eval $(call stage,delphos_tmo,2_3_pins,flow/delphos_tmo/pins.tcl,2_2_macros,))
-$(eval $(call stage,delphos_tmo,2_4_taps,flow/taps.tcl,2_3_pins,$(TOP_TAPS)))
-$(eval $(call stage,delphos_tmo,2_5_grid,flow/delphos_tmo/grid.tcl,2_4_taps,))
-$(eval $(call stage,delphos_tmo,2_6_scan_swap,flow/scan_swap.tcl,2_5_grid,))
+# The top's pins follow the grid, so that they keep clear of the straps at the edges.
+$(eval $(call stage,delphos_tmo,2_3_taps,flow/taps.tcl,2_2_macros,$(TOP_TAPS)))
+$(eval $(call stage,delphos_tmo,2_4_grid,flow/delphos_tmo/grid.tcl,2_3_taps,))
+$(eval $(call stage,delphos_tmo,2_5_pins,flow/delphos_tmo/pins.tcl,2_4_grid,))
+$(eval $(call stage,delphos_tmo,2_6_scan_swap,flow/scan_swap.tcl,2_5_pins,))
 $(eval $(call stage,delphos_tmo,3_1_place,flow/place.tcl,2_6_scan_swap,$(TOP_PLACE)))
 $(eval $(call stage,delphos_tmo,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(TOP_SCAN)))
 $(eval $(call stage,delphos_tmo,3_3_repair,flow/repair.tcl,3_2_scan_stitch,))
+$(eval $(call stage,delphos_tmo,4_1_cts,flow/cts.tcl,3_3_repair,$(TOP_CTS)))
+$(eval $(call stage,delphos_tmo,4_2_timing,flow/timing.tcl,4_1_cts,$(TOP_REPAIR)))
+$(eval $(call stage,delphos_tmo,5_1_global_route,flow/global_route.tcl,4_2_timing,$(TOP_GLOBAL_ROUTE)))
+$(eval $(call stage,delphos_tmo,5_2_detailed_route,flow/detailed_route.tcl,5_1_global_route,$(TOP_DETAILED_ROUTE)))
+$(eval $(call stage,delphos_tmo,5_3_antenna,flow/antenna.tcl,5_2_detailed_route,$(TOP_ROUTING)))
+$(eval $(call stage,delphos_tmo,6_1_fill,flow/fill.tcl,5_3_antenna,$(TOP_FILL)))
+$(eval $(call stage,delphos_tmo,6_2_final,flow/final.tcl,6_1_fill,$(TOP_FINAL)))
 
 # TOP: REPORTS
 $(TOP)/reports.sha: $(TOP)/3_3_repair.odb FORCE
@@ -205,16 +278,75 @@ $(TOP)/placed.png: $(TOP)/picture.sha
 # Bumps at a 50 um pitch, each a 20 um pad that feeds its M9 straps at points 2.5 um apart.
 $(TOP)/bumps.sha: $(TOP)/3_3_repair.odb FORCE
 	@$(call stamp,$@,flow/bumps.py $(TOP)/3_3_repair.def,)
+# The sources are committed in signoff/, so that the top's configuration reads without a placed top.
 $(TOP)/bumps.toml: $(TOP)/bumps.sha
 	$(PYTHON) flow/bumps.py --def $(TOP)/3_3_repair.def --pitch 50 --pad 20 --step 2.5 --out $@ > $(TOP)/bumps.log
+	cp $@ signoff/delphos_tmo.bumps.toml
+
+# TOP: LAYOUT
+# The lanes' own layout is merged in, pins drawn as metal.
+$(TOP)/gds.sha: $(TOP)/6_2_final.odb $(LANE)/tmo_lane.gds FORCE
+	@$(call stamp,$@,flow/gds.py $(TOP)/6_2_final.def $(TOP_MACRO_LEFS) $(LANE)/tmo_lane.gds,)
+$(TOP)/delphos_tmo.gds: $(TOP)/gds.sha
+	$(call stream,$(TOP)/6_2_final.def,$(TOP_MACRO_LEFS),$(LANE)/tmo_lane.gds,,$@) > $(TOP)/gds.log
+
+# TOP: VIEWS
+# The same views as the lane's, for the level that integrates the block.
+$(TOP)/views.sha: $(TOP)/6_2_final.odb FORCE
+	@$(call stamp,$@,flow/abstract.tcl $(TOP_SDC) $(TOP)/6_2_final.odb $(TOP)/6_2_final.spef,)
+$(TOP)/delphos_tmo_ss.lib: $(TOP)/views.sha
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP)/views.sdc
+	for corner in SS TT FF; do \
+		$(delphos_tmo_ENV) SDC=$(TOP)/views.sdc STAGE_IN=$(TOP)/6_2_final.odb SPEF=$(TOP)/6_2_final.spef CLOCK_TREE=1 \
+			VIEW_OUT=$(TOP)/delphos_tmo CORNER=$$corner $(call layout,flow/abstract.tcl,$(TOP)/views_$$corner.log) || exit 1; \
+	done
+
+# TOP: PICTURE OF THE ROUTED LAYOUT
+$(TOP)/routed.png: $(TOP)/6_2_final.odb
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" PICTURE_DEF=$(TOP)/6_2_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(TOP)/routed_picture.log 2>&1
 
 # TOP: TARGETS
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/2_6_scan_swap.odb
 place-top: $(TOP)/3_3_repair.odb $(TOP)/reports/summary.txt $(TOP)/placed.png $(TOP)/bumps.toml
+route-top: $(TOP)/6_2_final.odb
+gds-top: $(TOP)/delphos_tmo.gds $(TOP)/routed.png
+views-top: $(TOP)/delphos_tmo_ss.lib
 
 # CI places the lane alone, so the top's early check reads its synthesized netlist by default.
 # EARLY_TOP=$(TOP)/3_3_repair.def judges the placed top with its taps and chains instead.
+# The configuration includes the bumps, which the placed top gives.
 EARLY_TOP ?= $(TOP)/synth.v
 early-top: $(EARLY_TOP)
 	signoff run signoff/delphos_tmo.toml --early $(EARLY_TOP) --out $(BUILD)/signoff/delphos_tmo.early
+
+# HAND-OFF
+# What chip integration takes of each level: layout, abstract, timing views at SS, TT and FF, the
+# routed netlist, its extracted parasitics and the constraints of both modes.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: gds-lane views-lane gds-top views-top
+	for level in tmo_lane delphos_tmo; do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp $(BUILD)/$$level/$$level.gds $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_ss.lib \
+			$(BUILD)/$$level/$${level}_tt.lib $(BUILD)/$$level/$${level}_ff.lib $(HANDOFF)/$$level/ && \
+		cp $(BUILD)/$$level/6_2_final.v $(HANDOFF)/$$level/$$level.v && \
+		cp $(BUILD)/$$level/6_2_final.spef $(HANDOFF)/$$level/$$level.spef && \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+
+# SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command on each: the lane first, because the
+# top's check of levels reads the lane's run. A whole run needs most of the machine's memory, so runs
+# queue on a lock. Each step goes on when the one before failed, and the target fails at the end. The
+# project's own checks are the target checks, and a missing target fails too.
+SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
+SIGNOFF_THREADS ?= $(THREADS)
+signoff_run = flock $(SIGNOFF_LOCK) signoff run signoff/$1.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$1
+signoff: handoff $(TOP)/bumps.toml
+	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
+	$(call signoff_run,tmo_lane) || touch $(BUILD)/signoff/failed
+	$(call signoff_run,delphos_tmo) || touch $(BUILD)/signoff/failed
+	$(MAKE) checks || touch $(BUILD)/signoff/failed
+	test ! -e $(BUILD)/signoff/failed

@@ -9,6 +9,7 @@ from pathlib import Path
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
+BANK_PIN_GRID = 2.160    # rows (0.27) and M4 tracks (0.048) meet every 2.16 um
 BANK_MASTER = "fakeram7_256x34"
 PIN_ORDER = ["in_", "ld_", "out_", "cfg_", "bist_", "test"]   # from the end nearest the die centre
 TEST_PORTS = {"clk", "rst_n", "scan_en", "test_mode", "scan_in", "scan_out"}
@@ -89,13 +90,17 @@ def main():
     core = (standard + macros) / args.utilization
 
     # OUTLINE
+    # The top mirrors two copies about the x axis, which puts a pin at the outline's height less its own.
+    # The M4 pins then stay on the top's M4 tracks only if the height is 4 rows over a multiple of 8.
     width = snap(math.sqrt(core / args.aspect), SITE_WIDTH)
-    height = snap(width * args.aspect, 2 * ROW_HEIGHT)
+    rows = math.ceil((width * args.aspect / ROW_HEIGHT - 4) / 8) * 8 + 4
+    height = round(rows * ROW_HEIGHT, 4)
 
     # BANKS
     # Two columns of two banks stand against the west edge, pins facing each other across the datapath.
-    # A bank is 42 um high, which is off the row grid, so the upper bank starts on the next row.
-    upper = snap(bank_height, ROW_HEIGHT)
+    # The bank pins are M4 stubs that the router reaches only on a track, and a bank is 42 um high, so
+    # the upper bank starts at the first height above it that is on both the row and the track grid.
+    upper = snap(bank_height, BANK_PIN_GRID)
     east = snap(bank_width + args.bank_gap, SITE_WIDTH)
     slots = [(0.0, 0.0, "MY"), (0.0, upper, "MY"), (east, 0.0, "R0"), (east, upper, "R0")]
 

@@ -9,6 +9,10 @@ from pathlib import Path
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
+MACRO_SPACING = 0.080   # over the 0.072 um that M4 keeps from wide metal
+PIN_GRID = 2.160    # rows (0.27) and M4 tracks (0.048) meet every 2.16 um
+M5_OFFSET, M5_PITCH = 0.012, 0.048
+PIN_DEPTH = 0.024   # how far an SRAM's M4 pin reaches in from its edge
 FRAME_STORE = "fakeram7_2048x39"
 GRAIN = "fakeram_256x64"
 HISTOGRAM = "fakeregfile_128x64"
@@ -18,6 +22,12 @@ LANE = "tmo_lane"
 def snap(value, step, up=True):
     count = value / step
     return round((math.ceil(count - 1e-9) if up else math.floor(count + 1e-9)) * step, 4)
+
+
+def on_m5_track(pin_x):
+    """Whether an M5 track centre lies on a macro pin that starts at pin_x and is PIN_DEPTH wide."""
+    first = math.ceil((pin_x - M5_OFFSET) / M5_PITCH - 1e-9)
+    return M5_OFFSET + first * M5_PITCH <= pin_x + PIN_DEPTH + 1e-9
 
 
 def lef_size(path, master):
@@ -60,8 +70,10 @@ def main():
     # AREA
     cells = cell_areas(args.cells)
     sizes = {m: lef_size(Path(args.lef_dir) / f"{m}.lef", m) for m in (FRAME_STORE, GRAIN, HISTOGRAM)}
-    # Slots are a whole number of sites wide, so SRAMs that abut stay on the site grid.
-    slot = {m: snap(sizes[m][0], SITE_WIDTH) for m in sizes}
+    # Slots are a whole number of sites wide, so SRAMs that abut stay on the site grid. The SRAMs' M4
+    # shapes reach their edges, and the 0.02 um that the snap alone leaves breaks the M4 spacing rule,
+    # so each slot holds the macro and at least MACRO_SPACING of free edge.
+    slot = {m: snap(sizes[m][0] + MACRO_SPACING, SITE_WIDTH) for m in sizes}
     lane_width, lane_height = lef_size(args.lane_lef, LANE)
     counts = {m: cells.get(m, (0, 0.0))[0] for m in (FRAME_STORE, GRAIN, HISTOGRAM, LANE)}
     expected = {FRAME_STORE: 3, GRAIN: 6, HISTOGRAM: 2, LANE: 4}
@@ -87,11 +99,15 @@ def main():
     # LANES
     # Every pin edge faces the spine and every pin group the die centre.
     upper = round(lane_height + channel, 4)
+    if abs(upper / PIN_GRID - round(upper / PIN_GRID)) > 1e-6:
+        sys.exit(f"plan_top: the upper lanes at {upper} um would put their M4 pins off the top's tracks")
     lanes = [(0.0, upper, "R0"), (0.0, 0.0, "MX"), (east, upper, "MY"), (east, 0.0, "R180")]
 
     # GRAIN SRAMS
     # Across the north edge in three facing pairs, pins into a channel between the two of a pair.
-    grain_y = snap(height - grain_height, ROW_HEIGHT, up=False)
+    # The SRAM pins are M4 stubs that the router reaches only on a track, so every SRAM stands at a
+    # height on both the row and the track grid.
+    grain_y = snap(height - grain_height, PIN_GRID, up=False)
     grain = []
     x = snap(west + args.lane_halo, SITE_WIDTH)
     for pair in range(3):
@@ -106,7 +122,7 @@ def main():
     store_width, store_height = sizes[FRAME_STORE]
     store_channel = snap(args.store_channel, SITE_WIDTH)
     group = 3 * slot[FRAME_STORE] + store_channel
-    store_y = snap(grain_y - store_height, ROW_HEIGHT, up=False)
+    store_y = snap(grain_y - store_height, PIN_GRID, up=False)
     store_x = snap(west + (spine - group) / 2, SITE_WIDTH)
     store = [(store_x, store_y, "R0"),
              (round(store_x + slot[FRAME_STORE], 4), store_y, "MY"),
@@ -115,9 +131,18 @@ def main():
         sys.exit(f"plan_top: {store_y} um under the frame store leaves no room for the histogram banks")
 
     # HISTOGRAM BANKS
-    # Against the south edge under the frame store, pins facing each other.
-    histogram = [(store_x, 0.0, "MY"),
-                 (round(store_x + slot[HISTOGRAM] + snap(args.histogram_channel, SITE_WIDTH), 4), 0.0, "R0")]
+    # Against the south edge under the frame store, pins facing each other. Their 213 pins are the
+    # densest edge of the die, and where an M5 track crossed the pins the router dropped vias onto
+    # neighbouring pins and broke cut spacing. Each bank is moved by whole sites until its pin edge
+    # lies between M5 tracks, so the pins are reached on M4.
+    bank_width = sizes[HISTOGRAM][0]
+    west_bank = store_x
+    while on_m5_track(west_bank + bank_width - PIN_DEPTH):
+        west_bank = round(west_bank + SITE_WIDTH, 4)
+    east_bank = snap(west_bank + bank_width + args.histogram_channel, SITE_WIDTH)
+    while on_m5_track(east_bank):
+        east_bank = round(east_bank + SITE_WIDTH, 4)
+    histogram = [(west_bank, 0.0, "MY"), (east_bank, 0.0, "R0")]
 
     # PINS
     # Pixels in on the west edge and out on the east edge, both in the channel between the lanes.

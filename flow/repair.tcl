@@ -1,9 +1,13 @@
 source $::env(FLOW_DIR)/load.tcl
 
+# PORT BUFFERS
+# Each input drives one buffer, so the block outside sees a single known load, whatever the port fans
+# out to inside. Clock inputs and ports held by case analysis are left alone.
+buffer_ports -inputs
+
 # ELECTRICAL REPAIR
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DFFHQN* DFFLQN* DHL* DLL*}
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # LEGALIZATION
 detailed_placement

@@ -20,7 +20,7 @@ inverter that drives two full-adder inputs with a 214 ps slew::
 Timing repair after the clock tree is expected to size that inverter; the stage-1 bank read has over 400 ps to
 spare. SLVT cells are 13.0% of the lane's cells (limit 35%). The trial global route ends with 16 short gcell edges
 between the banks, where the blend multipliers sit. The placed netlist is proven equal to the RTL (``make
-eqcheck-lane``, scan held off) and ``make check-floorplan`` passes.
+equivalence-lane``, scan held off) and ``make check-floorplan`` passes.
 
 Hold before repair is -6.0 ps at input ports (``cfg_addr`` and ``in_cr`` straight into their boundary registers),
 which hold repair after the clock tree covers.

@@ -2,9 +2,11 @@ Runs
 ====
 
 One row for each run that decided something. Timing is setup at SS (0.63 V, 100 C) with 5% derates, the
-specified uncertainty, scan flops and clock gates, and ideal clocks with wires estimated from placement. Hold is
-from the same session, before any hold repair. Overflow is the trial global route's count of short gcell edges.
-No run has been routed in detail yet, so no DRC count exists.
+specified uncertainty, scan flops and clock gates. Up to global placement the clocks are ideal, wires are estimated
+from placement, and hold is from the same session, before any hold repair. Routed rows have a built tree and
+extracted wires, and their hold is the worst of SS and FF. Overflow is the count of short gcell edges at the end of
+global routing (the trial route for placed rows). DRC is the router's markers for a flow run, and for a sign-off
+run the deck's markers beyond the rules that stock blocks break too.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +61,106 @@ No run has been routed in detail yet, so no DRC count exists.
      - not run
      - 54,811
      - ``2026-12-21-top-placement.rst``
+   * - Lane to GDS
+     - lane
+     - GDS and views
+     - +44.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,118 (58%)
+     - ``2026-12-21-lane-route.rst``
+   * - Lane sign-off, first run
+     - lane
+     - whole sign-off, FAIL (port buffers and pending rows with nothing under them)
+     - +50.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,564 cells, 1,500 banks (58.5%)
+     - ``2026-12-21-lane-signoff.rst``
+   * - Lane sign-off, second run
+     - lane
+     - whole sign-off, OPEN (mutants, gatesim)
+     - +55.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,560 cells, 1,500 banks (58.4%)
+     - ``2026-12-21-lane-signoff.rst``
+   * - Top to GDS, routes 1 to 4
+     - top
+     - detailed route with markers (10, 18, 4, 318)
+     -
+     -
+     -
+     - 0
+     - 318 at the last
+     -
+     - ``2026-12-21-top-route.rst``
+   * - Top to GDS, route 5
+     - top
+     - GDS and views
+     - +53.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 55,206 (78%)
+     - ``2026-12-21-top-route.rst``
+   * - Top sign-off, first run (route 5)
+     - top
+     - whole sign-off, FAIL (drop 20.2%, 12 M7.W.2 markers, 17 slew misses, pending rows with nothing under them)
+     - +54.8
+     - 0
+     - +4.8
+     - 0
+     - 12
+     - 5,058 own cells
+     - ``2026-12-21-top-signoff.rst``
+   * - Top to GDS, route 6 (M7 straps, test ports in slew repair)
+     - top
+     - GDS and views
+     - +69.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 55,408 (78%)
+     - ``2026-12-21-top-route.rst``
+   * - Lane to GDS, test ports in slew repair
+     - lane
+     - GDS and views
+     - +37.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 5,117 (58%)
+     - ``2026-12-21-lane-route.rst``
+   * - Lane sign-off, fourth run
+     - lane
+     - whole sign-off, FAIL on a pending row alone (mutants 86.7%, row stale)
+     - +46.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,559 cells, 1,500 banks (58.4%)
+     - ``2026-12-21-lane-signoff.rst``
+   * - Top to GDS, route 7 (SRAM straps and bumps for the drop)
+     - top
+     - GDS and views
+     - +86.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 55,367 (78%)
+     - ``2026-12-21-top-route.rst``
 
 Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and
 ``2026-12-21-mutants.rst`` (the mutation check).

@@ -78,6 +78,8 @@ def main():
     parser.add_argument("--signal-layers", required=True)
     parser.add_argument("--scan-chains", required=True)
     parser.add_argument("--not-last", default="")
+    parser.add_argument("--stack-gap", type=float, default=ROW_HEIGHT,
+                        help="largest gap in um between two banks stacked in one column")
     args = parser.parse_args()
 
     faults = []
@@ -126,7 +128,7 @@ def main():
             faults.append(f"{label} faces east but does not stand against the west edge")
         flush = [abs(x0 - llx) < 1e-3, abs(y0 - lly) < 1e-3, abs(x1 - urx) < 1e-3, abs(y1 - ury) < 1e-3]
         for other, (a0, b0, a1, b1) in boxes.items():
-            if other != name and a0 < x1 and a1 > x0 and (abs(b0 - y1) <= ROW_HEIGHT or abs(b1 - y0) <= ROW_HEIGHT):
+            if other != name and a0 < x1 and a1 > x0 and (abs(b0 - y1) <= args.stack_gap or abs(b1 - y0) <= args.stack_gap):
                 flush.append(True)
         if not any(flush):
             faults.append(f"{label} is flush with no core edge and no other bank")

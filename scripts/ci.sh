@@ -34,7 +34,7 @@ step signoff_lane signoff run signoff/tmo_lane.toml --only lock,design,bench -j 
 # LANE THROUGH GLOBAL PLACEMENT, ITS CHECKS AND EQUIVALENCE
 step place_lane make place-lane
 step floorplan_lane make check-floorplan
-step eqcheck_lane make eqcheck-lane
+step equivalence_lane make equivalence-lane
 step early_lane make early-lane
 
 # TOP SYNTHESIS AND ITS EARLY CHECK

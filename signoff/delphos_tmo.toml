@@ -1,10 +1,12 @@
-include = "signoff/delphos_tmo.limits.toml"
+# The bumps are the supply's only sources. flow/bumps.py writes them for the placed top (make place-top).
+include = ["signoff/delphos_tmo.limits.toml", "signoff/delphos_tmo.bumps.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/delphos_tmo/synth.v"
-def = "build/delphos_tmo/3_3_repair.def"
+def = "build/delphos_tmo/6_2_final.def"
+gds = "build/delphos_tmo/delphos_tmo.gds"
 
 [[mode]]
 name = "func"
@@ -33,6 +35,7 @@ model = ["models/sram/fakeram7_256x34.sv"]
 [[macro]]
 name = "tmo_lane"
 lef = "build/tmo_lane/tmo_lane.lef"
+gds = "build/tmo_lane/tmo_lane.gds"
 lib = { slow = "build/tmo_lane/tmo_lane_ss.lib", typical = "build/tmo_lane/tmo_lane_tt.lib", fast = "build/tmo_lane/tmo_lane_ff.lib" }
 
 [[inserted]]
@@ -81,3 +84,55 @@ name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "h
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "asynchronous reset pins, each taken only by the two-flop reset synchronizer of its own domain (u_core_reset, u_control.u_fabric_reset)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_settings_fabric.request", "u_control.u_settings_core.acknowledge", "u_control.u_settings_core.replay_wanted"]
+reason = "settings transfer: four-phase request and acknowledge, and the core's replay request after its reset, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_gauss_crossing.request", "u_control.u_gauss_crossing.acknowledge"]
+reason = "Gaussian table access from AHB: four-phase request and acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_status_crossing.event_toggle"]
+reason = "status events SOF_EARLY, BIST_DONE, GRAIN_DONE and APPLIED cross as one toggle each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_settings_core.core_reset", "u_control.u_settings_core.grain_level", "u_control.u_mbist_ctrl.level", "u_control.u_status_crossing.template_valid_q"]
+reason = "status levels: CORE_RESET, TEMPLATE_VALID and the grain and MBIST states that COMMAND reads, each a single bit from a register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_settings_fabric.image_*", "u_control.u_settings_fabric.carry_image", "u_control.u_settings_fabric.carry_grain", "u_control.u_settings_fabric.carry_bist", "u_control.u_register_file.u_grain_seed.q", "u_control.u_register_file.u_grain_param.q", "u_control.u_register_file.gen_ar_coeff[*].u_ar_coeff.q"]
+reason = "settings image and grain command: the fabric holds them while the request is up (settings writes wait), and the core takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_gauss_crossing.index_q", "u_control.u_gauss_crossing.write_q", "u_control.u_gauss_crossing.wdata_q"]
+reason = "Gaussian table index, direction and write data, held from the start of the access until the request has been returned, taken on the core's synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_gauss_crossing.rdata"]
+reason = "Gaussian read data, held by the core while its acknowledge is up and taken into hrdata on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_mbist_ctrl.fail"]
+reason = "BIST_FAIL bits, final before the BIST_DONE toggle and captured on the fabric side by that toggle's edge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, so htrans[0] is not needed; no register has a field above bit 27"

@@ -3,7 +3,8 @@ design = "designs/tmo_lane.json"
 
 [files]
 synth = "build/tmo_lane/synth.v"
-def = "build/tmo_lane/3_3_repair.def"
+def = "build/tmo_lane/6_2_final.def"
+gds = "build/tmo_lane/tmo_lane.gds"
 
 [[mode]]
 name = "func"

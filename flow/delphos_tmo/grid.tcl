@@ -13,14 +13,21 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 2.5
+# M6 and M8 both run east to west and meet only where their straps overlap, which left the spine fed
+# through a few vias (20% drop on VDD at the histogram banks). M7 straps, as in the lane, cross both.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 8.64 -offset 2.16
+# M8 and M9 carry nothing else, so their straps stand at 5 um. At 10 um the lanes' pins and the
+# histogram banks read 2.3 to 2.7% of drop.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.0 -offset 1.25
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.0 -offset 1.25
 
-# Vias from M8 to M9 at the kit's default pitch break the wire rules of the GDS.
+# Vias from M6 up to M8 and from M8 to M9 at the kit's default pitch break its spacing rules and
+# the wire rules of the GDS.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
@@ -29,8 +36,11 @@ define_pdn_grid -name lanes -macro -cells tmo_lane -grid_over_boundary -voltage_
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch {0.34 0.08}
 
 # SRAMS
-# Their supply is on M4 straps inside the outline, which the M5 straps above cross.
+# Their supply is on M4 straps inside the outline, which M5 straps above cross. The core's M5 straps
+# alone gave the histogram banks 21.5 mV of drop at their own pins, so each SRAM gets M5 straps of its
+# own at a quarter of the core's pitch.
 define_pdn_grid -name srams -macro -cells {fakeram.* fakeregfile.*} -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 

@@ -15,6 +15,7 @@ foreach region $pin_regions {
 }
 
 # PLACEMENT
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# Pins stay on M4. The mirrored copies at the top cannot keep M6 pins on the top's M6 tracks as well.
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 source $::env(FLOW_DIR)/save.tcl

@@ -1,0 +1,132 @@
+Lane sign-off
+=============
+
+Whole runs of ``signoff run signoff/tmo_lane.toml`` on the routed lane of ``2026-12-21-lane-route.rst`` (8
+threads, 20 to 27 minutes each). The first ran on the lane as routed, the second after the port buffers below,
+and the last two on the lane rebuilt with the scan ports in its slew repair. The runs with ``--record`` wrote the
+lane's rows of ``runs/signoff.csv``. A third run, started by mistake from ``make -n signoff`` while the first top
+run was going, is not counted: the target has since been split so that a dry run starts nothing.
+
+First run
+---------
+
+Every layout and timing check passed, and most of the rows that ``signoff/pending`` held for the lane had nothing
+left under them. One check failed on its own merits::
+
+    OPEN  electrical   12 of 13 items passed
+          fail port_buffers: 7 ports meet logic with no buffer or pad between: bist_start, in_advance,
+          in_sof, in_switch, in_valid and 2 more
+
+Most lane inputs go straight to a boundary register, but these seven also feed logic. The repair stage now puts
+a buffer on every input before design repair, so that the block outside sees a single known load. That took 178
+buffers. Clock inputs and the ports held by case analysis (``scan_en``, ``test_mode``) are left alone.
+
+Second run
+----------
+
+``SIGNOFF OPEN tmo_lane (not signed off): 25 passed; open: mutants, gatesim``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+     - limit
+   * - setup slack SS / TT / FF (ps)
+     - +50.6 / +151.6 / +200.3
+     - +55.6 / +164.6 / +203.0
+     - 0
+   * - hold slack SS / TT / FF (ps)
+     - +24.3 / +16.6 / +9.0
+     - +18.4 / +11.1 / +8.8
+     - 0
+   * - port registers from the mean arrival (ps)
+     - 7.8
+     - 6.8
+     - 30
+   * - clock slew at TT (ps)
+     - 28.7
+     - 30.0
+     - 60
+   * - static drop VDD / VSS (%)
+     - 0.433 / 0.400
+     - 0.433 / 0.396
+     - 0.6
+   * - power at the workload (mW)
+     - 23.5
+     - 23.5
+     -
+   * - router markers, DRC markers beyond the stock rules
+     - 0, 0
+     - 0, 0
+     - 0
+   * - cell area (um2), utilization
+     - 3,564, 58.5%
+     - 3,560, 58.4%
+     -
+   * - port buffers
+     - 7 ports without
+     - pass
+     -
+
+The worst drop of both rails is at bank 0 (``u_banks.gen_bank[0]``, 3.03 mV on VDD). The SRAMs' power is the
+specification's 1.2 mW each on top of the kit's placeholder Liberty power, so the drop figures are estimates.
+Paths through the banks are estimates too, because the banks have a typical view alone. The DRC deck ran on 36 of
+the die's 98 windows. 21,945 markers lie in the rules that stock blocks break too and are not judged. No LVS deck
+exists for the kit, so LVS traced metal and vias to the cells' pins and extracted no device.
+
+Third and fourth runs
+---------------------
+
+The lane was rebuilt once the slew repair had the scan ports' case analysis lifted, which the top needed
+(``2026-12-21-top-signoff.rst``). The layout checks gave the same result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth run
+     - limit
+   * - setup slack SS / TT / FF (ps)
+     - +46.1 / +164.5 / +207.3
+     - 0
+   * - hold slack SS / TT / FF (ps)
+     - +16.2 / +11.2 / +9.0
+     - 0
+   * - port registers from the mean arrival (ps)
+     - 6.9
+     - 30
+   * - clock slew at TT (ps)
+     - 30.1
+     - 60
+   * - static drop VDD / VSS (%)
+     - 0.433 / 0.396
+     - 0.6
+   * - power at the workload (mW)
+     - 23.5
+     -
+   * - router markers, DRC markers beyond the stock rules
+     - 0, 0
+     - 0
+   * - cell area (um2), utilization
+     - 3,559, 58.4%
+     -
+
+Each of the two failed on a row of ``signoff/pending`` alone, which the checks under it had outgrown while the
+bench improved: the third on ``gatesim`` (its 10 simulation items passed), the fourth on ``mutants`` (26 of 30 caught,
+86.7%, bar 85%)::
+
+    SIGNOFF FAIL tmo_lane (not signed off): 26 passed; failed: mutants
+          fail pending/*: nothing fails under the pending row tmo_lane:mutants: remove the row
+
+Both rows are removed. Every check of the lane passed its own items in the fourth run, but no run has given
+``SIGNOFF PASS`` yet, so the lane needs one more whole run.
+
+Open
+----
+
+* One whole run with the current ``signoff/pending``, which the top's check of levels needs.
+* Runs 1 and 2 had ``gatesim`` open: the lane netlists in the top's RTL failed the assertion
+  ``a_fetch_outside_generation`` from an all-ones start, and ``bist_fault`` read ``0x0000024a`` for
+  ``0x02140a4a``. Both passed in runs 3 and 4, after changes to the bench and the RTL outside the layout flow.

@@ -1,0 +1,50 @@
+Top sign-off
+============
+
+Whole runs of ``signoff run signoff/delphos_tmo.toml`` on the routed top of ``2026-12-21-top-route.rst``, with the
+lanes as hardened blocks (their LEF, Liberty and GDS) and the bumps of ``flow/bumps.py`` as the only supply
+sources. The top's own checks took about 40 minutes on 8 threads, most of it in DRC and the mutants.
+
+First run
+---------
+
+The first run, on route 5, failed on four checks of its own. The rest were rows of ``signoff/pending`` with
+nothing left under them.
+
+* ``ir``: 20.2% on VDD and 5.1% on VSS, against the top's share of 1.8%::
+
+      fail drop/VDD: 20.182 % (at most 1.8), 141 mV at u_histogram.bank[0].u_regfile.u_macro (95.17, 16.944)
+      fail drop/VSS: 5.0791 % (at most 1.8), 35.6 mV at u_histogram.bank[1].u_regfile.u_macro (115.798, 16.56)
+
+  The top's grid had straps on M5, M6, M8 and M9. M6 and M8 both run east to west, so the spine's M5 and M6
+  straps met the M8 straps only where two straps happened to overlap. M7 straps of 0.544 um at 8.64 um, as in the
+  lane, now cross both.
+* ``drc``: 12 markers of ``M7.W.2`` (maximum horizontal width of M7, 640 nm), at (127.58, 123.12) um and along
+  that column. These were the M7 landing pads of the stacked vias from M6 to M8 where the two overlapped, and they
+  went with the stacked vias.
+* ``electrical``: 17 pins over the slew limit at SS in both modes, the worst ``u_lane1/test_mode`` at 0.381 ns
+  (limit 0.313). The functional SDC holds ``scan_en`` and ``test_mode`` by case analysis, and the slew repair
+  leaves such nets unbuffered. The flow now lifts their case analysis while the slew repair runs, at both levels.
+* ``levels``: the lane's run was being rewritten by another lane run at the moment the check read it. With one
+  run at a time it reads the lane's report.
+
+``structure`` is open on five unread inputs (``htrans[0]``, ``hwdata[31:28]``), which belong to the RTL.
+
+Check of the drop
+-----------------
+
+``signoff run ... --only electrical,ir`` on route 6, which had the M7 straps and the lifted case analysis:
+``electrical`` passed, and the drop fell to 3.07% on VDD and 3.08% on VSS (21.5 mV, both at the east histogram
+bank). Away from the banks the worst cells were along the north edge at 15 to 17 mV, 52 um from the last bump row.
+Two changes followed, both in route 7:
+
+* each SRAM has M5 straps of its own at 1.08 um over its outline, which gives its M4 supply straps four times the
+  vias,
+* the bump array is centred on the die with as many bumps as fit with their whole pad, 5 by 6 instead of 5 by 5,
+  so that no edge is more than 14 um in y or 28 um in x from a bump row or column.
+
+Final run
+---------
+
+The final run had not ended when this record was written. Its verdict and figures are in
+``build/signoff/delphos_tmo/report.json`` and the row of ``runs/runs.rst``.

@@ -22,7 +22,7 @@ The figures below come from the runs recorded in `runs/`: placement at commit `6
 | Setup at SS, placed top (ideal clocks) | 0 ps (-50 ps allowed at placement) | +24.4 ps | `runs/2026-12-21-top-placement.rst` |
 | Lane utilization | 56% | 57% placed (outline sized for 56%) | `runs/2026-12-21-lane-placement.rst` |
 | SLVT share of cells | 35% | lane 13.0%, top 6.9% | placement reports |
-| Lane equivalence, placed netlist to RTL | proven | equivalent | `make eqcheck-lane` |
+| Lane equivalence, placed netlist to RTL | proven | equivalent | `make equivalence-lane` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst` |
 | Coverage, lines and branches | 90% | 98.9% and 96.9% | `runs/2026-12-21-coverage.rst` |
 | Hold, routing, DRC, LVS, IR drop (3% at 1.25 x virus power) | | not run yet | |
