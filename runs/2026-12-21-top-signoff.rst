@@ -43,8 +43,65 @@ Two changes followed, both in route 7:
 * the bump array is centred on the die with as many bumps as fit with their whole pad, 5 by 6 instead of 5 by 5,
   so that no edge is more than 14 um in y or 28 um in x from a bump row or column.
 
-Final run
----------
+Second run
+----------
 
-The final run had not ended when this record was written. Its verdict and figures are in
-``build/signoff/delphos_tmo/report.json`` and the row of ``runs/runs.rst``.
+On route 7, with ``--record``:
+``SIGNOFF FAIL delphos_tmo (not signed off): 26 passed; failed: ir; open: structure, levels``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (route 5)
+     - second run (route 7)
+     - limit
+   * - setup slack SS / TT / FF (ps)
+     - +54.8 / +217.1 / +281.3
+     - +91.2 / +209.7 / +274.0
+     - 0
+   * - hold slack SS / TT / FF (ps)
+     - +29.1 / +17.1 / +4.8
+     - +23.0 / +15.3 / +9.5
+     - 0
+   * - port registers from the mean arrival (ps)
+     - 6.6
+     - 12.1
+     - 30
+   * - static drop VDD / VSS (%)
+     - 20.2 / 5.1
+     - 2.68 / 2.35
+     - 1.8
+   * - power at the workload, lanes included (mW)
+     - 67.8 without the lanes
+     - 162.3
+     -
+   * - DRC markers beyond the stock rules
+     - 12 (``M7.W.2``)
+     - 0
+     - 0
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+The worst hold path at FF in the second run is a scan path inside the histogram sums
+(``u_histogram.u_sums.bank[1].tile[3].sum_q[21]`` to ``u_histogram.u_sums.last_total_q[7]/SI``). Every cell of
+both levels counts 117,253 (``all_levels_cells``). The DRC deck ran on 146 of the die's 728 windows, and 85,401
+markers lie in the rules that stock blocks break too. The top is timed with the lanes' Liberty views, so paths
+inside the lanes are not part of its slack, and flat timing across the levels was not run here.
+
+The drop is now spread: 18.7 mV at histogram bank 0, 17.9 mV at the supply pins of ``u_lane1`` and 14 mV at the
+cells beside the banks, with 270 source points a rail. The M8 and M9 straps (1.6 um at a 10 um pitch) carry
+the current from the bumps to M7, and both layers carry nothing else. The flow now sets them at a 5.4 um pitch.
+At 5 um the router found 211 spacing faults between the straps, since a 1.6 um strap needs 1.0 um to its
+neighbour. ``levels`` is open because the lane's last run failed on a stale row of ``signoff/pending``
+(``2026-12-21-lane-signoff.rst``).
+
+Third attempt at the drop
+-------------------------
+
+Route 8, with the M8 and M9 straps at 5.4 um, was built in a folder of its own and routed with no marker (setup
++63.1 ps at SS, hold +1.6 ps at FF by the flow's own extraction). It has had no whole sign-off run. Its drop was
+checked alone with ``signoff run ... --only ir``:
+

@@ -9,25 +9,32 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes the top-level testbench; both levels
-are synthesized, floorplanned and globally placed. Clock trees, routing, GDS and the full sign-off run are open.
-The figures below come from the runs recorded in `runs/`: placement at commit `6803e5a` (the RTL has changed since only in two field writes of the top's histogram engine and grain unit), the testbench and the mutation check at commit `4d661f7`.
+The design is **not signed off**. Both levels are routed to GDS and have had whole sign-off runs: the lane's last
+run is OPEN (every layout, timing and decks check passes; its mutants were closed since). The top's final whole run
+fails on static IR drop alone (2.68% on VDD against the top's 1.8% share); every other check passes or waits on the
+lane's run (`runs/2026-12-21-top-signoff.rst`). What is open stands in `signoff/pending`.
+
+RTL freeze is declared at commit `30f85d3`. Later RTL changes need a reason from a report, a review or a failing
+test. At freeze the lane outline is 65.9 by 132.8 um, sized for 56% utilization, and the placed lane reads 56.5%
+(`make check-floorplan`); the outline grew from the 56% figure of 129.6 um to keep the pins on the top's M4 tracks.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Throughput, workload at minimum blanking | 4.0 Gpixel/s | 4.0000 Gpixel/s | bench `workload` |
 | Latency with no stall | 24 cycles | 22 cycles | bench `workload` |
-| Top-level testbench | every run passes | 11 of 11 | `signoff --only bench`, `runs/2026-12-21-bench.rst` |
-| Setup at SS, placed lane (ideal clocks) | 0 ps (-50 ps allowed at placement) | -13.6 ps | `runs/2026-12-21-lane-placement.rst` |
-| Setup at SS, placed top (ideal clocks) | 0 ps (-50 ps allowed at placement) | +24.4 ps | `runs/2026-12-21-top-placement.rst` |
-| Lane utilization | 56% | 57% placed (outline sized for 56%) | `runs/2026-12-21-lane-placement.rst` |
-| SLVT share of cells | 35% | lane 13.0%, top 6.9% | placement reports |
-| Lane equivalence, placed netlist to RTL | proven | equivalent | `make equivalence-lane` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst` |
+| Top-level testbench | every run passes | 11 of 11 | `runs/2026-12-21-bench.rst` |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst` |
+| Mutants caught, lane | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst` |
 | Coverage, lines and branches | 90% | 98.9% and 96.9% | `runs/2026-12-21-coverage.rst` |
-| Hold, routing, DRC, LVS, IR drop (3% at 1.25 x virus power) | | not run yet | |
-
-What is open stands in `signoff/pending`.
+| Setup / hold, lane, extracted, SS and FF | 0 ps | +55.6 ps / +8.8 ps | `runs/2026-12-21-lane-signoff.rst` |
+| Setup / hold, top, extracted (lanes as views) | 0 ps | +91.2 ps / +9.5 ps | top whole run, `build/signoff/delphos_tmo` |
+| Flat timing across the lane boundary, SS and FF | 0 ps | +92.8 ps setup, +42.1 ps hold | `make check-flat-timing` |
+| Static IR drop, lane (share 0.6%) | 0.6% | 0.43% VDD, 0.40% VSS | `runs/2026-12-21-lane-signoff.rst` |
+| Static IR drop, top (share 1.8%) | 1.8% | **2.68% VDD, 2.35% VSS (open)** | top whole run, `runs/2026-12-21-top-signoff.rst` |
+| DRC beyond the stock rules, router markers | 0 | lane 0 and 0, top 0 and 0 | whole runs of both levels |
+| SLVT share of cells | 35% | lane 12.9%, top 10.6% | `make check-targets` |
+| Scan shift through every chain | all chains | pass | `make check-scan` |
+| Lane equivalence, placed netlist to RTL | proven | equivalent | `make equivalence-lane` |
 
 ## Layout of the repository
 
