@@ -162,5 +162,16 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 55,367 (78%)
      - ``2026-12-21-top-route.rst``
 
+   * - Top sign-off, second run (route 7)
+     - top
+     - whole sign-off, FAIL (drop 2.68% against 1.8%), open: structure, levels
+     - +91.2
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,220 own cells
+     - ``2026-12-21-top-signoff.rst``
+
 Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and
 ``2026-12-21-mutants.rst`` (the mutation check).
