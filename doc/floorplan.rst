@@ -186,8 +186,9 @@ Power grid
 ~~~~~~~~~~
 
 Signals go up to M7, and M8 and M9 carry power alone. The top has M1 and M2 rails, M5, M6 and M7 straps as in
-the lane, and 1.6 um straps on M8 and M9 at a 5 um pitch. At a 10 um pitch the lanes' supply pins and the
-histogram banks read 2.3 to 2.7% of drop. M6 and M8 both run east to west, so without M7 they
+the lane, and 1.6 um straps on M8 and M9 at a 5.4 um pitch, which leaves more than the 1.0 um
+that wide metal needs between neighbours. At a 10 um pitch the lanes' supply pins and the histogram banks read 2.3 to
+2.7% of drop in the last whole sign-off run. M6 and M8 both run east to west, so without M7 they
 met only where their straps happened to overlap, and the first sign-off run read a drop of 20% on VDD at the
 histogram banks. The M7 straps (0.544 um at 8.64 um) cross both and take about 13% of the M7 tracks over the
 spine. M8 crosses the lanes' M7 supply pins, and the bumps (VDD and VSS alternating at 50 um) land on M9. Vias
@@ -221,6 +222,26 @@ The top's own flops form three chains, stitched by location as in the lane: chai
 chain 10 on ``hclk``. Chains 0 to 7 run through the lanes as the RTL wires them. No chain ends on the first
 stage of a synchronizer (a ``meta`` flop), because that stage would then drive the scan output as well as
 its second stage.
+
+Sign-off results
+----------------
+
+The figures below are the sign-off command's, from the last whole run of each level
+(``runs/2026-12-21-lane-signoff.rst``, fourth run, and ``runs/2026-12-21-top-signoff.rst``, second run). Neither
+level is signed off yet.
+
+=======================================  ======================  ======================  ==========
+figure                                   lane                    top                     limit
+=======================================  ======================  ======================  ==========
+setup slack at SS (ps)                   +46.1                   +91.2                   0
+hold slack, worst corner (ps)            +9.0 (FF)               +9.5 (FF)               0
+port registers from the mean (ps)        6.9                     12.1                    30
+static drop, worst rail (%)              0.43                    2.68                    0.6, 1.8
+router and DRC markers                   0, 0                    0, 0                    0
+=======================================  ======================  ======================  ==========
+
+The top's drop is over its share. The third change of its grid (M8 and M9 at 5.4 um) is in the flow and has had
+no whole run. The drop check of that layout alone read 1.94% on VDD and 1.75% on VSS.
 
 Checks
 ------

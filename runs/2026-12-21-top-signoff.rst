@@ -101,7 +101,30 @@ neighbour. ``levels`` is open because the lane's last run failed on a stale row 
 Third attempt at the drop
 -------------------------
 
-Route 8, with the M8 and M9 straps at 5.4 um, was built in a folder of its own and routed with no marker (setup
-+63.1 ps at SS, hold +1.6 ps at FF by the flow's own extraction). It has had no whole sign-off run. Its drop was
-checked alone with ``signoff run ... --only ir``:
+Two layouts with denser M8 and M9 straps were built in folders of their own and their drop checked alone with
+``signoff run ... --only ir`` (about 17 minutes each). Neither has had a whole sign-off run.
 
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 pitch
+     - router markers
+     - drop VDD / VSS (%)
+     - worst place
+   * - 10 um (route 7, whole run)
+     - 0
+     - 2.68 / 2.35
+     - histogram banks
+   * - 5 um (trial)
+     - 211 (spacing between the straps)
+     - 1.78 / 1.65
+     - ``u_lane3`` supply pins on VDD, histogram bank 1 on VSS
+   * - 5.4 um (route 8, the flow as it stands)
+     - 0
+     - 1.94 / 1.75
+     - ``u_lane3`` supply pins (13.6 mV) on VDD, histogram bank 1 on VSS
+
+Route 8 routed with setup +63.1 ps at SS and hold +1.6 ps at FF by the flow's own extraction. Its VDD drop is
+still 0.14 points over the share after three changes of the grid, so the miss stands in ``signoff/pending`` with
+this figure. The worst VDD place has moved to the lanes' M7 supply pins, where the M8 straps join them. Not tried
+yet: straps of the 2.0 um that M8 and M9 allow at a 6 um pitch, and more vias from M8 down to the lanes' pins.

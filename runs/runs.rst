@@ -172,6 +172,16 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - 5,220 own cells
      - ``2026-12-21-top-signoff.rst``
+   * - Top to GDS, route 8 (M8 and M9 at 5.4 um), trial folder
+     - top
+     - GDS, drop checked alone: VDD 1.94%, VSS 1.75% (limit 1.8%)
+     - +63.1
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - not read
+     - ``2026-12-21-top-signoff.rst``
 
 Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and
 ``2026-12-21-mutants.rst`` (the mutation check).

@@ -16,10 +16,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 8.64 -offset 2.16
 # M6 and M8 both run east to west and meet only where their straps overlap, which left the spine fed
 # through a few vias (20% drop on VDD at the histogram banks). M7 straps, as in the lane, cross both.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 8.64 -offset 2.16
-# M8 and M9 carry nothing else, so their straps stand at 5 um. At 10 um the lanes' pins and the
-# histogram banks read 2.3 to 2.7% of drop.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.0 -offset 1.25
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.0 -offset 1.25
+# M8 and M9 carry nothing else, so their straps stand at 5.4 um. At 10 um the lanes' pins and the
+# histogram banks read 2.3 to 2.7% of drop, and at 5 um a 1.6 um strap is closer to its neighbour than
+# the 1.0 um that wide metal needs.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 1.35
 
 # Vias from M6 up to M8 and from M8 to M9 at the kit's default pitch break its spacing rules and
 # the wire rules of the GDS.

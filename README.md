@@ -26,11 +26,11 @@ test. At freeze the lane outline is 65.9 by 132.8 um, sized for 56% utilization,
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst` |
 | Mutants caught, lane | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst` |
 | Coverage, lines and branches | 90% | 98.9% and 96.9% | `runs/2026-12-21-coverage.rst` |
-| Setup / hold, lane, extracted, SS and FF | 0 ps | +55.6 ps / +8.8 ps | `runs/2026-12-21-lane-signoff.rst` |
+| Setup / hold, lane, extracted, SS and FF | 0 ps | +46.1 ps / +9.0 ps | `runs/2026-12-21-lane-signoff.rst` (fourth run) |
 | Setup / hold, top, extracted (lanes as views) | 0 ps | +91.2 ps / +9.5 ps | top whole run, `build/signoff/delphos_tmo` |
 | Flat timing across the lane boundary, SS and FF | 0 ps | +92.8 ps setup, +42.1 ps hold | `make check-flat-timing` |
 | Static IR drop, lane (share 0.6%) | 0.6% | 0.43% VDD, 0.40% VSS | `runs/2026-12-21-lane-signoff.rst` |
-| Static IR drop, top (share 1.8%) | 1.8% | **2.68% VDD, 2.35% VSS (open)** | top whole run, `runs/2026-12-21-top-signoff.rst` |
+| Static IR drop, top (share 1.8%) | 1.8% | **2.68% VDD, 2.35% VSS (open)**; 1.94% and 1.75% read alone on the denser M8/M9 grid, with no whole run | `runs/2026-12-21-top-signoff.rst` |
 | DRC beyond the stock rules, router markers | 0 | lane 0 and 0, top 0 and 0 | whole runs of both levels |
 | SLVT share of cells | 35% | lane 12.9%, top 10.6% | `make check-targets` |
 | Scan shift through every chain | all chains | pass | `make check-scan` |
