@@ -350,3 +350,18 @@ signoff: handoff $(TOP)/bumps.toml
 	$(call signoff_run,delphos_tmo) || touch $(BUILD)/signoff/failed
 	$(MAKE) checks || touch $(BUILD)/signoff/failed
 	test ! -e $(BUILD)/signoff/failed
+
+# PICTURES OF THE DROP
+# Maps of each rail's static drop from the last whole sign-off run of each level, on the scale of the
+# level's share (0.6% in the lane, 1.8% at the top). They only draw what the run wrote.
+IR_MAP = $(PYTHON) scripts/ir_map.py --supply 0.7
+.PHONY: ir-maps
+ir-maps:
+	for net in VDD VSS; do \
+		$(IR_MAP) --voltage $(BUILD)/signoff/tmo_lane/ir/$$net.voltage.csv --net $$net --share 0.6 \
+			--def $(LANE)/6_2_final.def $(foreach lef,$(LANE_MACRO_LEFS),--lef $(lef)) --scale 4 \
+			--out runs/pictures/tmo_lane_ir_$$net.png && \
+		$(IR_MAP) --voltage $(BUILD)/signoff/delphos_tmo/ir/$$net.voltage.csv --net $$net --share 1.8 \
+			--def $(TOP)/6_2_final.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef)) --sources signoff/delphos_tmo.bumps.toml \
+			--scale 2 --out runs/pictures/delphos_tmo_ir_$$net.png || exit 1; \
+	done

@@ -123,10 +123,32 @@ bench improved: the third on ``gatesim`` (its 10 simulation items passed), the f
 Both rows are removed. Every check of the lane passed its own items in the fourth run, but no run has given
 ``SIGNOFF PASS`` yet, so the lane needs one more whole run.
 
-Open
-----
+Fifth run
+---------
 
-* One whole run with the current ``signoff/pending``, which the top's check of levels needs.
-* Runs 1 and 2 had ``gatesim`` open: the lane netlists in the top's RTL failed the assertion
-  ``a_fetch_outside_generation`` from an all-ones start, and ``bist_fault`` read ``0x0000024a`` for
-  ``0x02140a4a``. Both passed in runs 3 and 4, after changes to the bench and the RTL outside the layout flow.
+The lane was rebuilt from its sources on a new machine (``make gds-lane views-lane``, the same netlist and layout
+figures as the fourth run's: final report SS setup +37.0 ps, FF hold +9.8 ps, 58% utilization), and the sign-off
+command ran on it in full with the current ``signoff/pending``::
+
+    signoff run signoff/tmo_lane.toml -j 8 --record --out build/signoff/tmo_lane
+
+    SIGNOFF PASS tmo_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: bench_cycles=1.6052e+05 bench_gpixels_per_s=4 bench_latency_cycles=22 ... synth_cells=23625
+      die_area_um2=8758.7 cell_area_um2=3559.4 wire_length_um=1.1177e+05 power_mw=23.533 period_ns=1
+      setup_slack_ns=0.046069 hold_slack_ns=0.008997 timed_endpoints=16558 exceptions=4
+
+Every figure equals the fourth run's: setup +46.1 ps, hold +9.0 ps, static drop 0.433% on VDD and 0.396% on VSS
+(both at bank 0, 3.03 and 2.77 mV, against 4.2 mV), power 23.5 mW. The run took about 13 minutes on 8 threads.
+``runs/signoff.csv`` holds its figures, unchanged from the fourth run's.
+
+Maps of the drop
+----------------
+
+``make ir-maps`` draws each rail from the voltage files of this run (``scripts/ir_map.py``; the colour runs from
+dark blue at 0 to red at the lane's share of 0.6%, 4.2 mV). The two banks in the west column read the most (each
+bank is one point in the check's voltage file, so the picture fills its outline with that point's colour). The
+datapath between the columns stays below a third of the share.
+
+.. image:: pictures/tmo_lane_ir_VDD.png
+
+.. image:: pictures/tmo_lane_ir_VSS.png
