@@ -637,7 +637,8 @@ Project checks
 --------------
 
 The sign-off command leaves a few targets to the project: the scan shift through every chain, a four-state
-run after reset, flat timing across the lane boundary, and the floorplan targets that it does not measure.
+run after reset, flat timing across the lane boundary, the clock tree across the levels, and the floorplan
+targets that it does not measure.
 Each has a make target, and ``make checks`` runs them all and ends with ``checks: N passed, N failed``. A check
 reads the final layout of a level (``6_2_final``) where one exists and the placed one (``3_3_repair``) before
 that, and prints which. It copies the netlists it reads into ``build/checks/``, because other runs may rewrite
@@ -664,6 +665,9 @@ fails as recorded. A missing file or tool, a crash or a report line that is not 
    * - ``check-flat-timing``
      - ``scripts/flat_timing.tcl``, ``scripts/write_netlist.tcl``
      - ``tests/cases/flat_timing_bad.sdc``
+   * - ``check-clock-tree``
+     - ``scripts/clock_tree.tcl``, ``scripts/write_netlist.tcl``
+     - the same layout against bounds of 1 ps and 10 ps
 
 The targets are in ``scripts/checks.mk``. The simulator and the timer are called as ``tools/`` defines them,
 with at most three threads.
@@ -709,8 +713,8 @@ The run of ``make check-scan`` on ``6_2_final`` of both levels gave:
      - pass
    * - top 10
      - top ``hclk`` flops
-     - 1,300
-     - pass, last flop ``u_control.u_ahb_slave.address_q[13]``
+     - 1,301
+     - pass, last flop ``u_control.u_ahb_slave.hrdata[29]``
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
@@ -733,18 +737,20 @@ both levels.
    * - RTL
      - pass. ``pix_in_ready`` rises 522 ns after the end of both resets and of the core reset.
    * - synthesized netlists
-     - **fails**. ``hreadyout`` is unknown from 8.37 ns, ``hresp`` and ``irq`` follow, no ``STATUS`` read ends,
-       and ``pix_in_ready`` stays unknown because the replay after reset never completes.
+     - pass, with the same 522 ns, since the AHB slave leaves ``DEFER`` in reset (below).
 
-The netlist failure is a weakness of the AHB slave, not of the netlist. In reset the slave keeps ``state`` at
+The first run on the synthesized netlists failed: ``hreadyout`` was unknown from 8.37 ns, ``hresp`` and ``irq``
+followed, no ``STATUS`` read ended, and ``pix_in_ready`` stayed unknown because the replay after reset never
+completed. The failure was a weakness of the AHB slave, not of the netlist. In reset the slave keeps ``state`` at
 ``DEFER`` if it is there already, so that a transfer accepted during the reset is performed afterwards, and
 ``hreadyout`` is then low. An unknown state therefore stays unknown through the reset. The RTL run passes only
 because ``if (!hrst_n)`` takes its else branch while the reset synchronizer is still unknown, which happens to
 move ``state`` to ``DONE``. A probe run of our own on the RTL, with ``state`` forced to ``DEFER`` and the
 fabric reset synchronizer to 0 at power-up, held ``hreadyout`` low through the whole fabric reset, which the
 interface document (Reset behaviour) forbids, and then left ``DEFER`` to perform a transfer that no master
-issued. A random start state of the sign-off command's gate-level runs can land there as well. The miss is
-listed in ``signoff/pending`` under ``four_state_reset``.
+issued. A random start state of the sign-off command's gate-level runs can land there as well. The slave now
+holds ``DEFER`` for at most one more reset cycle (interface document, Reset behaviour), and ``make checks`` on
+the netlists synthesized from that RTL passes.
 
 Floorplan targets
 ~~~~~~~~~~~~~~~~~
@@ -778,8 +784,8 @@ The lane's own bank orientation, pin order and chains stay with ``check_floorpla
      - Top
    * - SLVT share
      - 35%
-     - 12.9% (3,367 of 26,090)
-     - 10.6% (4,119 of 38,797)
+     - 12.5% (3,261 of 26,083)
+     - 12.9% (4,996 of 38,626)
    * - partition utilization
      - at least 56%
      - 57.8%
@@ -813,20 +819,61 @@ because the sign-off command times each level.
      - Worst boundary path, ``make check-flat-timing`` on ``6_2_final`` with both SPEF files
    * - SS
      - setup
-     - +92.8 ps, ``scan_in[2]`` to ``u_lane1/u_settings.gen_entry[9].pending_q[8]`` (``SI``)
+     - +87.2 ps, ``scan_in[7]`` to ``u_lane3/u_chroma.gen_chroma[6].chroma_q[17]`` (``SI``)
    * - SS
      - hold
-     - +87.1 ps, ``u_lane3/u_grain.luma_s18[9]`` to ``u_output.collect_data[99]``
+     - +54.9 ps, ``u_lane3/u_chroma.cb_s18[2]`` to ``u_output.collect_data[102]``
    * - FF
      - setup
-     - +301.2 ps, ``scan_in[6]`` to ``u_lane3/u_settings.gen_entry[9].pending_q[8]`` (``SI``)
+     - +297.6 ps, ``u_lane1/u_chroma.gen_chroma[4].chroma_q[1]`` to ``scan_out[3]``
    * - FF
      - hold
-     - +42.1 ps, ``u_lane3/u_grain.luma_s18[9]`` to ``u_output.collect_data[99]``
+     - +35.6 ps, ``u_lane3/u_chroma.cb_s18[2]`` to ``u_output.collect_data[102]``
 
-The same run gave +44.8 ps setup and +25.0 ps hold at SS, and +9.9 ps hold at FF, over the whole block. Note that
+The same run gave +37.0 ps setup and +21.4 ps hold at SS, and +7.8 ps hold at FF, over the whole block. Note that
 the FF view of the kit's SIMPLE RVT cells lacks the ``A`` to ``Y`` arc of ``XNOR2x2``, ``XNOR2xp5``, ``XOR2x2`` and
 ``XOR2xp5``, which the timer passes by (warning STA-1122), so paths through those cells are not timed at FF.
+
+Clock tree across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_tree.tcl`` reads the same flat netlists and parasitics as the flat timing, one corner a session, and
+takes every edge-triggered register clock pin and SRAM clock pin as a sink of its clock. A sink's insertion
+delay is its clock arrival from the clock port. It groups the sinks as the spine's registers, each lane's
+registers and the 27 SRAMs, and prints each group's minimum, mean and maximum. The spine's tree is built to the
+lanes' own insertion delay, so the check fails when a lane's or the SRAMs' mean lies more than 30 ps from the
+spine registers' mean (the bound on port registers), when a clock's skew over all its sinks exceeds 50 ps
+(the tree builder's 20 ps at each level and those 30 ps between groups), or when a sink has no arrival. The
+bad case runs the same layout against 1 ps and 10 ps, and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - Corner
+     - Clock
+     - Insertion delay, mean of the spine and offset of each group
+     - Skew over all sinks
+   * - SS
+     - ``clk``
+     - spine 389.7 ps (5,824 sinks); SRAMs +6.4, lanes +2.9, -2.8, +3.7, -1.9 ps (3,997 each)
+     - 27.2 ps over 21,839
+   * - SS
+     - ``hclk``
+     - spine 257.2 ps (1,301 sinks)
+     - 10.6 ps
+   * - FF
+     - ``clk``
+     - spine 218.0 ps; SRAMs +9.3, lanes +12.9, +17.6, +12.9, +14.5 ps
+     - 30.7 ps
+   * - FF
+     - ``hclk``
+     - spine 145.2 ps
+     - 10.4 ps
+
+These figures come from ``make check-clock-tree`` on ``6_2_final`` of both levels with the top's grid of
+M8 and M9 straps at 3.0 um. The tree reports of the flow (``final/clock_skew.txt`` of each level) count the
+clock gates' pins and the lanes' clock pins as sinks too, so their skew is larger and not comparable.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -4,10 +4,10 @@
 
 include tools/simulation.mk
 
-.PHONY: checks check-scan check-xreset check-targets check-flat-timing
+.PHONY: checks check-scan check-xreset check-targets check-flat-timing check-clock-tree
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 3
-CHECK_NAMES := scan xreset targets flat-timing
+CHECK_NAMES := scan xreset targets flat-timing clock-tree
 
 checks:
 	@passed=0; failed=0; \
@@ -149,3 +149,33 @@ check-flat-timing:
 	@grep -q '^flat timing: FAIL 4 of 4 checks' $(CHECKS)/flat_timing/bad/run.log
 	@echo "check-flat-timing: the bad case tests/cases/flat_timing_bad.sdc (900 ps setup and 300 ps hold margin) fails all four checks as it must"
 	@echo "check-flat-timing: PASS"
+
+# CLOCK TREE
+# Insertion delay and skew of each clock over the registers and SRAMs of both levels, with the lane
+# netlist and its parasitics in each instance, at SS and at FF. A lane's registers and the SRAMs must sit
+# within 30 ps of the spine registers' mean (the bound on port registers), and each clock's skew over all
+# its sinks is at most 50 ps: the tree builder's 20 ps at each level and those 30 ps between groups. The
+# bad case asks for 1 ps and 10 ps, which the same layout must fail. It needs both levels routed.
+CLOCK_TREE_BOUNDS := SPREAD=30 SKEW=50
+
+check-clock-tree:
+	@rm -rf $(CHECKS)/clock_tree && mkdir -p $(CHECKS)/clock_tree
+	@$(call snapshot,tmo_lane)
+	@$(call snapshot,delphos_tmo)
+	@[ "$$(cat $(CHECKS)/netlists/tmo_lane.stage $(CHECKS)/netlists/delphos_tmo.stage | sort -u)" = 6_2_final ] || \
+		{ echo "check-clock-tree: FAIL both levels must be routed"; exit 1; }
+	@cp $(BUILD)/tmo_lane/6_2_final.spef $(CHECKS)/netlists/tmo_lane.spef
+	@cp $(BUILD)/delphos_tmo/6_2_final.spef $(CHECKS)/netlists/delphos_tmo.spef
+	@failed=0; \
+	for corner in SS FF; do \
+		$(FLAT_ENV) LANE_SPEF=$(CHECKS)/netlists/tmo_lane.spef TOP_SPEF=$(CHECKS)/netlists/delphos_tmo.spef SDC=$(TOP_SDC) \
+			CORNER=$$corner $(CLOCK_TREE_BOUNDS) $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_tree/$$corner.log); \
+		status=$$?; sed -n -e '/^clock tree: PASS$$/d' -e 's/^clock tree: /check-clock-tree: /p' $(CHECKS)/clock_tree/$$corner.log; \
+		if [ $$status -ne 0 ] || [ "$$(grep '^clock tree: ' $(CHECKS)/clock_tree/$$corner.log | tail -n 1)" != "clock tree: PASS" ]; then failed=1; fi; \
+	done; \
+	! $(FLAT_ENV) LANE_SPEF=$(CHECKS)/netlists/tmo_lane.spef TOP_SPEF=$(CHECKS)/netlists/delphos_tmo.spef SDC=$(TOP_SDC) \
+		CORNER=SS SPREAD=1 SKEW=10 $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_tree/bad.log) && \
+		grep -q '^clock tree: FAIL SS clk skew' $(CHECKS)/clock_tree/bad.log && \
+		echo "check-clock-tree: the bad case (1 ps spread, 10 ps skew) fails as it must" || \
+		{ echo "check-clock-tree: FAIL the bad case (1 ps spread, 10 ps skew) did not fail"; failed=1; }; \
+	[ $$failed -eq 0 ] && echo "check-clock-tree: PASS" || { echo "check-clock-tree: FAIL"; exit 1; }
