@@ -615,9 +615,10 @@ Run time and known limits
 
 All eleven cases together come to about 693,000 core cycles by the model's typical figures, and to 638,670 in
 the RTL runs, where generations and MBIST end before their bounds. The SRAM models compare their instance name
-with the fault table only while a fault is armed. The runs took 51 s and 59 s in two bench checks of the sign-off
-command (12,000 to 17,000 cycles a second, depending on the load of the machine), over the 40 s that all runs may
-take together. The testbench costs about 2 us a cycle, so the
+with the fault table only while a fault is armed. On the first machine the runs took 51 s and 59 s in two bench checks of the
+sign-off command (12,000 to 17,000 cycles a second, depending on the load of the machine), over the 40 s that all
+runs may take together. On the second machine ``scripts/run_bench.sh`` ran them one after another in 26.8 s
+(about 24,000 cycles a second), within the 40 s (``runs/2026-12-21-bench.rst``). The testbench costs about 2 us a cycle, so the
 time is the design's and the models'. The four-state simulator (see ``tools/``) runs the same cases in about 20 s.
 
 The misses of the testbench are listed in ``signoff/pending`` under keys that start with ``bench``, one line each. The limits that

@@ -43,9 +43,9 @@ At commit ``4d661f7`` all eleven runs pass in Verilator and in the sign-off comm
    * - directed
      - 38,522
    * - settings
-     - 84,238
+     - 84,252
    * - core_reset
-     - 23,906
+     - 32,274
    * - fabric_reset
      - 28,934
    * - bist
@@ -53,12 +53,19 @@ At commit ``4d661f7`` all eleven runs pass in Verilator and in the sign-off comm
    * - bist_fault
      - 33,861
    * - early_sof
-     - 92,911
+     - 71,577
    * - from_reset
      - 38,525
    * - gauss
-     - 24,441
+     - 24,459
 
-The runs take 58 s together in the sign-off command's build, against the 40 s that keeps gate simulation and
-mutants quick. They were cut from 1.44 million cycles (March C- with one pattern instead of two, the generator bound
-at the measured 30,000 cycles, no Gaussian table load in ``early_sof``). This miss is listed in ``signoff/pending``.
+The cycle counts above are those of ``bash scripts/run_bench.sh`` on the RTL at commit ``fe24eff`` (638,670 in
+all); the table had kept older counts of four runs, which the runs of the second review changed.
+
+On the first machine the runs took 51 s and 58 s together in two bench checks of the sign-off command, against
+the 40 s that keeps gate simulation and mutants quick. They were cut from 1.44 million cycles (March C- with one
+pattern instead of two, the generator bound at the measured 30,000 cycles, no Gaussian table load in
+``early_sof``). On the second machine ``scripts/run_bench.sh`` ran the eleven runs one after another in 26.8 s
+(the sum of their wall times, the Verilator build left out, with the machine otherwise idle), and in 28.5 s while a
+sign-off run's mutants loaded it, so the aim is met there. The time depends on the machine, and no margin was
+measured on the first one.

@@ -3,8 +3,9 @@ Top to GDS
 
 ``make route-top gds-top views-top`` with the views of the routed lane (``2026-12-21-lane-route.rst``): the top
 is synthesized again against the lane's Liberty, placed, and taken through the same stages as the lane, with
-signals on M2 to M7. The lanes' GDS is merged into the top's. A route of the top takes about eight minutes on 8
-threads. Seven routes decided something.
+signals on M2 to M7. The lanes' GDS is merged into the top's. A route of the top took about eight minutes on 8
+threads on the first machine, and under three minutes (``make gds-top place-top``, 2 min 23 s) on the machine
+of routes 8 and 9. Nine routes decided something.
 
 Routes
 ------
@@ -42,8 +43,15 @@ Routes
        the first sign-off run
    * - 7
      - 0
-     - M5 straps of its own over each SRAM, and a centred bump array, for the drop. The final sign-off run is on
+     - M5 straps of its own over each SRAM, and a centred bump array, for the drop. The second sign-off run is on
        this route
+   * - 8
+     - 0
+     - M8 and M9 straps of 1.6 um at 5.4 um instead of 10 um, for the drop (``2026-12-21-top-signoff.rst``)
+   * - 9
+     - 0
+     - M8 and M9 straps of 0.98 um at 3.0 um, and M6 and M7 straps of its own over each SRAM (at 4.32 um, and at
+       2.16 um over the histogram banks), for the drop. The third sign-off run is on this route
 
 Before route 1 the clock stage stopped on its own SRAM check, with ``u_frame_store.macro[0] is clocked 30.1
 ps from the registers' mean``: the mean then took in the ``hclk`` registers, which sit about 150 ps earlier. It
@@ -103,6 +111,18 @@ inside the lanes are not part of these figures):
      - 0
      - 0
      - 55,367 (78% of the die)
+   * - 9, global route and repair
+     - +48.6
+     - +10.0
+     - 0 (4,260 edges at the first routes)
+     -
+     - 55,336
+   * - 9, final, extracted
+     - +51.8
+     - +21.4 at SS, +7.8 at FF
+     - 0
+     - 0
+     - 55,336 (78% of the die)
 
 The placed top misses setup by 75.9 ps with ideal clocks, because the lane views now carry the lanes' clock tree
 in their output arcs. The tree balances it. In route 7 the lanes' clock pins are reached 155 to 165 ps before the
@@ -115,3 +135,9 @@ closed. SLVT cells are 13.2% of the top's own logic cells in route 7 (limit 35%)
 
 ``runs/pictures/delphos_tmo_routed_small.png`` is the routed top of route 7, drawn by ``flow/picture.tcl`` at
 0.5 um a pixel, with the supply straps left out.
+
+Route 9 repaired 1,037 hold buffers at global route (``build/delphos_tmo/5_1_global_route.log``). Setup at the
+final report went from +86.3 ps in route 7 to +63.1 ps in route 8 and +51.8 ps in route 9; a trial build with
+route 9's M8 and M9 straps alone read +65.3 ps. Only supply straps changed between these routes, so the spread
+is how placement and repair answered the changed blockages; the paths behind it were not analysed. The densest place at global route is at (91.2, 175.6) um, at
+118% of what detailed routing can fill, which the router closed.

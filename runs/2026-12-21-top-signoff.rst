@@ -128,3 +128,104 @@ Route 8 routed with setup +63.1 ps at SS and hold +1.6 ps at FF by the flow's ow
 still 0.14 points over the share after three changes of the grid, so the miss stands in ``signoff/pending`` with
 this figure. The worst VDD place has moved to the lanes' M7 supply pins, where the M8 straps join them. Not tried
 yet: straps of the 2.0 um that M8 and M9 allow at a 6 um pitch, and more vias from M8 down to the lanes' pins.
+
+Fourth attempt at the drop
+--------------------------
+
+On a new machine both levels were built again from the committed sources, and the lane's fifth whole run
+passed (``2026-12-21-lane-signoff.rst``). The drop check alone (``signoff run ... --only ir -j 4``, about 11
+minutes each) then read three layouts, each in a folder of its own. A first reading of route 8 taken before the
+lane's run had ended gave the lanes no power (the check takes a hardened block's power from that block's own
+run), read 1.75% and is not counted. With the lanes' 23.5 mW each, 162 mW in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - source points VDD / VSS
+     - drop VDD / VSS (%)
+     - worst place
+   * - route 8: M8 and M9 of 1.6 um at 5.4 um
+     - 486 / 459
+     - 1.943 / 1.745
+     - ``u_lane3`` (13.6 mV) on VDD, histogram bank 1 on VSS
+   * - trial: M8 and M9 of 0.98 um at 3.0 um
+     - 918 / 891
+     - 1.588 / 1.654
+     - histogram banks 0 and 1
+   * - route 9: as the trial, with M6 and M7 straps over each SRAM
+     - 918 / 891
+     - 1.379 / 1.202
+     - ``u_lane1`` on VDD, ``u_lane0`` on VSS
+
+A strap of M8 or M9 narrower than 1.0 um needs 0.5 um to its neighbour, and a wider one 1.0 um, so 0.98 um at
+3.0 um covers a third of each layer for each rail, a little more than 1.6 um at 5.4 um, and each 20 um bump pad
+lands on about seven straps of its rail instead of two. That lowered the drop at the lanes, and the histogram
+banks became the worst place. A map of route 8 (from the reading without the lanes) showed that half of a bank's drop lay between the cells beside
+it and its own supply pin: the core's M6 and M7 straps at 8.64 um cross an 8.4 um wide bank once or not at
+all, so its 7.7 mW came down through a few vias of 8.2 ohm a cut. Each SRAM now has M6 and M7 straps of its
+own at 4.32 um (2.16 um over the histogram banks), joined to M8. Route 9 takes both changes.
+
+Third run
+---------
+
+The whole command on route 9 with the lane's fifth run in place and the current ``signoff/pending`` (the rows of
+the drop, of levels and of the four-state check removed)::
+
+    signoff run signoff/delphos_tmo.toml -j 8 --record --out build/signoff/delphos_tmo
+
+    SIGNOFF PASS delphos_tmo: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took about 23 minutes on 8 threads, most of it in DRC (5 minutes) and the mutants (4.4 minutes after the rest).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run
+     - limit
+   * - setup slack SS / TT / FF (ps)
+     - +52.3 / +187.8 / +257.3, ``pix_in_valid`` to ``u_sequencer.in_flight[4]``
+     - 0
+   * - hold slack SS / TT / FF (ps)
+     - +14.2 / +10.6 / +7.7; at FF a scan path, ``u_histogram.u_sums.bank[1].tile[5].sum_q[23]`` to
+       ``tile[9].sum_q[23]`` (``SI``)
+     - 0
+   * - port registers from the mean arrival, ``clk`` / ``hclk`` at SS (ps)
+     - 7.7 / 4.2
+     - 50 / 100
+   * - clock slew at TT (ps)
+     - 31.8
+     - 60
+   * - static drop VDD / VSS (%)
+     - 1.379 (9.65 mV at ``u_lane1``) / 1.202 (8.42 mV at ``u_lane0``)
+     - 1.8
+   * - power at the workload, lanes included (mW)
+     - 162.0 (each lane 23.53 mW from its own run)
+     -
+   * - router markers, DRC markers beyond the stock rules
+     - 0, 0
+     - 0
+   * - mutants caught, all / control
+     - 26 of 30 (86.7%) / 19 of 20 (95%)
+     - 85% / 70%
+   * - top's own cells
+     - 22,765
+     - 48,000 (32,000 planned)
+   * - levels
+     - the lane's run says PASS
+     -
+
+The DRC deck ran on 146 of the die's 728 windows, and 107,470 markers lie in the 16 rules that stock blocks
+break too. The top is timed with the lanes' Liberty views; ``make check-flat-timing`` times the four lanes flat
+inside the top (``doc/verification.rst``, Flat timing).
+
+Maps of the drop, drawn by ``make ir-maps`` from this run's voltage files on the scale of the top's share (red
+at 1.8%, 12.6 mV), with the bump pads of the rail framed in black. The check gives each lane and each SRAM one
+supply point, so their outlines are filled with that point's colour. On VDD the lower lanes read the most (9.65 mV at
+``u_lane1``), and on VSS the upper ones (8.42 mV at ``u_lane0``); the histogram banks come next. Why the two
+rails differ between the upper and the lower lanes was not analysed.
+
+.. image:: pictures/delphos_tmo_ir_VDD.png
+
+.. image:: pictures/delphos_tmo_ir_VSS.png

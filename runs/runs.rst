@@ -182,6 +182,36 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - not read
      - ``2026-12-21-top-signoff.rst``
+   * - Lane sign-off, fifth run (both levels rebuilt from the sources on a new machine)
+     - lane
+     - whole sign-off, PASS
+     - +46.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 3,559 cells, 1,500 banks (58.4%)
+     - ``2026-12-21-lane-signoff.rst``
+   * - Top to GDS, route 9 (M8 and M9 of 0.98 um at 3.0 um, M6 and M7 over the SRAMs)
+     - top
+     - GDS and views
+     - +51.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 55,336 (78%)
+     - ``2026-12-21-top-route.rst``
+   * - Top sign-off, third run (route 9)
+     - top
+     - whole sign-off, PASS (drop 1.38% VDD, 1.20% VSS)
+     - +52.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,188 own cells
+     - ``2026-12-21-top-signoff.rst``
 
 Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and
 ``2026-12-21-mutants.rst`` (the mutation check).

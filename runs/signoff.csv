@@ -4,19 +4,19 @@ delphos_tmo,bench_gpixels_per_s,4
 delphos_tmo,bench_latency_cycles,22
 delphos_tmo,bench_traffic_end_ns,160446
 delphos_tmo,bench_traffic_start_ns,77432.5
-delphos_tmo,cell_area_um2,5219.55
+delphos_tmo,cell_area_um2,5187.9
 delphos_tmo,core_area_um2,34218.2
 delphos_tmo,die_area_um2,70819.4
 delphos_tmo,excepted_endpoints,3036
 delphos_tmo,exceptions,16
-delphos_tmo,hold_slack_ns,0.009474
+delphos_tmo,hold_slack_ns,0.007686
 delphos_tmo,max_delays_ns,1
 delphos_tmo,period_ns,1
-delphos_tmo,power_mw,162.26
-delphos_tmo,setup_slack_ns,0.09121
+delphos_tmo,power_mw,161.995
+delphos_tmo,setup_slack_ns,0.052343
 delphos_tmo,synth_cells,22770
 delphos_tmo,timed_endpoints,32106
-delphos_tmo,wire_length_um,312761
+delphos_tmo,wire_length_um,306626
 tmo_lane,bench_cycles,160518
 tmo_lane,bench_gpixels_per_s,4
 tmo_lane,bench_latency_cycles,22

@@ -9,32 +9,45 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have had whole sign-off runs: the lane's last
-run is OPEN (every layout, timing and decks check passes; its mutants were closed since). The top's final whole run
-fails on static IR drop alone (2.68% on VDD against the top's 1.8% share); every other check passes or waits on the
-lane's run (`runs/2026-12-21-top-signoff.rst`). What is open stands in `signoff/pending`.
+Both levels give **SIGNOFF PASS** in whole runs of the sign-off command: the lane's fifth run and the top's
+third, on layouts that `make` built from the sources of commit `fe24eff` (the lane from an empty `build/`, the
+top again from its grid stage after the grid change) (`runs/2026-12-21-lane-signoff.rst`,
+`runs/2026-12-21-top-signoff.rst`). The project's own checks pass on the
+same layouts (`make checks`: 5 passed, 0 failed). The requirements call the design signed off when one
+`make signoff` from a clean checkout gives SIGNOFF PASS at every level and those checks pass; that run has not
+been made yet, so the design is **not yet signed off**. Open items stand in `signoff/pending`: none of them is a
+failing sign-off item; they are the project's own rows (sizes against the plan, and listed weaknesses of the
+testbench).
 
 RTL freeze is declared at commit `30f85d3`. Later RTL changes need a reason from a report, a review or a failing
 test. At freeze the lane outline is 65.9 by 132.8 um, sized for 56% utilization, and the placed lane reads 56.5%
 (`make check-floorplan`); the outline grew from the 56% figure of 129.6 um to keep the pins on the top's M4 tracks.
+The routed lane reads 57.8% (`make check-targets`).
+
+The figures below come from the runs named, all on the layouts of commit `fe24eff` unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Throughput, workload at minimum blanking | 4.0 Gpixel/s | 4.0000 Gpixel/s | bench `workload` |
 | Latency with no stall | 24 cycles | 22 cycles | bench `workload` |
-| Top-level testbench | every run passes | 11 of 11 | `runs/2026-12-21-bench.rst` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst` |
-| Mutants caught, lane | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst` |
-| Coverage, lines and branches | 90% | 98.9% and 96.9% | `runs/2026-12-21-coverage.rst` |
-| Setup / hold, lane, extracted, SS and FF | 0 ps | +46.1 ps / +9.0 ps | `runs/2026-12-21-lane-signoff.rst` (fourth run) |
-| Setup / hold, top, extracted (lanes as views) | 0 ps | +91.2 ps / +9.5 ps | top whole run, `build/signoff/delphos_tmo` |
-| Flat timing across the lane boundary, SS and FF | 0 ps | +92.8 ps setup, +42.1 ps hold | `make check-flat-timing` |
-| Static IR drop, lane (share 0.6%) | 0.6% | 0.43% VDD, 0.40% VSS | `runs/2026-12-21-lane-signoff.rst` |
-| Static IR drop, top (share 1.8%) | 1.8% | **2.68% VDD, 2.35% VSS (open)**; 1.94% and 1.75% read alone on the denser M8/M9 grid, with no whole run | `runs/2026-12-21-top-signoff.rst` |
-| DRC beyond the stock rules, router markers | 0 | lane 0 and 0, top 0 and 0 | whole runs of both levels |
-| SLVT share of cells | 35% | lane 12.9%, top 10.6% | `make check-targets` |
-| Scan shift through every chain | all chains | pass | `make check-scan` |
+| Top-level testbench | every run passes | 11 of 11 | `runs/2026-12-21-bench.rst`, and the bench check of both whole runs |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | top whole run 3 |
+| Mutants caught, lane | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst`, lane whole run 5 |
+| Coverage, lines and branches | 90% | top 98.9% and 96.9%; lane 100% and 97.8% | both whole runs |
+| Setup / hold, lane, extracted, SS, TT and FF | 0 ps | +46.1 ps / +9.0 ps | lane whole run 5 |
+| Setup / hold, top, extracted (lanes as views) | 0 ps | +52.3 ps / +7.7 ps | top whole run 3 |
+| Flat timing across the lane boundary, SS and FF | 0 ps | +87.2 ps setup, +35.6 ps hold | `make check-flat-timing` |
+| Clock skew over both levels, SS / FF | 50 ps (own bound) | 27.2 / 30.7 ps; each lane within 17.6 ps of the spine | `make check-clock-tree` |
+| Static IR drop, lane (share 0.6%) | 0.6% | 0.433% VDD, 0.396% VSS | lane whole run 5 |
+| Static IR drop, top (share 1.8%) | 1.8% | 1.379% VDD, 1.202% VSS | top whole run 3 |
+| DRC beyond the stock rules, router markers | 0 | lane 0 and 0, top 0 and 0 | both whole runs |
+| Power at the workload | | lane 23.5 mW, top 162.0 mW with the lanes | both whole runs |
+| SLVT share of cells | 35% | lane 12.5%, top 12.9% | `make check-targets` |
+| Scan shift through every chain | all chains | pass (2 lane chains, 11 top chains) | `make check-scan` |
+| Four-state reset, RTL and synthesized netlists | no control output unknown | pass | `make check-xreset` |
 | Lane equivalence, placed netlist to RTL | proven | equivalent | `make equivalence-lane` |
+
+Maps of the static drop of each rail at both levels are in `runs/pictures/` (`make ir-maps`).
 
 ## Layout of the repository
 
@@ -60,8 +73,10 @@ The test command, which CI runs, is
 
 It checks the model and regenerates the cases, runs the sign-off command on the top's lock, design, bench and
 mutants, takes the lane through global placement with its floorplan check and equivalence proof, and runs the early
-sign-off checks of both levels. Other targets: `make place-lane`, `make place-top`, `make cases`, `make check-model`,
-`bash scripts/run_bench.sh [RUN...]`.
+sign-off checks of both levels. Other targets: `make place-lane`, `make place-top`, `make gds-lane`, `make gds-top`,
+`make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level in `build/handoff/`),
+`make checks` (the project's own checks), `make ir-maps`, `make signoff` (every level from the sources to GDS, the
+sign-off command on each, then the checks), `make cases`, `make check-model`, `bash scripts/run_bench.sh [RUN...]`.
 
 The project needs the machine's `signoff` command, the open tools OpenROAD, Verilator, Yosys and KLayout, the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the four tools named in `tools/README.rst`, which says
