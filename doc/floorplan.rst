@@ -186,9 +186,10 @@ Power grid
 ~~~~~~~~~~
 
 Signals go up to M7, and M8 and M9 carry power alone. The top has M1 and M2 rails, M5, M6 and M7 straps as in
-the lane, and 1.6 um straps on M8 and M9 at a 5.4 um pitch, which leaves more than the 1.0 um
-that wide metal needs between neighbours. At a 10 um pitch the lanes' supply pins and the histogram banks read 2.3 to
-2.7% of drop in the last whole sign-off run. M6 and M8 both run east to west, so without M7 they
+the lane, and straps of 0.98 um on M8 and M9 at a 3.0 um pitch. A strap narrower than 1.0 um needs 0.5 um to its
+neighbour and a wider one 1.0 um, so these cover a third of each layer for each rail, and a 20 um bump pad lands on
+about seven straps of its rail. Straps of 1.6 um at 10 um read 2.68% of drop in the second whole run, and at
+5.4 um 1.94% in the drop check alone; 0.98 um at 3.0 um read 1.59%. M6 and M8 both run east to west, so without M7 they
 met only where their straps happened to overlap, and the first sign-off run read a drop of 20% on VDD at the
 histogram banks. The M7 straps (0.544 um at 8.64 um) cross both and take about 13% of the M7 tracks over the
 spine. M8 crosses the lanes' M7 supply pins, and the bumps (VDD and VSS alternating at 50 um) land on M9. Vias
@@ -203,7 +204,10 @@ net under the pad. An earlier array of 5 by 5 from 25 um in left the die's north
 and the cells along the north edge read 2.2 to 2.4% of drop.
 
 Each SRAM has M5 straps of its own at 1.08 um over its outline, a quarter of the core's pitch, because the
-histogram banks read 21.5 mV (3.1%) at their own pins with the core's M5 straps alone. The figures of both
+histogram banks read 21.5 mV (3.1%) at their own pins with the core's M5 straps alone. Each also has M6 and M7
+straps of its own at 4.32 um, half the core's pitch, joined to M8, and each histogram bank (8.4 um wide, 7.7 mW)
+at 2.16 um: the core's M6 and M7 straps crossed a bank once or not at all, and half of its drop lay between M8
+and its pins. With both changes the third whole run read 1.38% on VDD and 1.20% on VSS. The figures of the
 sign-off runs of the top are in ``runs/2026-12-21-top-signoff.rst``.
 
 Clock tree and routing
@@ -227,21 +231,20 @@ Sign-off results
 ----------------
 
 The figures below are the sign-off command's, from the last whole run of each level
-(``runs/2026-12-21-lane-signoff.rst``, fourth run, and ``runs/2026-12-21-top-signoff.rst``, second run). Neither
-level is signed off yet.
+(``runs/2026-12-21-lane-signoff.rst``, fifth run, and ``runs/2026-12-21-top-signoff.rst``, third run). Both runs
+gave SIGNOFF PASS.
 
 =======================================  ======================  ======================  ==========
 figure                                   lane                    top                     limit
 =======================================  ======================  ======================  ==========
-setup slack at SS (ps)                   +46.1                   +91.2                   0
-hold slack, worst corner (ps)            +9.0 (FF)               +9.5 (FF)               0
-port registers from the mean (ps)        6.9                     12.1                    30
-static drop, worst rail (%)              0.43                    2.68                    0.6, 1.8
+setup slack at SS (ps)                   +46.1                   +52.3                   0
+hold slack, worst corner (ps)            +9.0 (FF)               +7.7 (FF)               0
+port registers from the mean (ps)        6.9                     7.7                     50
+static drop, worst rail (%)              0.43                    1.38                    0.6, 1.8
 router and DRC markers                   0, 0                    0, 0                    0
 =======================================  ======================  ======================  ==========
 
-The top's drop is over its share. The third change of its grid (M8 and M9 at 5.4 um) is in the flow and has had
-no whole run. The drop check of that layout alone read 1.94% on VDD and 1.75% on VSS.
+Maps of the drop of each rail at both levels are in ``runs/pictures/`` (``make ir-maps``).
 
 Checks
 ------

@@ -843,7 +843,8 @@ takes every edge-triggered register clock pin and SRAM clock pin as a sink of it
 delay is its clock arrival from the clock port. It groups the sinks as the spine's registers, each lane's
 registers and the 27 SRAMs, and prints each group's minimum, mean and maximum. The spine's tree is built to the
 lanes' own insertion delay, so the check fails when a lane's or the SRAMs' mean lies more than 30 ps from the
-spine registers' mean (the bound on port registers), when a clock's skew over all its sinks exceeds 50 ps
+spine registers' mean (the lower of the sign-off command's two bounds on port registers in this kit, 5% of the
+period or 30 ps), when a clock's skew over all its sinks exceeds 50 ps
 (the tree builder's 20 ps at each level and those 30 ps between groups), or when a sink has no arrival. The
 bad case runs the same layout against 1 ps and 10 ps, and must fail.
 

@@ -44,7 +44,7 @@ Second run
    * - port registers from the mean arrival (ps)
      - 7.8
      - 6.8
-     - 30
+     - 50 (5% of the period)
    * - clock slew at TT (ps)
      - 28.7
      - 30.0
@@ -96,7 +96,7 @@ The lane was rebuilt once the slew repair had the scan ports' case analysis lift
      - 0
    * - port registers from the mean arrival (ps)
      - 6.9
-     - 30
+     - 50 (5% of the period)
    * - clock slew at TT (ps)
      - 30.1
      - 60

@@ -67,7 +67,7 @@ On route 7, with ``--record``:
    * - port registers from the mean arrival (ps)
      - 6.6
      - 12.1
-     - 30
+     - 50 (5% of the period)
    * - static drop VDD / VSS (%)
      - 20.2 / 5.1
      - 2.68 / 2.35

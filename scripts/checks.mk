@@ -153,8 +153,9 @@ check-flat-timing:
 # CLOCK TREE
 # Insertion delay and skew of each clock over the registers and SRAMs of both levels, with the lane
 # netlist and its parasitics in each instance, at SS and at FF. A lane's registers and the SRAMs must sit
-# within 30 ps of the spine registers' mean (the bound on port registers), and each clock's skew over all
-# its sinks is at most 50 ps: the tree builder's 20 ps at each level and those 30 ps between groups. The
+# within 30 ps of the spine registers' mean (the lower of the sign-off command's two bounds on port registers
+# in this kit, 5% of the period or 30 ps), and each clock's skew over all its sinks is at most 50 ps: the
+# tree builder's 20 ps at each level and those 30 ps between groups. The
 # bad case asks for 1 ps and 10 ps, which the same layout must fail. It needs both levels routed.
 CLOCK_TREE_BOUNDS := SPREAD=30 SKEW=50
 
