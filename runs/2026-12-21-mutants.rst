@@ -238,3 +238,31 @@ written for them.
 
 Not checked: the gate-level runs were not repeated after the change, and ``Verification, Test vectors`` still
 describes the scaling points of ``workload`` as 255.
+
+Whole runs on the second machine
+--------------------------------
+
+The whole runs of both levels (lane run 5, top run 3) drew the same first 30 mutants at each level and gave the
+same result for them: 26 of 30 at both levels, with the survivors above. In the control draws the sign-off
+command (version 1.6d) now proves top mutant 100 equivalent and sets aside top mutant 93 by its rule on reset
+logic, drawing 111 in its place. The top caught 19 of 20 in control logic and the lane 18 of 20.
+
+Three control survivors are new to this record:
+
+* Top 111: ``step`` stuck at 1 in the tile total's load (``step && phase_q == 5'd1`` in the curve builder), so the
+  total and its empty flag also load while the builder holds at phase 1 or stands still there after a cancel.
+  While it holds, the clipped and excess sums do not change (their own load needs ``step``), so the early load
+  writes the value that the real load writes when the hold ends, and nothing reads the total in between: the
+  divider's operands are captured only when a division issues, which needs ``step`` too. After a cancel, the next
+  start loads the total of tile 0 at period 1 before the first level of that tile issues. By this reasoning the
+  mutant cannot change an output. It was not proved.
+* Lane 92: the ``sof`` tag of stage 14 keeps its value through reset. Its ``switch`` and ``valid`` tags are reset,
+  every use of the tag (the load of the ratio maximum at stage 14, the clip load at stage 16, and the output
+  stage's collect register and switch flag) also needs ``switch`` or ``valid``, and the first advance after reset
+  replaces all three tags together. By this reasoning it cannot change an output. It was not proved.
+* Lane 106: the grain scaling points load whenever the beat in stage 0 carries ``switch``, also while the
+  pipeline is stalled. Stage 1 reads the active points, so the mutant changes the grain of the previous frame's
+  last beat when that beat sits in stage 1 right ahead of a switching ``sof`` that is held in stage 0 by a stall,
+  with grain on and new scaling points in the image. No run brings a frame's last beat and the next ``sof`` that
+  close, so this survivor can change an output and has no test. It is listed in ``signoff/pending``
+  (``bench_mutant_scale_load``).
