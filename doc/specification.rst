@@ -239,8 +239,9 @@ The default curve is the identity: ``level[s] = 128 s``, ``slope[s] = 128``, ``m
 The builder uses one divider, pipelined to retire one division a cycle, and processes the even tiles of a row
 before the odd ones, because the even tiles share a macro with the next refill. A tile row takes 564 cycles from
 its last sample to its last frame-store write, or at most 820 when a refill reads the same macro meanwhile.
-A row must therefore last at least 820 cycles (``TH`` lines with their blanking), which every frame of 8 beats a
-line or more with the 330-cycle blanking meets at ``TH`` = 2 and more.
+A row must therefore last at least 820 cycles (``TH`` lines with their blanking). At 8K (1,920 beats and 330
+blanking cycles a line) every ``TH`` meets it, and the narrowest frames (``TILE_W`` = 8, 32 beats a line) need
+``TH`` = 4 or more, since two lines of 362 cycles are too short.
 Row 8 of a frame and row 0 of the next share bank 0, so the next ``sof`` beat is held while row 8 is still being built.
 With the vertical blanking the generator needs this never happens in a stream, and it is listed among the reasons
 for ``pix_in_ready`` to be low.

@@ -633,6 +633,10 @@ are known by reasoning are these:
   command flattens their synthesized netlist, ``bist_fault`` passed in one run of our own from a zero start. The
   sign-off command's gate-level runs were not repeated, and the final netlists were not tried.
 * The time from ``rst_n`` rising to ``pix_in_ready`` rising is not checked.
+* The lanes are seen only through the top, which always leaves bubbles between the last valid beat of a frame and
+  the next ``sof``. A lane fault that shows only when a switching ``sof`` stalls directly behind a valid beat passes
+  every run (Mutation check, Control 106). The lane's unit testbench in ``tests/unit/`` reaches that case, but no
+  flow runs it. The limit is listed in ``signoff/pending`` (``bench_mutant_scale_load``).
 
 Project checks
 --------------

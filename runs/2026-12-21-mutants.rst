@@ -261,8 +261,52 @@ Three control survivors are new to this record:
   stage's collect register and switch flag) also needs ``switch`` or ``valid``, and the first advance after reset
   replaces all three tags together. By this reasoning it cannot change an output. It was not proved.
 * Lane 106: the grain scaling points load whenever the beat in stage 0 carries ``switch``, also while the
-  pipeline is stalled. Stage 1 reads the active points, so the mutant changes the grain of the previous frame's
-  last beat when that beat sits in stage 1 right ahead of a switching ``sof`` that is held in stage 0 by a stall,
-  with grain on and new scaling points in the image. No run brings a frame's last beat and the next ``sof`` that
-  close, so this survivor can change an output and has no test. It is listed in ``signoff/pending``
-  (``bench_mutant_scale_load``).
+  pipeline is stalled. It changes an output only at the lane's own ports, which the top never drives that way, and
+  the lane's unit testbench catches it, but no sign-off bench runs that testbench (Control 106, below). It is
+  listed in ``signoff/pending`` (``bench_mutant_scale_load``).
+
+Control 106
+-----------
+
+Control mutant 106 changes the load of a lane's active scaling points (``load_scale`` in ``tmo_lane``) from
+``advance_q & sof_stage[0] & switch_stage[0]`` to ``switch_stage[0]``. The points are then copied in every cycle in
+which the switching ``sof`` beat is in stage 0, stalls included, instead of at the edge where the beat moves on to
+stage 1. A hand-made copy of the mutant passes all eleven runs, with the same cycles as the RTL.
+
+Stage 1 reads the active points for the beat ahead of the ``sof``, and stage 2 takes them at the next enabled edge.
+The mutant changes an output only when that beat is valid and has grain, the lane stalls with the ``sof`` in
+stage 0, and the new image has other points. The top never sends a valid beat directly ahead of an ``sof``:
+
+* Every frame ends with a refill of row 0, at the ``eol`` of its last line or at an early ``sof`` (Specification,
+  Loader). The next ``sof`` enters the lanes only after the refill, because it waits at the port, or in the input
+  register when it is early (Interface, Pixel stream rules).
+* A refill writes only while lane stages 0 and 1 hold no valid beat (Specification, Bank ports). The loader also
+  waits for the spine register (``bank_read_drained`` in the input stage), so at least three bubbles follow the
+  last beat.
+* Every lane stage moves on the same enable (Specification, Pipeline and latency), so those bubbles stay between the
+  last valid beat of the frame and the next ``sof``. A core reset clears every tag, so the switch bubble after it
+  has no beat ahead.
+
+Holding the output through the vertical blanking keeps the last beats of a frame inside the lanes, but the refill
+waits as well, and its bubbles enter as soon as the output moves again.
+
+A copy of the bench with a probe on the lane tags counted the cycles with a switching ``sof`` in stage 0 and a valid
+beat in stage 1, and noted the nearest valid beat ahead of each switching ``sof`` as it left stage 0. Besides the
+eleven runs, it ran 96 variants of ``stalls`` and 140 of a two-frame case with grain whose second image changes the
+scaling points from 255 to a ramp from 0 to 255. Each variant held the output from 0 to 40 cycles after the last beat
+of frame 1 was accepted (longer than the vertical blanking in 196 of the 236) and then stalled it in a pattern after
+the ``sof``. The state was never reached. The nearest valid beat was in stage 4 at the closest, and in four of the
+grain variants the ``sof`` stalled for 2 to 16 cycles in stage 0 with that beat in stage 4. On the 140 grain
+variants the mutant copy gave the same probe counts and passed every one. The ``stalls`` variants were not run on it.
+
+The lane's unit testbench (``tests/unit/tmo_lane_unit_tb.sv``) drives the lane ports directly and puts switching
+``sof`` beats right behind valid ones under random stalls. It passes on the RTL and fails on the mutant::
+
+    MISMATCH out_y: got 159, expected 140 (Y 323 Cb 879 Cr 326 fx 276 fy 853 p 00 edges 00 cols 2 5 grain -60 image 5)
+    checked 3901 beats (381 with vector-file expectations), 16 switches, 4 errors
+
+No make target and neither sign-off bench runs it, so the mutation check does not count it, and the mutant stays a
+survivor. No test was added to the eleven runs.
+
+Not checked: the argument was not confirmed by a proof, and the probe variants are a sample of stall timings. The
+probe and the grain case are not in the repository.
