@@ -212,6 +212,16 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - 5,188 own cells
      - ``2026-12-21-top-signoff.rst``
+   * - ``make signoff`` from a clean checkout of ``40e95ef``
+     - both
+     - GDS, views and whole sign-off of both levels, PASS; project checks 5 of 5
+     - +46.1 lane, +52.3 top
+     - 0
+     - +9.0 lane, +7.7 top
+     - 0
+     - 0
+     - as above
+     - ``2026-12-21-make-signoff.rst``
 
 Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and
 ``2026-12-21-mutants.rst`` (the mutation check).

@@ -9,22 +9,22 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in whole runs of the sign-off command: the lane's fifth run and the top's
-third, on layouts that `make` built from the sources of commit `fe24eff` (the lane from an empty `build/`, the
-top again from its grid stage after the grid change) (`runs/2026-12-21-lane-signoff.rst`,
-`runs/2026-12-21-top-signoff.rst`). The project's own checks pass on the
-same layouts (`make checks`: 5 passed, 0 failed). The requirements call the design signed off when one
-`make signoff` from a clean checkout gives SIGNOFF PASS at every level and those checks pass; that run has not
-been made yet, so the design is **not yet signed off**. Open items stand in `signoff/pending`: none of them is a
-failing sign-off item; they are the project's own rows (sizes against the plan, and listed weaknesses of the
-testbench).
+The design is **signed off**. `make signoff` in a clean clone of commit `40e95ef` rebuilt both levels from the
+sources to GDS and gave **SIGNOFF PASS** at both levels (`tmo_lane`: 28 passed; `delphos_tmo`: 30 passed), and the
+project's own checks passed (`checks: 5 passed, 0 failed`), in 41 minutes (`runs/2026-12-21-make-signoff.rst`). The
+same figures came from the whole runs on the working layouts (lane run 5, top run 3,
+`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`). Later commits change documents, run records
+and the project's own rows in `signoff/pending`, and a comment in `scripts/checks.mk`, alone. `signoff/pending` holds no failing sign-off item. Its rows are
+the project's own: sizes against the plan (the locked cell limits, the top's own cells, the die) and listed
+weaknesses of the testbench, among them a lane mutant that the eleven runs cannot reach.
 
 RTL freeze is declared at commit `30f85d3`. Later RTL changes need a reason from a report, a review or a failing
 test. At freeze the lane outline is 65.9 by 132.8 um, sized for 56% utilization, and the placed lane reads 56.5%
 (`make check-floorplan`); the outline grew from the 56% figure of 129.6 um to keep the pins on the top's M4 tracks.
 The routed lane reads 57.8% (`make check-targets`).
 
-The figures below come from the runs named, all on the layouts of commit `fe24eff` unless the row says otherwise.
+The figures below come from the runs named, on the layouts of commit `fe24eff`, which `make signoff` at `40e95ef`
+rebuilt with the same figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
