@@ -629,9 +629,10 @@ are known by reasoning are these:
 * Op 0C and the end of a run wait for quiet output cycles rather than counting the beats in flight.
 * The master sends only single NONSEQ word transfers, so BUSY, SEQ and other sizes never reach the slave.
 * An AHB access that is already waiting when the core enters reset cannot be expressed by the ops.
-* Eight of the 27 macros of the fault table are exercised (``bist_fault``). With the lanes as the sign-off
-  command flattens their synthesized netlist, ``bist_fault`` passed in one run of our own from a zero start. The
-  sign-off command's gate-level runs were not repeated, and the final netlists were not tried.
+* Eight of the 27 macros of the fault table are exercised (``bist_fault``). The table matches a macro by its
+  block and the end of its instance name. ``bist`` and ``bist_fault`` passed on the synthesized and the final
+  netlists of both levels, from four start states each, in the gate-level check of the last whole runs (lane run
+  5, top run 3).
 * The time from ``rst_n`` rising to ``pix_in_ready`` rising is not checked.
 * The lanes are seen only through the top, which always leaves bubbles between the last valid beat of a frame and
   the next ``sof``. A lane fault that shows only when a switching ``sof`` stalls directly behind a valid beat passes

@@ -223,5 +223,6 @@ run the deck's markers beyond the rules that stock blocks break too.
      - as above
      - ``2026-12-21-make-signoff.rst``
 
-Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and
+Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
+``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and
 ``2026-12-21-mutants.rst`` (the mutation check).

@@ -36,7 +36,7 @@ rebuilt with the same figures.
 | Coverage, lines and branches | 90% | top 98.9% and 96.9%; lane 100% and 97.8% | both whole runs |
 | Setup / hold, lane, extracted, SS, TT and FF | 0 ps | +46.1 ps / +9.0 ps | lane whole run 5 |
 | Setup / hold, top, extracted (lanes as views) | 0 ps | +52.3 ps / +7.7 ps | top whole run 3 |
-| Flat timing across the lane boundary, SS and FF | 0 ps | +87.2 ps setup, +35.6 ps hold | `make check-flat-timing` |
+| Flat timing across the lane boundary, SS and FF | 0 ps | +87.2 ps setup, +35.6 ps hold | `make check-flat-timing`, `runs/2026-12-21-flat-timing.rst` |
 | Clock skew over both levels, SS / FF | 50 ps (own bound) | 27.2 / 30.7 ps; each lane within 17.6 ps of the spine | `make check-clock-tree` |
 | Static IR drop, lane (share 0.6%) | 0.6% | 0.433% VDD, 0.396% VSS | lane whole run 5 |
 | Static IR drop, top (share 1.8%) | 1.8% | 1.379% VDD, 1.202% VSS | top whole run 3 |
@@ -45,6 +45,7 @@ rebuilt with the same figures.
 | SLVT share of cells | 35% | lane 12.5%, top 12.9% | `make check-targets` |
 | Scan shift through every chain | all chains | pass (2 lane chains, 11 top chains) | `make check-scan` |
 | Four-state reset, RTL and synthesized netlists | no control output unknown | pass | `make check-xreset` |
+| MBIST under gate simulation, synthesized and final netlists | `bist` and `bist_fault` pass | pass at both levels, four start states | gate-level check of both whole runs |
 | Lane equivalence, placed netlist to RTL | proven | equivalent | `make equivalence-lane` |
 
 Maps of the static drop of each rail at both levels are in `runs/pictures/` (`make ir-maps`).
