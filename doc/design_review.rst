@@ -106,7 +106,7 @@ Second review
 Changes after the plan
 ----------------------
 
-Work that changed the plan's figures was reviewed in the same way, against the requirements and the plan.
+These cases came up after the plan, while the design was built and signed off. Each changed a figure of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,8 @@ Work that changed the plan's figures was reviewed in the same way, against the r
        take 100.3 um side by side, so their pins cannot be reached.
      - serious
      - The spine is 122.6 um: the grain SRAMs in three facing pairs with 6 um pin channels across its north edge.
-       The die is 254.5 by 276.5 um, and the same power over the larger die keeps the plan's split of the drop.
+       The die is 255.15 by 277.56 um (70,820 um2), and the same power over the larger die keeps the plan's split of the
+       drop.
      - top placement (``runs/2026-12-21-top-placement.rst``); IR maps at the first full pass
    * - With one sequential divider the curve builder needs about 15,000 cycles a tile row, more than a tile row of
        small frames lasts, and row 8 of a frame shares its histogram bank with row 0 of the next.
@@ -132,3 +133,16 @@ Work that changed the plan's figures was reviewed in the same way, against the r
      - minor
      - ``WEIGHT_BITS`` is 11 (23,629 cells), as the sizing rule asks.
      - ``runs/2026-12-21-first-synthesis.rst``
+   * - The top's own logic synthesized to about 22,700 instances against the plan's 16,000.
+     - minor
+     - The settings image is held three times, the histogram engine keeps a luma sum for every tile, and the curve
+       builder has its own divider. The planned size is 22,800 (specification, Sizing).
+     - ``runs/2026-12-21-first-synthesis.rst``
+   * - The static drop was measured at the power of the ``workload`` run: the top over its traffic window, of which
+       about half carries full-swing beats, and the lane over the whole run. The limit is set at 1.25 times the
+       power-virus power, so both figures read low.
+     - serious
+     - A run ``virus`` holds full-swing noise in every lane, grain at full strength, curves that differ from tile to
+       tile and the histogram updating, and prints its steady-state window. The power and the drop of both levels,
+       and the lanes' power inside the top's drop check, come from that window.
+     - ``virus``; power and IR of both whole runs

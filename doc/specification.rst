@@ -370,4 +370,8 @@ Sizing
 
 ``W`` sets the width of the fractions, the range and spatial weights and the blend. It is a parameter of ``tmo_lane``
 and the top, set once from the first synthesis cell count (8 to 12 accepted) to come nearest 24,000 instances
-a lane and 16,000 of the top's own. Throughput does not depend on it.
+a lane and 16,000 of the top's own, the plan's figures at the time. Throughput does not depend on it.
+
+The planned size of the top's own logic is 22,800 instances. The first synthesis gave about 22,700, since the
+settings image is held three times (the fabric's register file, its copy for the replay and the core's pending
+copy), the histogram engine keeps a luma sum for every tile, and the curve builder has its own divider. The lane stays planned at 24,000 instances.

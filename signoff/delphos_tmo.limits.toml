@@ -71,3 +71,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline at RTL freeze: four partitions at 56% utilization and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 70820.0

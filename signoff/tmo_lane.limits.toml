@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze, 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8759.0

@@ -9,14 +9,21 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 
 ## Status
 
-The design is **signed off**. `make signoff` in a clean clone of commit `40e95ef` rebuilt both levels from the
+Open: the static IR drop is not yet measured where the requirements set it. The limit is 3% per rail at 1.25 times
+the power-virus power, and both levels' drop figures below come from the power of the `workload` run (the top over
+its traffic window, about half of which carries full-swing beats, and the lane over the whole run), so they
+include idle and blanking time. A bench run `virus` and the power window of both levels at its steady state are
+being added, and the drop is re-closed at that power. Until then the design is not signed off at that target.
+
+Signed off at every other target: `make signoff` in a clean clone of commit `40e95ef` rebuilt both levels from the
 sources to GDS and gave **SIGNOFF PASS** at both levels (`tmo_lane`: 28 passed; `delphos_tmo`: 30 passed), and the
 project's own checks passed (`checks: 5 passed, 0 failed`), in 41 minutes (`runs/2026-12-21-make-signoff.rst`). The
 same figures came from the whole runs on the working layouts (lane run 5, top run 3,
-`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`). Later commits change documents, run records
-and the project's own rows in `signoff/pending`, and a comment in `scripts/checks.mk`, alone. `signoff/pending` holds no failing sign-off item. Its rows are
-the project's own: sizes against the plan (the locked cell limits, the top's own cells, the die) and listed
-weaknesses of the testbench, among them a lane mutant that the eleven runs cannot reach.
+`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`). The locked limits now also hold the outline
+of each level as a goal on `die_area_um2` (lane 8,759 um2, top 70,820 um2), which the layouts of `fe24eff` meet
+(65.934 by 132.84 um and 255.15 by 277.56 um) but which no whole run has judged yet. `signoff/pending` holds no
+failing sign-off item. Its rows are the project's own: listed weaknesses of the testbench, among them a lane mutant
+that the eleven runs cannot reach.
 
 RTL freeze is declared at commit `30f85d3`. Later RTL changes need a reason from a report, a review or a failing
 test. At freeze the lane outline is 65.9 by 132.8 um, sized for 56% utilization, and the placed lane reads 56.5%
