@@ -45,8 +45,10 @@ pins, which keeps the one-cycle bank read of stage 1 short.
 * A bank's pins are M4 stubs 0.024 um high, which the router reaches only where they lie on an M4 track. A bank
   is 42 um high, and the upper bank of each column starts at 43.2 um, the first height above it that is on both
   the row grid (0.27 um) and the M4 grid (0.048 um). This leaves a gap of 1.2 um, and no height closer to the
-  lower bank keeps both grids. ``make check-floorplan`` allows one row between stacked banks and fails on
-  this gap, which stands among the open items.
+  lower bank keeps both grids. The gap holds no row and no cell, since rows stop short of every bank. ``make
+  check-floorplan`` therefore takes two banks of a column as stacked when they stand at most 2.16 um apart, the
+  step at which the two grids meet (``LANE_BANK_GAP``), and fails a bank that is further from every other bank
+  and every core edge (``u_bank3`` of its bad case).
 * Rows stop 2 um short of every bank, which leaves the router room to reach the bank pins.
 * At placement the paths into the banks had 400 ps of slack or more, and the paths from the bank outputs
   into stage 2 had 30 ps.
