@@ -1,53 +1,597 @@
-Integration notes
-=================
+Delphos-TMO integration
+=======================
 
-Delphos-TMO is delivered as one hardened top level, ``delphos_tmo``, which holds four copies of the hardened lane
-partition ``tmo_lane``. The SoC places two copies of the top, one per video plane. This note lists what the SoC
-must provide and what it can rely on. Ports and registers are specified in the interface document.
+Delphos-TMO is delivered as one hard macro, ``delphos_tmo``, which holds its own logic, eleven SRAMs and four copies
+of the hardened lane partition ``tmo_lane`` (``u_lane0`` to ``u_lane3``). The SoC places two copies of the macro,
+one per video plane. Nothing inside the macro is shared between copies, so each copy needs its own AHB-Lite address
+window, and its scan ports and bumps are its own. Both copies read the same ``ID`` value, and software tells them
+apart by their base address alone.
 
-Clocks and resets
------------------
+``make handoff`` writes the views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC). The
+figures below come from the last whole sign-off run of each level, the fifth lane run (run record *Lane
+sign-off*, Fifth run) and the third top run (run record *Top sign-off*, Third run), unless another run or a make
+target is named.
+``make signoff`` from a clean checkout gave the same figures (run record *Sign-off from a clean checkout*).
 
-- ``clk`` is the 1.0 GHz pixel clock and ``hclk`` the 500 MHz AHB clock. They may be asynchronous to each other.
-  Both must run during reset, because every register of the block has a synchronous reset from its own
-  two-flop synchronizer.
-- ``rst_n`` and ``hresetn`` are asynchronous active-low inputs and may be asserted and released independently.
-  Hold each low for at least four cycles of its own clock.
-- After ``rst_n`` rises, the block clears its histograms, writes the default curve into the lanes and applies the
-  last committed settings before ``pix_in_ready`` rises, about 800 core cycles later.
+Outline and pins
+----------------
 
-Pixel ports
------------
+The macro is 255.15 by 277.56 um (70,820 um2) and a lane is 65.934 by 132.84 um, as the two sign-off runs read
+them. The lanes stand two on each side of a central spine, with an 11.88 um channel between the upper and the lower
+pair (*Floorplan*, Top level). The pixel streams enter and leave in that channel, and every other pin is on the
+north edge over the spine.
 
-- Both streams are valid/ready with every output from a register. The input takes 450 ps of the period outside
-  the block and the output 400 ps; the pins are on the west edge (input) and the east edge (output).
-- The source must leave at least 330 cycles (1,320 pixels at four a cycle) after each ``eol`` and, when grain is
-  on, at least 30,000 cycles after the last line of a frame. With less, ``pix_in_ready`` falls, no data is lost, and
-  throughput drops below four pixels a cycle.
-- A frame is 16 tiles wide and 9 tiles high. ``TILE_W`` must be a multiple of 8 and ``TILE_H`` even.
+The pin map below is read from the LEF of ``make handoff``. Positions are in um from the lower left corner of the
+macro in R0, along the edge named. The four unread inputs ``hwdata[31:28]`` and ``htrans[0]`` sit apart from the
+bus, ``hwdata[31]`` at 67.6 um and the others at 187.6 to 187.8 um, but still need a driver.
 
-Software sequence
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 8 12 26
 
-1. After reset, write the settings image (tile size, increments, range table and floor, scaling points, clips,
-   ratio settings), then write ``COMMAND`` with bit 0. The image applies at the next ``sof``.
-2. Load the Gaussian table (2,048 entries at ``0x2000``) once, and again after every MBIST.
-3. During each frame, write the grain seed and parameters of the next frame and write ``COMMAND`` with bit 1
-   (a transfer with a grain command). Set ``GRAIN_APPLY`` in the image for frames that carry grain.
-4. MBIST is started by ``COMMAND`` bit 2 and runs between frames, about 25,000 core cycles. Read ``BIST_FAIL`` after
-   ``STATUS.BIST_DONE``.
+   * - Interface
+     - Ports
+     - Edge
+     - Layers
+     - Position (um)
+   * - pixel input
+     - ``pix_in_valid``, ``pix_in_data[119:0]``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_ready``
+     - west
+     - M2, M4, M6
+     - y 133.34 to 144.22
+   * - pixel output
+     - ``pix_out_valid``, ``pix_out_data[119:0]``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_ready``
+     - east
+     - M2, M4, M6
+     - y 133.34 to 144.22
+   * - AHB-Lite slave
+     - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
+       ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
+     - north
+     - M5, M7
+     - x 78.5 to 88.0
+   * - clocks and resets
+     - ``hclk``, ``rst_n``, ``hresetn``, ``clk``
+     - north
+     - M5, M7
+     - x 80.2, 80.7, 86.7 and 117.5
+   * - scan chains 0 to 3 (west lanes)
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - north
+     - M5, M7
+     - x 66.9 to 67.4
+   * - scan chains 4 to 7 (east lanes)
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - north
+     - M5, M7
+     - x 187.8 to 188.2
+   * - scan chains 8 to 10 (spine)
+     - ``scan_in[10:8]``, ``scan_out[10:8]``
+     - north
+     - M5, M7
+     - inputs x 67.4 to 67.5, outputs x 87.7 to 87.9
+   * - test control
+     - ``test_mode``, ``scan_en``
+     - north
+     - M7, M5
+     - x 104.8 and 127.7
+   * - supply
+     - ``VDD``, ``VSS``
+     - over the die
+     - M9, M8
+     - straps of 0.98 um at 3.0 um, bumps on M9
+
+The LEF also lists as supply pins the ends of a few M5 and M7 straps on the south edge and the M6 straps that cross
+the channel from edge to edge. The drop figures assume that the supply enters at the bumps alone. The macro obstructs M1 to M9 over its
+whole outline, so the SoC has no routing layer across it. The LEF declares no symmetry, and no placement of the
+macro other than R0 has been checked.
+
+Inside the macro each lane has every signal pin on its east edge, on M4 at every second track, and faces the spine
+(*Floorplan*, Lane partition). Its supply pins are M7 straps over its full height (11 of ``VDD``, 12 of ``VSS``),
+which the top's M8 straps cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 16 20
+
+   * - Lane pin group
+     - Pins
+     - Layer, edge
+     - y from the lane's south end (um)
+   * - ``in_*``
+     - 77
+     - M4, east
+     - 10.03 to 17.35
+   * - ``ld_*``
+     - 78
+     - M4, east
+     - 19.25 to 33.96
+   * - ``out_*``
+     - 34
+     - M4, east
+     - 38.54 to 41.74
+   * - ``cfg_*``
+     - 19
+     - M4, east
+     - 42.86 to 44.62
+   * - ``bist_*``
+     - 6
+     - M4, east
+     - 47.66 to 48.17
+   * - clock, reset and scan
+     - 8
+     - M4, east
+     - 49.87 to 50.86
+
+Clocks and port budgets
+-----------------------
+
+``clk`` is the 1.0 GHz core clock and ``hclk`` the 500 MHz fabric clock. They are asynchronous, and every crossing
+between them is inside the macro. Both are timed with 30 ps (``clk``) and 60 ps (``hclk``) of setup uncertainty and
+8 ps of hold uncertainty. In scan shift both run at 10 ns.
+
+Every port budget counts from the clock edge at the mean arrival of the macro's own registers, not from the clock
+pin. The SoC may use the time in the table outside the macro, and the macro takes the rest of the period. A minimum
+of 0 means that the SoC must hold an input until that edge has reached the registers. Each input is timed with a
+``BUFx2_ASAP7_75t_L`` driving it and each output with 4 fF of load, so a heavier load or a weaker driver is not
+covered. The budgets are set in the functional and shift SDC of each level and held by the sign-off limits of the
+level. In shift mode the functional ports keep their functional budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 10 16 16
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside, max (ps)
+     - Outside, min (ps)
+   * - pixel input
+     - ``pix_in_*`` inputs and ``pix_in_ready``
+     - ``clk``
+     - 450
+     - 0
+   * - pixel output
+     - ``pix_out_*`` outputs and ``pix_out_ready``
+     - ``clk``
+     - 400
+     - 0
+   * - AHB-Lite slave
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready`` in, and ``hreadyout``,
+       ``hresp``, ``hrdata``, ``irq`` out
+     - ``hclk``
+     - 1,000
+     - 0
+   * - scan, functional mode
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``clk``
+     - 450
+     - 0
+   * - scan, functional mode
+     - ``scan_in[10]``, ``scan_out[10]``
+     - ``hclk``
+     - 1,000
+     - 0
+   * - scan, shift mode
+     - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - both at 10 ns
+     - 2,000
+     - 0
+   * - resets
+     - ``rst_n``, ``hresetn``
+     - none
+     - 1,000 from the pin to the first synchronizer stage
+     - no hold check
+   * - lane, inside the macro
+     - every lane port
+     - ``clk``
+     - 600
+     - 0
+
+The budgets assume that the SoC's registers at the other end of each path see the clock edge when the macro's
+registers do. That is at the mean arrivals below, counted from the macro's clock pins and taken midway between early
+and late. Any difference between the SoC's clock tree and these figures comes out of the SoC's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 36
+
+   * - Level
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Run
+   * - top
+     - ``clk``
+     - 362.5
+     - 261.5
+     - 204.3
+     - *Top sign-off*, Third run
+   * - top
+     - ``hclk``
+     - 240.9
+     - 175.1
+     - 137.4
+     - *Top sign-off*, Third run
+   * - lane
+     - ``clk``
+     - 150.8
+     - 113.7
+     - 93.8
+     - *Lane sign-off*, Fifth run
+
+The same runs hold every register on a port path within 7.7 ps (``clk``) and 5.5 ps (``hclk``) of that mean at
+every corner in the top, and within 6.9 ps in the lane.
+
+``make check-clock-tree`` times both levels flat, with each lane's netlist and parasitics in place, and gives the
+insertion delay from the clock pin of the macro to every register and SRAM clock pin. Its figures are late
+arrivals, so they sit above the mean arrivals above. The spine's tree is built to the lanes' own insertion delay,
+and the lanes and SRAMs stay within 17.6 ps of the spine's mean at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 27 27
+
+   * - Clock
+     - Sinks
+     - Count
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``clk``
+     - spine registers
+     - 5,824
+     - 380.5 / 389.7 / 401.4
+     - 211.0 / 218.0 / 226.8
+   * - ``clk``
+     - SRAMs
+     - 27
+     - 389.9 / 396.0 / 405.1
+     - 214.7 / 227.3 / 236.8
+   * - ``clk``
+     - ``u_lane0`` registers
+     - 3,997
+     - 383.6 / 392.5 / 400.4
+     - 222.2 / 230.9 / 237.0
+   * - ``clk``
+     - ``u_lane1`` registers
+     - 3,997
+     - 378.0 / 386.9 / 394.7
+     - 226.8 / 235.6 / 241.7
+   * - ``clk``
+     - ``u_lane2`` registers
+     - 3,997
+     - 384.4 / 393.4 / 401.2
+     - 222.1 / 230.9 / 237.0
+   * - ``clk``
+     - ``u_lane3`` registers
+     - 3,997
+     - 378.9 / 387.8 / 395.6
+     - 223.7 / 232.5 / 238.6
+   * - ``clk``
+     - skew over all 21,839 sinks
+     -
+     - 27.2
+     - 30.7
+   * - ``hclk``
+     - spine registers (all)
+     - 1,301
+     - 253.1 / 257.2 / 263.7, skew 10.6
+     - 138.1 / 145.2 / 148.5, skew 10.4
+
+Pixel streams
+-------------
+
+The source must leave at least 330 ``clk`` cycles of horizontal blanking after every ``eol`` (*Delphos-TMO
+specification*, Loader) and, when grain is on, at least 30,000 cycles between the last line of a frame and the next
+``sof`` (*Delphos-TMO specification*, Grain). With less, ``pix_in_ready`` falls and no data is lost, but the macro
+no longer takes four pixels a cycle. A beat leaves 22 cycles after it was accepted when the output is not stalled
+(bench run ``workload`` in both whole runs).
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are asynchronous active-low inputs and may
+be asserted and released in any order. Each enters a two-flop synchronizer of its own clock, and every register
+behind it has a synchronous reset, so the clock of a domain must run while its reset is low. No minimum pulse is
+specified. The shortest pulses simulated were 30 ``clk`` cycles on ``rst_n`` and 8 ``hclk`` cycles on ``hresetn``
+(``make check-xreset`` and the testbench's start of every run), and the SoC should not go below them.
+
+After ``rst_n`` rises the core clears both histogram banks, writes the linear default curve into every lane, takes
+the fabric's replay of the last committed settings image, and only then raises ``pix_in_ready``. ``make
+check-xreset`` measured 522 ns from the end of the resets to ``pix_in_ready`` rising, after both resets and after a
+core reset alone, on the RTL and on the synthesized netlists. Software then writes the settings image and
+``COMMAND[0]``, and loads the Gaussian table before the first grain command (*Delphos-TMO interface*, Transfers and
+commands).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Outcome (*Delphos-TMO interface*, Reset behaviour)
+   * - ``rst_n`` alone
+     - Both pixel ports are idle within 3 ``clk`` cycles and beats in flight are lost. The register file and the
+       Gaussian table keep their contents. A settings transfer ends at once and its image is kept for the replay,
+       a grain or MBIST request in it is dropped, and a Gaussian table access ends with ERROR. After the release the core replays the last committed image and grain stays off until a grain
+       command completes.
+   * - ``hresetn`` alone
+     - The registers and the replay copy return to their reset values, ``hreadyout`` is high and ``irq`` is low. The
+       core keeps running with the settings it has. A transfer in the first ``hclk`` cycle after the release waits
+       with ``hreadyout`` low and is then performed. A later core reset alone replays the reset values.
+   * - both
+     - After both rise, the core starts as after ``rst_n`` with the reset values as the replayed image.
 
 Test
 ----
 
-- ``scan_en`` and ``test_mode`` are 0 in functional mode. In shift mode both clocks run at 100 MHz and both
-  signals are 1. The block has eleven chains: 0 to 7 through the lanes, 8 and 9 on ``clk`` at the top, 10 on
-  ``hclk``. The test ports sit on the north edge.
+Every flip-flop is on one of eleven scan chains, and no chain mixes the two clocks. In shift mode ``scan_en`` and
+``test_mode`` are 1, every clock gate is open, and ``clk`` and ``hclk`` both run at 10 ns. Both are 0 in functional
+mode. The chain lengths and inversions below are those that ``make check-scan`` traced on the final netlists and
+then shifted through every chain at once. An inverting chain returns the pattern inverted.
 
-Physical
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 14 12
 
-- The top routes signals on M1 to M7 and uses M8 and M9 for its power grid. Supply bumps alternate VDD and VSS
-  at a 50 um pitch over the whole block.
-- The static IR-drop limit of 3% at 1.25 times the power-virus power is shared as 0.6% inside each lane and 1.8%
-  in the top, from the bumps.
+   * - Chains
+     - Clock
+     - Path
+     - Flops
+     - Inverts
+   * - 0, 2, 4, 6
+     - ``clk``
+     - chain 0 of ``u_lane0`` to ``u_lane3``
+     - 1,999 each
+     - yes
+   * - 1, 3, 5, 7
+     - ``clk``
+     - chain 1 of ``u_lane0`` to ``u_lane3``
+     - 1,998 each
+     - no
+   * - 8, 9
+     - ``clk``
+     - spine
+     - 2,912 each
+     - no
+   * - 10
+     - ``hclk``
+     - spine, fabric domain
+     - 1,301
+     - yes
+
+A full load of the longest chain is 2,912 shifts, 29.1 us at 10 ns. The shift runs with zero delay in that check, and shift timing
+is the sign-off's timing of the shift mode.
+
+MBIST tests all 27 SRAMs with March C-, the lanes' banks in parallel with the top's own. It is started and read
+through the AHB-Lite slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 58
+
+   * - Address
+     - Register
+     - Bits
+     - Use
+   * - 0x0004
+     - ``COMMAND``
+     - ``[2]``
+     - Write 1 to request MBIST. Reads 1 while it is pending or running.
+   * - 0x0008
+     - ``STATUS``
+     - ``[1]``, ``[9]``
+     - ``BIST_DONE``, set at the end and cleared by writing 1. ``BIST_FAIL_ANY``, read only.
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - ``[1]``
+     - Raises ``irq`` on ``BIST_DONE``.
+   * - 0x0010
+     - ``BIST_FAIL``
+     - ``[26:0]``
+     - One bit per macro. Frame store ``[2:0]``, histogram banks ``[4:3]``, Gaussian table ``[6:5]``, template
+       ``[10:7]``, and lane ``k`` bank ``b`` at bit ``11 + 4k + b``.
+
+MBIST starts after the last line of the current frame has left the output, or at once when no frame is in
+progress, and holds ``pix_in_ready`` low while it runs. Afterwards the histograms are cleared, the lanes run on the
+default curve until a frame of curves has been built, the grain template is invalid, and the Gaussian table must be
+loaded again. Its run time is about 24,500 ``clk``
+cycles (24.5 us), which is the specification's estimate (*Delphos-TMO specification*, MBIST). No run has measured
+it. The runs ``bist`` and ``bist_fault`` passed under gate simulation on the synthesized and final netlists of both
+levels, from four start states each, in both whole runs.
+
+Supply and power
+----------------
+
+The supply enters through 30 bumps of 20 um pads at a 50 um pitch, 5 columns by 6 rows centred on the die, with
+``VDD`` and ``VSS`` alternating like a chessboard. The table gives the bump centres in um from the lower left corner
+of the macro, as ``make place-top`` wrote them for the third top run. The grid that carries them down to the cells
+is derived in *Floorplan*, Power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14
+
+   * - y \\ x
+     - 27.58
+     - 77.58
+     - 127.58
+     - 177.58
+     - 227.58
+   * - 263.78
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 213.78
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 163.78
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 113.78
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 63.78
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 13.78
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The drop figures hold for bumps at exactly these places. Each copy must therefore be placed with its bump centres
+on the SoC's bump grid and with ``VDD`` where the table has it, so two copies side by side stand a multiple of
+50 um apart (300 um leaves a gap of 44.85 um). A SoC grid of another pitch or registration needs a new drop run of
+the top with the SoC's bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 56
+
+   * - Level
+     - Layer
+     - Straps (width at pitch, um)
+     - Use
+   * - top
+     - M9
+     - 0.98 at 3.0
+     - bump landing, power only
+   * - top
+     - M8
+     - 0.98 at 3.0
+     - power only, crosses the lanes' M7 supply pins
+   * - top
+     - M7, M6, M5
+     - 0.544 at 8.64, 0.288 at 8.64, 0.12 at 4.32
+     - core grid, with denser straps of their own over every SRAM
+   * - top
+     - M1, M2
+     - 0.018 rails
+     - cell rows
+   * - lane
+     - M7
+     - 0.544 at 8.64
+     - supply pins, reached from the top's M8
+   * - lane
+     - M6, M5
+     - 0.288 at 8.64, 0.12 at 4.32
+     - core grid, with M5 to M7 twice as dense between the bank columns
+   * - lane
+     - M1, M2
+     - 0.018 rails
+     - cell rows
+
+The power figures of record are those at the ``workload`` run, at TT with ``clk`` at 1 ns and ``hclk`` at 2 ns. They
+are not the power virus. The top's figure covers its traffic window (77,432.5 to 160,446 ns), of which about half
+carries full-swing beats, and counts each lane at the 23.53 mW of the lane's own run, which covers that whole run
+with its idle and blanking time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Power at the workload
+     - mW
+     - Run
+   * - lane
+     - 23.5
+     - *Lane sign-off*, Fifth run
+   * - top, four lanes included
+     - 162.0
+     - *Top sign-off*, Third run
+   * - two copies of the top
+     - 324.0
+     - twice the top's figure
+
+The drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the power-virus power. It is shared as 0.6% inside
+each lane, from its M7 pins to its cells, and 1.8% in the top, from the bumps to its cells and to the lanes' pins.
+The two shares add up to 2.4% from a bump to a lane cell. The drop ahead of the bumps belongs to neither share. The
+figures below are static drops at the workload's power, with ideal supplies at the top's bumps and at the lane's
+M7 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 22 14 24 20
+
+   * - Level
+     - Rail
+     - Drop at the workload
+     - Share
+     - Worst place
+     - Run
+   * - lane
+     - VDD
+     - 3.03 mV, 0.433%
+     - 0.6%
+     - bank 0
+     - *Lane sign-off*, Fifth run
+   * - lane
+     - VSS
+     - 2.77 mV, 0.396%
+     - 0.6%
+     - bank 0
+     - *Lane sign-off*, Fifth run
+   * - top
+     - VDD
+     - 9.65 mV, 1.379%
+     - 1.8%
+     - ``u_lane1``
+     - *Top sign-off*, Third run
+   * - top
+     - VSS
+     - 8.42 mV, 1.202%
+     - 1.8%
+     - ``u_lane0``
+     - *Top sign-off*, Third run
+
+``make ir-maps`` draws each rail of both levels from the voltage files of these runs, on the scale of the level's
+share. A bench run of the power virus is being added, after which both levels are closed again at 1.25 times its
+power. Until then the macro is not signed off at the drop limit, and these rows are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - At the power virus
+     - Lane
+     - Top
+   * - power (mW)
+     - not yet measured
+     - not yet measured
+   * - static drop on VDD at 1.25 times that power (%)
+     - not yet measured
+     - not yet measured
+   * - static drop on VSS at 1.25 times that power (%)
+     - not yet measured
+     - not yet measured
+
+Estimates
+---------
+
+These figures rest on views or numbers that no measurement of the SRAMs backs:
+
+* The kit's SRAMs have a typical timing view alone. The SDC of both levels derates them by 10% either way at every
+  corner, so the timing of every SRAM path is an estimate.
+* The kit's SRAM views give all four sizes the same placeholder internal power and leakage.
+  The sign-off adds the specification's figure to each instance (1.2 mW for a lane bank, 3.5 mW for a frame-store
+  macro, 1.8 mW for a Gaussian or template macro, 2.2 mW for a histogram bank). Every power and drop figure above
+  rests on both, as the power check of each run notes.
+* Activity comes from a simulation without cell delays, so glitch power is left out.
+* The kit has no layout for its SRAMs, which stay empty cells in the GDS.
+* The MBIST run time is the specification's estimate.
