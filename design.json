@@ -91,7 +91,8 @@
    "+test=bist_fault",
    "+test=early_sof",
    "+test=from_reset",
-   "+test=gauss"
+   "+test=gauss",
+   "+test=virus"
   ]
  },
  "spec": "doc/specification.rst",

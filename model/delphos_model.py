@@ -581,8 +581,11 @@ class DelphosModel:
                 raise ModelError("grain applied from a template made of Gaussian entries never loaded")
             grain = FrameGrain(self.template, self.template_seed, 16 * settings["tile_w"])
         self.frame = Frame(self.active, self.next_uses_store, grain)
+        curves = None
+        if self.next_uses_store:
+            curves = [None if entry is None else entry["words"] for entry in self.store]
         self.frame_log.append({"output": len(self.outputs), "early": early, "uses_store": self.next_uses_store,
-                               "grain_seed": None if grain is None else grain.seed,
+                               "curves": curves, "grain_seed": None if grain is None else grain.seed,
                                "settings": settings, "accept": accept})
         self.discarding = False
         return accept

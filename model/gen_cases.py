@@ -10,7 +10,9 @@ import numpy as np
 import casefile as cf
 import registers as reg
 from delphos_model import BUILDER_ROW_CYCLES, ZERO, DelphosModel, plus
-from grain import gaussian_table
+from grain import gaussian_table, make_template
+from lane import LEVEL_MASK, MEAN_MASK
+from positions import ROWS, centre
 
 WEIGHT_BITS = 11
 HBLANK = 330
@@ -30,22 +32,28 @@ def building_tile_h(tile_w=NARROW_TILE_W, hblank=HBLANK, row_cycles=BUILDER_ROW_
 BUILD_TH = building_tile_h()
 
 
+class CaseError(Exception):
+    pass
+
+
 # CASE BUILDER
 
 class Case:
 
-    def __init__(self, name, seed, vblank, backpressure=0, gaps=0, virus=0):
+    def __init__(self, name, seed, vblank, backpressure=0, gaps=0, mode=0):
         self.name = name
         self.seed = seed
         self.rng = np.random.default_rng(seed)
         self.vblank = vblank
         self.backpressure = backpressure
         self.gaps = gaps
-        self.virus = virus
+        self.mode = mode
         self.beats = []
         self.ops = []
         self.geometry = None
         self.remainder = []
+        self.window = None
+        self.checks = []
 
     def op(self, code, addr=0, data=0, when=None):
         self.ops.append({"when": len(self.beats) if when is None else when, "op": code, "addr": addr, "data": data})
@@ -121,9 +129,13 @@ class Case:
         params[cf.PARAM_BACKPRESSURE] = self.backpressure
         params[cf.PARAM_GAPS] = self.gaps
         params[cf.PARAM_SEED] = self.seed
-        params[cf.PARAM_VIRUS] = self.virus
+        params[cf.PARAM_MODE] = self.mode
+        if self.window is not None:
+            params[cf.PARAM_WINDOW_FIRST], params[cf.PARAM_WINDOW_END] = self.window
         model = DelphosModel(params, WEIGHT_BITS)
         expected, ops = model.run(self.beats, self.ops)
+        for check in self.checks:
+            check(model)
         params[cf.PARAM_INPUT_BEATS] = len(self.beats)
         params[cf.PARAM_OUTPUT_BEATS] = len(expected)
         params[cf.PARAM_OPS] = len(ops)
@@ -243,7 +255,7 @@ def run_from_reset():
 
 
 def run_workload():
-    case = Case("workload", 1, vblank=30000, virus=1)
+    case = Case("workload", 1, vblank=30000, mode=cf.MODE_WORKLOAD)
     rng = np.random.default_rng(101)
     case.start()
     case.gaussian()
@@ -560,6 +572,110 @@ def run_gauss():
     return case
 
 
+# POWER VIRUS
+# The grain seed and AR filter come from a random search for a template that fills the 10-bit range
+# with no sample clamped. check_virus_template confirms it on every generation.
+
+VIRUS_TILE_W = 480
+VIRUS_TILE_H = 2
+VIRUS_WINDOW_LINES = 16
+VIRUS_BUILD_W = 256
+VIRUS_BUILD_H = building_tile_h(VIRUS_BUILD_W)
+VIRUS_CLIP_LIMIT = 4
+VIRUS_GRAIN = {"seed": 0x1154, "lag": 3, "ar_shift_field": 2, "scale_shift": 0,
+               "coefficients": [-6, -30, -23, -24, 19, 8, -12, 13, 29, -4, 2, -22,
+                                27, -28, -22, 28, -21, 18, -12, -12, 34, 2, -24, -18]}
+VIRUS_TEMPLATE_MARGIN = 16
+
+
+def virus_template(limits=(-512, 511)):
+    return np.array(make_template(gaussian_table(GAUSSIAN_SEED), limits=limits, **VIRUS_GRAIN))
+
+
+def check_virus_template(model):
+    template = virus_template()
+    free = virus_template(limits=(-(1 << 30), 1 << 30))
+    changed = int(np.count_nonzero(template != free))
+    low, high = int(template.min()), int(template.max())
+    print("virus: grain template from %d to %d, %d samples changed by the clamps" % (low, high, changed))
+    if model.template is None or not np.array_equal(np.array(model.template), template):
+        raise CaseError("virus: the model's template is not the one checked")
+    if model.frame_log[-1]["grain_seed"] != VIRUS_GRAIN["seed"]:
+        raise CaseError("virus: the last frame has no grain from the virus template")
+    if changed:
+        raise CaseError("virus: the template clips, %d samples differ from the unclamped filter" % changed)
+    if low > -512 + VIRUS_TEMPLATE_MARGIN or high < 511 - VIRUS_TEMPLATE_MARGIN:
+        raise CaseError("virus: the template spans only %d to %d" % (low, high))
+
+
+def check_virus_curves(model):
+    """Every two tiles that a blend can mix must differ in their levels, their slopes and their means."""
+    frame = model.frame_log[-1]
+    if frame["curves"] is None or any(row is None for row in frame["curves"]):
+        raise CaseError("virus: the last frame does not take its curves from the frame store")
+    words = np.array(frame["curves"], dtype=np.int64)
+    levels = words & LEVEL_MASK
+    slopes = (words >> 12) & LEVEL_MASK
+    means = (words >> 24) & MEAN_MASK
+    pairs = 0
+    fewest = 32
+    for row in range(ROWS):
+        for column in range(16):
+            for down, right in ((0, 1), (1, 0), (1, 1), (1, -1)):
+                other = (row + down, column + right)
+                if other[0] >= ROWS or not 0 <= other[1] < 16:
+                    continue
+                pairs += 1
+                for name, values in (("levels", levels), ("slopes", slopes), ("means", means)):
+                    if np.array_equal(values[row, column], values[other]):
+                        raise CaseError("virus: tiles (%d, %d) and (%d, %d) have the same %s"
+                                        % ((row, column) + other + (name,)))
+                differ = (levels[row, column] != levels[other]) | (slopes[row, column] != slopes[other])
+                fewest = min(fewest, int(np.count_nonzero(differ)))
+
+    # segments at which the four tiles of a blend give four different level and slope pairs
+    curves = levels + (slopes << 12)
+    blocks = np.stack([curves[:-1, :-1], curves[:-1, 1:], curves[1:, :-1], curves[1:, 1:]])
+    distinct = np.ones(blocks.shape[1:], dtype=bool)
+    for first in range(4):
+        for second in range(first + 1, 4):
+            distinct &= blocks[first] != blocks[second]
+    print("virus: %d pairs of neighbouring tiles differ in levels, slopes and means, each pair in %d or more of "
+          "32 segments; four different curve segments in %.1f%% of the blocks' segments"
+          % (pairs, fewest, 100.0 * np.count_nonzero(distinct) / distinct.size))
+
+
+def run_virus():
+    case = Case("virus", 12, vblank=1000, mode=cf.MODE_VIRUS)
+    grain = VIRUS_GRAIN
+    case.start()
+    case.gaussian()
+    case.writes(geometry(VIRUS_BUILD_W, VIRUS_BUILD_H) + [(reg.CLIP_LIMIT, VIRUS_CLIP_LIMIT)])
+    case.writes(table(reg.RANGE_WEIGHT, falling_weights(1.0, 6.0)) + [(reg.RANGE_FLOOR, 8)])
+    case.writes(table(reg.SCALE_POINT, [255] * 17) + [(reg.SCALE_SHIFT, 0), (reg.GRAIN_APPLY, 1)])
+    case.writes(grain_settings(grain["seed"], grain["lag"], grain["ar_shift_field"], grain["scale_shift"],
+                               grain["coefficients"]))
+    case.commit(grain=True)
+    first = case.frame(VIRUS_BUILD_W, VIRUS_BUILD_H, textured)
+    when = first + 2 * 4 * VIRUS_BUILD_W
+    case.writes(geometry(VIRUS_TILE_W, VIRUS_TILE_H), when=when)
+    case.commit(poll=False, settle=False, when=when)
+    start = case.frame(VIRUS_TILE_W, VIRUS_TILE_H, full_swing)
+
+    # The window starts with the line after the first refill of the frame and leaves its last line out,
+    # whose blanking is vertical.
+    line = centre(0, VIRUS_TILE_H)
+    if line + VIRUS_WINDOW_LINES >= ROWS * VIRUS_TILE_H:
+        raise CaseError("virus: a frame of %d lines holds no window of %d lines"
+                        % (ROWS * VIRUS_TILE_H, VIRUS_WINDOW_LINES))
+    beats = 4 * VIRUS_TILE_W
+    case.window = (start + line * beats, start + (line + VIRUS_WINDOW_LINES) * beats)
+    case.checks = [check_virus_template, check_virus_curves]
+    case.op(cf.OP_DRAIN)
+    case.read(reg.STATUS)
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "stalls": run_stalls,
@@ -572,6 +688,7 @@ RUNS = {
     "early_sof": run_early_sof,
     "from_reset": run_from_reset,
     "gauss": run_gauss,
+    "virus": run_virus,
 }
 
 

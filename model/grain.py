@@ -34,11 +34,13 @@ def clamp(value, low, high):
     return min(max(value, low), high)
 
 
-def make_template(gaussian, seed, lag, ar_shift_field, scale_shift, coefficients):
+def make_template(gaussian, seed, lag, ar_shift_field, scale_shift, coefficients, limits=(-512, 511)):
     """The 73 x 82 luma template for one grain command.
 
-    gaussian is the table as a list of 2048 signed values; coefficients are signed.
+    gaussian is the table as a list of 2048 signed values; coefficients are signed. limits are the bounds of
+    both clamps; wider ones show whether a clamp acts.
     """
+    low, high = limits
     register = RandomRegister(seed)
     shift = 2 + scale_shift
     rounding = 1 << (shift - 1)
@@ -46,7 +48,7 @@ def make_template(gaussian, seed, lag, ar_shift_field, scale_shift, coefficients
     for y in range(TEMPLATE_ROWS):
         row = template[y]
         for x in range(TEMPLATE_COLUMNS):
-            row[x] = clamp((gaussian[register.next(11)] + rounding) >> shift, -512, 511)
+            row[x] = clamp((gaussian[register.next(11)] + rounding) >> shift, low, high)
 
     taps = []
     for row_offset in range(-lag, 1):
@@ -63,7 +65,7 @@ def make_template(gaussian, seed, lag, ar_shift_field, scale_shift, coefficients
             total = 0
             for row_offset, column_offset, coefficient in taps:
                 total += template[y + row_offset][x + column_offset] * coefficient
-            template[y][x] = clamp(template[y][x] + ((total + ar_rounding) >> ar_shift), -512, 511)
+            template[y][x] = clamp(template[y][x] + ((total + ar_rounding) >> ar_shift), low, high)
     return template
 
 

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/tb
-runs=(workload stalls directed settings core_reset fabric_reset bist bist_fault early_sof from_reset gauss)
+runs=(workload stalls directed settings core_reset fabric_reset bist bist_fault early_sof from_reset gauss virus)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi

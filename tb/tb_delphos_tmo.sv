@@ -13,6 +13,7 @@ module tb_delphos_tmo;
     localparam int AHB_WAIT_LIMIT = 200000;   // hclk cycles of wait states in one transfer
     localparam int POLL_LIMIT = 100000;
     localparam longint DRAIN_QUIET = 64;
+    localparam int VIRUS_MIN_LINES = 16;      // whole lines in the power window of the virus
     localparam real HCLK_PERIOD_NS = 2.0;
     localparam int START_CORE_RESET = 16;     // clk cycles of rst_n low at time 0
     localparam int START_FABRIC_RESET = 8;    // hclk cycles of hresetn low at time 0
@@ -103,6 +104,11 @@ module tb_delphos_tmo;
     logic [1:0]   stall_mode;
     bit           gap_mode;
     bit           is_workload;
+    bit           is_virus;
+    bit           steady_source;              // workload or virus: no junk in idle cycles, no refusal in a line
+    int           window_first;               // first beat of the virus window
+    int           window_end;                 // first beat after it
+    int           window_lines;
     longint       cycle_limit;
     real          clk_period_ns;
     real          hclk_phase_ns;
@@ -129,6 +135,13 @@ module tb_delphos_tmo;
     bit           traffic_started;
     real          traffic_start_ns;
     real          traffic_end_ns;
+    bit           window_open;
+    bit           window_closed;
+    longint       window_start_cycle;
+    longint       window_end_cycle;
+    longint       window_offered;
+    real          virus_start_ns;
+    real          virus_end_ns;
     longint       last_accept_cycle;
     longint       last_ready_low_cycle;
     longint       previous_output_cycle;
@@ -286,8 +299,8 @@ module tb_delphos_tmo;
         if (op_count > 0) begin
             $readmemh({case_folder, "/ops.hex"}, op_word, 0, op_count - 1);
         end
-        if (params[8] > 3 || params[9] > 1 || params[11] > 1) begin
-            fail($sformatf("params.hex modes out of range: back-pressure %0d, gaps %0d, workload %0d",
+        if (params[8] > 3 || params[9] > 1 || params[11] > 2) begin
+            fail($sformatf("params.hex modes out of range: back-pressure %0d, gaps %0d, source %0d",
                            params[8], params[9], params[11]));
             return;
         end
@@ -296,7 +309,9 @@ module tb_delphos_tmo;
         vblank_cycles = int'(params[4]);
         stall_mode = params[8][1:0];
         gap_mode = params[9][0];
-        is_workload = params[11][0];
+        is_workload = (params[11] == 1);
+        is_virus = (params[11] == 2);
+        steady_source = is_workload || is_virus;
         source_random = params[10] ^ 32'h5EED_0001;
         sink_random = params[10] ^ 32'h5EED_0002;
         if (source_random == 0) begin
@@ -304,6 +319,13 @@ module tb_delphos_tmo;
         end
         if (sink_random == 0) begin
             sink_random = 32'h2;
+        end
+
+        if (is_virus) begin
+            check_window();
+            if (failed) begin
+                return;
+            end
         end
 
         // Watchdog budget: twice the nominal length of the run, with room for MBIST and table loads.
@@ -328,6 +350,47 @@ module tb_delphos_tmo;
                            + longint'(op_count) * 100 + idle_sum + 100000);
     endtask
 
+    // The power window of the virus must hold whole lines with their horizontal blanking and nothing else, so
+    // its length is known before the run.
+    task automatic check_window();
+        window_first = int'(params[12]);
+        window_end = int'(params[13]);
+        if (!(window_first > 0 && window_first < window_end && window_end < source_count)) begin
+            fail($sformatf("virus window from beat %0d to beat %0d does not lie inside the %0d input beats",
+                           window_first, window_end, source_count));
+            return;
+        end
+        if (!source_beat[window_first - 1][120] || !source_beat[window_end - 1][120]) begin
+            fail($sformatf("virus window from beat %0d to beat %0d does not start and end at line starts",
+                           window_first, window_end));
+            return;
+        end
+        window_lines = 0;
+        for (int i = window_first; i <= window_end; i++) begin
+            if (source_beat[i][121]) begin
+                fail($sformatf("virus window holds the sof of beat %0d, and so vertical blanking", i));
+                return;
+            end
+            if (i < window_end) begin
+                window_lines += int'(source_beat[i][120]);
+            end
+        end
+        if (window_lines < VIRUS_MIN_LINES) begin
+            fail($sformatf("virus window holds %0d lines, fewer than %0d", window_lines, VIRUS_MIN_LINES));
+            return;
+        end
+        for (int i = 0; i < op_count; i++) begin
+            if (int'(op_word[i][95:64]) > window_first && int'(op_word[i][95:64]) <= window_end) begin
+                fail($sformatf("op %0d falls inside the virus window, at beat %0d", i, op_word[i][95:64]));
+                return;
+            end
+        end
+        if (params[8] != 0 || params[9] != 0) begin
+            fail("the virus runs with output stalls or source gaps");
+            return;
+        end
+    endtask
+
     // MAIN SEQUENCE
     // Every variable is set here at time 0, because gate-level runs start the testbench's own
     // uninitialised variables at random values.
@@ -350,6 +413,19 @@ module tb_delphos_tmo;
         traffic_started = 1'b0;
         traffic_start_ns = 0.0;
         traffic_end_ns = 0.0;
+        is_workload = 1'b0;
+        is_virus = 1'b0;
+        steady_source = 1'b0;
+        window_first = 0;
+        window_end = 0;
+        window_lines = 0;
+        window_open = 1'b0;
+        window_closed = 1'b0;
+        window_start_cycle = 0;
+        window_end_cycle = 0;
+        window_offered = 0;
+        virus_start_ns = 0.0;
+        virus_end_ns = 0.0;
         last_accept_cycle = -1000;
         last_ready_low_cycle = -1000;
         previous_output_cycle = -1000;
@@ -521,9 +597,25 @@ module tb_delphos_tmo;
             if (pix_in_valid && traffic_started) begin
                 offered_cycles++;
             end
-            if (is_workload && rst_n && pix_in_valid && !pix_in_sof && !pix_in_ready) begin
-                fail($sformatf("pix_in_ready low at core cycle %0d while beat %0d of a line was offered in the workload",
-                               core_cycle, source_index));
+            if (steady_source && rst_n && pix_in_valid && !pix_in_sof && !pix_in_ready) begin
+                fail($sformatf("pix_in_ready low at core cycle %0d while beat %0d of a line was offered in the %s",
+                               core_cycle, source_index, run_name));
+            end
+
+            // virus window, from the edge taking its first beat to the edge taking the beat after it
+            if (is_virus && pix_in_valid && pix_in_ready && source_index == window_first && !window_closed) begin
+                window_open = 1'b1;
+                window_start_cycle = core_cycle;
+                virus_start_ns = $realtime;
+            end
+            if (is_virus && pix_in_valid && pix_in_ready && source_index == window_end && window_open) begin
+                window_open = 1'b0;
+                window_closed = 1'b1;
+                window_end_cycle = core_cycle;
+                virus_end_ns = $realtime;
+            end
+            if (window_open && pix_in_valid) begin
+                window_offered++;
             end
             if (pix_in_valid && pix_in_ready) begin
                 accepted_last_edge = 1'b1;
@@ -959,7 +1051,7 @@ module tb_delphos_tmo;
     task automatic drive_idle();
         bit [31:0] junk;
         pix_in_valid = 1'b0;
-        if (!is_workload) begin
+        if (!steady_source) begin
             junk = next_source_random();
             pix_in_data = {4{junk[29:0]}};
             pix_in_sof = junk[30];
@@ -1024,6 +1116,27 @@ module tb_delphos_tmo;
     endtask
 
     // END OF RUN
+    task automatic report_window();
+        longint nominal;
+        longint cycles;
+        if (!window_closed) begin
+            fail($sformatf("the virus window from beat %0d to beat %0d was not passed", window_first, window_end));
+            return;
+        end
+        nominal = longint'(window_end) - longint'(window_first) + longint'(window_lines) * longint'(hblank_cycles);
+        cycles = window_end_cycle - window_start_cycle;
+        if (cycles != nominal) begin
+            fail($sformatf("virus window lasted %0d core cycles, not the %0d of its %0d lines and their blanking",
+                           cycles, nominal, window_lines));
+            return;
+        end
+        $display("run %s: window of %0d lines from beat %0d to beat %0d, %0d core cycles, %0d offering a beat (%.2f%%)",
+                 run_name, window_lines, window_first, window_end, cycles, window_offered,
+                 100.0 * real'(window_offered) / real'(cycles));
+        $display("FIGURE virus_start_ns %.1f", virus_start_ns);
+        $display("FIGURE virus_end_ns %.1f", virus_end_ns);
+    endtask
+
     task automatic finish_run();
         longint started;
         real    throughput;
@@ -1055,6 +1168,12 @@ module tb_delphos_tmo;
             $display("FIGURE latency_cycles %0d", latency_max);
             $display("FIGURE traffic_start_ns %.1f", traffic_start_ns);
             $display("FIGURE traffic_end_ns %.1f", traffic_end_ns);
+        end
+        if (is_virus) begin
+            report_window();
+            if (failed) begin
+                return;
+            end
         end
         $display("BENCH PASS");
         $finish;
