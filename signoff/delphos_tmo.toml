@@ -44,9 +44,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# Power, and the drop at that power, are taken over the steady state of the power virus.
 [power]
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
+workload = "+test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 # Chain 10 is on hclk, the others on clk.
 [[timing.port]]

@@ -1,6 +1,12 @@
 include = "signoff/tmo_lane.limits.toml"
 design = "designs/tmo_lane.json"
 
+# Power, and the drop at that power, are taken over the steady state of the power virus.
+[power]
+workload = "+test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
 [files]
 synth = "build/tmo_lane/synth.v"
 def = "build/tmo_lane/6_2_final.def"
