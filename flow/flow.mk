@@ -5,7 +5,8 @@
 
 .DELETE_ON_ERROR:
 .PHONY: synth-lane floorplan-lane place-lane route-lane gds-lane views-lane equivalence-lane early-lane \
-	synth-top floorplan-top place-top route-top gds-top views-top early-top check-floorplan FORCE
+	synth-top floorplan-top place-top route-top gds-top views-top early-top check-floorplan \
+	congestion-lane congestion-top FORCE
 
 LANE := $(BUILD)/tmo_lane
 TOP := $(BUILD)/delphos_tmo
@@ -322,13 +323,16 @@ early-top: $(EARLY_TOP)
 	signoff run signoff/delphos_tmo.toml --early $(EARLY_TOP) --out $(BUILD)/signoff/delphos_tmo.early
 
 # HAND-OFF
-# What chip integration takes of each level: layout, abstract, timing views at SS, TT and FF, the
-# routed netlist, its extracted parasitics and the constraints of both modes.
+# What chip integration takes of each level: the routed database and its DEF, layout, abstract, timing
+# views at SS, TT and FF, the routed netlist, its extracted parasitics and the constraints of both modes.
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff: gds-lane views-lane gds-top views-top
 	for level in tmo_lane delphos_tmo; do \
 		mkdir -p $(HANDOFF)/$$level && \
+		cp $(BUILD)/$$level/6_2_final.odb $(HANDOFF)/$$level/$$level.odb && \
+		cp $(BUILD)/$$level/6_2_final.def $(HANDOFF)/$$level/$$level.def && \
 		cp $(BUILD)/$$level/$$level.gds $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_ss.lib \
 			$(BUILD)/$$level/$${level}_tt.lib $(BUILD)/$$level/$${level}_ff.lib $(HANDOFF)/$$level/ && \
 		cp $(BUILD)/$$level/6_2_final.v $(HANDOFF)/$$level/$$level.v && \
@@ -365,3 +369,32 @@ ir-maps:
 			--def $(TOP)/6_2_final.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef)) --sources signoff/delphos_tmo.bumps.toml \
 			--scale 2 --out runs/pictures/delphos_tmo_ir_$$net.png || exit 1; \
 	done
+
+# PICTURES OF THE CONGESTION
+# The clock-tree stage's placement is routed again on its level's layers and drawn from the viewer's
+# heat map, which exists only in the viewer, so the viewer runs off screen. This route has no timing,
+# so the clock nets take the signal layers too. -exit closes the viewer when the script fails, as it
+# would otherwise wait for input.
+congestion_layers = $(filter SIGNAL_LAYERS=% CLOCK_LAYERS=%,$1)
+congestion_route = MACRO_LEFS="$2" $(call congestion_layers,$3) THREADS=$(THREADS) \
+	CONGESTION_DEF=$1/4_2_timing.def CONGESTION_CSV=$1/congestion.csv QT_QPA_PLATFORM=offscreen \
+	openroad -gui -exit -no_settings flow/congestion.tcl > $1/congestion.log 2>&1
+CONGESTION_MAP = $(PYTHON) scripts/congestion_map.py
+
+$(LANE)/congestion.sha: $(LANE)/4_2_timing.odb FORCE
+	@$(call stamp,$@,flow/congestion.tcl $(LANE)/4_2_timing.def $(LANE_MACRO_LEFS),$(call congestion_layers,$(LANE_GLOBAL_ROUTE)))
+$(LANE)/congestion.csv: $(LANE)/congestion.sha
+	$(call congestion_route,$(LANE),$(LANE_MACRO_LEFS),$(LANE_GLOBAL_ROUTE))
+runs/pictures/tmo_lane_congestion.png: $(LANE)/congestion.csv scripts/congestion_map.py scripts/ir_map.py
+	$(CONGESTION_MAP) --congestion $< --def $(LANE)/4_2_timing.def $(foreach lef,$(LANE_MACRO_LEFS),--lef $(lef)) \
+		--scale 5 --out $@
+congestion-lane: runs/pictures/tmo_lane_congestion.png
+
+$(TOP)/congestion.sha: $(TOP)/4_2_timing.odb FORCE
+	@$(call stamp,$@,flow/congestion.tcl $(TOP)/4_2_timing.def $(TOP_MACRO_LEFS),$(call congestion_layers,$(TOP_GLOBAL_ROUTE)))
+$(TOP)/congestion.csv: $(TOP)/congestion.sha
+	$(call congestion_route,$(TOP),$(TOP_MACRO_LEFS),$(TOP_GLOBAL_ROUTE))
+runs/pictures/delphos_tmo_congestion.png: $(TOP)/congestion.csv scripts/congestion_map.py scripts/ir_map.py
+	$(CONGESTION_MAP) --congestion $< --def $(TOP)/4_2_timing.def $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef)) \
+		--scale 2 --out $@
+congestion-top: runs/pictures/delphos_tmo_congestion.png
