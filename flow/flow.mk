@@ -176,7 +176,7 @@ $(LANE)/tmo_lane.gds: $(LANE)/gds.sha
 
 # LANE: PICTURE OF THE ROUTED LAYOUT
 $(LANE)/routed.png: $(LANE)/6_2_final.odb
-	MACRO_LEFS="$(LANE_MACRO_LEFS)" PICTURE_DEF=$(LANE)/6_2_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.08 \
+	MACRO_LEFS="$(LANE_MACRO_LEFS)" PICTURE_DEF=$(LANE)/6_2_final.def PICTURE_SUPPLY=1 PICTURE_PNG=$@ PICTURE_RESOLUTION=0.08 \
 		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LANE)/routed_picture.log 2>&1
 
 views-lane: $(LANE)/tmo_lane_ss.lib
@@ -304,7 +304,7 @@ $(TOP)/delphos_tmo_ss.lib: $(TOP)/views.sha
 
 # TOP: PICTURE OF THE ROUTED LAYOUT
 $(TOP)/routed.png: $(TOP)/6_2_final.odb
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" PICTURE_DEF=$(TOP)/6_2_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" PICTURE_DEF=$(TOP)/6_2_final.def PICTURE_SUPPLY=1 PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
 		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(TOP)/routed_picture.log 2>&1
 
 # TOP: TARGETS

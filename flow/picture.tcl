@@ -10,10 +10,13 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # VIEW
-# The supply straps would hide the cells, so the picture leaves them out.
-foreach net {VDD VSS} {
-    foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
-        odb::dbSWire_destroy $wire
+# The supply straps would hide the cells of a placed layout, so its picture leaves them out. A routed
+# layout's picture keeps them (PICTURE_SUPPLY=1).
+if {![info exists ::env(PICTURE_SUPPLY)] || !$::env(PICTURE_SUPPLY)} {
+    foreach net {VDD VSS} {
+        foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+            odb::dbSWire_destroy $wire
+        }
     }
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
