@@ -58,16 +58,20 @@ Pixel stream rules
   ends that frame. Because ``pix_in_ready`` comes from a register, the ``sof`` beat is accepted, then held in the
   input register with ``pix_in_ready`` low while the block closes the frame:
   the partial histogram bank is cleared, tile row 0 is loaded into the lanes, and a grain command that is
-  pending is run. ``STATUS.SOF_EARLY`` is set. The held beat then goes on as the first beat of a new frame. It
-  counts as a stalled beat for the latency, and the same holds for an ``sof`` beat held for the grain generator or
-  the curve builder.
+  pending is run. ``STATUS.SOF_EARLY`` is set. The held beat then goes on as the first beat of a new frame.
+  While it is held ``pix_in_ready`` is low, which the latency rule below counts, and the same holds for an
+  ``sof`` beat held for the grain generator or the curve builder.
   Lines of the broken frame that were already accepted are output unchanged.
 * A line with more or fewer beats than ``4 * TILE_W`` is not detected. Its pixels take positions from the
   count of beats since the last ``eol``.
 * The output carries exactly one beat for every input beat that was not discarded, in order, with the
   same ``sof`` and ``eol``.
 * With no stall at the output, a beat appears on ``pix_out_*`` 22 cycles after the cycle in which it was
-  accepted. ``pix_in_ready`` is low only during a refill of the lane curve banks (at most 262 cycles after
+  accepted. The pipeline holds only in cycles in which ``pix_in_ready`` is low. A beat therefore never appears
+  earlier than 22 cycles after its acceptance, and it appears no later than the later of two cycles: 22 cycles
+  after its acceptance plus one for each cycle in which ``pix_in_ready`` was low meanwhile, and the cycle in which
+  the beat before it is taken.
+* ``pix_in_ready`` is low only during a refill of the lane curve banks (at most 262 cycles after
   the ``eol`` of the line before a tile-row centre), while a held early ``sof`` is being served, while the
   grain template of the next frame is not ready at ``sof``, while the last tile row of the previous frame is still
   being built at ``sof`` (at most 820 cycles after its last ``eol``), during reset and the clearing after it, during
@@ -84,9 +88,12 @@ event                      outcome
                            Beats in flight are lost. The register file keeps its contents. Core-side memory
                            accesses from AHB complete with ERROR while the core is in reset.
 ``rst_n`` rises            Two ``clk`` cycles of synchronizer, then the core clears both histogram banks
-                           (128 cycles), writes the linear default curve into all four banks of every lane
-                           (512 cycles), receives the fabric's replay of the last committed settings image and
-                           loads it into the active copies, lanes included. Only then does ``pix_in_ready`` rise.
+                           (128 cycles) while it writes the linear default curve into all four banks of every
+                           lane (512 cycles), and it receives the fabric's replay of the last committed settings
+                           image and loads it into the active copies, lanes included. Only then does
+                           ``pix_in_ready`` rise, 522 ``clk`` cycles after the first ``clk`` edge at which
+                           ``rst_n`` is high, when ``hresetn`` is high by then or rises together with ``rst_n``.
+                           A fabric that stays in reset longer delays the replay, and ``pix_in_ready`` with it.
                            The grain template is invalid, so grain stays off until a grain command completes.
 ``hresetn`` low alone      Fabric domain reset. Registers return to reset values, ``hreadyout`` is high,
                            ``irq`` is low. The core domain keeps running with the settings it has.
@@ -186,9 +193,13 @@ Registers
 ---------
 
 The slave takes word accesses only (``hsize`` 2, address bits ``[1:0]`` zero). Any other size or an unaligned
-address gets the two-cycle ERROR response and changes nothing. Reads of unmapped addresses return 0 and
-writes to them are ignored, both with OKAY. Fields not listed read 0. Every access has zero wait states,
-except those given below.
+address gets the two-cycle ERROR response and changes nothing, so a byte or halfword transfer ends with ERROR
+at an aligned address too. Reads of unmapped addresses return 0 and writes to them are ignored, both with OKAY.
+Fields not listed read 0. Every access has zero wait states, except those given below.
+
+NONSEQ and SEQ transfers are taken alike, each at its own address, so an incrementing burst walks through
+consecutive registers or table entries. IDLE and BUSY cycles get a zero-wait OKAY response and are ignored,
+including a BUSY that ends an undefined-length burst.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -228,6 +239,15 @@ address                  name                   reset         fields
 0x0180 + 4i, i < 24      ``AR_COEFF[i]``        0             ``[7:0]`` signed coefficient, AV1 order
 =======================  =====================  ============  ======================================================
 
+The event bits of ``STATUS`` are set by their events and cleared by writing ones. An event in the cycle in which
+a write clears its bit leaves the bit set. A read returns ``STATUS`` as it stands after the edge that ends the
+read's address phase, including a clear whose data phase ends at that edge.
+
+``irq`` comes from a register and equals ``|(STATUS[3:0] & IRQ_ENABLE)`` in every ``hclk`` cycle. It rises at the
+edge at which an enabled event bit is set, or a set bit is enabled, and it falls at the edge that ends the data
+phase of the write that clears the last enabled bit or its enable. In the cycle in which the data of a ``STATUS``
+read is on ``hrdata``, ``irq`` agrees with it.
+
 The reset values of ``INC_X`` and ``INC_Y`` are those for 480-pixel tiles at ``W`` = 11.
 
 Gaussian table
@@ -235,8 +255,9 @@ Gaussian table
 
 Entry ``i`` (0 to 2047) of the Gaussian table is at ``0x2000 + 4i``, in ``[11:0]`` as a signed value.
 Reads return the 12 bits with zeros above. Each access waits (``hreadyout`` low) until the core has
-performed it, normally 7 to 14 ``hclk`` cycles. While the core domain is in reset, or enters reset during the
-wait, the access ends with ERROR. MBIST overwrites the table: software must load it again after MBIST.
+performed it, normally 7 to 14 ``hclk`` cycles. An access during MBIST waits until the test has ended. While the
+core domain is in reset, or enters reset during the wait, the access ends with ERROR. MBIST overwrites the
+table: software must load it again after MBIST.
 
 Transfers and commands
 ----------------------
@@ -267,10 +288,13 @@ If a generation is still running at ``sof``, the ``sof`` beat is held until it e
 ``STATUS.GRAIN_DONE`` is set when a generation ends.
 
 Writing ``COMMAND[2]`` requests MBIST. It starts after the last line of the current frame has left the
-output, or at once when no frame is in progress, and holds ``pix_in_ready`` low while it runs.
+output, or at once when no frame is in progress, and holds ``pix_in_ready`` low while it runs. A request made
+during the clearing after a core reset or an earlier test waits for the clearing to end.
 It tests all 27 macros and then sets ``STATUS.BIST_DONE`` and ``BIST_FAIL``. Afterwards the histogram banks
 are cleared, the lanes get the linear default curve until one frame of curves has been built, the template
-is invalid and the Gaussian table must be loaded again.
+is invalid and the Gaussian table must be loaded again. A core reset during MBIST ends the test without
+``BIST_DONE``: ``BIST_FAIL`` keeps the result of the last completed test, ``COMMAND[2]`` reads 0 after the
+reset, and the table must be loaded again.
 
 Where requests meet
 -------------------
@@ -289,9 +313,13 @@ AHB Gaussian access and the generator                 The AHB access takes the n
                                                       An entry written while a generation runs may or may not be used by it.
 AHB Gaussian access and MBIST                         The access waits until MBIST ends.
 MBIST request and pixel traffic                       MBIST waits for the end of the frame. Beats offered while it runs wait.
+MBIST request and the clearing after reset or test    MBIST starts when the clearing has ended.
 Settings transfer and ``sof``                         As in Transfers and commands: an image is applied whole, at one ``sof``,
                                                       in the top and in every lane stage.
 Settings write while a transfer is in flight          The write waits until the transfer ends, then takes effect.
 Two AHB writes to one register                        Bus order.
+``STATUS`` clear and an event of the same bit         The bit stays set, and ``irq`` with it when the bit is enabled.
 Early ``sof`` and a pending grain command             The command is run while the ``sof`` beat is held.
+Core reset and a waiting Gaussian access              The access ends with ERROR, also when it waits behind MBIST.
+Core reset and MBIST                                  The test ends without ``BIST_DONE``, as in Transfers and commands.
 ===================================================  ========================================================================

@@ -28,6 +28,16 @@ OP_EXPECT_ERROR = 0x09
 OP_SEGMENT = 0x0A
 OP_WRITE_AFTER_RESET = 0x0B
 OP_DRAIN = 0x0C
+OP_DISARM = 0x0D
+OP_CLEAR_UNTIL_IRQ = 0x0E
+OP_BUSY = 0x0F
+
+# Transfer attributes of ops 01 and 02, in the byte between op and addr.
+ATTR_SIZE = 0x3            # 0 word, 1 byte, 2 halfword
+ATTR_BYTE = 0x1
+ATTR_HALFWORD = 0x2
+ATTR_SEQ = 0x4             # continues the open burst with htrans SEQ
+ATTR_WAIT = 0x8            # the data phase must have a wait state
 
 
 def beat_word(sof, eol, data):
@@ -39,13 +49,14 @@ def split_beat(word):
 
 
 def op_word(op):
-    return (op["when"] << 64) | (op["op"] << 56) | (op["addr"] << 32) | op["data"]
+    return (op["when"] << 64) | (op["op"] << 56) | (op.get("attr", 0) << 48) | (op["addr"] << 32) | op["data"]
 
 
 def split_op(word):
     return {
         "when": (word >> 64) & 0xFFFFFFFF,
         "op": (word >> 56) & 0xFF,
+        "attr": (word >> 48) & 0xFF,
         "addr": (word >> 32) & 0xFFFF,
         "data": word & 0xFFFFFFFF,
     }

@@ -26,7 +26,9 @@ TRANSFER_END = (12, 30, 20)
 BROADCAST = (41, 60, 45)
 POLL_RETURN = (4, 40, 24)
 GENERATION = (0, 30000, 30000)
-MBIST = (0, 30000, 25000)
+# March C- makes 10 accesses to each of the 2,048 words of a frame-store macro, one a cycle.
+MBIST = (20480, 30000, 25000)
+BIST_START = (12, 40, 24)
 AFTER_MBIST = (640, 1500, 800)
 RESET_SEQUENCE = (400, 2000, 800)
 REPLAY_DONE = (20, 200, 60)
@@ -245,7 +247,12 @@ class DelphosModel:
         self.generation_start = PAST
         self.bist_pending = False
         self.bist = None
+        self.bist_start = PAST
+        self.bist_undo = None
         self.faults = []
+        self.burst = None
+        self.last_kept = -1
+        self.last_discard = -1
         self.default_curves()
 
     # CURVES
@@ -356,16 +363,19 @@ class DelphosModel:
         if self.frame_in_progress():
             self.bist_pending = True
         else:
-            self.start_bist(time)
+            # A request during the sequence after a reset or an earlier test waits for its end.
+            self.start_bist(later(time, self.ready.absolute()))
 
-    def start_bist(self, time):
+    def start_bist(self, time, start=BIST_START):
         self.flush()
         if self.grain_pending is not None:
             raise ModelError("MBIST with a grain command pending")
         if self.generation_running(time):
             raise ModelError("MBIST while a grain generation may run")
         self.bist = Window(time, MBIST)
+        self.bist_start = Window(time, start)
         self.bist_pending = False
+        previous_fail = self.bist_fail
         self.histogram.clear_all()
         self.bank_taint = [False, False]
         self.bank_busy = [PAST, PAST]
@@ -376,7 +386,8 @@ class DelphosModel:
         self.gaussian = [None] * 2048
         self.template = None
         self.generation = None
-        self.template_level.change(Window(time, (0, MBIST[1])), 0)
+        invalid = (Window(time, (0, MBIST[1])), 0)
+        self.template_level.changes.append(invalid)
         self.default_curves()
         self.frame = None
         self.discarding = True
@@ -384,9 +395,25 @@ class DelphosModel:
         self.bist_fail = 0
         for macro, _, _, _ in self.faults:
             self.bist_fail |= 1 << macro
-        self.events["BIST_DONE"].add(self.bist.shifted(EVENT_SYNC))
-        self.bist_fail_level.change(self.bist, 1 if self.bist_fail else 0)
+        done = self.bist.shifted(EVENT_SYNC)
+        self.events["BIST_DONE"].add(done)
+        level = (self.bist, 1 if self.bist_fail else 0)
+        self.bist_fail_level.changes.append(level)
         self.bist_fail_known = True
+        self.bist_undo = (done, level, invalid, previous_fail)
+
+    def cancel_bist(self):
+        """A core reset ends a running test: no BIST_DONE, and BIST_FAIL keeps the last result."""
+        if not self.bist_start.done_by(self.now) or not self.bist.not_by(plus(self.now, exact(RESET_TAKES))):
+            raise ModelError("core reset at the start or the end of MBIST")
+        done, level, invalid, previous_fail = self.bist_undo
+        event = self.events["BIST_DONE"]
+        event.pending = [(window, maybe) for window, maybe in event.pending if window is not done]
+        self.bist_fail_level.changes = [change for change in self.bist_fail_level.changes if change is not level]
+        # The reset makes the template invalid in its own window.
+        self.template_level.changes = [change for change in self.template_level.changes if change is not invalid]
+        self.bist_fail = previous_fail
+        self.bist = None
 
     # RESETS
 
@@ -410,7 +437,7 @@ class DelphosModel:
     def core_reset(self, cycles):
         self.flush()
         if self.bist_active(self.now):
-            raise ModelError("core reset while MBIST may run")
+            self.cancel_bist()
         start = Window(self.now)
         end = start.shifted(exact(cycles))
         ready = end.shifted(RESET_SEQUENCE)
@@ -529,12 +556,11 @@ class DelphosModel:
 
         if sof:
             accept = self.start_frame(accept, held)
-        elif self.discarding:
+        elif self.discarding or not self.frame_in_progress():
+            self.last_discard = index
             self.advance(accept, eol, next_sof)
             return
-        elif not self.frame_in_progress():
-            self.advance(accept, eol, next_sof)
-            return
+        self.last_kept = index
 
         frame = self.frame
         line = frame.line
@@ -607,7 +633,9 @@ class DelphosModel:
             if self.grain_pending is not None:
                 self.start_generation(self.grain_pending, time)
             if self.bist_pending:
-                self.start_bist(plus(time, OUTPUT_LATENCY))
+                # The test may also wait for the curve builder's last row.
+                self.start_bist(plus(time, OUTPUT_LATENCY),
+                                (BIST_START[0], self.builder_row_cycles + BIST_START[1], BIST_START[2]))
 
     # LANES
 
@@ -670,8 +698,10 @@ class DelphosModel:
     def is_gaussian(self, address):
         return reg.GAUSSIAN <= address < reg.GAUSSIAN + 4 * 2048
 
-    def access_error(self, address, time):
-        if address & 3:
+    def access_error(self, address, time, size, cut):
+        if size or address & 3:
+            return True
+        if cut:
             return True
         if self.is_gaussian(address):
             state = self.core_state(time, AHB_GAUSSIAN)
@@ -680,16 +710,16 @@ class DelphosModel:
             return state == "reset"
         return False
 
-    def check_error(self, address, time, kind):
-        error = self.access_error(address, time)
+    def check_error(self, address, time, kind, size=0, cut=False):
+        error = self.access_error(address, time, size, cut)
         if error != self.expect_error:
             raise ModelError("%s of 0x%04x: ERROR is %s, the case expects %s" % (kind, address, error,
                                                                               self.expect_error))
         self.expect_error = False
         return error
 
-    def ahb_write(self, address, data, time):
-        if self.check_error(address, time, "write"):
+    def ahb_write(self, address, data, time, size=0, cut=False):
+        if self.check_error(address, time, "write", size, cut):
             return plus(time, AHB_REGISTER)
         if address in self.layout or address == reg.COMMAND:
             time = later(time, self.transfer_end.absolute())
@@ -718,12 +748,15 @@ class DelphosModel:
     def gaussian_access(self, address, data, time, write):
         self.leave_reset()
         if self.bist is not None and not self.bist.done_by(time):
+            if not self.bist_start.done_by(time):
+                raise ModelError("Gaussian access that may reach the core before MBIST starts")
             time = later(time, self.bist.absolute())
         end = plus(time, AHB_GAUSSIAN)
-        if write and self.generation is not None and not self.generation.done_by(time) \
-                and not self.generation_start.not_by(end):
-            raise ModelError("Gaussian write while a generation may read the table")
         index = (address - reg.GAUSSIAN) >> 2
+        # A write of the value the entry already holds leaves the template the same in either order.
+        if write and self.generation is not None and not self.generation.done_by(time) \
+                and not self.generation_start.not_by(end) and self.gaussian[index] != reg.signed12(data):
+            raise ModelError("Gaussian write while a generation may read the table")
         if write:
             self.gaussian[index] = reg.signed12(data)
             return end, None
@@ -732,8 +765,8 @@ class DelphosModel:
             raise ModelError("Gaussian entry %d read before it was loaded" % index)
         return end, value & 0xFFF
 
-    def ahb_read(self, address, time):
-        if self.check_error(address, time, "read"):
+    def ahb_read(self, address, time, size=0, cut=False):
+        if self.check_error(address, time, "read", size, cut):
             return plus(time, AHB_REGISTER), 0
         if self.is_gaussian(address):
             return self.gaussian_access(address, 0, time, write=False)
@@ -802,6 +835,26 @@ class DelphosModel:
             event.settle()
         return plus(done, POLL_RETURN)
 
+    def clear_until_irq(self, mask, time):
+        """STATUS cleared in every hclk cycle until an event of mask raises irq, then cleared once more."""
+        names = {reg.STATUS_SOF_EARLY: "SOF_EARLY", reg.STATUS_BIST_DONE: "BIST_DONE",
+                 reg.STATUS_GRAIN_DONE: "GRAIN_DONE", reg.STATUS_APPLIED: "APPLIED"}
+        if mask & ~0xF or not mask or self.irq_enable != mask:
+            raise ModelError("STATUS clears until irq need IRQ_ENABLE equal to their bits")
+        done = time
+        for bit, name in names.items():
+            event = self.events[name]
+            if not mask & bit:
+                continue
+            event.resolve(time)
+            certain = [window for window, maybe in event.pending if not maybe]
+            if event.state != "clear" or not certain or not certain[0].not_by(plus(time, AHB_REGISTER)):
+                raise ModelError("STATUS clears until %s, which may have been set before they begin" % name)
+            done = later(done, certain[0].absolute())
+            event.settle()
+            event.clear(done)
+        return plus(done, POLL_RETURN)
+
     # RUN
 
     def run(self, beats, ops):
@@ -816,11 +869,14 @@ class DelphosModel:
         filled = []
         previous = None
         for index in range(len(beats) + 1):
-            for op in by_beat.get(index, []):
-                filled.append(self.operation(op, previous))
-                previous = op["op"]
+            group = by_beat.get(index, [])
+            for position, op in enumerate(group):
+                following = group[position + 1] if position + 1 < len(group) else None
+                filled.append(self.operation(op, previous, following))
+                previous = op
+            self.burst = None
             if index < len(beats):
-                if previous == cf.OP_CORE_RESET:
+                if previous is not None and previous["op"] == cf.OP_CORE_RESET:
                     raise ModelError("a core reset must be followed by its segment mark")
                 sof, eol, data = beats[index]
                 next_sof = index + 1 < len(beats) and beats[index + 1][0] == 1
@@ -830,29 +886,78 @@ class DelphosModel:
         for output in self.outputs:
             if output[2] is None:
                 raise ModelError("internal: output without data")
+        if self.last_discard > self.last_kept:
+            raise ModelError("the case ends with discarded beats, which the testbench cannot tell from beats in flight")
         return [tuple(output) for output in self.outputs], filled
 
-    def operation(self, op, previous):
+    # BUS OPS
+
+    def transfer_attributes(self, op, previous):
+        """Size code of an op 01 or 02, after the burst and wait-state rules of its attributes."""
+        attr = op.get("attr", 0)
+        if attr & ~(cf.ATTR_SIZE | cf.ATTR_SEQ | cf.ATTR_WAIT) or attr & cf.ATTR_SIZE == cf.ATTR_SIZE:
+            raise ModelError("op attributes 0x%02x are not defined" % attr)
+        size = attr & cf.ATTR_SIZE
+        write = op["op"] != cf.OP_READ
+        if attr & cf.ATTR_SEQ:
+            burst = self.burst
+            if burst is None or burst["write"] != write or burst["size"] != size or burst["next"] != op["addr"]:
+                raise ModelError("SEQ transfer to 0x%04x does not continue an open burst" % op["addr"])
+        if attr & cf.ATTR_WAIT:
+            # Only a write right behind the COMMAND write that starts a transfer certainly waits.
+            starts = previous is not None and previous["op"] == cf.OP_WRITE and previous["addr"] == reg.COMMAND \
+                and previous["data"] & (reg.COMMAND_COMMIT | reg.COMMAND_GRAIN) and not previous.get("attr", 0)
+            blocking = op["addr"] in self.layout or op["addr"] == reg.COMMAND
+            if not (write and starts and blocking and not size):
+                raise ModelError("a wait state is expected for 0x%04x where the documents give none" % op["addr"])
+        # A STATUS read ends its transfer, so no burst continues after it.
+        if write or op["addr"] != reg.STATUS:
+            self.burst = {"write": write, "size": size, "next": op["addr"] + (4, 1, 2)[size]}
+        else:
+            self.burst = None
+        return size
+
+    def cut_by_reset(self, op, following):
+        """A Gaussian access still waiting behind MBIST when the next op resets the core."""
+        if following is None or following["op"] != cf.OP_CORE_RESET or not self.is_gaussian(op["addr"]):
+            return False
+        if self.bist is None or not self.bist_start.done_by(self.now) \
+                or not self.bist.not_by(plus(self.now, plus(AHB_REGISTER, exact(RESET_TAKES)))):
+            raise ModelError("Gaussian access before a core reset that MBIST may not hold back")
+        return True
+
+    def operation(self, op, previous, following=None):
         code = op["op"]
         address = op["addr"]
         data = op["data"]
         result = dict(op)
+        previous_code = None if previous is None else previous["op"]
         if code != cf.OP_POLL_COMMAND and self.pending is not None:
             self.pending.late = False
-        if previous == cf.OP_CORE_RESET and code != cf.OP_SEGMENT:
+        if previous_code == cf.OP_CORE_RESET and code != cf.OP_SEGMENT:
             raise ModelError("a core reset must be followed by its segment mark")
         if self.reset_exit_due and self.core_state(self.now, ZERO) == "running":
             self.leave_reset()
+        if code not in (cf.OP_WRITE, cf.OP_READ, cf.OP_BUSY, cf.OP_EXPECT_ERROR):
+            self.burst = None
+        if code not in (cf.OP_WRITE, cf.OP_READ) and op.get("attr", 0):
+            raise ModelError("op 0x%02x takes no attributes" % code)
 
         if code in (cf.OP_WRITE, cf.OP_WRITE_AFTER_RESET):
-            if code == cf.OP_WRITE_AFTER_RESET and previous != cf.OP_FABRIC_RESET:
+            if code == cf.OP_WRITE_AFTER_RESET and previous_code != cf.OP_FABRIC_RESET:
                 raise ModelError("op 0B must follow a fabric reset")
-            self.now = self.ahb_write(address, data, self.now)
+            size = self.transfer_attributes(op, previous) if code == cf.OP_WRITE else 0
+            self.now = self.ahb_write(address, data, self.now, size, self.cut_by_reset(op, following))
         elif code == cf.OP_READ:
-            self.now, value = self.ahb_read(address, self.now)
+            size = self.transfer_attributes(op, previous)
+            self.now, value = self.ahb_read(address, self.now, size, self.cut_by_reset(op, following))
             if data is not None and data != value:
                 raise ModelError("read of 0x%04x: case says 0x%08x, model 0x%08x" % (address, data, value))
             result["data"] = value
+        elif code == cf.OP_BUSY:
+            if self.burst is None or self.burst["next"] != address or data < 1:
+                raise ModelError("BUSY at 0x%04x outside an open burst" % address)
+            self.now = plus(self.now, (2 * data, 2 * data + 4, 2 * data))
         elif code == cf.OP_POLL_COMMAND:
             self.now = self.poll_command(self.now)
         elif code == cf.OP_CORE_RESET:
@@ -863,14 +968,22 @@ class DelphosModel:
             self.now = plus(self.now, exact(data))
         elif code == cf.OP_POLL_STATUS:
             self.now = self.poll_status(data, self.now)
+        elif code == cf.OP_CLEAR_UNTIL_IRQ:
+            self.now = self.clear_until_irq(data, self.now)
         elif code == cf.OP_FAULT:
             if not 0 <= address < reg.MACROS:
                 raise ModelError("fault on macro %d" % address)
+            if self.bist_pending or self.bist_active(self.now):
+                raise ModelError("fault armed while MBIST may run")
             self.faults.append((address, (data >> 1) & 0x7FFF, data >> 16, data & 1))
+        elif code == cf.OP_DISARM:
+            if self.bist_active(self.now):
+                raise ModelError("faults disarmed while MBIST may run")
+            self.faults = []
         elif code == cf.OP_EXPECT_ERROR:
             self.expect_error = True
         elif code == cf.OP_SEGMENT:
-            if previous != cf.OP_CORE_RESET:
+            if previous_code != cf.OP_CORE_RESET:
                 raise ModelError("a segment mark must follow a core reset")
             value = len(self.outputs)
             if data is not None and data != value:
@@ -878,6 +991,7 @@ class DelphosModel:
             result["data"] = value
         elif code == cf.OP_DRAIN:
             self.now = later(self.now, plus(self.last_accept, OUTPUT_LATENCY))
+            result["data"] = len(self.outputs)
         else:
             raise ModelError("unknown op 0x%02x" % code)
         return result

@@ -47,14 +47,15 @@ class Case:
         self.geometry = None
         self.remainder = []
 
-    def op(self, code, addr=0, data=0, when=None):
-        self.ops.append({"when": len(self.beats) if when is None else when, "op": code, "addr": addr, "data": data})
+    def op(self, code, addr=0, data=0, when=None, attr=0):
+        self.ops.append({"when": len(self.beats) if when is None else when, "op": code, "attr": attr,
+                         "addr": addr, "data": data})
 
-    def write(self, addr, data, when=None):
-        self.op(cf.OP_WRITE, addr, data, when)
+    def write(self, addr, data, when=None, attr=0):
+        self.op(cf.OP_WRITE, addr, data, when, attr)
 
-    def read(self, addr, when=None):
-        self.op(cf.OP_READ, addr, None, when)
+    def read(self, addr, when=None, attr=0):
+        self.op(cf.OP_READ, addr, None, when, attr)
 
     def idle(self, cycles, when=None):
         self.op(cf.OP_IDLE, 0, cycles, when)
@@ -253,7 +254,15 @@ def run_workload():
     points = [255, 247, 252, 236, 244, 255, 229, 240, 232, 248, 255, 225, 241, 250, 236, 243, 255]
     case.writes(table(reg.SCALE_POINT, points) + [(reg.SCALE_SHIFT, 0), (reg.GRAIN_APPLY, 1)])
     case.writes(grain_settings(0x3A5C, 3, 1, 0, random_coefficients(rng, 3, 40)))
-    case.commit(grain=True)
+    case.commit(grain=True, poll=False, settle=False)
+
+    # table reads, and writes of the values it holds, while the generator reads it for frame 1
+    table_values = gaussian_table(GAUSSIAN_SEED)
+    for index in (5, 700, 1023, 1024, 1500, 2047):
+        case.read(reg.GAUSSIAN + 4 * index)
+        case.write(reg.GAUSSIAN + 4 * index, table_values[index] & 0xFFF)
+    case.op(cf.OP_POLL_COMMAND)
+    case.idle(200)
     first = case.frame(NARROW_TILE_W, BUILD_TH, textured)
 
     # a second grain command in the frame replaces the first, which never runs
@@ -416,23 +425,44 @@ def run_bist():
     when = first + 2 * 32
     case.writes(geometry(NARROW_TILE_W, 2) + grain_settings(0x1234, 1, 0, 0, [5, -3, 7, 2]), when=when)
     case.commit(grain=True, poll=False, settle=False, when=when)
-    case.frame(NARROW_TILE_W, 2, textured)
+    second = case.frame(NARROW_TILE_W, 2, textured)
 
-    # MBIST between frames, after a template exists and curves have been built
-    case.read(reg.STATUS)
-    case.write(reg.GRAIN_APPLY, 1)
-    case.commit()
-    case.write(reg.STATUS, 0xF)
-    case.write(reg.COMMAND, reg.COMMAND_BIST)
-    case.op(cf.OP_POLL_COMMAND)
-    case.op(cf.OP_POLL_STATUS, data=reg.STATUS_BIST_DONE)
-    case.read(reg.BIST_FAIL)
-    case.read(reg.STATUS)
-    case.write(reg.STATUS, 0xF)
-    case.frame(NARROW_TILE_W, 2, textured)
+    # MBIST requested in the middle of a frame that has built curves and a template. It waits for the
+    # end of the frame, and the next frame is offered while it runs.
+    when = second + 5 * 32 + 11
+    case.read(reg.STATUS, when=when)
+    case.read(reg.BIST_FAIL, when=when)
+    case.write(reg.GRAIN_APPLY, 1, when=when)
+    case.commit(when=when)
+    case.write(reg.STATUS, 0xF, when=when)
+    case.write(reg.COMMAND, reg.COMMAND_BIST, when=when)
+    third = case.frame(NARROW_TILE_W, 2, textured)
+    when = third + 2 * 32
+    case.op(cf.OP_POLL_COMMAND, when=when)
+    case.read(reg.BIST_FAIL, when=when)
+    case.read(reg.STATUS, when=when)
+    case.write(reg.STATUS, 0xF, when=when)
     case.op(cf.OP_DRAIN)
     case.read(reg.STATUS)
     return case
+
+
+# Words and bits of the macros in the bit order of BIST_FAIL.
+MACRO_SHAPES = [(2048, 39)] * 3 + [(128, 64)] * 2 + [(256, 64)] * 6 + [(256, 34)] * 16
+BIST_TESTS = 5
+
+
+def fault_sites(rng):
+    """One stuck bit for each macro: word, bit and stuck value."""
+    sites = []
+    for words, bits in MACRO_SHAPES:
+        sites.append((int(rng.integers(0, words)), int(rng.integers(0, bits)), int(rng.integers(0, 2))))
+    return sites
+
+
+def faulted_in_test(macro, test):
+    """Macro m is faulted in test t when bit t of m + 1 is set, so every BIST_FAIL bit has its own pattern."""
+    return (macro + 1) >> test & 1
 
 
 def run_bist_fault():
@@ -443,25 +473,32 @@ def run_bist_fault():
     case.frame(NARROW_TILE_W, 2, textured)
     case.op(cf.OP_DRAIN)
 
-    # one stuck bit in a macro of each group and in a bank of each lane; the others stay clean
-    faults = [
-        (1, 0x3A5, 37, 1),                       # frame store 1, a bit that is written as zero
-        (3, 0x41, 63, 0),                        # histogram bank 0
-        (6, 0xC7, 11, 1),                        # Gaussian table 1
-        (9, 0x2B, 40, 0),                        # template 2
-        (reg.lane_bank_macro(0, 0), 0x00, 0, 1),
-        (reg.lane_bank_macro(1, 3), 0xFF, 33, 1),
-        (reg.lane_bank_macro(2, 1), 0x5A, 29, 0),
-        (reg.lane_bank_macro(3, 2), 0x80, 17, 0),
-    ]
-    for macro, address, bit, stuck in faults:
-        case.op(cf.OP_FAULT, macro, (bit << 16) | (address << 1) | stuck)
-    case.write(reg.STATUS, 0xF)
-    case.write(reg.COMMAND, reg.COMMAND_BIST)
-    case.op(cf.OP_POLL_COMMAND)
-    case.op(cf.OP_POLL_STATUS, data=reg.STATUS_BIST_DONE)
-    case.read(reg.BIST_FAIL)
-    case.read(reg.STATUS)
+    # STATUS is polled in every hclk cycle while a test runs, so irq is seen at the edge of BIST_DONE.
+    case.write(reg.IRQ_ENABLE, reg.STATUS_BIST_DONE)
+    sites = fault_sites(case.rng)
+    for test in range(BIST_TESTS):
+        for macro, (address, bit, stuck) in enumerate(sites):
+            if faulted_in_test(macro, test):
+                case.op(cf.OP_FAULT, macro, (bit << 16) | (address << 1) | stuck)
+        case.write(reg.STATUS, 0xF)
+        case.write(reg.COMMAND, reg.COMMAND_BIST)
+        if test == 3:
+            # A Gaussian write waits for the end of the test, whose table macros are clean. The test itself
+            # starts only after the clearing that follows the test before it.
+            case.idle(2000)
+            case.write(reg.GAUSSIAN + 4 * 1500, 0x5A3)
+            case.read(reg.GAUSSIAN + 4 * 1500)
+        if test == BIST_TESTS - 1:
+            # BIST_DONE is cleared in every cycle, so its event meets a clear and must stay set
+            case.op(cf.OP_CLEAR_UNTIL_IRQ, data=reg.STATUS_BIST_DONE)
+        else:
+            case.op(cf.OP_POLL_STATUS, data=reg.STATUS_BIST_DONE)
+        case.op(cf.OP_POLL_COMMAND)
+        if test == 3:
+            case.read(reg.GAUSSIAN + 4 * 1500)
+        case.read(reg.BIST_FAIL)
+        case.read(reg.STATUS)
+        case.op(cf.OP_DISARM)
     return case
 
 
@@ -505,6 +542,12 @@ def run_gauss():
     values[0], values[1], values[2], values[3] = -2048, 2047, -1, 0
     for index in indices:
         case.write(reg.GAUSSIAN + 4 * index, values[index] & 0xFFF if index % 2 else values[index] & 0xFFFFFFFF)
+
+    # a halfword and a byte end with ERROR and change nothing: no MBIST starts and no entry changes
+    case.op(cf.OP_EXPECT_ERROR)
+    case.write(reg.COMMAND, reg.COMMAND_BIST, attr=cf.ATTR_HALFWORD)
+    case.op(cf.OP_EXPECT_ERROR)
+    case.write(reg.GAUSSIAN + 4 * indices[4], 0x0FF, attr=cf.ATTR_BYTE)
     for index in indices:
         case.read(reg.GAUSSIAN + 4 * index)
 
@@ -525,16 +568,40 @@ def run_gauss():
     case.write(reg.TILE_SIZE + 2, 0x00100010)
     case.op(cf.OP_EXPECT_ERROR)
     case.read(reg.GAUSSIAN + 1)
+    case.op(cf.OP_EXPECT_ERROR)
+    case.write(reg.TILE_SIZE, 0x00200020, attr=cf.ATTR_BYTE)
+    case.op(cf.OP_EXPECT_ERROR)
+    case.write(reg.IRQ_ENABLE, 0x3, attr=cf.ATTR_HALFWORD)
+    case.op(cf.OP_EXPECT_ERROR)
+    case.read(reg.ID, attr=cf.ATTR_BYTE)
     case.read(reg.TILE_SIZE)
+    case.read(reg.IRQ_ENABLE)
+
+    # INCR bursts with BUSY cycles over the table, and over four scaling points ending on a BUSY
+    base = reg.GAUSSIAN + 4 * 600
+    burst = [int(value) & 0xFFF for value in np.random.default_rng(110).integers(-2048, 2048, 6)]
+    for position, value in enumerate(burst):
+        if position in (2, 5):
+            case.op(cf.OP_BUSY, base + 4 * position, position - 1)
+        case.write(base + 4 * position, value, attr=cf.ATTR_SEQ if position else 0)
+    for position in range(len(burst)):
+        if position in (1, 4):
+            case.op(cf.OP_BUSY, base + 4 * position, 2)
+        case.read(base + 4 * position, attr=cf.ATTR_SEQ if position else 0)
+    for position, value in enumerate((0x11, 0x7E, 0xC3, 0x5A)):
+        case.write(reg.SCALE_POINT + 4 * position, value, attr=cf.ATTR_SEQ if position else 0)
+    case.op(cf.OP_BUSY, reg.SCALE_POINT + 16, 2)
+    case.read(reg.SCALE_POINT + 16)
+    case.read(reg.SCALE_POINT + 12)
 
     case.writes(geometry(NARROW_TILE_W, 2) + pair(reg.LUMA_CLIP, 0, 1023) + [(reg.RANGE_FLOOR, 1)])
     case.write(reg.IRQ_ENABLE, 0)
 
     # a settings write right after the COMMAND write waits for the transfer and changes only the register
     case.commit(poll=False, settle=False)
-    case.write(reg.GRAIN_SEED, 0x5A5A)
+    case.write(reg.LUMA_CLIP, 40 | (980 << 16), attr=cf.ATTR_WAIT)
     case.op(cf.OP_POLL_COMMAND)
-    case.read(reg.GRAIN_SEED)
+    case.read(reg.LUMA_CLIP)
     case.idle(200)
     first = case.frame(NARROW_TILE_W, 2, textured, lines=9, last_beats=5)
 
@@ -557,6 +624,20 @@ def run_gauss():
     case.op(cf.OP_DRAIN)
     case.write(reg.STATUS, 0xF)
     case.read(reg.STATUS)
+
+    # A Gaussian write held back by MBIST ends with ERROR when the core is reset. The reset ends the
+    # test without BIST_DONE and BIST_FAIL keeps its value.
+    case.write(reg.COMMAND, reg.COMMAND_BIST)
+    case.idle(200)
+    case.op(cf.OP_EXPECT_ERROR)
+    case.write(reg.GAUSSIAN + 4 * 9, 0x321)
+    case.op(cf.OP_CORE_RESET, data=400)
+    case.op(cf.OP_SEGMENT, data=None)
+    case.idle(2600)
+    case.op(cf.OP_POLL_COMMAND)
+    case.write(reg.STATUS, 0xF)
+    case.read(reg.STATUS)
+    case.read(reg.BIST_FAIL)
     return case
 
 

@@ -7,12 +7,13 @@ module tb_delphos_tmo;
     localparam int MAX_BEATS = 65536;
     localparam int MAX_OPS = 8192;
     localparam longint NOMINAL_LATENCY = 22;  // edges from the one accepting a beat to the one putting it on pix_out
+    localparam longint RESET_SEQUENCE = 522;  // edges from rst_n high to pix_in_ready high
     localparam int RESET_GRACE = 3;           // edges after a reset pin falls before the ports must be idle
     localparam longint BEAT_TIMEOUT = 200000; // core cycles that one offered beat may wait
     localparam longint OUTPUT_GAP_LIMIT = 20000; // quiet core cycles at the end before missing beats fail
     localparam int AHB_WAIT_LIMIT = 200000;   // hclk cycles of wait states in one transfer
     localparam int POLL_LIMIT = 100000;
-    localparam longint DRAIN_QUIET = 64;
+    localparam longint END_WATCH = 2 * NOMINAL_LATENCY; // edges watched for a stray beat after the last one
     localparam real HCLK_PERIOD_NS = 2.0;
     localparam int START_CORE_RESET = 16;     // clk cycles of rst_n low at time 0
     localparam int START_FABRIC_RESET = 8;    // hclk cycles of hresetn low at time 0
@@ -21,6 +22,14 @@ module tb_delphos_tmo;
     localparam logic [15:0] ADDR_COMMAND = 16'h0004;
     localparam logic [15:0] ADDR_STATUS = 16'h0008;
     localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h000C;
+    localparam logic [15:0] ADDR_GAUSSIAN = 16'h2000;
+    localparam logic [15:0] ADDR_GAUSSIAN_END = 16'h4000;
+
+    // HTRANS
+    localparam logic [1:0] IDLE = 2'b00;
+    localparam logic [1:0] BUSY = 2'b01;
+    localparam logic [1:0] NONSEQ = 2'b10;
+    localparam logic [1:0] SEQ = 2'b11;
 
     // DUT PORTS
     logic         clk = 1'b0;                 // initialised here so that time 0 brings no edge
@@ -129,16 +138,22 @@ module tb_delphos_tmo;
     bit           traffic_started;
     real          traffic_start_ns;
     real          traffic_end_ns;
-    longint       last_accept_cycle;
-    longint       last_ready_low_cycle;
     longint       previous_output_cycle;
     longint       accept_cycle_queue [$];
     bit           accept_sof_queue [$];
+    longint       accept_low_queue [$];        // ready_low_edges at the acceptance
+    longint       ready_low_edges;             // edges with pix_in_ready low so far
+    bit           awaiting_present;
+    longint       present_cycle;               // edge that put the beat on pix_out
+    longint       present_low;
     int           latency_max;
     int           unstalled_count;
+    int           timed_count;
     bit           held_valid;
     logic [121:0] held_beat;
     longint       quiet_edges;
+    logic         core_reset_last;
+    longint       reset_rise_cycle;            // -1 when no reset sequence is being timed
 
     // FABRIC STATE
     int           fabric_reset_edges;
@@ -150,7 +165,6 @@ module tb_delphos_tmo;
     logic         bus_resp;
     logic [31:0]  bus_rdata;
     logic         bus_irq;
-    logic [3:0]   irq_enable_shadow;
     bit           expect_error;
     bit           open_valid;                 // a data phase is in progress
     int           open_op;
@@ -159,8 +173,23 @@ module tb_delphos_tmo;
     logic [31:0]  open_data;                  // write data, or the value a read must return
     bit           open_compare;
     bit           open_want_error;
+    bit           open_want_wait;
+    bit           open_busy;                  // the data phase of a BUSY cycle is in progress
+    bit           burst_open;                 // a SEQ or BUSY may follow
+    bit           burst_write;
+    logic [2:0]   burst_size;
+    logic [15:0]  burst_next;
     logic [31:0]  last_rdata;
     logic         last_error;
+
+    // BUS MONITOR STATE
+    bit           watch_open;                 // a data phase seen on the bus
+    bit           watch_write;
+    logic [15:0]  watch_address;
+    logic [3:0]   status_known;               // STATUS event bits certainly set
+    logic [3:0]   irq_enable;                 // IRQ_ENABLE as the design holds it
+    bit           irq_may_fall;               // a STATUS or IRQ_ENABLE write ended at the previous edge
+    logic         irq_last;
 
     // FAILURE AND RANDOM CHOICES
     function automatic void fail(input string message);
@@ -350,16 +379,22 @@ module tb_delphos_tmo;
         traffic_started = 1'b0;
         traffic_start_ns = 0.0;
         traffic_end_ns = 0.0;
-        last_accept_cycle = -1000;
-        last_ready_low_cycle = -1000;
         previous_output_cycle = -1000;
         accept_cycle_queue.delete();
         accept_sof_queue.delete();
+        accept_low_queue.delete();
+        ready_low_edges = 0;
+        awaiting_present = 1'b1;
+        present_cycle = 0;
+        present_low = 0;
         latency_max = 0;
         unstalled_count = 0;
+        timed_count = 0;
         held_valid = 1'b0;
         held_beat = '0;
         quiet_edges = 0;
+        core_reset_last = 1'b0;
+        reset_rise_cycle = -1;
         fabric_reset_edges = 0;
         fabric_high_edges = 0;
         fabric_armed = 1'b0;
@@ -369,7 +404,6 @@ module tb_delphos_tmo;
         bus_resp = 1'b0;
         bus_rdata = '0;
         bus_irq = 1'b0;
-        irq_enable_shadow = 4'h0;
         expect_error = 1'b0;
         open_valid = 1'b0;
         open_op = 0;
@@ -378,8 +412,21 @@ module tb_delphos_tmo;
         open_data = '0;
         open_compare = 1'b0;
         open_want_error = 1'b0;
+        open_want_wait = 1'b0;
+        open_busy = 1'b0;
+        burst_open = 1'b0;
+        burst_write = 1'b0;
+        burst_size = 3'b010;
+        burst_next = '0;
         last_rdata = '0;
         last_error = 1'b0;
+        watch_open = 1'b0;
+        watch_write = 1'b0;
+        watch_address = '0;
+        status_known = 4'h0;
+        irq_enable = 4'h0;
+        irq_may_fall = 1'b0;
+        irq_last = 1'b0;
         source_random = 32'h1;
         sink_random = 32'h2;
 
@@ -475,15 +522,23 @@ module tb_delphos_tmo;
     // CORE MONITOR
     // Ports are sampled at the rising edge, before the design's registers update.
     always @(posedge clk) begin : CORE_MONITOR
+        longint low_before;
         core_cycle++;
         if (core_cycle > cycle_limit) begin
             fail($sformatf("watchdog: run exceeded %0d core cycles", cycle_limit));
+        end
+
+        // edges with pix_in_ready low, read off between the acceptance of a beat and its appearance
+        low_before = ready_low_edges;
+        if (pix_in_ready !== 1'b1) begin
+            ready_low_edges++;
         end
 
         if (rst_n) begin
             if (core_reset_edges != 0) begin
                 accept_cycle_queue.delete();
                 accept_sof_queue.delete();
+                accept_low_queue.delete();
             end
             core_reset_edges = 0;
         end else begin
@@ -502,6 +557,20 @@ module tb_delphos_tmo;
             if (core_reset_edges > RESET_GRACE && (pix_in_ready || pix_out_valid)) begin
                 fail($sformatf("pix_in_ready (%b) or pix_out_valid (%b) still high %0d cycles after rst_n fell",
                                pix_in_ready, pix_out_valid, core_reset_edges - 1));
+            end
+
+            // reset sequence
+            if (rst_n && !core_reset_last) begin
+                reset_rise_cycle = core_cycle;
+            end
+            if (reset_rise_cycle >= 0 && pix_in_ready) begin
+                if (core_cycle - reset_rise_cycle != RESET_SEQUENCE) begin
+                    fail($sformatf("pix_in_ready rose %0d cycles after rst_n rose, not %0d",
+                                   core_cycle - reset_rise_cycle, RESET_SEQUENCE));
+                end
+                reset_rise_cycle = -1;
+            end else if (reset_rise_cycle >= 0 && core_cycle - reset_rise_cycle > RESET_SEQUENCE) begin
+                fail($sformatf("pix_in_ready still low %0d cycles after rst_n rose", core_cycle - reset_rise_cycle));
             end
 
             // output held while refused
@@ -533,24 +602,29 @@ module tb_delphos_tmo;
                     traffic_start_ns = $realtime;
                 end
                 accepted_count++;
-                last_accept_cycle = core_cycle;
                 accept_cycle_queue.push_back(core_cycle);
                 accept_sof_queue.push_back(pix_in_sof);
+                accept_low_queue.push_back(ready_low_edges);
             end
 
             // output side
+            if (pix_out_valid && awaiting_present) begin
+                awaiting_present = 1'b0;
+                present_cycle = core_cycle - 1;
+                present_low = low_before;
+            end
             if (pix_out_valid && pix_out_ready) begin
                 check_output();
+                awaiting_present = 1'b1;
                 quiet_edges = 0;
             end else if (pix_out_valid) begin
                 quiet_edges = 0;
             end else begin
+                awaiting_present = 1'b1;
                 quiet_edges++;
             end
-            if (!pix_out_ready) begin
-                last_ready_low_cycle = core_cycle;
-            end
         end
+        core_reset_last = rst_n;
     end
 
     // CHECKER
@@ -571,7 +645,8 @@ module tb_delphos_tmo;
         logic [121:0] seen;
         longint       accepted_at;
         longint       latency;
-        bit           accepted_sof;
+        longint       held_edges;
+        longint       explained;
         seen = {pix_out_sof, pix_out_eol, pix_out_data};
         if (failed) begin
             return;
@@ -595,25 +670,38 @@ module tb_delphos_tmo;
             while (accept_sof_queue.size() > 0 && !accept_sof_queue[0]) begin
                 void'(accept_cycle_queue.pop_front());
                 void'(accept_sof_queue.pop_front());
+                void'(accept_low_queue.pop_front());
             end
         end
-        if (accept_cycle_queue.size() > 0) begin
-            accepted_at = accept_cycle_queue.pop_front();
-            accepted_sof = accept_sof_queue.pop_front();
-            // The beat was put on pix_out one edge before the edge at which the sink took it.
-            latency = core_cycle - 1 - accepted_at;
-            // Unstalled: the sink was ready from acceptance on, and no earlier beat queued ahead of it.
-            // An sof beat may be held inside after it was accepted (early sof, grain generation, curve
-            // builder), so the interface counts it as stalled.
-            if (!accepted_sof && last_ready_low_cycle < accepted_at && previous_output_cycle <= accepted_at + NOMINAL_LATENCY) begin
-                unstalled_count++;
-                if (latency > longint'(latency_max)) begin
-                    latency_max = int'(latency);
-                end
-                if (latency != NOMINAL_LATENCY) begin
-                    fail($sformatf("beat %0d met no stall and took %0d cycles from input to output, not %0d",
-                                   expected_index - 1, latency, NOMINAL_LATENCY));
-                end
+        if (accept_cycle_queue.size() == 0) begin
+            fail($sformatf("output beat %0d has no accepted beat left to be timed against", expected_index - 1));
+            return;
+        end
+        accepted_at = accept_cycle_queue.pop_front();
+        void'(accept_sof_queue.pop_front());
+        held_edges = present_low - accept_low_queue.pop_front();
+
+        // LATENCY
+        // A beat is put on pix_out 22 edges after its acceptance. The pipeline holds only while
+        // pix_in_ready is low, so each edge with pix_in_ready low may add one. A beat that arrives
+        // while the one before it waits at the port is put on pix_out at the edge that takes that one.
+        latency = present_cycle - accepted_at;
+        explained = accepted_at + NOMINAL_LATENCY + held_edges;
+        if (latency < NOMINAL_LATENCY) begin
+            fail($sformatf("beat %0d was put on pix_out %0d cycles after its acceptance, before the latency of %0d",
+                           expected_index - 1, latency, NOMINAL_LATENCY));
+        end
+        if (present_cycle > explained && present_cycle > previous_output_cycle) begin
+            fail({$sformatf("beat %0d was put on pix_out %0d cycles after its acceptance, later than %0d with %0d ",
+                            expected_index - 1, latency, NOMINAL_LATENCY, held_edges),
+                  $sformatf("edges of pix_in_ready low, and %0d edges after the beat before it was taken",
+                            present_cycle - previous_output_cycle)});
+        end
+        timed_count++;
+        if (held_edges == 0 && previous_output_cycle <= accepted_at + NOMINAL_LATENCY) begin
+            unstalled_count++;
+            if (latency > longint'(latency_max)) begin
+                latency_max = int'(latency);
             end
         end
         previous_output_cycle = core_cycle;
@@ -647,6 +735,55 @@ module tb_delphos_tmo;
             end
         end
 
+        // INTERRUPT
+        // irq and the STATUS read data come from the same edge, so they agree exactly. Between reads,
+        // irq may rise with an event at any edge but fall only behind a write to STATUS or IRQ_ENABLE.
+        if (fabric_armed && hresetn) begin
+            if (watch_open && hreadyout && !hresp && !watch_write && watch_address == ADDR_STATUS) begin
+                if (irq !== |(hrdata[3:0] & irq_enable)) begin
+                    fail($sformatf("irq is %b at %.3f ns with STATUS read as 0x%08h and IRQ_ENABLE 0x%h",
+                                   irq, $realtime, hrdata, irq_enable));
+                end
+                status_known = hrdata[3:0];
+            end else if (!irq && (status_known & irq_enable) != 4'h0) begin
+                fail($sformatf("irq low at %.3f ns while STATUS bits 0x%h are set and enabled (IRQ_ENABLE 0x%h)",
+                               $realtime, status_known, irq_enable));
+            end
+            if (irq_last && !irq && !irq_may_fall) begin
+                fail($sformatf("irq fell at %.3f ns with no STATUS or IRQ_ENABLE write ending at the edge before",
+                               $realtime));
+            end
+            if (!irq_last && irq && irq_enable == 4'h0) begin
+                fail($sformatf("irq rose at %.3f ns with IRQ_ENABLE 0", $realtime));
+            end
+
+            // data phase ending at this edge, then the address phase taken at it
+            irq_may_fall = 1'b0;
+            if (watch_open && hreadyout) begin
+                if (watch_write && !hresp && watch_address == ADDR_STATUS) begin
+                    status_known = status_known & ~hwdata[3:0];
+                    irq_may_fall = 1'b1;
+                end
+                if (watch_write && !hresp && watch_address == ADDR_IRQ_ENABLE) begin
+                    irq_enable = hwdata[3:0];
+                    irq_may_fall = 1'b1;
+                end
+                watch_open = 1'b0;
+            end
+            if (hready && hsel && htrans[1]) begin
+                watch_open = 1'b1;
+                watch_write = hwrite;
+                watch_address = haddr;
+            end
+            irq_last = irq;
+        end else begin
+            watch_open = 1'b0;
+            status_known = 4'h0;
+            irq_enable = 4'h0;
+            irq_may_fall = 1'b0;
+            irq_last = 1'b0;
+        end
+
         bus_ready = hreadyout;
         bus_resp = hresp;
         bus_rdata = hrdata;
@@ -654,9 +791,9 @@ module tb_delphos_tmo;
     end
 
     // AHB-LITE MASTER
-    // Single transfers, each step at a falling edge of hclk. The monitor captures the slave outputs at the
-    // rising edge before it. A write or a plain read leaves its data phase open, so the next transfer's
-    // address phase overlaps it as on a real bus.
+    // Each step at a falling edge of hclk. The monitor captures the slave outputs at the rising edge
+    // before it. A write or a plain read leaves its data phase open, so the next transfer's address
+    // phase overlaps it as on a real bus, and a SEQ transfer or a BUSY cycle can follow it.
     function automatic string response_name(input logic error);
         return error ? "ERROR" : "OKAY";
     endfunction
@@ -665,7 +802,19 @@ module tb_delphos_tmo;
         return write ? "write" : "read";
     endfunction
 
-    task automatic close_transfer(input logic wait_resp);
+    function automatic logic [2:0] size_of(input logic [7:0] attr);
+        case (attr[1:0])
+            2'd1:    return 3'b000;
+            2'd2:    return 3'b001;
+            default: return 3'b010;
+        endcase
+    endfunction
+
+    function automatic int size_bytes(input logic [2:0] size);
+        return 1 << size;
+    endfunction
+
+    task automatic close_transfer(input logic wait_resp, input int waits);
         if (bus_resp && !wait_resp) begin
             fail($sformatf("ERROR response to 0x%04h without its first cycle (hresp high, hreadyout low)",
                            open_address));
@@ -677,8 +826,9 @@ module tb_delphos_tmo;
             fail($sformatf("AHB %s of 0x%04h got %s, expected %s", access_name(open_write), open_address,
                            response_name(bus_resp), response_name(open_want_error)));
         end
-        if (!bus_resp && open_write && open_address == ADDR_IRQ_ENABLE) begin
-            irq_enable_shadow = open_data[3:0];
+        if (open_want_wait && waits == 0) begin
+            fail($sformatf("op %0d: %s of 0x%04h had no wait state behind the transfer in flight", open_op,
+                           access_name(open_write), open_address));
         end
         if (!bus_resp && !open_write && open_compare && bus_rdata !== open_data) begin
             fail($sformatf("op %0d: read of 0x%04h returned 0x%08h, expected 0x%08h", open_op, open_address,
@@ -690,6 +840,7 @@ module tb_delphos_tmo;
     endtask
 
     // Waits for the rising edge with hready high, which ends the open data phase if there is one.
+    // The data phase of a BUSY cycle must end at the first edge, with OKAY.
     task automatic wait_ready(input logic [15:0] address);
         int   waits;
         logic wait_resp;
@@ -697,6 +848,10 @@ module tb_delphos_tmo;
         wait_resp = 1'b0;
         forever begin
             @(negedge hclk);
+            if (open_busy && (!bus_ready || bus_resp)) begin
+                fail($sformatf("BUSY cycle at 0x%04h got a wait state or ERROR", burst_next));
+            end
+            open_busy = 1'b0;
             if (bus_ready) begin
                 break;
             end
@@ -707,7 +862,7 @@ module tb_delphos_tmo;
             end
         end
         if (open_valid) begin
-            close_transfer(wait_resp);
+            close_transfer(wait_resp, waits);
         end
     endtask
 
@@ -715,30 +870,38 @@ module tb_delphos_tmo;
     // would leave it. A slave that takes an IDLE cycle for a transfer then rewrites the last register.
     task automatic park_bus();
         hsel = 1'b1;
-        htrans = 2'b00;
+        htrans = IDLE;
         hwrite = 1'b1;
     endtask
 
     task automatic ahb_finish();
-        if (open_valid) begin
+        if (open_valid || open_busy) begin
             park_bus();
             wait_ready(open_address);
             hwdata = ~hwdata;
         end
+        burst_open = 1'b0;
     endtask
 
     task automatic ahb_start(input int op, input bit write, input logic [15:0] address, input logic [31:0] data,
-                             input bit compare, input bit first_cycle);
-        bit want_error;
+                             input bit compare, input bit first_cycle, input logic [7:0] attr);
+        bit         want_error;
+        bit         sequential;
+        logic [2:0] size;
         want_error = expect_error;
         expect_error = 1'b0;
+        sequential = attr[2];
+        size = size_of(attr);
+        if (sequential && !(burst_open && burst_write == write && burst_size == size && burst_next == address)) begin
+            fail($sformatf("ops.hex: op %0d is a SEQ transfer to 0x%04h that continues no open burst", op, address));
+        end
         if (first_cycle) begin
             ahb_finish();
             if (hresetn) begin
                 fail($sformatf("op %0d found hresetn already high, with no fabric reset to follow", op));
             end
             @(posedge hresetn);
-        end else if (!open_valid) begin
+        end else if (!open_valid && !open_busy) begin
             do begin
                 @(negedge hclk);
             end while (!(hresetn && fabric_high_edges > RESET_GRACE));
@@ -746,10 +909,10 @@ module tb_delphos_tmo;
 
         // address phase
         hsel = 1'b1;
-        htrans = 2'b10;
+        htrans = sequential ? SEQ : NONSEQ;
         haddr = address;
         hwrite = write;
-        hsize = 3'b010;
+        hsize = size;
         wait_ready(address);
 
         // data phase
@@ -762,26 +925,36 @@ module tb_delphos_tmo;
         open_data = data;
         open_compare = compare;
         open_want_error = want_error;
+        open_want_wait = attr[3];
+        burst_open = 1'b1;
+        burst_write = write;
+        burst_size = size;
+        burst_next = address + 16'(size_bytes(size));
+    endtask
+
+    // BUSY cycles inside a burst carry the address and control of the transfer that follows them.
+    // Their data phases carry inverted write data, which a slave that takes them for a write stores.
+    task automatic ahb_busy(input int op, input logic [15:0] address, input int cycles);
+        if (!(burst_open && burst_next == address) || cycles < 1) begin
+            fail($sformatf("ops.hex: op %0d has BUSY at 0x%04h outside an open burst", op, address));
+        end
+        repeat (cycles) begin
+            hsel = 1'b1;
+            htrans = BUSY;
+            haddr = address;
+            hwrite = burst_write;
+            hsize = burst_size;
+            wait_ready(address);
+            hwdata = ~open_data;
+            open_busy = 1'b1;
+        end
     endtask
 
     task automatic bus_read(input int op, input logic [15:0] address, output logic [31:0] data, output logic error);
-        ahb_start(op, 1'b0, address, 32'h0, 1'b0, 1'b0);
+        ahb_start(op, 1'b0, address, 32'h0, 1'b0, 1'b0, 8'h00);
         ahb_finish();
         data = last_rdata;
         error = last_error;
-    endtask
-
-    // irq may trail or lead the read data by one cycle when an event lands during the read.
-    task automatic check_irq(input logic [31:0] status);
-        logic predicted;
-        logic irq_at_read;
-        predicted = |(status[3:0] & irq_enable_shadow);
-        irq_at_read = bus_irq;
-        @(negedge hclk);
-        if (irq_at_read !== predicted && bus_irq !== predicted) begin
-            fail($sformatf("irq is %b after STATUS read 0x%08h with IRQ_ENABLE 0x%h, expected %b",
-                           irq_at_read, status, irq_enable_shadow, predicted));
-        end
     endtask
 
     // MEMORY FAULTS
@@ -835,35 +1008,41 @@ module tb_delphos_tmo;
     endtask
 
     // OPS
+    function automatic bit is_gaussian(input logic [15:0] address);
+        return address >= ADDR_GAUSSIAN && address < ADDR_GAUSSIAN_END;
+    endfunction
+
     task automatic run_op(input int index);
         logic [7:0]  code;
+        logic [7:0]  attr;
         logic [15:0] address;
         logic [31:0] data;
         logic [31:0] value;
         logic        error;
         int          polls;
+        bit          polled;
         code = op_word[index][63:56];
+        attr = op_word[index][55:48];
         address = op_word[index][47:32];
         data = op_word[index][31:0];
-        if (!(code inside {8'h01, 8'h02, 8'h03, 8'h07, 8'h09, 8'h0B})) begin
+        if (attr != 8'h00 && !(code inside {8'h01, 8'h02})) begin
+            fail($sformatf("ops.hex: op %0d has attributes 0x%02h, which only ops 01 and 02 take", index, attr));
+        end
+        // A core reset may meet a Gaussian access that is still waiting.
+        if (!(code inside {8'h01, 8'h02, 8'h03, 8'h07, 8'h09, 8'h0B, 8'h0F})
+            && !(code == 8'h04 && open_valid && is_gaussian(open_address))) begin
             ahb_finish();
         end
         case (code)
             8'h01: begin
-                ahb_start(index, 1'b1, address, data, 1'b0, 1'b0);
+                ahb_start(index, 1'b1, address, data, 1'b0, 1'b0, attr);
             end
             8'h02: begin
                 if (address == ADDR_STATUS) begin
-                    bus_read(index, address, value, error);
-                    if (!error && value !== data) begin
-                        fail($sformatf("op %0d: read of 0x%04h returned 0x%08h, expected 0x%08h", index, address,
-                                       value, data));
-                    end
-                    if (!error) begin
-                        check_irq(value);
-                    end
+                    ahb_start(index, 1'b0, address, data, 1'b1, 1'b0, attr);
+                    ahb_finish();
                 end else begin
-                    ahb_start(index, 1'b0, address, data, 1'b1, 1'b0);
+                    ahb_start(index, 1'b0, address, data, 1'b1, 1'b0, attr);
                 end
             end
             8'h03: begin
@@ -881,7 +1060,6 @@ module tb_delphos_tmo;
                 wait (core_reset_request == 0);
             end
             8'h05: begin
-                irq_enable_shadow = 4'h0;
                 fabric_reset_request = (data == 0) ? 1 : int'(data);
                 wait (fabric_reset_request == 0);
             end
@@ -889,18 +1067,19 @@ module tb_delphos_tmo;
                 repeat (data) @(negedge clk);
             end
             8'h07: begin
+                // back-to-back reads, so that every hclk edge of the poll shows STATUS next to irq
                 polls = 0;
+                polled = 1'b0;
                 do begin
-                    bus_read(index, ADDR_STATUS, value, error);
-                    if (!error) begin
-                        check_irq(value);
-                    end
+                    ahb_start(index, 1'b0, ADDR_STATUS, 32'h0, 1'b0, 1'b0, 8'h00);
+                    polled = polls > 0 && !last_error && (last_rdata & data) == data;
                     polls++;
                     if (polls > POLL_LIMIT) begin
                         fail($sformatf("op %0d: STATUS still reads 0x%08h after %0d polls, waiting for 0x%08h",
-                                       index, value, POLL_LIMIT, data));
+                                       index, last_rdata, POLL_LIMIT, data));
                     end
-                end while (error || (value & data) !== data);
+                end while (!polled);
+                ahb_finish();
             end
             8'h08: begin
                 inject_fault(address, data);
@@ -921,15 +1100,64 @@ module tb_delphos_tmo;
                 expected_index = int'(data);
             end
             8'h0B: begin
-                ahb_start(index, 1'b1, address, data, 1'b0, 1'b1);
+                ahb_start(index, 1'b1, address, data, 1'b0, 1'b1, 8'h00);
             end
             8'h0C: begin
-                wait (quiet_edges >= DRAIN_QUIET && core_cycle - last_accept_cycle >= DRAIN_QUIET);
+                drain(index, int'(data));
+            end
+            8'h0D: begin
+                sram_fault_pkg::count = 0;
+                sram_fault_pkg::enable = 1'b0;
+            end
+            8'h0E: begin
+                clear_until_irq(index, data[3:0]);
+            end
+            8'h0F: begin
+                ahb_busy(index, address, int'(data));
             end
             default: begin
                 fail($sformatf("op %0d has unknown code 0x%02h", index, code));
             end
         endcase
+    endtask
+
+    // Waits until the output has reached beat `count` of expected.hex, which the model gives as the
+    // number of beats that the input so far produces.
+    task automatic drain(input int index, input int count);
+        longint started;
+        if (count > expected_count) begin
+            fail($sformatf("op %0d: drain to beat %0d is beyond expected.hex", index, count));
+        end
+        started = core_cycle;
+        while (expected_index < count) begin
+            @(negedge clk);
+            if (core_cycle - started > BEAT_TIMEOUT) begin
+                fail($sformatf("op %0d: drain still waits at output beat %0d of %0d after %0d cycles", index,
+                               expected_index, count, BEAT_TIMEOUT));
+            end
+        end
+    endtask
+
+    // A write to STATUS in every hclk cycle, so that the event of a bit meets a clear of it. The bit
+    // must stay set for that cycle, which irq shows. One more write clears it.
+    task automatic clear_until_irq(input int index, input logic [3:0] bits);
+        int cycles;
+        if (bits == 4'h0 || irq_enable != bits) begin
+            fail($sformatf("op %0d: STATUS clears until irq need IRQ_ENABLE 0x%h, not 0x%h", index, bits, irq_enable));
+        end
+        if (bus_irq) begin
+            fail($sformatf("op %0d: irq already high before the STATUS clears began", index));
+        end
+        cycles = 0;
+        do begin
+            ahb_start(index, 1'b1, ADDR_STATUS, {28'h0, bits}, 1'b0, 1'b0, 8'h00);
+            cycles++;
+            if (cycles > POLL_LIMIT) begin
+                fail($sformatf("op %0d: irq still low after %0d STATUS clears, so the event was lost", index, cycles));
+            end
+        end while (!bus_irq);
+        ahb_start(index, 1'b1, ADDR_STATUS, {28'h0, bits}, 1'b0, 1'b0, 8'h00);
+        ahb_finish();
     endtask
 
     function automatic int op_when(input int index);
@@ -1029,19 +1257,25 @@ module tb_delphos_tmo;
         real    throughput;
         wait (rst_n && hresetn && core_reset_countdown == 0 && fabric_reset_countdown == 0);
         started = core_cycle;
-        while (!(expected_index == expected_count && quiet_edges >= DRAIN_QUIET
-                 && core_cycle - last_accept_cycle >= DRAIN_QUIET)) begin
+        while (expected_index < expected_count || reset_rise_cycle >= 0) begin
             @(negedge clk);
             if (quiet_edges > OUTPUT_GAP_LIMIT || core_cycle - started > BEAT_TIMEOUT) begin
                 fail($sformatf("output stopped at beat %0d of %0d expected", expected_index, expected_count));
             end
         end
 
+        // Every accepted beat is out or was dropped as discarded, so a beat from now on is a stray one.
+        if (accept_cycle_queue.size() != 0) begin
+            fail($sformatf("%0d accepted beats were neither output nor discarded", accept_cycle_queue.size()));
+        end
+        repeat (int'(END_WATCH)) @(negedge clk);
+
         if (failed) begin
             return;
         end
         $display("run %s: %0d beats offered, %0d accepted, %0d output, %0d ops, %0d core cycles",
                  run_name, source_count, accepted_count, output_count, op_count, core_cycle);
+        $display("run %s: %0d output beats timed, %0d of them with no stall", run_name, timed_count, unstalled_count);
         $display("FIGURE cycles %0d", core_cycle);
         if (is_workload) begin
             if (offered_cycles == 0 || unstalled_count == 0) begin
