@@ -400,9 +400,9 @@ Every case starts with 2,500 idle cycles, so that the reset sequence has ended, 
      - 52,992
      - 157,382
 
-In ``bist_fault`` each of the 27 macros has one stuck bit, at a word, bit and value drawn from the case's seed over the macro's
-whole size. Macro ``m`` (the bit order of ``BIST_FAIL``) is faulted in test ``t`` when bit ``t`` of ``m + 1`` is
-set, so every macro is faulted in at least one test, every fail bit reads 0 in at least one, and no two bits
+In ``bist_fault`` each of the 27 macros has one faulty word and stuck value, drawn from the case's seed over the
+macro's whole size. Macro ``m`` (the bit order of ``BIST_FAIL``) is faulted in test ``t`` when bit ``t`` of ``m + 1``
+is set, so every macro is faulted in at least one test, every fail bit reads 0 in at least one, and no two bits
 share their pattern over the five tests. A fail bit wired to the wrong macro, or set without a fault, changes
 at least one reading. The faults are disarmed after each test.
 
@@ -428,6 +428,58 @@ at least one reading. The faults are disarmed after each test.
    * - 5
      - ``0x7FF8000``
      - 15 to 26
+
+A compare bit that ignores its data is only seen by a fault on that bit, when it is the only fault of its macro in
+that test. The stuck bit is therefore not drawn but moves from test to test. The faults of each group of macros
+that share one compare are taken by macro and then by test, and fault ``k`` (counted from 1) is placed at bit
+``k * s`` modulo the word width, with the stride ``s`` below. In the top's groups the stride is the width over the
+number of faults. The lane banks are counted across the four lanes with a stride of 3, which is prime to 34, so
+their 44 faults reach every bit and the 8 to 12 faults of each lane are spread over the whole word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 10 10 42
+
+   * - Group
+     - Macros
+     - Width
+     - Faults
+     - Stride
+     - Bits faulted
+   * - Frame store
+     - 0 to 2
+     - 39
+     - 4
+     - 9
+     - 9, 18, 27, 36
+   * - Histogram
+     - 3, 4
+     - 64
+     - 3
+     - 21
+     - 21, 42, 63
+   * - Gaussian table
+     - 5, 6
+     - 64
+     - 5
+     - 12
+     - 12, 24, 36, 48, 60
+   * - Template
+     - 7 to 10
+     - 64
+     - 8
+     - 8
+     - 8 to 56 in steps of 8, and 0 (bit 40 in macro 9, template bank 2, in the fourth test)
+   * - Lane banks
+     - 11 to 26
+     - 34
+     - 44
+     - 3
+     - all 34, and 3 to 30 in steps of 3 a second time
+
+Every macro thus has a different bit in each test that faults it, 64 pairs of macro and bit in all. A compare bit
+that ignores its data in one macro only is still missed unless that macro is faulted at that bit, which holds for
+no more than four bits of any macro (bit 40, for example, is faulted in macro 9 and in no other template bank).
 
 The typical cycles come from ``make cases`` and add up to 947,353.
 Output stalls lengthen ``stalls`` by an amount that the testbench's random choices set, and a generation or MBIST

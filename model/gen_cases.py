@@ -463,18 +463,38 @@ def run_bist():
 MACRO_SHAPES = [(2048, 39)] * 3 + [(128, 64)] * 2 + [(256, 64)] * 6 + [(256, 34)] * 16
 BIST_TESTS = 5
 
+# Macros that share one compare of the memory test, and the stride of their faulted bits. Each top group steps
+# by its width over its number of faults. The lane banks are counted across the four lanes, and their stride of 3
+# is prime to 34, so the 44 faults reach every bit and each lane's own faults spread over the whole word.
+COMPARE_GROUPS = [(range(0, 3), 9), (range(3, 5), 21), (range(5, 7), 12), (range(7, 11), 8), (range(11, 27), 3)]
+
 
 def fault_sites(rng):
-    """One stuck bit for each macro: word, bit and stuck value."""
+    """Word and stuck value of each macro."""
     sites = []
     for words, bits in MACRO_SHAPES:
-        sites.append((int(rng.integers(0, words)), int(rng.integers(0, bits)), int(rng.integers(0, 2))))
+        # The bit drawn here is not used. It stays in the draw so that the seed keeps its words and values.
+        address = int(rng.integers(0, words))
+        rng.integers(0, bits)
+        stuck = int(rng.integers(0, 2))
+        sites.append((address, stuck))
     return sites
 
 
 def faulted_in_test(macro, test):
     """Macro m is faulted in test t when bit t of m + 1 is set, so every BIST_FAIL bit has its own pattern."""
     return (macro + 1) >> test & 1
+
+
+def fault_bits():
+    """Stuck bit of every faulted (macro, test), stepping through the word over a group's faults."""
+    bits = {}
+    for group, stride in COMPARE_GROUPS:
+        width = MACRO_SHAPES[group[0]][1]
+        faults = [(macro, test) for macro in group for test in range(BIST_TESTS) if faulted_in_test(macro, test)]
+        for number, fault in enumerate(faults, start=1):
+            bits[fault] = number * stride % width
+    return bits
 
 
 def run_bist_fault():
@@ -488,10 +508,11 @@ def run_bist_fault():
     # STATUS is polled in every hclk cycle while a test runs, so irq is seen at the edge of BIST_DONE.
     case.write(reg.IRQ_ENABLE, reg.STATUS_BIST_DONE)
     sites = fault_sites(case.rng)
+    bits = fault_bits()
     for test in range(BIST_TESTS):
-        for macro, (address, bit, stuck) in enumerate(sites):
+        for macro, (address, stuck) in enumerate(sites):
             if faulted_in_test(macro, test):
-                case.op(cf.OP_FAULT, macro, (bit << 16) | (address << 1) | stuck)
+                case.op(cf.OP_FAULT, macro, (bits[macro, test] << 16) | (address << 1) | stuck)
         case.write(reg.STATUS, 0xF)
         case.write(reg.COMMAND, reg.COMMAND_BIST)
         if test == 3:

@@ -310,3 +310,43 @@ survivor. No test was added to the eleven runs.
 
 Not checked: the argument was not confirmed by a proof, and the probe variants are a sample of stall timings. The
 probe and the grain case are not in the repository.
+
+Mutant 15 after the five-test fault table
+-----------------------------------------
+
+Once ``bist_fault`` ran five memory tests, mutant 15 of the first draw (bit 40 of the template compare left out of
+its OR in ``mbist_ctrl``) survived the top's check again. Each macro then kept one drawn bit in every test, and
+template bank 2 (macro 9) had bit 51. The stuck bit of every macro now moves from test to test, by a fixed stride
+over each group of macros that share one compare (Verification, Test vectors). Macro 9 has bit 40 in the fourth
+test. The words, stuck values, ``BIST_FAIL`` patterns and cycles of the run are those of before (133,293 cycles),
+and the pairs of macro and faulted bit grow from 27 to 64.
+
+Copies of the RTL with the mutation made by hand were built outside the repository as ``scripts/run_bench.sh``
+builds the testbench, and ran ``bist_fault`` with the case before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Before
+     - Now
+   * - RTL
+     - pass
+     - pass
+   * - bit 40 left out in template bank 2 (the survivor)
+     - pass
+     - fail: ``read of 0x0010 returned 0x07807d80, expected 0x07807f80``
+   * - bit 40 left out in all four template banks
+     - fail: ``read of 0x0010 returned 0x07807f00, expected 0x07807f80``
+     - fail: ``read of 0x0010 returned 0x07807d80, expected 0x07807f80``
+   * - bit 40 left out in template bank 0
+     - fail, as above
+     - pass
+
+Bank 0 (macro 7) had drawn bit 40 by chance and is faulted in the fourth test only, now at bit 8, so a mutant on
+its bit 40 alone would survive now. A macro is faulted at no more than four of its bits, so most single-macro
+compare bits stay unseen. The sign-off report names no bank. The survivor was taken to be bank 2, as in the first
+result above, and because that copy passed the earlier case while the copy of all four banks failed it. The
+mutation check itself was not run again.
+All twelve runs pass with the new case, in 40.0 s and 39.9 s in two runs of ``scripts/run_bench.sh`` at a load
+average of 9 to 10 (``bist_fault`` 7.4 s and 7.3 s), which is still at the 40 s limit.
