@@ -78,20 +78,26 @@ Power grid
 Signals are routed on M2 to M6 and M1 carries the cell pins. The supply pins are M7 straps, which the top
 reaches from M8.
 
-=====  ==========  ==========  ==========================
+=====  ==========  ==========  ==================================================
 layer  width (um)  pitch (um)  use
-=====  ==========  ==========  ==========================
+=====  ==========  ==========  ==================================================
 M1     0.018       row         rails
 M2     0.018       row         rails over M1
-M5     0.12        4.32        straps, and over the banks
-M6     0.288       8.64        straps
-M7     0.544       8.64        straps and supply pins
-=====  ==========  ==========  ==========================
+M5     0.12        2.16        straps, 1.08 over each bank column
+M6     0.288       8.64        straps, 4.32 over the banks and the datapath
+M7     0.544       4.32        straps and supply pins
+=====  ==========  ==========  ==================================================
 
-The sixteen blend multipliers draw most of the lane's current between the bank columns. There we add M5
-and M7 straps halfway between the regular ones, and M6 straps over the height of the banks, so the grid is
-twice as dense on M5 to M7 while M2 to M4 keep their tracks for the blend and normalization paths. The
-banks' own supply is on M4 inside their outline and is reached by M4 to M5 vias from the straps above.
+The grid is sized for the power virus (28.4 mW, of which the four banks take 16.1 mW). The cells reach M5 through
+single-cut stacks from the M2 rails, about 63 ohms each, so the M5 pitch sets the drop under a busy row. At
+4.32 um a stack under a leaf clock buffer's row carried 44 uA and the row read 3.2 mV, which M5 at 2.16 um halves.
+Each bank draws about 4 mW through its own M4 straps, and the extra M5 straps between the core's over each bank
+column give it M4 to M5 vias every 1.08 um. The sixteen blend multipliers between the bank columns get M6 straps
+halfway between the regular ones over the height of the banks. The extra straps stay on M5 to M7, so M2 to M4 keep
+their tracks for the blend and normalization paths. The banks take the core grid over them unbroken: a macro grid
+with straps of its own cuts the core's straps around each bank. Every M7 strap is a supply pin, 23 a rail, which
+halves the current that each pin and each M8 to M7 via array at the top carries. At the virus power the lane reads
+0.236% on VDD and 0.305% on VSS against its 0.6% share (run record *Static drop at the power virus*).
 
 Clock tree
 ~~~~~~~~~~

@@ -87,7 +87,7 @@ whole outline, so the SoC has no routing layer across it. The LEF declares no sy
 macro other than R0 has been checked.
 
 Inside the macro each lane has every signal pin on its east edge, on M4 at every second track, and faces the spine
-(*Floorplan*, Lane partition). Its supply pins are M7 straps over its full height (11 of ``VDD``, 12 of ``VSS``),
+(*Floorplan*, Lane partition). Its supply pins are M7 straps over its full height (23 a rail, at 4.32 um),
 which the top's M8 straps cross.
 
 .. list-table::
@@ -486,44 +486,51 @@ the top with the SoC's bumps.
      - cell rows
    * - lane
      - M7
-     - 0.544 at 8.64
-     - supply pins, reached from the top's M8
+     - 0.544 at 4.32
+     - supply pins (23 a rail), reached from the top's M8
    * - lane
      - M6, M5
-     - 0.288 at 8.64, 0.12 at 4.32
-     - core grid, with M5 to M7 twice as dense between the bank columns
+     - 0.288 at 8.64, 0.12 at 2.16
+     - core grid, with M6 twice as dense over the banks and the datapath between them, and M5 at 1.08 over the
+       banks
    * - lane
      - M1, M2
      - 0.018 rails
      - cell rows
 
-The power figures of record are those at the ``workload`` run, at TT with ``clk`` at 1 ns and ``hclk`` at 2 ns. They
-are not the power virus. The top's figure covers its traffic window (77,432.5 to 160,446 ns), of which about half
-carries full-swing beats, and counts each lane at the 23.53 mW of the lane's own run, which covers that whole run
-with its idle and blanking time.
+The power of record is that of the bench run ``virus``, the power virus, over its steady state (104,739.5 to
+140,739.5 ns): full-swing noise in every lane on 7,680-pixel lines at the minimum blanking, grain at full strength,
+four different curves in every blend and the histograms updating. Power is at TT with ``clk`` at 1 ns and ``hclk``
+at 2 ns, and the top counts each lane at the lane's own figure. The ``workload`` figures of the earlier layouts are
+given as typical ones, over its traffic window (the lane over the whole run).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 16 16 34
 
-   * - Power at the workload
-     - mW
-     - Run
+   * - Power
+     - Virus (mW)
+     - Workload (mW)
+     - Runs
    * - lane
+     - 28.4
      - 23.5
-     - *Lane sign-off*, Fifth run
+     - *Lane sign-off*, Seventh run; Fifth run for the workload
    * - top, four lanes included
+     - 183.6
      - 162.0
-     - *Top sign-off*, Third run
+     - *Top sign-off*, Fourth run; Third run for the workload
    * - two copies of the top
+     - 367.2
      - 324.0
-     - twice the top's figure
+     - twice the top's figures
 
-The drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the power-virus power. It is shared as 0.6% inside
-each lane, from its M7 pins to its cells, and 1.8% in the top, from the bumps to its cells and to the lanes' pins.
-The two shares add up to 2.4% from a bump to a lane cell. The drop ahead of the bumps belongs to neither share. The
-figures below are static drops at the workload's power, with ideal supplies at the top's bumps and at the lane's
-M7 pins.
+The drop limit is 3% of the 0.7 V supply on each rail at 1.25 times the power-virus power, which is 2.4% at the
+virus power that the sign-off runs measure. It is shared as 0.6% inside each lane, from its M7 pins to its cells,
+and 1.8% in the top, from the bumps to its cells and to the lanes' pins. The drop ahead of the bumps belongs to
+neither share. The figures below are static drops at the virus power, with ideal supplies at the top's bumps and at
+the lane's M7 pins. The top's check takes each lane as one instance whose current enters at the middle of each of
+its M7 pin shapes, so the lanes' row is the drop at the middle of their straps.
 
 .. list-table::
    :header-rows: 1
@@ -531,55 +538,39 @@ M7 pins.
 
    * - Level
      - Rail
-     - Drop at the workload
+     - Drop at the virus
      - Share
      - Worst place
      - Run
    * - lane
      - VDD
-     - 3.03 mV, 0.433%
+     - 1.65 mV, 0.236%
      - 0.6%
-     - bank 0
-     - *Lane sign-off*, Fifth run
+     - leaf clock buffer at (40.6, 61.8) um
+     - *Lane sign-off*, Seventh run
    * - lane
      - VSS
-     - 2.77 mV, 0.396%
+     - 2.14 mV, 0.305%
      - 0.6%
-     - bank 0
-     - *Lane sign-off*, Fifth run
+     - leaf clock buffer at (25.9, 39.4) um
+     - *Lane sign-off*, Seventh run
    * - top
      - VDD
-     - 9.65 mV, 1.379%
+     - 8.66 mV, 1.237%
      - 1.8%
-     - ``u_lane1``
-     - *Top sign-off*, Third run
+     - ``u_lane1`` and ``u_lane3``
+     - *Top sign-off*, Fourth run
    * - top
      - VSS
-     - 8.42 mV, 1.202%
+     - 9.24 mV, 1.320%
      - 1.8%
-     - ``u_lane0``
-     - *Top sign-off*, Third run
+     - ``u_lane0`` and ``u_lane2``
+     - *Top sign-off*, Fourth run
 
-``make ir-maps`` draws each rail of both levels from the voltage files of these runs, on the scale of the level's
-share. A bench run of the power virus is being added, after which both levels are closed again at 1.25 times its
-power. Until then the macro is not signed off at the drop limit, and these rows are open.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - At the power virus
-     - Lane
-     - Top
-   * - power (mW)
-     - not yet measured
-     - not yet measured
-   * - static drop on VDD at 1.25 times that power (%)
-     - not yet measured
-     - not yet measured
-   * - static drop on VSS at 1.25 times that power (%)
-     - not yet measured
-     - not yet measured
+From a bump to a lane cell the drop is at most 1.473% on VDD and 1.625% on VSS, against 2.4% at the virus power
+(3% at 1.25 times). ``make ir-maps`` draws each rail of both levels from the voltage files of these runs, on the
+scale of the level's share, into ``runs/pictures/``. The attempts behind the grid are in the run record *Static
+drop at the power virus*.
 
 Estimates
 ---------

@@ -370,6 +370,19 @@ ir-maps:
 			--scale 2 --out runs/pictures/delphos_tmo_ir_$$net.png || exit 1; \
 	done
 
+# PICTURES OF THE FINAL LAYOUTS
+# The routed pictures show the supply straps. The README's small picture of the top leaves them out,
+# since at its size the M8 and M9 straps would cover everything else.
+.PHONY: pictures
+pictures: runs/pictures/tmo_lane_routed.png runs/pictures/delphos_tmo_routed.png runs/pictures/delphos_tmo_routed_small.png
+runs/pictures/tmo_lane_routed.png: $(LANE)/routed.png
+	cp $< $@
+runs/pictures/delphos_tmo_routed.png: $(TOP)/routed.png
+	cp $< $@
+runs/pictures/delphos_tmo_routed_small.png: $(TOP)/6_2_final.odb
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" PICTURE_DEF=$(TOP)/6_2_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.45 \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(TOP)/small_picture.log 2>&1
+
 # PICTURES OF THE CONGESTION
 # The clock-tree stage's placement is routed again on its level's layers and drawn from the viewer's
 # heat map, which exists only in the viewer, so the viewer runs off screen. This route has no timing,

@@ -229,3 +229,82 @@ rails differ between the upper and the lower lanes was not analysed.
 .. image:: pictures/delphos_tmo_ir_VDD.png
 
 .. image:: pictures/delphos_tmo_ir_VSS.png
+
+Fourth run
+----------
+
+The fourth run judges the top rebuilt on the lane of *Static drop at the power virus* (M7 supply pins at 4.32 um),
+with power and drop over the steady state of the bench run ``virus`` and the bench of twelve runs. Every check but
+one passed::
+
+    FAIL  mutants      1 of 2 items passed, 1414 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 15 (all): rtl/top/mbist_ctrl.sv:248: bit 40 of 'tmpl_bist_rdata[m] ^ {64{check_value}}'
+            stuck at 0 in '|(tmpl_bist_rdata[m] ^ {64{check_value}})', in the logic of u_control.u_mbist_ctrl.mismatch
+    SIGNOFF FAIL delphos_tmo (not signed off): 28 passed; failed: mutants
+
+Mutant 15 makes the MBIST compare of the template SRAMs ignore data bit 40. The earlier fault table of ``bist_fault``
+faulted that bit by chance. The new table faults every one of the 27 SRAMs, but its faults in the 64-bit macros
+no longer touch bit 40, so the mutant survives. The answer is a better test (*Mutation check*, below the lane
+level), and the run is repeated on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run (workload)
+     - Fourth run (virus)
+   * - setup at SS (ps)
+     - +52.3
+     - +87.5 (TT +208.6, FF +271.8)
+   * - hold at FF (ps)
+     - +7.7
+     - +10.0 (TT +17.4, SS +26.9)
+   * - static drop VDD / VSS (%)
+     - 1.379 / 1.202
+     - 1.237 (8.66 mV at ``u_lane1``) / 1.320 (9.24 mV at ``u_lane0``)
+   * - power, lanes included (mW)
+     - 162.0
+     - 183.6 (each lane 28.43 mW from its own run)
+   * - coverage, lines / branches (%)
+     - 98.9 / 96.9
+     - 99.0 / 97.1
+   * - mutants caught, all / control
+     - 26 of 30 / 19 of 20
+     - 25 of 30 / 19 of 20
+   * - router markers, DRC markers beyond the stock rules
+     - 0, 0
+     - 0, 0
+
+The bench check noted that the twelve runs took 41 s together, over the 40 s that the command asks for.
+
+Worst paths
+~~~~~~~~~~~
+
+Setup at the top's final report went from +86.3 ps (route 7) to +51.8 ps (route 9) with supply-strap changes
+alone, and back to +87.5 ps here. The worst paths of the fourth run at SS are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - From
+     - To
+     - What limits it
+   * - +87.5
+     - ``u_grain.u_generator.slot[1]``
+     - ``u_grain.u_generator.u_mac.product[1][16]``
+     - the AR filter's tap select, a 12-bit product and its adder in one cycle, 30 cells
+   * - +91.5
+     - ``pix_in_valid``
+     - ``u_loader.load_addr[4]``
+     - 450 ps outside the block, then the 120 um channel wire from the west pins and the accept logic
+   * - +126.6
+     - ``haddr[15]``
+     - ``u_control.u_ahb_slave.hrdata[6]``
+     - the register file's read multiplexer on ``hclk``
+
+In route 9 the worst path was the second kind (``pix_in_valid`` to ``u_sequencer.in_flight[4]``, +52.3 ps): the
+input's channel wire and the first accept gates. Its slack follows the routing of that wire through the west
+channel, which the M8 straps and their vias to M7 crowd, and it moves by tens of picoseconds between routes with
+no change in its logic. The AR filter's path is internal to the grain generator and did not move.
