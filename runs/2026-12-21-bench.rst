@@ -69,3 +69,57 @@ pattern instead of two, the generator bound at the measured 30,000 cycles, no Ga
 (the sum of their wall times, the Verilator build left out, with the machine otherwise idle), and in 28.5 s while a
 sign-off run's mutants loaded it, so the aim is met there. The time depends on the machine, and no margin was
 measured on the first one.
+
+Twelve runs
+-----------
+
+The bench now has twelve runs: ``virus`` was added (run record *Power virus run*), ``bist_fault`` runs five memory
+tests that fault all 27 SRAMs, every beat is timed, and the AHB master issues SEQ, BUSY, byte and halfword
+transfers. ``bash scripts/run_bench.sh`` on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Wall time (s)
+   * - workload
+     - 160,514
+     - 7.0
+   * - stalls
+     - 33,094
+     - 1.3
+   * - directed
+     - 38,500
+     - 1.6
+   * - settings
+     - 84,230
+     - 3.5
+   * - core_reset
+     - 32,250
+     - 1.4
+   * - fabric_reset
+     - 28,912
+     - 1.3
+   * - bist
+     - 83,190
+     - 3.4
+   * - bist_fault
+     - 133,293
+     - 7.4
+   * - early_sof
+     - 71,553
+     - 2.9
+   * - from_reset
+     - 38,503
+     - 1.6
+   * - gauss
+     - 27,569
+     - 1.2
+   * - virus
+     - 142,731
+     - 6.6
+
+The wall times were taken with the machine's load average at 9 to 11 and add up to 39 to 40 s. In the sign-off
+command's bench checks the twelve runs took 40 s (lane run 8) and 41 s (top run 4), at or just over the 40 s that
+keeps gate simulation and mutants quick. This stands as a listed weakness (``bench_time``).

@@ -152,3 +152,64 @@ datapath between the columns stays below a third of the share.
 .. image:: pictures/tmo_lane_ir_VDD.png
 
 .. image:: pictures/tmo_lane_ir_VSS.png
+
+Sixth to eighth runs
+--------------------
+
+These runs judge the lane at the power of the bench run ``virus`` (``[power]`` over its steady state), on the grids of
+the run record *Static drop at the power virus*.
+
+* Run 6, on attempt 2 of that record (M7 pins at 4.32 um and a macro grid over each bank): every check but drc
+  passed. The deck found 130 markers of V6.S.1-2-3 where the banks' M6 straps split the core's via arrays under
+  the M7 strap at 28.08 um.
+* Run 7, on attempt 3 (the kept grid): SIGNOFF PASS, 28 passed.
+* Run 8, the same layout with the bench of twelve runs that faults all 27 SRAMs and times every beat: SIGNOFF PASS,
+  28 passed, with the figures of run 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 5 (workload)
+     - Run 8 (virus)
+     - Limit
+   * - setup at SS, hold at FF (ps)
+     - +46.1, +9.0
+     - +41.6, +8.3
+     - 0
+   * - static drop VDD / VSS (%)
+     - 0.433 / 0.396
+     - 0.236 / 0.305
+     - 0.6
+   * - power (mW)
+     - 23.5
+     - 28.4
+     -
+   * - port registers from the mean arrival, clock skew (ps)
+     - not recorded
+     - 7.0, 14.0
+     - 50, none
+   * - coverage, lines / branches (%)
+     - 100 / 97.8
+     - 100 / 97.8
+     - 90
+   * - mutants caught, all / control
+     - 26 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20
+     - 85% / 70%
+   * - router markers, DRC markers beyond the stock rules
+     - 0, 0
+     - 0, 0
+     - 0
+   * - cells placed, cell area (um2)
+     - not recorded
+     - 26,085, 3,555
+     - 
+
+The survivors are those of run 5 (5, 11, 13 and 24, and control 92 and 106), reasoned in the run record *Mutation
+check*. The bench check noted that the twelve runs took 40 s together::
+
+    PASS  bench        15 of 15 items passed, 336 s
+            note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+    PASS  ir           2 of 2 items passed, 685 s
+    SIGNOFF PASS tmo_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -308,3 +308,12 @@ In route 9 the worst path was the second kind (``pix_in_valid`` to ``u_sequencer
 input's channel wire and the first accept gates. Its slack follows the routing of that wire through the west
 channel, which the M8 straps and their vias to M7 crowd, and it moves by tens of picoseconds between routes with
 no change in its logic. The AR filter's path is internal to the grain generator and did not move.
+
+Mutation check after the fourth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``bist_fault`` moving each SRAM's stuck bit from test to test (run record *Mutation check*, Mutant 15 after
+the five-test fault table), ``signoff run signoff/delphos_tmo.toml --only mutants`` on the same layout caught 26 of
+30 and 19 of 20 in control. The survivors are 2, 5, 9 and 18, and control 111, all reasoned in that record::
+
+    PASS  mutants      2 of 2 items passed, 531 s

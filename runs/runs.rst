@@ -222,6 +222,36 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - as above
      - ``2026-12-21-make-signoff.rst``
+   * - Lane sign-off, sixth run (M7 pins at 4.32 um, a macro grid over each bank), at the virus power
+     - lane
+     - whole sign-off, FAIL on drc (130 markers of V6.S.1-2-3)
+     - +42.7
+     - 0
+     - +8.9
+     - 0
+     - 130
+     - 3,556 cells
+     - ``2026-12-21-lane-signoff.rst``, ``2026-12-21-virus-ir.rst``
+   * - Lane sign-off, seventh and eighth runs (M5 at 2.16 um, 1.08 um over the banks; M7 pins at 4.32 um)
+     - lane
+     - whole sign-off, PASS (drop 0.236% VDD, 0.305% VSS at 28.4 mW)
+     - +41.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,555 cells
+     - ``2026-12-21-lane-signoff.rst``, ``2026-12-21-virus-ir.rst``
+   * - Top sign-off, fourth run (on the lane of the seventh run), at the virus power
+     - top
+     - whole sign-off, FAIL on mutants (25 of 30); drop 1.237% VDD, 1.320% VSS at 183.6 mW
+     - +87.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,262 own cells
+     - ``2026-12-21-top-signoff.rst``, ``2026-12-21-virus-ir.rst``
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and

@@ -5,57 +5,74 @@ cycle at 1.0 GHz, maps each through a bilinear, range-weighted blend of four loc
 previous frame's tile histograms, scales chroma by the luma ratio, and adds AV1 luma film grain. It is built in
 ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partitions (`tmo_lane`, 4 SRAMs each).
 
-![Placed top level](runs/pictures/delphos_tmo_placed_small.png)
+![Routed top level](runs/pictures/delphos_tmo_routed_small.png)
 
 ## Status
 
-Open: the static IR drop is not yet measured where the requirements set it. The limit is 3% per rail at 1.25 times
-the power-virus power, and both levels' drop figures below come from the power of the `workload` run (the top over
-its traffic window, about half of which carries full-swing beats, and the lane over the whole run), so they
-include idle and blanking time. A bench run `virus` and the power window of both levels at its steady state are
-being added, and the drop is re-closed at that power. Until then the design is not signed off at that target.
+Release 1.0 is being cut. On the final layouts the lane's whole run 8 gave SIGNOFF PASS (28 passed). The top's
+whole run 4 passed every check but the mutation check, where a survivor (the MBIST compare of one template SRAM
+ignoring data bit 40) showed a gap in the fault table. The better test that answers it moves each SRAM's stuck bit
+from test to test, and the top's mutation check then passed alone (26 of 30, 19 of 20 in control). The project's
+own checks pass on the same layouts (`make checks`: 5 passed). The release run, `make signoff` from a clean clone,
+repeats all of it and is recorded when it ends.
 
-Signed off at every other target: `make signoff` in a clean clone of commit `40e95ef` rebuilt both levels from the
-sources to GDS and gave **SIGNOFF PASS** at both levels (`tmo_lane`: 28 passed; `delphos_tmo`: 30 passed), and the
-project's own checks passed (`checks: 5 passed, 0 failed`), in 41 minutes (`runs/2026-12-21-make-signoff.rst`). The
-same figures came from the whole runs on the working layouts (lane run 5, top run 3,
-`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`). The locked limits now also hold the outline
-of each level as a goal on `die_area_um2` (lane 8,759 um2, top 70,820 um2), which the layouts of `fe24eff` meet
-(65.934 by 132.84 um and 255.15 by 277.56 um) but which no whole run has judged yet. `signoff/pending` holds no
-failing sign-off item. Its rows are the project's own: listed weaknesses of the testbench, among them a lane mutant
-that the eleven runs cannot reach.
+Open items are the project's own rows in `signoff/pending`, all listed weaknesses of the testbench, none a failing
+sign-off item: the twelve runs take 40 to 41 s together against the 40 s that keeps gate simulation quick, a lane
+mutant that no top-level run can reach, the latency rule's allowance while `pix_in_ready` is low, `irq` between
+STATUS reads, and the fault table's match on macro names. Power and drop rest on the kit's placeholder SRAM views
+and the specification's SRAM power figures (`doc/integration.rst`, Estimates).
 
 RTL freeze is declared at commit `30f85d3`. Later RTL changes need a reason from a report, a review or a failing
-test. At freeze the lane outline is 65.9 by 132.8 um, sized for 56% utilization, and the placed lane reads 56.5%
-(`make check-floorplan`); the outline grew from the 56% figure of 129.6 um to keep the pins on the top's M4 tracks.
-The routed lane reads 57.8% (`make check-targets`).
+test, and there were none. The lane outline is 65.934 by 132.84 um (8,759 um2) and the top 255.15 by 277.56 um
+(70,820 um2), the locked outline goals.
 
-The figures below come from the runs named, on the layouts of commit `fe24eff`, which `make signoff` at `40e95ef`
-rebuilt with the same figures.
+The table gives the targets against the figures of the last whole runs of each level (lane run 8, top run 4), on
+the layouts of this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Throughput, workload at minimum blanking | 4.0 Gpixel/s | 4.0000 Gpixel/s | bench `workload` |
-| Latency with no stall | 24 cycles | 22 cycles | bench `workload` |
-| Top-level testbench | every run passes | 11 of 11 | `runs/2026-12-21-bench.rst`, and the bench check of both whole runs |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | top whole run 3 |
-| Mutants caught, lane | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | `runs/2026-12-21-mutants.rst`, lane whole run 5 |
-| Coverage, lines and branches | 90% | top 98.9% and 96.9%; lane 100% and 97.8% | both whole runs |
-| Setup / hold, lane, extracted, SS, TT and FF | 0 ps | +46.1 ps / +9.0 ps | lane whole run 5 |
-| Setup / hold, top, extracted (lanes as views) | 0 ps | +52.3 ps / +7.7 ps | top whole run 3 |
-| Flat timing across the lane boundary, SS and FF | 0 ps | +87.2 ps setup, +35.6 ps hold | `make check-flat-timing`, `runs/2026-12-21-flat-timing.rst` |
-| Clock skew over both levels, SS / FF | 50 ps (own bound) | 27.2 / 30.7 ps; each lane within 17.6 ps of the spine | `make check-clock-tree` |
-| Static IR drop, lane (share 0.6%) | 0.6% | 0.433% VDD, 0.396% VSS | lane whole run 5 |
-| Static IR drop, top (share 1.8%) | 1.8% | 1.379% VDD, 1.202% VSS | top whole run 3 |
+| Latency with no stall | 24 cycles | 22 cycles, every beat timed | bench `workload` |
+| Top-level testbench | every run passes | 12 of 12 on the RTL and on both netlists of each level | bench and gate-level checks of both whole runs |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | top mutation check after run 4 |
+| Mutants caught, lane | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | lane whole run 8 |
+| Coverage, lines and branches | 90% | top 99.0% and 97.1%; lane 100% and 97.8% | both whole runs |
+| Setup / hold, lane, extracted, SS, TT and FF | 0 ps | +41.6 ps / +8.3 ps | lane whole run 8 |
+| Setup / hold, top, extracted (lanes as views) | 0 ps | +87.5 ps / +10.0 ps | top whole run 4 |
+| Flat timing across the lane boundary, SS and FF | 0 ps | +125.9 ps setup, +36.8 ps hold | `make check-flat-timing` |
+| Clock skew over both levels, SS / FF | 50 ps (own bound) | 31.4 ps / 25.0 ps; each lane within 13.0 ps of the spine | `make check-clock-tree` |
+| Static drop at the virus power, lane (share 0.6%) | 0.6% | 0.236% VDD, 0.305% VSS | lane whole run 8 |
+| Static drop at the virus power, top (share 1.8%) | 1.8% | 1.237% VDD, 1.320% VSS | top whole run 4 |
+| Static drop, bump to lane cell, at the virus power | 2.4% (3% at 1.25 times) | 1.473% VDD, 1.625% VSS | both whole runs |
+| Power at the virus | | lane 28.4 mW, top 183.6 mW with the lanes | both whole runs, `runs/2026-12-21-virus.rst` |
+| Power at the workload (typical) | | lane 23.5 mW, top 162.0 mW | lane run 5, top run 3 (earlier layouts) |
 | DRC beyond the stock rules, router markers | 0 | lane 0 and 0, top 0 and 0 | both whole runs |
-| Power at the workload | | lane 23.5 mW, top 162.0 mW with the lanes | both whole runs |
-| SLVT share of cells | 35% | lane 12.5%, top 12.9% | `make check-targets` |
+| Outline | 8,759 um2 lane, 70,820 um2 top | 8,758.7 and 70,819.4 um2 | goals of both whole runs |
+| SLVT share of cells | 35% | lane 11.8%, top 10.2% | `make check-targets` |
+| Partition utilization, widest plain channel | 56%, 12 um | 57.7%, 11.88 um | `make check-targets` |
 | Scan shift through every chain | all chains | pass (2 lane chains, 11 top chains) | `make check-scan` |
 | Four-state reset, RTL and synthesized netlists | no control output unknown | pass | `make check-xreset` |
-| MBIST under gate simulation, synthesized and final netlists | `bist` and `bist_fault` pass | pass at both levels, four start states | gate-level check of both whole runs |
+| MBIST, all 27 SRAMs faulted, under gate simulation | `bist` and `bist_fault` pass | pass at both levels, four start states | gate-level check of both whole runs |
 | Lane equivalence, placed netlist to RTL | proven | equivalent | `make equivalence-lane` |
 
-Maps of the static drop of each rail at both levels are in `runs/pictures/` (`make ir-maps`).
+Maps of the static drop of each rail at both levels, at the virus power and on the scale of each level's share, are
+in `runs/pictures/` (`make ir-maps`), with the attempts behind the grids in `runs/2026-12-21-virus-ir.rst`.
+
+## Hand-off views
+
+`make handoff` builds both levels from the sources and copies their views into `build/handoff/LEVEL/`, where LEVEL
+is `tmo_lane` or `delphos_tmo`. The top reads the lane through its LEF and Liberty views alone, in the flow and in
+its sign-off run; `make check-flat-timing` times the lanes' netlists inside the top.
+
+| view | file in `build/handoff/LEVEL/` | built by | also in `build/LEVEL/` |
+|---|---|---|---|
+| routed database and its DEF | `LEVEL.odb`, `LEVEL.def` | `make route-lane`, `make route-top` | `6_2_final.odb`, `6_2_final.def` |
+| layout | `LEVEL.gds` | `make gds-lane`, `make gds-top` | `LEVEL.gds` |
+| abstract (lane: M4 signal pins, M7 supply pins) | `LEVEL.lef` | `make views-lane`, `make views-top` | `LEVEL.lef` |
+| timing views at SS, TT and FF | `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | `make views-lane`, `make views-top` | same names |
+| routed netlist | `LEVEL.v` | `make route-lane`, `make route-top` | `6_2_final.v` |
+| parasitics (the kit has one set of extraction rules, so one SPEF serves every corner) | `LEVEL.spef` | `make route-lane`, `make route-top` | `6_2_final.spef` |
+| constraints of the functional and shift modes | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | copied from `constraints/` | |
 
 ## Layout of the repository
 
@@ -82,7 +99,7 @@ The test command, which CI runs, is
 It checks the model and regenerates the cases, runs the sign-off command on the top's lock, design, bench and
 mutants, takes the lane through global placement with its floorplan check and equivalence proof, and runs the early
 sign-off checks of both levels. Other targets: `make place-lane`, `make place-top`, `make gds-lane`, `make gds-top`,
-`make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level in `build/handoff/`),
+`make handoff` (the views above), `make pictures`, `make congestion-lane`, `make congestion-top`,
 `make checks` (the project's own checks), `make ir-maps`, `make signoff` (every level from the sources to GDS, the
 sign-off command on each, then the checks), `make cases`, `make check-model`, `bash scripts/run_bench.sh [RUN...]`.
 
