@@ -95,8 +95,8 @@ Each bank draws about 4 mW through its own M4 straps, and the extra M5 straps be
 column give it M4 to M5 vias every 1.08 um. The sixteen blend multipliers between the bank columns get M6 straps
 halfway between the regular ones over the height of the banks. The extra straps stay on M5 to M7, so M2 to M4 keep
 their tracks for the blend and normalization paths. The banks take the core grid over them unbroken: a macro grid
-with straps of its own cuts the core's straps around each bank. Every M7 strap is a supply pin, 23 a rail, which
-halves the current that each pin and each M8 to M7 via array at the top carries. At the virus power the lane reads
+with straps of its own cuts the core's straps around each bank. Every M7 strap is a supply pin, 15 a rail spread
+evenly over the width, which lowers the current that each pin and each M8 to M7 via array at the top carries. At the virus power the lane reads
 0.236% on VDD and 0.305% on VSS against its 0.6% share (run record *Static drop at the power virus*).
 
 Clock tree
@@ -238,17 +238,17 @@ its second stage.
 Sign-off results
 ----------------
 
-The figures below are the sign-off command's, from the last whole run of each level
-(``runs/2026-12-21-lane-signoff.rst``, fifth run, and ``runs/2026-12-21-top-signoff.rst``, third run). Both runs
-gave SIGNOFF PASS.
+The figures below are the sign-off command's, from the release run of both levels (run record *Release 1.0*),
+which gave SIGNOFF PASS at both, with power and drop at the power virus.
 
 =======================================  ======================  ======================  ==========
 figure                                   lane                    top                     limit
 =======================================  ======================  ======================  ==========
-setup slack at SS (ps)                   +46.1                   +52.3                   0
-hold slack, worst corner (ps)            +9.0 (FF)               +7.7 (FF)               0
-port registers from the mean (ps)        6.9                     7.7                     50
-static drop, worst rail (%)              0.43                    1.38                    0.6, 1.8
+setup slack at SS (ps)                   +41.6                   +87.5                   0
+hold slack, worst corner (ps)            +8.3 (FF)               +10.0 (FF)              0
+port registers from the mean (ps)        7.0                     7.6                     50
+static drop, worst rail (%)              0.305 (VSS)             1.321 (VSS)             0.6, 1.8
+power at the virus (mW)                  28.4                    183.6, lanes included
 router and DRC markers                   0, 0                    0, 0                    0
 =======================================  ======================  ======================  ==========
 

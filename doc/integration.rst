@@ -7,23 +7,24 @@ one per video plane. Nothing inside the macro is shared between copies, so each 
 window, and its scan ports and bumps are its own. Both copies read the same ``ID`` value, and software tells them
 apart by their base address alone.
 
-``make handoff`` writes the views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC). The
-figures below come from the last whole sign-off run of each level, the fifth lane run (run record *Lane
-sign-off*, Fifth run) and the third top run (run record *Top sign-off*, Third run), unless another run or a make
-target is named.
-``make signoff`` from a clean checkout gave the same figures (run record *Sign-off from a clean checkout*).
+``make handoff`` writes the views of both levels (routed database and DEF, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC). The
+figures below come from the final layouts and from the whole sign-off runs made on them: lane run 8 (run record
+*Lane sign-off*, Sixth to eighth runs) and top run 4 (run record *Top sign-off*, Fourth run), whose figures the
+release run from a clean checkout repeated exactly with SIGNOFF PASS at both levels (run record *Release 1.0*).
+Figures of the project's own checks come from ``make checks`` on the same two layouts.
 
 Outline and pins
 ----------------
 
-The macro is 255.15 by 277.56 um (70,820 um2) and a lane is 65.934 by 132.84 um, as the two sign-off runs read
-them. The lanes stand two on each side of a central spine, with an 11.88 um channel between the upper and the lower
-pair (*Floorplan*, Top level). The pixel streams enter and leave in that channel, and every other pin is on the
-north edge over the spine.
+The macro is 255.15 by 277.56 um (70,819 um2) and a lane is 65.934 by 132.84 um (8,758.7 um2), as top run 4 and lane
+run 8 read them. The lanes stand two on each side of a central spine, with an 11.88 um channel between the upper and
+the lower pair (*Floorplan*, Top level). The pixel streams enter and leave in that channel, and every other pin is on
+the north edge over the spine.
 
-The pin map below is read from the LEF of ``make handoff``. Positions are in um from the lower left corner of the
-macro in R0, along the edge named. The four unread inputs ``hwdata[31:28]`` and ``htrans[0]`` sit apart from the
-bus, ``hwdata[31]`` at 67.6 um and the others at 187.6 to 187.8 um, but still need a driver.
+The pin map below is read from the top's LEF of the final layout. Positions are pin centres in um from the lower left
+corner of the macro in R0, along the edge named, and the pixel rows give the extent of the pin shapes. The five unread
+inputs ``hwdata[31:28]`` and ``htrans[0]`` (see AHB-Lite slave) sit apart from the bus, ``hwdata[31]`` at 67.6 um
+and the others at 187.6 to 187.8 um, but still need a driver.
 
 .. list-table::
    :header-rows: 1
@@ -45,21 +46,21 @@ bus, ``hwdata[31]`` at 67.6 um and the others at 187.6 to 187.8 um, but still ne
      - M2, M4, M6
      - y 133.34 to 144.22
    * - AHB-Lite slave
-     - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
+     - ``hsel``, ``haddr[15:0]``, ``htrans[1]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[27:0]``, ``hready``,
        ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
      - north
      - M5, M7
-     - x 78.5 to 88.0
+     - x 79.1 to 88.1
    * - clocks and resets
-     - ``hclk``, ``rst_n``, ``hresetn``, ``clk``
+     - ``hclk``, ``hresetn``, ``clk``, ``rst_n``
      - north
-     - M5, M7
-     - x 80.2, 80.7, 86.7 and 117.5
+     - M5, M7 (``clk``)
+     - x 81.5, 82.1, 118.3 and 126.9
    * - scan chains 0 to 3 (west lanes)
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - north
      - M5, M7
-     - x 66.9 to 67.4
+     - x 67.0 to 67.3
    * - scan chains 4 to 7 (east lanes)
      - ``scan_in[7:4]``, ``scan_out[7:4]``
      - north
@@ -69,26 +70,28 @@ bus, ``hwdata[31]`` at 67.6 um and the others at 187.6 to 187.8 um, but still ne
      - ``scan_in[10:8]``, ``scan_out[10:8]``
      - north
      - M5, M7
-     - inputs x 67.4 to 67.5, outputs x 87.7 to 87.9
+     - inputs x 67.4 to 67.5, outputs x 140.8 to 140.9
    * - test control
      - ``test_mode``, ``scan_en``
      - north
-     - M7, M5
-     - x 104.8 and 127.7
+     - M5
+     - x 105.0 and 127.7
    * - supply
      - ``VDD``, ``VSS``
      - over the die
      - M9, M8
-     - straps of 0.98 um at 3.0 um, bumps on M9
+     - M9 straps of 0.98 um at 3.0 um a rail (84 of ``VDD``, 85 of ``VSS``), bumps on M9
 
-The LEF also lists as supply pins the ends of a few M5 and M7 straps on the south edge and the M6 straps that cross
-the channel from edge to edge. The drop figures assume that the supply enters at the bumps alone. The macro obstructs M1 to M9 over its
-whole outline, so the SoC has no routing layer across it. The LEF declares no symmetry, and no placement of the
-macro other than R0 has been checked.
+Besides the M9 straps the LEF lists as supply pins the ends of the M8 straps on the east and west edges, the ends of
+14 to 16 M5 straps and 8 M7 straps of each rail on the south edge, and one M6 strap of each rail that crosses the
+channel from edge to edge. The drop figures assume that the supply enters at the bumps alone. The macro obstructs M1
+to M9 over its whole outline, so the SoC has no routing layer across it. The LEF declares no symmetry, and no
+placement of the macro other than R0 has been checked.
 
 Inside the macro each lane has every signal pin on its east edge, on M4 at every second track, and faces the spine
-(*Floorplan*, Lane partition). Its supply pins are M7 straps over its full height (23 a rail, at 4.32 um),
-which the top's M8 straps cross.
+(*Floorplan*, Lane partition). Its supply pins are M7 straps of 0.544 um over its full height, 15 of each rail at
+4.32 um, which the top's M8 straps cross. The lane's LEF of the final layout gives these figures, and the drop check
+of lane run 8 fed each rail over its 15 pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -189,45 +192,52 @@ level. In shift mode the functional ports keep their functional budgets.
      - 0
 
 The budgets assume that the SoC's registers at the other end of each path see the clock edge when the macro's
-registers do. That is at the mean arrivals below, counted from the macro's clock pins and taken midway between early
-and late. Any difference between the SoC's clock tree and these figures comes out of the SoC's share.
+registers do. That is at the mean arrivals below, counted from the macro's clock pins over every register of the
+clock at that level (5,824 on ``clk`` and 1,301 on ``hclk`` in the top, 3,997 in a lane). Any difference between the
+SoC's clock tree and these figures comes out of the SoC's share. The last column gives how far the registers on port
+paths lie from that mean at the worst corner, against the sign-off limit of 50 ps (``clk``) and 100 ps (``hclk``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 12 12 36
+   :widths: 10 10 11 11 11 19 28
 
    * - Level
      - Clock
      - SS (ps)
      - TT (ps)
      - FF (ps)
+     - Port registers (ps)
      - Run
    * - top
      - ``clk``
-     - 362.5
-     - 261.5
-     - 204.3
-     - *Top sign-off*, Third run
+     - 355.6
+     - 268.7
+     - 218.8
+     - 7.6 (SS)
+     - *Top sign-off*, Fourth run
    * - top
      - ``hclk``
-     - 240.9
-     - 175.1
-     - 137.4
-     - *Top sign-off*, Third run
+     - 246.7
+     - 186.5
+     - 152.3
+     - 5.1 (SS)
+     - *Top sign-off*, Fourth run
    * - lane
      - ``clk``
-     - 150.8
-     - 113.7
-     - 93.8
-     - *Lane sign-off*, Fifth run
+     - 151.6
+     - 114.1
+     - 94.0
+     - 7.0 (FF)
+     - *Lane sign-off*, Sixth to eighth runs (run 8)
 
-The same runs hold every register on a port path within 7.7 ps (``clk``) and 5.5 ps (``hclk``) of that mean at
-every corner in the top, and within 6.9 ps in the lane.
+In the same runs all the registers of a clock at a level lie within 21.7 ps of each other (top ``clk``, at FF),
+9.6 ps (top ``hclk``, at FF) and 14.0 ps (lane, at FF).
 
 ``make check-clock-tree`` times both levels flat, with each lane's netlist and parasitics in place, and gives the
 insertion delay from the clock pin of the macro to every register and SRAM clock pin. Its figures are late
 arrivals, so they sit above the mean arrivals above. The spine's tree is built to the lanes' own insertion delay,
-and the lanes and SRAMs stay within 17.6 ps of the spine's mean at both corners.
+and the lanes and SRAMs stay within 13.0 ps of the spine's mean at both corners (bound 30 ps). The table comes from
+``make checks`` on the final layouts of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -241,43 +251,48 @@ and the lanes and SRAMs stay within 17.6 ps of the spine's mean at both corners.
    * - ``clk``
      - spine registers
      - 5,824
-     - 380.5 / 389.7 / 401.4
-     - 211.0 / 218.0 / 226.8
+     - 363.9 / 379.0 / 388.5
+     - 221.6 / 232.0 / 243.9
    * - ``clk``
      - SRAMs
      - 27
-     - 389.9 / 396.0 / 405.1
-     - 214.7 / 227.3 / 236.8
+     - 369.2 / 376.5 / 385.8
+     - 228.5 / 235.8 / 242.3
    * - ``clk``
      - ``u_lane0`` registers
      - 3,997
-     - 383.6 / 392.5 / 400.4
-     - 222.2 / 230.9 / 237.0
+     - 363.9 / 372.8 / 380.9
+     - 231.6 / 240.7 / 246.6
    * - ``clk``
      - ``u_lane1`` registers
      - 3,997
-     - 378.0 / 386.9 / 394.7
-     - 226.8 / 235.6 / 241.7
+     - 357.1 / 366.0 / 374.1
+     - 223.9 / 233.0 / 238.9
    * - ``clk``
      - ``u_lane2`` registers
      - 3,997
-     - 384.4 / 393.4 / 401.2
-     - 222.1 / 230.9 / 237.0
+     - 360.9 / 369.8 / 377.9
+     - 227.0 / 236.1 / 241.9
    * - ``clk``
      - ``u_lane3`` registers
      - 3,997
-     - 378.9 / 387.8 / 395.6
-     - 223.7 / 232.5 / 238.6
+     - 363.1 / 372.1 / 380.1
+     - 229.0 / 238.1 / 243.9
    * - ``clk``
-     - skew over all 21,839 sinks
+     - skew over all 21,839 sinks (bound 50)
      -
-     - 27.2
-     - 30.7
+     - 31.4
+     - 25.0
    * - ``hclk``
      - spine registers (all)
      - 1,301
-     - 253.1 / 257.2 / 263.7, skew 10.6
-     - 138.1 / 145.2 / 148.5, skew 10.4
+     - 257.6 / 262.5 / 267.2, skew 9.6
+     - 156.2 / 160.3 / 164.5, skew 8.4
+
+Top run 4 times the lanes through their Liberty views. Timed flat with both levels' parasitics (``make
+check-flat-timing`` in the same ``make checks``), the worst path across a lane boundary has +125.9 ps of setup slack
+at SS and +36.8 ps of hold slack at FF, and the worst path of the whole macro +31.2 ps of setup at SS and +9.7 ps of
+hold at FF (run record *Flat timing across the levels*, Final layouts).
 
 Pixel streams
 -------------
@@ -285,8 +300,48 @@ Pixel streams
 The source must leave at least 330 ``clk`` cycles of horizontal blanking after every ``eol`` (*Delphos-TMO
 specification*, Loader) and, when grain is on, at least 30,000 cycles between the last line of a frame and the next
 ``sof`` (*Delphos-TMO specification*, Grain). With less, ``pix_in_ready`` falls and no data is lost, but the macro
-no longer takes four pixels a cycle. A beat leaves 22 cycles after it was accepted when the output is not stalled
-(bench run ``workload`` in both whole runs).
+no longer takes four pixels a cycle. A beat leaves 22 cycles after it was accepted when the output is not stalled.
+That is the ``workload`` figure of lane run 8 and top run 4, and the testbench holds every beat of every run to it
+(*Delphos-TMO interface*, Pixel stream rules).
+
+AHB-Lite slave
+--------------
+
+The slave takes word transfers only (``hsize`` 2 and ``haddr[1:0]`` zero). A byte or halfword transfer, or one at an
+unaligned address, gets the two-cycle ERROR response and changes nothing. NONSEQ and SEQ transfers are taken alike,
+each at its own address, so an incrementing burst walks through consecutive registers or table entries. IDLE and
+BUSY cycles get a zero-wait OKAY response and are ignored, including a BUSY that ends an undefined-length burst.
+The slave therefore never reads ``htrans[0]``, and no writable field reaches ``hwdata[31:28]``. Reads of unmapped
+addresses return 0 and writes to them are ignored, both with OKAY (*Delphos-TMO interface*, Registers).
+
+Register accesses have no wait state. The exceptions are those where two requests meet on one resource
+(*Delphos-TMO interface*, Where requests meet):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Outcome
+   * - Gaussian table entry (0x2000 to 0x3FFC)
+     - Waits until the core has performed it, normally 7 to 14 ``hclk`` cycles. The grain generator pauses for it,
+       and an entry written during a generation may or may not be used by that generation.
+   * - Gaussian table entry while MBIST runs
+     - Waits until the test ends, up to the MBIST run time (Test).
+   * - Gaussian table entry while the core is in reset, or when it enters reset during the wait
+     - Ends with ERROR, also when the access waits behind MBIST.
+   * - Write to the settings image or ``COMMAND`` while a settings transfer is in flight
+     - Waits until the transfer ends (6 to 12 ``hclk`` cycles after the ``COMMAND`` write), then takes effect.
+   * - Two writes to one register
+     - Take effect in bus order.
+   * - ``STATUS`` clear in the cycle of an event of the same bit
+     - The bit stays set, and ``irq`` with it when the bit is enabled.
+
+Because an access during MBIST holds the bus for the rest of the test, software should read ``COMMAND[2]`` as 0
+before it touches the Gaussian table. The testbench runs ``gauss``, ``bist_fault`` and ``workload`` reach every row
+but an entry written with a new value during a generation. A fabric reset during a transfer or a table access, and a
+core reset during a write that waits for a transfer, are not run either (*Verification*, Run time and known limits).
+Those runs passed on the RTL and on the synthesized and final netlists of both levels in lane run 8 and top run 4.
 
 Resets
 ------
@@ -294,15 +349,20 @@ Resets
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are asynchronous active-low inputs and may
 be asserted and released in any order. Each enters a two-flop synchronizer of its own clock, and every register
 behind it has a synchronous reset, so the clock of a domain must run while its reset is low. No minimum pulse is
-specified. The shortest pulses simulated were 30 ``clk`` cycles on ``rst_n`` and 8 ``hclk`` cycles on ``hresetn``
-(``make check-xreset`` and the testbench's start of every run), and the SoC should not go below them.
+specified. The shortest resets simulated were 16 ``clk`` cycles of ``rst_n`` together with 8 ``hclk`` cycles of
+``hresetn`` at the start of every testbench run, and 30 ``clk`` cycles of ``rst_n`` alone and 10 ``hclk`` cycles of
+``hresetn`` alone in ``make check-xreset``. The SoC should not go below them.
 
 After ``rst_n`` rises the core clears both histogram banks, writes the linear default curve into every lane, takes
-the fabric's replay of the last committed settings image, and only then raises ``pix_in_ready``. ``make
-check-xreset`` measured 522 ns from the end of the resets to ``pix_in_ready`` rising, after both resets and after a
-core reset alone, on the RTL and on the synthesized netlists. Software then writes the settings image and
-``COMMAND[0]``, and loads the Gaussian table before the first grain command (*Delphos-TMO interface*, Transfers and
-commands).
+the fabric's replay of the last committed settings image, and only then raises ``pix_in_ready``. This takes exactly
+522 ``clk`` cycles from the first ``clk`` edge at which ``rst_n`` is high, when ``hresetn`` is high by then or rises
+together with ``rst_n`` (*Delphos-TMO interface*, Reset behaviour). A fabric that stays in reset longer delays the
+replay, and ``pix_in_ready`` with it, by an amount that no run has measured. The testbench checks the 522 cycles
+after every core reset of every run, and the runs passed on the RTL and on both netlists of each level in lane run 8
+and top run 4. ``make check-xreset`` in the same ``make checks`` measured 522.0 ns at the 1 ns period, after both
+resets and after a core reset alone, on the RTL and on the synthesized netlists. Software then writes the settings
+image and ``COMMAND[0]``, and loads the Gaussian table before the first grain command (*Delphos-TMO interface*,
+Transfers and commands).
 
 .. list-table::
    :header-rows: 1
@@ -311,9 +371,11 @@ commands).
    * - Reset
      - Outcome (*Delphos-TMO interface*, Reset behaviour)
    * - ``rst_n`` alone
-     - Both pixel ports are idle within 3 ``clk`` cycles and beats in flight are lost. The register file and the
-       Gaussian table keep their contents. A settings transfer ends at once and its image is kept for the replay,
-       a grain or MBIST request in it is dropped, and a Gaussian table access ends with ERROR. After the release the core replays the last committed image and grain stays off until a grain
+     - Both pixel ports are idle within 3 ``clk`` cycles and beats in flight are lost. The register file keeps its
+       contents. The Gaussian table keeps them as well, which the interface leaves open and the testbench run
+       ``gauss`` reads back. A settings transfer ends at once and its image is kept for the replay, a grain or MBIST
+       request in it is dropped, and a Gaussian table access ends with ERROR. A running MBIST ends without
+       ``BIST_DONE``. After the release the core replays the last committed image and grain stays off until a grain
        command completes.
    * - ``hresetn`` alone
      - The registers and the replay copy return to their reset values, ``hreadyout`` is high and ``irq`` is low. The
@@ -327,8 +389,9 @@ Test
 
 Every flip-flop is on one of eleven scan chains, and no chain mixes the two clocks. In shift mode ``scan_en`` and
 ``test_mode`` are 1, every clock gate is open, and ``clk`` and ``hclk`` both run at 10 ns. Both are 0 in functional
-mode. The chain lengths and inversions below are those that ``make check-scan`` traced on the final netlists and
-then shifted through every chain at once. An inverting chain returns the pattern inverted.
+mode. The chain lengths and inversions below are those that ``make check-scan`` traced on the final netlists of both
+levels in the same ``make checks``, before it shifted a pattern through every chain at once. An inverting chain
+returns the pattern inverted.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +423,8 @@ then shifted through every chain at once. An inverting chain returns the pattern
      - 1,301
      - yes
 
-A full load of the longest chain is 2,912 shifts, 29.1 us at 10 ns. The shift runs with zero delay in that check, and shift timing
-is the sign-off's timing of the shift mode.
+A full load of the longest chain is 2,912 shifts, 29.1 us at 10 ns. The shift runs with zero delay in that check, and
+shift timing is the sign-off's timing of the shift mode.
 
 MBIST tests all 27 SRAMs with March C-, the lanes' banks in parallel with the top's own. It is started and read
 through the AHB-Lite slave.
@@ -393,20 +456,29 @@ through the AHB-Lite slave.
        ``[10:7]``, and lane ``k`` bank ``b`` at bit ``11 + 4k + b``.
 
 MBIST starts after the last line of the current frame has left the output, or at once when no frame is in
-progress, and holds ``pix_in_ready`` low while it runs. Afterwards the histograms are cleared, the lanes run on the
-default curve until a frame of curves has been built, the grain template is invalid, and the Gaussian table must be
-loaded again. Its run time is about 24,500 ``clk``
-cycles (24.5 us), which is the specification's estimate (*Delphos-TMO specification*, MBIST). No run has measured
-it. The runs ``bist`` and ``bist_fault`` passed under gate simulation on the synthesized and final netlists of both
-levels, from four start states each, in both whole runs.
+progress, and holds ``pix_in_ready`` low while it runs. A request made during the clearing after a core reset or an
+earlier test waits for the clearing to end. Afterwards the histograms are cleared, the lanes run on the default curve
+until a frame of curves has been built, the grain template is invalid, and the Gaussian table must be loaded again.
+A core reset during the test ends it without ``BIST_DONE``, ``BIST_FAIL`` keeps the result of the last completed
+test, and ``COMMAND[2]`` reads 0 after the reset.
+
+Its run time is about 24,500 ``clk`` cycles (24.5 us), which is the specification's estimate (*Delphos-TMO
+specification*, MBIST). No run has measured it, because the testbench prints the cycles of a whole run only.
+
+The runs ``bist`` and ``bist_fault`` passed on the RTL and under gate simulation on the synthesized and final
+netlists of both levels, from four start states each, in the release run. ``bist_fault`` faults every one of the
+27 SRAMs over five memory tests, and each SRAM's stuck bit moves from test to test across its word (*Verification*,
+Test vectors), which answered a mutant that ignored one bit of the template SRAMs' compare (*Top sign-off*, Fourth
+run).
 
 Supply and power
 ----------------
 
 The supply enters through 30 bumps of 20 um pads at a 50 um pitch, 5 columns by 6 rows centred on the die, with
 ``VDD`` and ``VSS`` alternating like a chessboard. The table gives the bump centres in um from the lower left corner
-of the macro, as ``make place-top`` wrote them for the third top run. The grid that carries them down to the cells
-is derived in *Floorplan*, Power grid.
+of the macro, as the top's sign-off configuration holds them for top run 4 (918 ``VDD`` and 891 ``VSS`` source
+points along the M9 straps under the pads). The grid that carries them down to the cells is derived in
+*Floorplan*, Power grid.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +559,7 @@ the top with the SoC's bumps.
    * - lane
      - M7
      - 0.544 at 4.32
-     - supply pins (23 a rail), reached from the top's M8
+     - supply pins (15 a rail), reached from the top's M8
    * - lane
      - M6, M5
      - 0.288 at 8.64, 0.12 at 2.16
@@ -562,12 +634,12 @@ its M7 pin shapes, so the lanes' row is the drop at the middle of their straps.
      - *Top sign-off*, Fourth run
    * - top
      - VSS
-     - 9.24 mV, 1.320%
+     - 9.24 mV, 1.321%
      - 1.8%
      - ``u_lane0`` and ``u_lane2``
      - *Top sign-off*, Fourth run
 
-From a bump to a lane cell the drop is at most 1.473% on VDD and 1.625% on VSS, against 2.4% at the virus power
+From a bump to a lane cell the drop is at most 1.473% on VDD and 1.626% on VSS, against 2.4% at the virus power
 (3% at 1.25 times). ``make ir-maps`` draws each rail of both levels from the voltage files of these runs, on the
 scale of the level's share, into ``runs/pictures/``. The attempts behind the grid are in the run record *Static
 drop at the power virus*.

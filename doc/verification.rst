@@ -950,10 +950,9 @@ The limits that are known by reasoning are these:
 * The 522-cycle reset sequence is checked with ``hresetn`` high, or rising within 2 ns of ``rst_n`` at the start of
   a run. A fabric that leaves reset later is not run.
 * The fault table matches a macro by its block and the end of its instance name. ``bist`` and the earlier
-  ``bist_fault`` (eight faults) passed on the synthesized and the final netlists of both levels, from four start
-  states each, in the gate-level check of the last whole runs (lane run 5, top run 3). The five-test
-  ``bist_fault`` has run on the RTL only. Its 27 names were found in the flattened netlists of those runs by
-  reading them, not by a gate-level run.
+  ``bist_fault`` with all 27 faults passed on the synthesized and the final netlists of both levels, from four
+  start states each, in the gate-level check of lane run 8 and top run 4 (with the fault bits before the stride
+  rule of Test vectors). A netlist that names the macros otherwise will not match.
 * A settings write that waits behind a transfer when the core enters reset is not run, because the transfer may
   end either way in the same cycles. Only a Gaussian access held back by MBIST waits long enough for a core reset
   to meet it for certain.
@@ -1123,11 +1122,11 @@ The lane's own bank orientation, pin order and chains stay with ``check_floorpla
      - Top
    * - SLVT share
      - 35%
-     - 12.5% (3,261 of 26,083)
-     - 12.9% (4,996 of 38,626)
+     - 11.8% (3,090 of 26,085)
+     - 10.2% (4,043 of 39,748)
    * - partition utilization
      - at least 56%
-     - 57.8%
+     - 57.7%
      -
    * - widest plain channel
      - 12 um
@@ -1158,18 +1157,18 @@ because the sign-off command times each level.
      - Worst boundary path, ``make check-flat-timing`` on ``6_2_final`` with both SPEF files
    * - SS
      - setup
-     - +87.2 ps, ``scan_in[7]`` to ``u_lane3/u_chroma.gen_chroma[6].chroma_q[17]`` (``SI``)
+     - +125.9 ps, ``scan_in[2]`` to ``u_lane1/u_settings.gen_entry[9].pending_q[8]`` (``SI``)
    * - SS
      - hold
-     - +54.9 ps, ``u_lane3/u_chroma.cb_s18[2]`` to ``u_output.collect_data[102]``
+     - +74.5 ps, ``u_lane2/u_grain.luma_s18[1]`` to ``u_output.collect_data[61]``
    * - FF
      - setup
-     - +297.6 ps, ``u_lane1/u_chroma.gen_chroma[4].chroma_q[1]`` to ``scan_out[3]``
+     - +303.1 ps, ``scan_in[2]`` to ``u_lane1/u_settings.gen_entry[9].pending_q[8]`` (``SI``)
    * - FF
      - hold
-     - +35.6 ps, ``u_lane3/u_chroma.cb_s18[2]`` to ``u_output.collect_data[102]``
+     - +36.8 ps, ``u_lane3/u_chroma.cb_s18[5]`` to ``u_output.collect_data[105]``
 
-The same run gave +37.0 ps setup and +21.4 ps hold at SS, and +7.8 ps hold at FF, over the whole block. Note that
+The same run gave +31.2 ps setup and +25.0 ps hold at SS, and +9.7 ps hold at FF, over the whole block. Note that
 the FF view of the kit's SIMPLE RVT cells lacks the ``A`` to ``Y`` arc of ``XNOR2x2``, ``XNOR2xp5``, ``XOR2x2`` and
 ``XOR2xp5``, which the timer passes by (warning STA-1122), so paths through those cells are not timed at FF.
 
@@ -1196,23 +1195,23 @@ bad case runs the same layout against 1 ps and 10 ps, and must fail.
      - Skew over all sinks
    * - SS
      - ``clk``
-     - spine 389.7 ps (5,824 sinks); SRAMs +6.4, lanes +2.9, -2.8, +3.7, -1.9 ps (3,997 each)
-     - 27.2 ps over 21,839
+     - spine 379.0 ps (5,824 sinks); SRAMs -2.5, lanes -6.2, -13.0, -9.2, -6.9 ps (3,997 each)
+     - 31.4 ps over 21,839
    * - SS
      - ``hclk``
-     - spine 257.2 ps (1,301 sinks)
-     - 10.6 ps
+     - spine 262.5 ps (1,301 sinks)
+     - 9.6 ps
    * - FF
      - ``clk``
-     - spine 218.0 ps; SRAMs +9.3, lanes +12.9, +17.6, +12.9, +14.5 ps
-     - 30.7 ps
+     - spine 232.0 ps; SRAMs +3.9, lanes +8.8, +1.0, +4.1, +6.1 ps
+     - 25.0 ps
    * - FF
      - ``hclk``
-     - spine 145.2 ps
-     - 10.4 ps
+     - spine 160.3 ps
+     - 8.4 ps
 
-These figures come from ``make check-clock-tree`` on ``6_2_final`` of both levels with the top's grid of
-M8 and M9 straps at 3.0 um. The tree reports of the flow (``final/clock_skew.txt`` of each level) count the
+These figures come from ``make check-clock-tree`` on ``6_2_final`` of both levels of the release candidate (lane
+run 8, top run 4). The tree reports of the flow (``final/clock_skew.txt`` of each level) count the
 clock gates' pins and the lanes' clock pins as sinks too, so their skew is larger and not comparable.
 
 Clock-domain crossings

@@ -104,3 +104,45 @@ Worst setup path across the boundary at SS (``build/checks/flat_timing/boundary_
            -1161.2   data arrival time
     -------------------------------------------------------
              87.2   slack (MET)
+
+Final layouts
+-------------
+
+The same check on the layouts of the release candidate (lane run 8, top run 4), from ``make checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Worst boundary slack (ps)
+     - Worst slack of the whole block (ps, not judged by the check)
+   * - SS
+     - setup
+     - +125.9, ``scan_in[2]`` to ``u_lane1/u_settings.gen_entry[9].pending_q[8]`` (``SI``)
+     - +31.2
+   * - SS
+     - hold
+     - +74.5, ``u_lane2/u_grain.luma_s18[1]`` to ``u_output.collect_data[61]``
+     - +25.0
+   * - FF
+     - setup
+     - +303.1, ``scan_in[2]`` to ``u_lane1/u_settings.gen_entry[9].pending_q[8]`` (``SI``)
+     - +268.0
+   * - FF
+     - hold
+     - +36.8, ``u_lane3/u_chroma.cb_s18[5]`` to ``u_output.collect_data[105]``
+     - +9.7
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top reads each lane through its abstract (``tmo_lane.lef``: M4 signal pins, M7 supply pins) and its timing views
+(``tmo_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``) alone: in the flow (``TOP_MACRO_LEFS``, ``TOP_MACRO_LIBS``) and in its
+sign-off run, whose ``[[macro]]`` gives the lane's LEF, Liberty and GDS (the GDS only for the merged layout). With
+those views the top's run 4 read +87.5 ps of setup at SS and +10.0 ps of hold at FF, on paths of the top. Flat, with
+the lanes' netlists and parasitics in place, the worst paths that cross the boundary have +125.9 ps and +36.8 ps,
+so the views are pessimistic at the boundary, and the worst paths of the whole block are inside the lanes (+31.2 ps
+setup at SS, against the lane's own +41.6 ps, and +9.7 ps of hold at FF, against +8.3 ps in the lane's run and
++10.0 ps in the top's). Inside the top the lane's own paths read about 10 ps less setup than in the lane's run, and
+none fails. The cause of that difference was not analysed.

@@ -262,7 +262,7 @@ level), and the run is repeated on it.
      - +10.0 (TT +17.4, SS +26.9)
    * - static drop VDD / VSS (%)
      - 1.379 / 1.202
-     - 1.237 (8.66 mV at ``u_lane1``) / 1.320 (9.24 mV at ``u_lane0``)
+     - 1.237 (8.66 mV at ``u_lane1``) / 1.321 (9.24 mV at ``u_lane0``)
    * - power, lanes included (mW)
      - 162.0
      - 183.6 (each lane 28.43 mW from its own run)

@@ -81,7 +81,7 @@ its tracks, most of them over the banks, and M2 to M4 kept theirs. Setup at SS w
 +41.6 ps, and hold from +9.0 to +8.3 ps. From whole run 7::
 
     PASS  ir           2 of 2 items passed, 770 s
-            note: static, with ideal supplies: VDD over its 23 pin shapes on M7; VSS over its 23 pin shapes on M7
+            note: static, with ideal supplies: VDD over its 15 pin shapes on M7; VSS over its 15 pin shapes on M7
     SIGNOFF PASS tmo_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Top
@@ -107,9 +107,9 @@ middle of their straps.
      - 10.13 mV, 1.447% (``u_lane0``)
      - ``--only ir`` on the rebuilt ``fe24eff`` layouts
    * - 1
-     - the lane of attempt 3 above: M7 pins at 4.32 um (23 a rail), lanes at 28.43 mW
+     - the lane of attempt 3 above: M7 pins at 4.32 um (15 a rail), lanes at 28.43 mW
      - 8.66 mV, 1.237% (``u_lane1``)
-     - 9.24 mV, 1.320% (``u_lane0``)
+     - 9.24 mV, 1.321% (``u_lane0``)
      - top whole run 4
 
 Before, the worst drop of both rails was at the lanes: the south lanes on VDD, whose strap middles (y = 66.4 um) lie
@@ -118,8 +118,10 @@ at the clock tree's first buffers on the north edge, 14 um beyond the last bump 
 at the widest cover that the rules allow on M8 and M9: a strap narrower than 1 um needs 0.5 um to its neighbour and
 a wider one 1 um, and 2 um is the widest allowed, so 0.98 um straps at 3.0 um give each rail 33% of each layer, the
 same as 2 um straps at 6 um. The SRAMs already had straps of their own on M5 to M7 and read well under the lanes.
-The fix is in the lane's pins: with M7 straps at 4.32 um, twice the pin shapes share each lane's current and twice the
-M8 to M7 via arrays carry it up, which took 3.0 mV off VDD and 0.9 mV off VSS at the lanes.
+The fix is in the lane's pins: with M7 straps at 4.32 um over the whole lane, 15 pin shapes a rail share each lane's
+current instead of 11 (VDD) and 12 (VSS), spread evenly across its width instead of bunched between the bank
+columns, and as many more M8 to M7 via arrays carry it up. That took 3.0 mV off VDD and 0.9 mV off VSS at the
+lanes.
 
 Against the shares, at the virus power:
 
@@ -136,8 +138,8 @@ Against the shares, at the virus power:
      - 1.473%
    * - VSS
      - 0.305%
-     - 1.320%
-     - 1.625%
+     - 1.321%
+     - 1.626%
 
 The lane's figures come from lane whole run 7 and the top's from top whole run 4. Both grids passed their shares
 before the change too (1.664% and 0.435% at worst), but with 0.14 points to spare at the top. Pictures of both rails

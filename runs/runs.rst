@@ -244,7 +244,7 @@ run the deck's markers beyond the rules that stock blocks break too.
      - ``2026-12-21-lane-signoff.rst``, ``2026-12-21-virus-ir.rst``
    * - Top sign-off, fourth run (on the lane of the seventh run), at the virus power
      - top
-     - whole sign-off, FAIL on mutants (25 of 30); drop 1.237% VDD, 1.320% VSS at 183.6 mW
+     - whole sign-off, FAIL on mutants (25 of 30); drop 1.237% VDD, 1.321% VSS at 183.6 mW
      - +87.5
      - 0
      - +10.0
