@@ -9,15 +9,14 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 
 ## Status
 
-Release 1.0 is being cut. On the final layouts the lane's whole run 8 gave SIGNOFF PASS (28 passed). The top's
-whole run 4 passed every check but the mutation check, where a survivor (the MBIST compare of one template SRAM
-ignoring data bit 40) showed a gap in the fault table. The better test that answers it moves each SRAM's stuck bit
-from test to test, and the top's mutation check then passed alone (26 of 30, 19 of 20 in control). The project's
-own checks pass on the same layouts (`make checks`: 5 passed). The release run, `make signoff` from a clean clone,
-repeats all of it and is recorded when it ends.
+**Release 1.0 is commit `c1b19d8`, and it is signed off.** `make signoff` in a fresh clone of that commit rebuilt
+both levels from the sources to GDS and views and gave **SIGNOFF PASS** at both (`tmo_lane`: 28 passed;
+`delphos_tmo`: 29 passed), with power and static drop at the power-virus run, and the project's own checks passed
+(`checks: 5 passed, 0 failed`), in 45 minutes, with no changed file in the clone afterwards
+(`runs/2026-12-21-release.rst`). CI passed on that commit. Later commits change documents and run records only.
 
 Open items are the project's own rows in `signoff/pending`, all listed weaknesses of the testbench, none a failing
-sign-off item: the twelve runs take 40 to 41 s together against the 40 s that keeps gate simulation quick, a lane
+sign-off item: the twelve runs take 40 to 50 s together in the sign-off checks against the 40 s that keeps gate simulation quick, a lane
 mutant that no top-level run can reach, the latency rule's allowance while `pix_in_ready` is low, `irq` between
 STATUS reads, and the fault table's match on macro names. Power and drop rest on the kit's placeholder SRAM views
 and the specification's SRAM power figures (`doc/integration.rst`, Estimates).
@@ -26,33 +25,33 @@ RTL freeze is declared at commit `30f85d3`. Later RTL changes need a reason from
 test, and there were none. The lane outline is 65.934 by 132.84 um (8,759 um2) and the top 255.15 by 277.56 um
 (70,820 um2), the locked outline goals.
 
-The table gives the targets against the figures of the last whole runs of each level (lane run 8, top run 4), on
-the layouts of this commit.
+The table gives the targets against the figures of the release run, which equal those of the last whole runs on the
+working layouts (lane run 8, top run 4 with its mutation check repeated).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Throughput, workload at minimum blanking | 4.0 Gpixel/s | 4.0000 Gpixel/s | bench `workload` |
 | Latency with no stall | 24 cycles | 22 cycles, every beat timed | bench `workload` |
-| Top-level testbench | every run passes | 12 of 12 on the RTL and on both netlists of each level | bench and gate-level checks of both whole runs |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | top mutation check after run 4 |
-| Mutants caught, lane | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | lane whole run 8 |
-| Coverage, lines and branches | 90% | top 99.0% and 97.1%; lane 100% and 97.8% | both whole runs |
-| Setup / hold, lane, extracted, SS, TT and FF | 0 ps | +41.6 ps / +8.3 ps | lane whole run 8 |
-| Setup / hold, top, extracted (lanes as views) | 0 ps | +87.5 ps / +10.0 ps | top whole run 4 |
+| Top-level testbench | every run passes | 12 of 12 on the RTL and on both netlists of each level | bench and gate-level checks of the release run |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | release run |
+| Mutants caught, lane | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | release run |
+| Coverage, lines and branches | 90% | top 99.0% and 97.1%; lane 100% and 97.8% | release run |
+| Setup / hold, lane, extracted, SS, TT and FF | 0 ps | +41.6 ps / +8.3 ps | release run |
+| Setup / hold, top, extracted (lanes as views) | 0 ps | +87.5 ps / +10.0 ps | release run |
 | Flat timing across the lane boundary, SS and FF | 0 ps | +125.9 ps setup, +36.8 ps hold | `make check-flat-timing` |
 | Clock skew over both levels, SS / FF | 50 ps (own bound) | 31.4 ps / 25.0 ps; each lane within 13.0 ps of the spine | `make check-clock-tree` |
-| Static drop at the virus power, lane (share 0.6%) | 0.6% | 0.236% VDD, 0.305% VSS | lane whole run 8 |
-| Static drop at the virus power, top (share 1.8%) | 1.8% | 1.237% VDD, 1.320% VSS | top whole run 4 |
-| Static drop, bump to lane cell, at the virus power | 2.4% (3% at 1.25 times) | 1.473% VDD, 1.625% VSS | both whole runs |
-| Power at the virus | | lane 28.4 mW, top 183.6 mW with the lanes | both whole runs, `runs/2026-12-21-virus.rst` |
+| Static drop at the virus power, lane (share 0.6%) | 0.6% | 0.236% VDD, 0.305% VSS | release run |
+| Static drop at the virus power, top (share 1.8%) | 1.8% | 1.237% VDD, 1.321% VSS | release run |
+| Static drop, bump to lane cell, at the virus power | 2.4% (3% at 1.25 times) | 1.473% VDD, 1.626% VSS | release run |
+| Power at the virus | | lane 28.4 mW, top 183.6 mW with the lanes | release run, `runs/2026-12-21-virus.rst` |
 | Power at the workload (typical) | | lane 23.5 mW, top 162.0 mW | lane run 5, top run 3 (earlier layouts) |
-| DRC beyond the stock rules, router markers | 0 | lane 0 and 0, top 0 and 0 | both whole runs |
-| Outline | 8,759 um2 lane, 70,820 um2 top | 8,758.7 and 70,819.4 um2 | goals of both whole runs |
+| DRC beyond the stock rules, router markers | 0 | lane 0 and 0, top 0 and 0 | release run |
+| Outline | 8,759 um2 lane, 70,820 um2 top | 8,758.7 and 70,819.4 um2 | goals of the release run |
 | SLVT share of cells | 35% | lane 11.8%, top 10.2% | `make check-targets` |
 | Partition utilization, widest plain channel | 56%, 12 um | 57.7%, 11.88 um | `make check-targets` |
 | Scan shift through every chain | all chains | pass (2 lane chains, 11 top chains) | `make check-scan` |
 | Four-state reset, RTL and synthesized netlists | no control output unknown | pass | `make check-xreset` |
-| MBIST, all 27 SRAMs faulted, under gate simulation | `bist` and `bist_fault` pass | pass at both levels, four start states | gate-level check of both whole runs |
+| MBIST, all 27 SRAMs faulted, under gate simulation | `bist` and `bist_fault` pass | pass at both levels, four start states | gate-level check of the release run |
 | Lane equivalence, placed netlist to RTL | proven | equivalent | `make equivalence-lane` |
 
 Maps of the static drop of each rail at both levels, at the virus power and on the scale of each level's share, are
