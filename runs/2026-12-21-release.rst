@@ -80,3 +80,19 @@ The bench check noted that the twelve runs took 50 s (lane) and 44 s (top) toget
 keeps gate simulation and mutants quick (``bench_time`` in ``signoff/pending``).
 
 Not checked here: the lock, for the reason above, and the gate-level runs with cell delays, which no run makes.
+
+CI
+--
+
+``.ci/run`` in a clean clone of ``c1b19d8``, with an empty ``HOME``, passed every step in 11 minutes 11 seconds::
+
+    PASS  model  5 s
+    PASS  cases  4 s
+    PASS  signoff_top  502 s
+    PASS  signoff_lane  32 s
+    PASS  place_lane  17 s
+    PASS  floorplan_lane  1 s
+    PASS  equivalence_lane  9 s
+    PASS  early_lane  38 s
+    PASS  early_top  59 s
+    ci: 9 passed, 0 failed
