@@ -13,7 +13,8 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 both levels from the sources to GDS and views and gave **SIGNOFF PASS** at both (`tmo_lane`: 28 passed;
 `delphos_tmo`: 29 passed), with power and static drop at the power-virus run, and the project's own checks passed
 (`checks: 5 passed, 0 failed`), in 45 minutes, with no changed file in the clone afterwards
-(`runs/2026-12-21-release.rst`). CI passed on that commit. Later commits change documents and run records only.
+(`runs/2026-12-21-release.rst`). CI passed on that commit. Later commits change documents, run records and the project's own rows of
+`signoff/pending` only.
 
 Open items are the project's own rows in `signoff/pending`, all listed weaknesses of the testbench, none a failing
 sign-off item: the twelve runs take 40 to 50 s together in the sign-off checks against the 40 s that keeps gate simulation quick, a lane
