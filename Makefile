@@ -21,3 +21,4 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include flow/speed_grade.mk

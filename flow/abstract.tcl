@@ -10,4 +10,6 @@ read_spef $::env(SPEF)
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT).lef
 }
-write_timing_model -library_name $::env(TOP)_[string tolower $corner] $::env(VIEW_OUT)_[string tolower $corner].lib
+# A speed grade names its library apart from the release's, though the cell keeps its name.
+set library [expr {[info exists ::env(VIEW_LIBRARY)] ? $::env(VIEW_LIBRARY) : $::env(TOP)}]
+write_timing_model -library_name ${library}_[string tolower $corner] $::env(VIEW_OUT)_[string tolower $corner].lib

@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--bank-gap", type=float, required=True)
     parser.add_argument("--pin-pitch", type=float, required=True)
     parser.add_argument("--pin-offset", type=float, required=True)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this outline, as a speed grade keeps its release's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -95,6 +97,8 @@ def main():
     width = snap(math.sqrt(core / args.aspect), SITE_WIDTH)
     rows = math.ceil((width * args.aspect / ROW_HEIGHT - 4) / 8) * 8 + 4
     height = round(rows * ROW_HEIGHT, 4)
+    if args.die:
+        width, height = args.die
 
     # BANKS
     # Two columns of two banks stand against the west edge, pins facing each other across the datapath.

@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--store-channel", type=float, required=True)
     parser.add_argument("--histogram-channel", type=float, required=True)
     parser.add_argument("--lane-halo", type=float, required=True)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this outline, as a speed grade keeps its release's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -93,6 +95,10 @@ def main():
     grain_channel = snap(args.grain_channel, SITE_WIDTH)
     grain_row = 6 * slot[GRAIN] + 3 * grain_channel + 2 * args.lane_halo
     spine = snap(max((standard + macros) / args.spine_utilization / height, grain_row), SITE_WIDTH)
+    if args.die:
+        if abs(args.die[1] - height) > 1e-3:
+            sys.exit(f"plan_top: the lanes and channel give a height of {height}, not {args.die[1]}")
+        spine = round(args.die[0] - 2 * lane_width, 4)
     width = round(2 * lane_width + spine, 4)
     west, east = lane_width, round(lane_width + spine, 4)
 

@@ -138,6 +138,18 @@ dict for {clock ports} $chains {
         set out_port [$block findBTerm $scan_out]
         set out_net [$out_port getNet]
         drop_driver $out_net
+
+        # The last flop's output also feeds its own logic. With SCAN_PORT_BUFFERS set, a buffer stands
+        # between it and the port, so the port sees one known driver and the logic no outside load.
+        if {[info exists ::env(SCAN_PORT_BUFFERS)] && $::env(SCAN_PORT_BUFFERS) && [llength [$previous getITerms]] > 1} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${scan_out}_buffer]
+            [$buffer findITerm A] connect $previous
+            set previous [odb::dbNet_create $block ${scan_out}_buffered]
+            [$buffer findITerm Y] connect $previous
+            $buffer setLocation {*}[[lindex $order end] getLocation]
+            $buffer setPlacementStatus PLACED
+            global_connect
+        }
         $out_port connect $previous
         odb::dbNet_destroy $out_net
         puts "scan chain $scan_in to $scan_out: [llength $order] flops on $clock"

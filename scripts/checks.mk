@@ -6,9 +6,13 @@ include tools/simulation.mk
 
 .PHONY: checks check-scan check-xreset check-targets check-flat-timing check-clock-tree
 CHECKS := $(BUILD)/checks
-# The top level's build folder and RTL: release 1.0's, or those of an ECO.
+# The levels' build folders, the top's RTL, constraints and macro views: release 1.0's, or those of an
+# ECO or a speed grade.
 CHECK_TOP := delphos_tmo
+CHECK_LANE := tmo_lane
 CHECK_TOP_RTL = $(TOP_RTL)
+CHECK_TOP_SDC = $(TOP_SDC)
+CHECK_TOP_MACRO_LEFS = $(TOP_MACRO_LEFS)
 CHECK_THREADS := 3
 CHECK_NAMES := scan xreset targets flat-timing clock-tree
 
@@ -50,18 +54,18 @@ file_list = printf '%s\n' $2 > $1
 # 10 ns. The top's chains 0 to 7 pass through the lane netlist inside each lane instance.
 check-scan:
 	@rm -rf $(CHECKS)/scan && mkdir -p $(CHECKS)/scan
-	@$(call snapshot,tmo_lane)
+	@$(call snapshot,$(CHECK_LANE))
 	@$(call snapshot,$(CHECK_TOP))
-	@$(call cell_models,$(CHECKS)/scan/cells.v,$(CHECKS)/netlists/tmo_lane.v $(CHECKS)/netlists/$(CHECK_TOP).v tests/cases/scan_bad/tmo_lane.v)
-	@$(PYTHON) scripts/scan_chains.py --netlist $(CHECKS)/netlists/tmo_lane.v --top tmo_lane \
+	@$(call cell_models,$(CHECKS)/scan/cells.v,$(CHECKS)/netlists/$(CHECK_LANE).v $(CHECKS)/netlists/$(CHECK_TOP).v tests/cases/scan_bad/tmo_lane.v)
+	@$(PYTHON) scripts/scan_chains.py --netlist $(CHECKS)/netlists/$(CHECK_LANE).v --top tmo_lane \
 		--chains "$(LANE_SCAN_CHAINS)" --plusargs $(CHECKS)/scan/lane.plusargs
-	@$(PYTHON) scripts/scan_chains.py --netlist $(CHECKS)/netlists/tmo_lane.v --netlist $(CHECKS)/netlists/$(CHECK_TOP).v \
+	@$(PYTHON) scripts/scan_chains.py --netlist $(CHECKS)/netlists/$(CHECK_LANE).v --netlist $(CHECKS)/netlists/$(CHECK_TOP).v \
 		--top delphos_tmo --chains "$(TOP_CHAINS)" --plusargs $(CHECKS)/scan/top.plusargs
-	@$(call file_list,$(CHECKS)/scan/lane.f,$(SRAM_MODELS) $(CHECKS)/scan/cells.v $(CHECKS)/netlists/tmo_lane.v scripts/scan_shift_tb.sv)
-	@$(call file_list,$(CHECKS)/scan/top.f,$(SRAM_MODELS) $(CHECKS)/scan/cells.v $(CHECKS)/netlists/tmo_lane.v \
+	@$(call file_list,$(CHECKS)/scan/lane.f,$(SRAM_MODELS) $(CHECKS)/scan/cells.v $(CHECKS)/netlists/$(CHECK_LANE).v scripts/scan_shift_tb.sv)
+	@$(call file_list,$(CHECKS)/scan/top.f,$(SRAM_MODELS) $(CHECKS)/scan/cells.v $(CHECKS)/netlists/$(CHECK_LANE).v \
 		$(CHECKS)/netlists/$(CHECK_TOP).v scripts/scan_shift_tb.sv)
 	@$(call simulate,$(CHECKS)/scan/lane.f,scan_shift_tb,-DLANE $(NETLIST_SIMULATION) -f $(CHECKS)/scan/lane.plusargs,$(CHECKS)/scan/lane.log); \
-		status=$$?; sed -n 's/^scan shift: /check-scan: tmo_lane /p' $(CHECKS)/scan/lane.log; \
+		status=$$?; sed -n 's/^scan shift: /check-scan: $(CHECK_LANE) /p' $(CHECKS)/scan/lane.log; \
 		[ $$status -eq 0 ] && grep -q '^scan shift: PASS' $(CHECKS)/scan/lane.log
 	@$(call simulate,$(CHECKS)/scan/top.f,scan_shift_tb,$(NETLIST_SIMULATION) -f $(CHECKS)/scan/top.plusargs,$(CHECKS)/scan/top.log); \
 		status=$$?; sed -n 's/^scan shift: /check-scan: $(CHECK_TOP) /p' $(CHECKS)/scan/top.log; \
@@ -86,11 +90,11 @@ XRESET_BAD_RTL = tb/sram_fault_pkg.sv $(TOP_RTL) $(foreach sram,$(SRAM_NAMES),mo
 check-xreset:
 	@rm -rf $(CHECKS)/xreset && mkdir -p $(CHECKS)/xreset/netlists
 	@$(call file_list,$(CHECKS)/xreset/rtl.f,$(XRESET_RTL) scripts/xreset_tb.sv)
-	@cp $(BUILD)/tmo_lane/synth.v $(CHECKS)/xreset/netlists/tmo_lane.v
+	@cp $(BUILD)/$(CHECK_LANE)/synth.v $(CHECKS)/xreset/netlists/$(CHECK_LANE).v
 	@cp $(BUILD)/$(CHECK_TOP)/synth.v $(CHECKS)/xreset/netlists/$(CHECK_TOP).v
-	@$(call cell_models,$(CHECKS)/xreset/cells.v,$(CHECKS)/xreset/netlists/tmo_lane.v $(CHECKS)/xreset/netlists/$(CHECK_TOP).v)
+	@$(call cell_models,$(CHECKS)/xreset/cells.v,$(CHECKS)/xreset/netlists/$(CHECK_LANE).v $(CHECKS)/xreset/netlists/$(CHECK_TOP).v)
 	@$(call file_list,$(CHECKS)/xreset/netlist.f,$(SRAM_MODELS) $(CHECKS)/xreset/cells.v \
-		$(CHECKS)/xreset/netlists/tmo_lane.v $(CHECKS)/xreset/netlists/$(CHECK_TOP).v scripts/xreset_tb.sv)
+		$(CHECKS)/xreset/netlists/$(CHECK_LANE).v $(CHECKS)/xreset/netlists/$(CHECK_TOP).v scripts/xreset_tb.sv)
 	@rm -rf $(CHECKS)/xreset/bad && mkdir -p $(CHECKS)/xreset/bad && cp -r rtl models tb $(CHECKS)/xreset/bad/ && \
 		patch -s -p1 -d $(CHECKS)/xreset/bad < tests/cases/xreset_bad.patch
 	@$(call file_list,$(CHECKS)/xreset/bad.f,$(addprefix $(CHECKS)/xreset/bad/,$(XRESET_BAD_RTL)) scripts/xreset_tb.sv)
@@ -114,11 +118,11 @@ TARGETS_BAD := tests/cases/targets_bad
 check-targets:
 	@mkdir -p $(CHECKS)/targets
 	@failed=0; \
-	lane=$(BUILD)/tmo_lane/$(call layout_stage,tmo_lane).def; \
+	lane=$(BUILD)/$(CHECK_LANE)/$(call layout_stage,$(CHECK_LANE)).def; \
 	top=$(BUILD)/$(CHECK_TOP)/$(call layout_stage,$(CHECK_TOP)).def; \
 	echo "check-targets: layouts $$lane and $$top"; \
 	$(PYTHON) scripts/check_targets.py --level lane --def $$lane $(foreach lef,$(KIT_LEFS) $(LANE_MACRO_LEFS),--lef $(lef)) || failed=1; \
-	$(PYTHON) scripts/check_targets.py --level top --def $$top $(foreach lef,$(KIT_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) || failed=1; \
+	$(PYTHON) scripts/check_targets.py --level top --def $$top $(foreach lef,$(KIT_LEFS) $(CHECK_TOP_MACRO_LEFS),--lef $(lef)) || failed=1; \
 	{ ! $(PYTHON) scripts/check_targets.py --level lane --def $(TARGETS_BAD)/lane.def \
 		$(foreach lef,$(KIT_LEFS) $(LANE_MACRO_LEFS),--lef $(lef)) && \
 	  ! $(PYTHON) scripts/check_targets.py --level top --def $(TARGETS_BAD)/top.def \
@@ -133,23 +137,23 @@ check-targets:
 # The lane netlist stands in each of the four instances, with its own parasitics at each path when
 # both levels are routed, and the top's functional constraints are read at SS and FF.
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LIBS="$(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)" \
-	LANE_NETLIST=$(CHECKS)/netlists/tmo_lane.v TOP_NETLIST=$(CHECKS)/netlists/$(CHECK_TOP).v THREADS=$(CHECK_THREADS)
+	LANE_NETLIST=$(CHECKS)/netlists/$(CHECK_LANE).v TOP_NETLIST=$(CHECKS)/netlists/$(CHECK_TOP).v THREADS=$(CHECK_THREADS)
 
 check-flat-timing:
 	@rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing/bad
-	@$(call snapshot,tmo_lane)
+	@$(call snapshot,$(CHECK_LANE))
 	@$(call snapshot,$(CHECK_TOP))
-	@if [ "$$(cat $(CHECKS)/netlists/tmo_lane.stage $(CHECKS)/netlists/$(CHECK_TOP).stage | sort -u)" = 6_2_final ]; then \
-		cp $(BUILD)/tmo_lane/6_2_final.spef $(CHECKS)/netlists/tmo_lane.spef && \
+	@if [ "$$(cat $(CHECKS)/netlists/$(CHECK_LANE).stage $(CHECKS)/netlists/$(CHECK_TOP).stage | sort -u)" = 6_2_final ]; then \
+		cp $(BUILD)/$(CHECK_LANE)/6_2_final.spef $(CHECKS)/netlists/$(CHECK_LANE).spef && \
 		cp $(BUILD)/$(CHECK_TOP)/6_2_final.spef $(CHECKS)/netlists/$(CHECK_TOP).spef; \
 	else echo "check-flat-timing: both levels are not routed, so the placed netlists are timed without parasitics"; \
 		rm -f $(CHECKS)/netlists/*.spef; fi
 	@spef() { [ -f $(CHECKS)/netlists/$$1.spef ] && echo $(CHECKS)/netlists/$$1.spef; }; \
-	$(FLAT_ENV) LANE_SPEF="$$(spef tmo_lane)" TOP_SPEF="$$(spef $(CHECK_TOP))" SDC=$(TOP_SDC) REPORT_DIR=$(CHECKS)/flat_timing \
+	$(FLAT_ENV) LANE_SPEF="$$(spef $(CHECK_LANE))" TOP_SPEF="$$(spef $(CHECK_TOP))" SDC=$(CHECK_TOP_SDC) REPORT_DIR=$(CHECKS)/flat_timing \
 		$(call layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing/run.log); \
 	status=$$?; sed -n -e '/^flat timing: PASS$$/d' -e 's/^flat timing: /check-flat-timing: /p' $(CHECKS)/flat_timing/run.log; \
 	[ $$status -eq 0 ] && [ "$$(grep '^flat timing: ' $(CHECKS)/flat_timing/run.log | tail -n 1)" = "flat timing: PASS" ]
-	@! $(FLAT_ENV) LANE_SPEF= TOP_SPEF= SDC="$(TOP_SDC) tests/cases/flat_timing_bad.sdc" REPORT_DIR=$(CHECKS)/flat_timing/bad \
+	@! $(FLAT_ENV) LANE_SPEF= TOP_SPEF= SDC="$(CHECK_TOP_SDC) tests/cases/flat_timing_bad.sdc" REPORT_DIR=$(CHECKS)/flat_timing/bad \
 		$(call layout,scripts/flat_timing.tcl,$(CHECKS)/flat_timing/bad/run.log)
 	@grep -q '^flat timing: FAIL 4 of 4 checks' $(CHECKS)/flat_timing/bad/run.log
 	@echo "check-flat-timing: the bad case tests/cases/flat_timing_bad.sdc (900 ps setup and 300 ps hold margin) fails all four checks as it must"
@@ -166,20 +170,20 @@ CLOCK_TREE_BOUNDS := SPREAD=30 SKEW=50
 
 check-clock-tree:
 	@rm -rf $(CHECKS)/clock_tree && mkdir -p $(CHECKS)/clock_tree
-	@$(call snapshot,tmo_lane)
+	@$(call snapshot,$(CHECK_LANE))
 	@$(call snapshot,$(CHECK_TOP))
-	@[ "$$(cat $(CHECKS)/netlists/tmo_lane.stage $(CHECKS)/netlists/$(CHECK_TOP).stage | sort -u)" = 6_2_final ] || \
+	@[ "$$(cat $(CHECKS)/netlists/$(CHECK_LANE).stage $(CHECKS)/netlists/$(CHECK_TOP).stage | sort -u)" = 6_2_final ] || \
 		{ echo "check-clock-tree: FAIL both levels must be routed"; exit 1; }
-	@cp $(BUILD)/tmo_lane/6_2_final.spef $(CHECKS)/netlists/tmo_lane.spef
+	@cp $(BUILD)/$(CHECK_LANE)/6_2_final.spef $(CHECKS)/netlists/$(CHECK_LANE).spef
 	@cp $(BUILD)/$(CHECK_TOP)/6_2_final.spef $(CHECKS)/netlists/$(CHECK_TOP).spef
 	@failed=0; \
 	for corner in SS FF; do \
-		$(FLAT_ENV) LANE_SPEF=$(CHECKS)/netlists/tmo_lane.spef TOP_SPEF=$(CHECKS)/netlists/$(CHECK_TOP).spef SDC=$(TOP_SDC) \
+		$(FLAT_ENV) LANE_SPEF=$(CHECKS)/netlists/$(CHECK_LANE).spef TOP_SPEF=$(CHECKS)/netlists/$(CHECK_TOP).spef SDC=$(CHECK_TOP_SDC) \
 			CORNER=$$corner $(CLOCK_TREE_BOUNDS) $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_tree/$$corner.log); \
 		status=$$?; sed -n -e '/^clock tree: PASS$$/d' -e 's/^clock tree: /check-clock-tree: /p' $(CHECKS)/clock_tree/$$corner.log; \
 		if [ $$status -ne 0 ] || [ "$$(grep '^clock tree: ' $(CHECKS)/clock_tree/$$corner.log | tail -n 1)" != "clock tree: PASS" ]; then failed=1; fi; \
 	done; \
-	! $(FLAT_ENV) LANE_SPEF=$(CHECKS)/netlists/tmo_lane.spef TOP_SPEF=$(CHECKS)/netlists/$(CHECK_TOP).spef SDC=$(TOP_SDC) \
+	! $(FLAT_ENV) LANE_SPEF=$(CHECKS)/netlists/$(CHECK_LANE).spef TOP_SPEF=$(CHECKS)/netlists/$(CHECK_TOP).spef SDC=$(CHECK_TOP_SDC) \
 		CORNER=SS SPREAD=1 SKEW=10 $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_tree/bad.log) && \
 		grep -q '^clock tree: FAIL SS clk skew' $(CHECKS)/clock_tree/bad.log && \
 		echo "check-clock-tree: the bad case (1 ps spread, 10 ps skew) fails as it must" || \

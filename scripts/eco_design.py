@@ -8,6 +8,9 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--root", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period", type=float, help="period of the first clock in ns, for a speed grade")
+    parser.add_argument("--sdc", nargs="+", help="the flow's constraints, for a speed grade")
+    parser.add_argument("--claimed", type=float, help="the claimed figure of the design's goal, for a speed grade")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -22,6 +25,14 @@ def main():
     cases = inside("tests/cases")
     bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
     design["model"] = inside(design["model"])
+    if args.period:
+        clock = design["clocks"][0]
+        clock["period_ns"] = args.period
+        clock["target_ns"] = args.period
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
+    if args.claimed:
+        design["goal"]["claimed"] = args.claimed
 
     with open(args.out, "w") as out:
         json.dump(design, out, indent=1)
