@@ -142,9 +142,11 @@ dict for {clock ports} $chains {
         # The last flop's output also feeds its own logic. With SCAN_PORT_BUFFERS set, a buffer stands
         # between it and the port, so the port sees one known driver and the logic no outside load.
         if {[info exists ::env(SCAN_PORT_BUFFERS)] && $::env(SCAN_PORT_BUFFERS) && [llength [$previous getITerms]] > 1} {
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${scan_out}_buffer]
+            # Bus brackets in a cell name do not survive the parasitics' name mapping, so the name has none.
+            set port_name [string map {[ _ ] {}} $scan_out]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${port_name}_buffer]
             [$buffer findITerm A] connect $previous
-            set previous [odb::dbNet_create $block ${scan_out}_buffered]
+            set previous [odb::dbNet_create $block ${port_name}_buffered]
             [$buffer findITerm Y] connect $previous
             $buffer setLocation {*}[[lindex $order end] getLocation]
             $buffer setPlacementStatus PLACED

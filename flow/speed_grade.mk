@@ -141,7 +141,9 @@ GRADE_TOP_TAPS := $(TOP_TAPS)
 GRADE_TOP_PLACE := $(TOP_PLACE)
 GRADE_TOP_SCAN := $(TOP_SCAN) SCAN_PORT_BUFFERS=1
 GRADE_TOP_CTS := $(TOP_CTS)
-GRADE_TOP_REPAIR := $(TOP_REPAIR)
+# The input ports' hold paths came out at +0.4 ps at FF in sign-off against +2.8 ps in the flow's report, so
+# the top repairs hold to a wider margin than the release's 10 ps.
+GRADE_TOP_REPAIR := CORNERS="SS FF" CLOCK_TREE=1 SETUP_MARGIN=15 HOLD_MARGIN=20
 GRADE_TOP_GLOBAL_ROUTE := $(GRADE_TOP_REPAIR) $(TOP_ROUTING) CLOCK_LAYERS=M4-M7
 GRADE_TOP_DETAILED_ROUTE := $(TOP_DETAILED_ROUTE)
 GRADE_TOP_FINAL := CORNERS="SS FF" CLOCK_TREE=1 REPORT_DIR=$(GRADE_TOP)/final
@@ -226,3 +228,55 @@ early-top-1g1: $(EARLY_TOP_1G1) $(GRADE_TOP)/design.json
 checks-1g1: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory checks CHECK_TOP=delphos_tmo_1g1 CHECK_LANE=tmo_lane_1g1 CHECK_TOP_RTL="$(GRADE_TOP_RTL)" \
 		CHECK_TOP_SDC=$(GRADE_TOP_SDC) CHECK_TOP_MACRO_LEFS="$(GRADE_TOP_MACRO_LEFS)" CHECKS=$(BUILD)/checks_1g1
+
+# HAND-OFF
+# The grade's views, under the level's name, beside those of the releases.
+.PHONY: handoff-1g1
+handoff-1g1: gds-lane-1g1 views-lane-1g1 gds-top-1g1 views-top-1g1
+	for level in tmo_lane_1g1 delphos_tmo_1g1; do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp $(BUILD)/$$level/6_2_final.odb $(HANDOFF)/$$level/$$level.odb && \
+		cp $(BUILD)/$$level/6_2_final.def $(HANDOFF)/$$level/$$level.def && \
+		cp $(BUILD)/$$level/$$level.gds $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_ss.lib \
+			$(BUILD)/$$level/$${level}_tt.lib $(BUILD)/$$level/$${level}_ff.lib $(HANDOFF)/$$level/ && \
+		cp $(BUILD)/$$level/6_2_final.v $(HANDOFF)/$$level/$$level.v && \
+		cp $(BUILD)/$$level/6_2_final.spef $(HANDOFF)/$$level/$$level.spef && \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+
+# LANE: CHECKS BEFORE ROUTING
+# The grade's lane through placement is held to the release's floorplan and scan targets, and its placed
+# netlist is proved equal to release 1.1's lane RTL with scan held off.
+.PHONY: check-floorplan-1g1 equivalence-lane-1g1
+check-floorplan-1g1: $(GRADE_LANE)/3_3_repair.odb
+	$(check_floorplan) --def $(GRADE_LANE)/3_3_repair.def --macro-halo $(LANE_MACRO_HALO) --stack-gap $(LANE_BANK_GAP) \
+		--signal-layers $(LANE_SIGNAL_LAYERS) --scan-chains "$(LANE_SCAN_CHAINS)"
+
+$(GRADE_LANE)/equivalence.sha: $(GRADE_LANE)/3_3_repair.odb FORCE
+	@$(call stamp,$@,flow/export_netlist.tcl $(EQUIVALENCE_SETUP) $(GRADE_LANE_RTL) $(GRADE_LANE)/3_3_repair.odb,)
+$(GRADE_LANE)/equivalence.pass: $(GRADE_LANE)/equivalence.sha
+	$(tmo_lane_1g1_ENV) STAGE_IN=$(GRADE_LANE)/3_3_repair.odb DROP_PORTS="scan_out*" NETLIST_OUT=$(GRADE_LANE)/placed_logic.v \
+		$(call layout,flow/export_netlist.tcl,$(GRADE_LANE)/export_netlist.log)
+	$(call equivalence,tmo_lane,$(GRADE_LANE_RTL),$(GRADE_LANE)/placed_logic.v,$(GRADE_LANE)/stages,$(LANE_MACRO_LIBS),$(GRADE_LANE)/equivalence)
+	touch $@
+equivalence-lane-1g1: $(GRADE_LANE)/equivalence.pass
+
+# PICTURES
+# Placed and routed layouts of both grade levels, and the drop of each rail from their last whole sign-off
+# runs on the scale of the level's share.
+.PHONY: pictures-1g1 ir-maps-1g1
+pictures-1g1: $(GRADE_LANE)/placed.png $(GRADE_LANE)/routed.png $(GRADE_TOP)/placed.png $(GRADE_TOP)/routed.png
+	cp $(GRADE_LANE)/placed.png runs/pictures/tmo_lane_1g1_placed.png
+	cp $(GRADE_LANE)/routed.png runs/pictures/tmo_lane_1g1_routed.png
+	cp $(GRADE_TOP)/placed.png runs/pictures/delphos_tmo_1g1_placed.png
+	cp $(GRADE_TOP)/routed.png runs/pictures/delphos_tmo_1g1_routed.png
+
+ir-maps-1g1:
+	for net in VDD VSS; do \
+		$(IR_MAP) --voltage $(BUILD)/signoff/tmo_lane_1g1/ir/$$net.voltage.csv --net $$net --share 0.6 \
+			--def $(GRADE_LANE)/6_2_final.def $(foreach lef,$(LANE_MACRO_LEFS),--lef $(lef)) --scale 4 \
+			--out runs/pictures/tmo_lane_1g1_ir_$$net.png && \
+		$(IR_MAP) --voltage $(BUILD)/signoff/delphos_tmo_1g1/ir/$$net.voltage.csv --net $$net --share 1.8 \
+			--def $(GRADE_TOP)/6_2_final.def $(foreach lef,$(GRADE_TOP_MACRO_LEFS),--lef $(lef)) --sources signoff/delphos_tmo.bumps.toml \
+			--scale 2 --out runs/pictures/delphos_tmo_1g1_ir_$$net.png || exit 1; \
+	done
