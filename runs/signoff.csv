@@ -58,3 +58,22 @@ tmo_lane,setup_slack_ns,0.041588
 tmo_lane,synth_cells,23625
 tmo_lane,timed_endpoints,16558
 tmo_lane,wire_length_um,111376
+tmo_lane_1g1,bench_cycles,143513
+tmo_lane_1g1,bench_gpixels_per_s,4.4053
+tmo_lane_1g1,bench_latency_cycles,22
+tmo_lane_1g1,bench_traffic_end_ns,145249
+tmo_lane_1g1,bench_traffic_start_ns,69860.2
+tmo_lane_1g1,bench_virus_end_ns,127324
+tmo_lane_1g1,bench_virus_start_ns,94635.8
+tmo_lane_1g1,cell_area_um2,3607.43
+tmo_lane_1g1,core_area_um2,8758.67
+tmo_lane_1g1,die_area_um2,8758.67
+tmo_lane_1g1,excepted_endpoints,0
+tmo_lane_1g1,exceptions,4
+tmo_lane_1g1,hold_slack_ns,0.009434
+tmo_lane_1g1,period_ns,0.908
+tmo_lane_1g1,power_mw,31.4872
+tmo_lane_1g1,setup_slack_ns,0.044268
+tmo_lane_1g1,synth_cells,24339
+tmo_lane_1g1,timed_endpoints,16558
+tmo_lane_1g1,wire_length_um,112457
