@@ -22,3 +22,4 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include flow/speed_grade.mk
+-include tests/unit/unit.mk

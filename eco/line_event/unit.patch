@@ -84,7 +84,7 @@ diff -ruN a/tests/unit/control_unit_tb.sv b/tests/unit/control_unit_tb.sv
 diff -ruN a/tests/unit/line_event_unit_tb.sv b/tests/unit/line_event_unit_tb.sv
 --- a/tests/unit/line_event_unit_tb.sv
 +++ b/tests/unit/line_event_unit_tb.sv
-@@ -0,0 +1,878 @@
+@@ -0,0 +1,968 @@
 +`timescale 1ns/1ps
 +// Output line event of delphos_tmo: LINE_EVENT, STATUS[4], IRQ_ENABLE[4] and irq against a model at pix_out.
 +module line_event_unit_tb;
@@ -179,6 +179,15 @@ diff -ruN a/tests/unit/line_event_unit_tb.sv b/tests/unit/line_event_unit_tb.sv
 +        $display("ERROR at cycle %0d: %s", cycle, message);
 +    endtask
 +
++    task automatic expect_stage_reset(input string where, input logic [13:0] count, input logic done);
++        if (count !== 14'd0) begin
++            fail($sformatf("%s: line count 0x%h, expected 0x0000", where, count));
++        end
++        if (done !== 1'b1) begin
++            fail($sformatf("%s: one-a-frame flag %b, expected 1", where, done));
++        end
++    endtask
++
 +    // MODEL OF THE LINE COUNT
 +    // LINE of each accepted sof, in order. Every commit in this bench ends long before the next sof, so the
 +    // sof takes the last committed LINE.
@@ -242,6 +251,20 @@ diff -ruN a/tests/unit/line_event_unit_tb.sv b/tests/unit/line_event_unit_tb.sv
 +        return pix_out_valid && pix_out_eol && (pix_out_sof ? frame_line.size() > 0 && frame_line[0] == 0
 +                                                            : !out_done && out_count == out_target);
 +    endfunction
++
++    // UNKNOWN STATE
++    // The first beat at the top's output is always a sof beat, which clears the count and the flag, so an X in
++    // either would never reach an event. They are checked directly whenever the core is out of reset.
++    bit core_unknown = 1'b0;
++
++    always @(posedge clk) begin
++        if (u_dut.core_rst_n === 1'b1 && !core_unknown
++            && $isunknown({u_dut.line_reached, u_dut.u_output.line_count, u_dut.u_output.line_done})) begin
++            core_unknown = 1'b1;
++            fail($sformatf("output stage unknown out of reset: line event %b, line count 0x%h, one-a-frame flag %b",
++                           u_dut.line_reached, u_dut.u_output.line_count, u_dut.u_output.line_done));
++        end
++    end
 +
 +    // IRQ MONITOR
 +    // IRQ_ENABLE is 0x10 while the monitor runs, so every rise of irq is a line event. It must come at the
@@ -516,11 +539,15 @@ diff -ruN a/tests/unit/line_event_unit_tb.sv b/tests/unit/line_event_unit_tb.sv
 +
 +    // ONE EVENT A FRAME
 +    // A frame at the top has at most 9 * 1022 lines, so its count never comes back to LINE. A second output
-+    // stage, fed directly, takes 2^14 + 16 one-beat lines before any sof and then one frame of as many, where
-+    // only the flag stops an event before the sof and a second one in the frame.
++    // stage, fed directly with one-beat lines, runs 2^14 + 16 lines before any sof and then frames of as many,
++    // where only the flag stops an event before the sof and a second one in the frame. LINE 100 and 16383 are
++    // out of reach of a count that wraps at 64.
++    localparam int WRAP_LINES = (1 << 14) + 16;
++
 +    logic          wrap_rst_n = 1'b0;
 +    logic          wrap_valid = 1'b0;
 +    logic          wrap_sof = 1'b0;
++    logic [13:0]   wrap_line = 14'd5;
 +    logic          wrap_out_valid;
 +    logic [119:0]  wrap_out_data;
 +    logic          wrap_out_sof;
@@ -531,8 +558,10 @@ diff -ruN a/tests/unit/line_event_unit_tb.sv b/tests/unit/line_event_unit_tb.sv
 +    logic          wrap_switch_left;
 +    logic          wrap_beat_out;
 +    logic          wrap_reached;
-+    int            wrap_events = 0;
-+    int            wrap_lines = 0;
++    int            wrap_beats = 0;
++    int            wrap_count = 0;         // line of the next beat, from the sof beat or the reset
++    int            wrap_event_line[$];
++    bit            wrap_unknown = 1'b0;
 +    bit            wrap_done = 1'b0;
 +
 +    output_stage u_wrap (
@@ -554,18 +583,66 @@ diff -ruN a/tests/unit/line_event_unit_tb.sv b/tests/unit/line_event_unit_tb.sv
 +        .lane_advance       (wrap_lane_advance),
 +        .switch_left        (wrap_switch_left),
 +        .beat_out           (wrap_beat_out),
-+        .line_event         (14'd5),
++        .line_event         (wrap_line),
 +        .line_reached       (wrap_reached)
 +    );
 +
++    // An X is reported once, because it stays for thousands of lines.
 +    always @(posedge clk) begin
-+        if (wrap_reached) begin
-+            wrap_events++;
++        int line;
++        if (wrap_rst_n === 1'b1 && !wrap_unknown
++            && $isunknown({wrap_reached, u_wrap.line_count, u_wrap.line_done})) begin
++            wrap_unknown = 1'b1;
++            fail($sformatf("second output stage unknown at line %0d: line event %b, line count 0x%h, one-a-frame flag %b",
++                           wrap_count, wrap_reached, u_wrap.line_count, u_wrap.line_done));
 +        end
-+        if (wrap_beat_out) begin
-+            wrap_lines++;
++        if (wrap_beat_out && wrap_rst_n === 1'b1) begin
++            line = wrap_out_sof ? 0 : wrap_count;
++            if (wrap_reached === 1'b1) begin
++                wrap_event_line.push_back(line);
++            end
++            wrap_beats++;
++            wrap_count = line + 1;
 +        end
 +    end
++
++    task automatic wrap_expect_reset(input string where);
++        expect_stage_reset(where, u_wrap.line_count, u_wrap.line_done);
++        if (u_wrap.line_target !== 14'h3FFF) begin
++            fail($sformatf("%s: output copy of LINE 0x%h, expected 0x3fff", where, u_wrap.line_target));
++        end
++    endtask
++
++    // Lines of the second stage, from a sof beat that takes `line` when `sof` is set.
++    task automatic wrap_send(input bit sof, input logic [13:0] line, input int lines);
++        int target;
++        target = wrap_beats + lines;
++        if (sof) begin
++            @(negedge clk);
++            wrap_line <= line;
++            wrap_sof  <= 1'b1;
++            do @(posedge clk); while (!wrap_lane_advance);
++            @(negedge clk);
++            wrap_sof <= 1'b0;
++        end
++        while (wrap_beats < target) begin
++            @(posedge clk);
++        end
++    endtask
++
++    // The events since the last call, by line, against one expected line or none (-1).
++    task automatic wrap_expect(input string what, input int line);
++        string seen;
++        seen = "";
++        foreach (wrap_event_line[i]) begin
++            seen = {seen, (i == 0) ? "" : " ", $sformatf("%0d", wrap_event_line[i])};
++        end
++        if (line < 0 ? wrap_event_line.size() != 0 : wrap_event_line.size() != 1 || wrap_event_line[0] != line) begin
++            fail($sformatf("%s: line events of the second output stage at lines [%s], expected %s", what, seen,
++                           line < 0 ? "none" : $sformatf("one at line %0d", line)));
++        end
++        wrap_event_line.delete();
++    endtask
 +
 +    initial begin
 +        repeat (5) @(posedge clk);
@@ -573,28 +650,40 @@ diff -ruN a/tests/unit/line_event_unit_tb.sv b/tests/unit/line_event_unit_tb.sv
 +        wrap_rst_n <= 1'b1;
 +        repeat (5) @(posedge clk);
 +        @(negedge clk);
++        wrap_expect_reset("second output stage after its reset");
 +        wrap_valid <= 1'b1;
-+        while (wrap_lines < (1 << 14) + 16) begin
-+            @(posedge clk);
-+        end
-+        if (wrap_events != 0) begin
-+            fail($sformatf("%0d line events of the second output stage before its first sof", wrap_events));
-+        end
-+        wrap_lines = 0;
++
++        // the count passes 0x3FFF before any sof
++        wrap_send(1'b0, 14'd5, WRAP_LINES);
++        wrap_expect("lines before the first sof", -1);
++
++        // one event in each frame, however far the count wraps
++        wrap_send(1'b1, 14'd5, WRAP_LINES);
++        wrap_expect("LINE 5", 5);
++        wrap_send(1'b1, 14'd100, WRAP_LINES);
++        wrap_expect("LINE 100", 100);
++        wrap_send(1'b1, 14'h3FFF, WRAP_LINES);
++        wrap_expect("LINE 16383", 16383);
++
++        // a reset in a frame with LINE 100, after line 64 and before the event
++        wrap_send(1'b1, 14'd100, 80);
 +        @(negedge clk);
-+        wrap_sof   <= 1'b1;
-+        do @(posedge clk); while (!wrap_lane_advance);
++        wrap_rst_n <= 1'b0;
++        repeat (2) @(posedge clk);
 +        @(negedge clk);
-+        wrap_sof <= 1'b0;
-+        while (wrap_lines < (1 << 14) + 16) begin
-+            @(posedge clk);
-+        end
++        wrap_expect_reset($sformatf("second output stage in a reset at line %0d", wrap_count));
++        wrap_expect("LINE 100 up to a reset", -1);
++        wrap_count = 0;
++        wrap_rst_n <= 1'b1;
++        wrap_send(1'b0, 14'd100, WRAP_LINES);
++        wrap_expect("lines after the reset, before a sof", -1);
++        wrap_send(1'b1, 14'd0, WRAP_LINES);
++        wrap_expect("LINE 0 after the reset", 0);
++
 +        @(negedge clk);
 +        wrap_valid <= 1'b0;
 +        repeat (10) @(posedge clk);
-+        if (wrap_events != 1) begin
-+            fail($sformatf("%0d line events in one frame of %0d lines with LINE 5, expected 1", wrap_events, wrap_lines));
-+        end
++        wrap_expect("end of the last frame", -1);
 +        wrap_done = 1'b1;
 +    end
 +
@@ -925,6 +1014,7 @@ diff -ruN a/tests/unit/line_event_unit_tb.sv b/tests/unit/line_event_unit_tb.sv
 +            fail($sformatf("core copies of LINE in reset: pending 0x%h, input 0x%h, output 0x%h, expected 0x3fff",
 +                           u_dut.pending_line_event, u_dut.line_event, u_dut.u_output.u_line_event.q));
 +        end
++        expect_stage_reset("output stage in the core reset", u_dut.u_output.line_count, u_dut.u_output.line_done);
 +        @(negedge clk);
 +        pix_in_valid <= 1'b0;
 +        rst_n        <= 1'b1;
