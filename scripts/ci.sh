@@ -36,6 +36,13 @@ step eco_cases make -s check-eco-cases
 step signoff_eco bash -c "make -s build/delphos_tmo_line_event/design.json && \
     signoff run signoff/delphos_tmo_line_event.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco"
 
+# UNIT TESTBENCHES: the lane's and the line event's, where the top-level runs cannot reach
+step unit make -s check-unit
+
+# RELEASE 2.0: lock, design and bench of the 1.1 GHz grade, with the testbench at 908 ps
+step signoff_grade bash -c "make -s grade-design && \
+    signoff run signoff/delphos_tmo_1g1.toml --only lock,design,bench -j 8 --out build/signoff/ci_grade"
+
 # LANE THROUGH GLOBAL PLACEMENT, ITS CHECKS AND EQUIVALENCE
 step place_lane make place-lane
 step floorplan_lane make check-floorplan
@@ -44,6 +51,13 @@ step early_lane make early-lane
 
 # TOP SYNTHESIS AND ITS EARLY CHECK
 step early_top make synth-top early-top
+
+# RELEASE 2.0: the grade's lane through global placement with the same checks, and its top's early check
+step place_lane_1g1 make place-lane-1g1
+step floorplan_lane_1g1 make check-floorplan-1g1
+step equivalence_lane_1g1 make equivalence-lane-1g1
+step early_lane_1g1 make early-lane-1g1
+step early_top_1g1 make synth-top-1g1 early-top-1g1
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
