@@ -19,6 +19,26 @@ delphos_tmo,setup_slack_ns,0.087538
 delphos_tmo,synth_cells,22905
 delphos_tmo,timed_endpoints,32106
 delphos_tmo,wire_length_um,311661
+delphos_tmo_1g1,bench_cycles,143513
+delphos_tmo_1g1,bench_gpixels_per_s,4.4053
+delphos_tmo_1g1,bench_latency_cycles,22
+delphos_tmo_1g1,bench_traffic_end_ns,145249
+delphos_tmo_1g1,bench_traffic_start_ns,69860.2
+delphos_tmo_1g1,bench_virus_end_ns,127324
+delphos_tmo_1g1,bench_virus_start_ns,94635.8
+delphos_tmo_1g1,cell_area_um2,5324.24
+delphos_tmo_1g1,core_area_um2,34218.2
+delphos_tmo_1g1,die_area_um2,70819.4
+delphos_tmo_1g1,excepted_endpoints,3096
+delphos_tmo_1g1,exceptions,16
+delphos_tmo_1g1,hold_slack_ns,0.006065
+delphos_tmo_1g1,max_delays_ns,0.908
+delphos_tmo_1g1,period_ns,0.908
+delphos_tmo_1g1,power_mw,202.534
+delphos_tmo_1g1,setup_slack_ns,0.036249
+delphos_tmo_1g1,synth_cells,23345
+delphos_tmo_1g1,timed_endpoints,32482
+delphos_tmo_1g1,wire_length_um,309045
 delphos_tmo_line_event,bench_cycles,144024
 delphos_tmo_line_event,bench_gpixels_per_s,4
 delphos_tmo_line_event,bench_latency_cycles,22
