@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the
-plan. A second set of cases, also found by reading, came later and is in the second table. Each row names the test
-or run that covers it. Run names are those of the top-level testbench (``+test=NAME``) unless a script is named.
+The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases
+through it and recomputing its budgets. A second set of cases, also found by reading, came later and is in the
+second table. Each row names the test or run that covers it. Run names are those of the top-level testbench
+(``+test=NAME``) unless a script is named.
 
 First review
 ------------
@@ -106,9 +107,14 @@ Second review
 Review of release 1.1
 ---------------------
 
-Release 1.1 adds the output line event as a functional ECO on release 1.0's routed top. Its plan was reviewed
-by a reader who had no part in it and had the requirements, the plan's release 1.1 section and the signed-off
-interface and RTL. The plan carries every fix.
+Release 1.1 adds the output line event as a functional ECO on release 1.0's routed top. The review read the
+requirements, the plan's release 1.1 section and the signed-off interface and RTL, and worked cases through
+ordinary operation, resets and mode changes, the budgets and the ECO rules. It found the five faults below. It
+found sound the 14-bit field and its reset value above the 9,198 lines of the largest frame, the register's place
+in the settings image, the clear-and-event rule of ``STATUS[4]``, one event a frame through the toggle crossing,
+MBIST only between frames, the untouched pixel path and latency, the compare's timing inside the 400 ps output
+budget, counting at ``pix_out`` transfers, and the split of the new flops between the ``clk`` and ``hclk``
+chains. The plan carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +160,75 @@ interface and RTL. The plan carries every fix.
      - serious
      - Goals on ``cells_added``, ``cells_removed`` and ``nets_rerouted``, bounded from the trial runs of the ECO.
      - ``goals`` of the ECO's sign-off run
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is the 1.1 GHz grade of release 1.1: the same function and pins at a 908 ps core clock, implemented
+again from RTL. Two reviews read the requirements, the plan's release 2.0 section and the grade's limits against
+the release limits. One also read the release constraints and the README, the other the flow, the specification
+and the testbench. They worked cases through ordinary operation at the new clock, resets, mode changes, crossings
+and the budgets, and found the six faults below. They found sound the SRAM powers scaled with the clock, the
+crossing bound of one core period, the port delays kept in nanoseconds, the drop shares at the grade's virus power,
+the latency and throughput goals, and the outline areas. The plan and the grade's limits carry every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The limits bound only the die area, so a top floorplanned rotated (277.56 by 255.15 um) or with one pin a
+       track off passes, and the SoC floorplan no longer takes the grade.
+     - serious
+     - Each level takes its outline and its signal pin shapes from the release layout that it replaces (release
+       1.0's routed lane, release 1.1's routed top), and each grade configuration has a ``[frozen]`` table against
+       that layout on ports, pins, pin order and outline.
+     - ``frozen`` of the ``tmo_lane_1g1`` and ``delphos_tmo_1g1`` sign-off runs
+   * - The release constraints set ``clk`` at 1,000 ps, the crossing and reset bounds at 1,000 ps and the spine's
+       share of a lane boundary path at 600 ps, and must stay for releases 1.0 and 1.1. At 908 ps the 40% rule
+       gives the lane 363 ps and the spine 545 ps. Keeping 600 leaves the lane 309 ps, and hand-off would ship the
+       1.0 GHz constraints.
+     - serious
+     - Constraints of their own for both levels and modes (``clk`` 908 ps, bounds 908 ps, spine 545 ps), a design
+       file of each level at the grade's clock, and the flow, the checks and the hand-off take them by level.
+     - ``sdc``, ``constrained`` and ``slack`` of both grade runs; ``make checks-1g1`` (flat timing across the lane
+       boundary)
+   * - At 908 ps the lane's blend is about -50 ps and the grain products about -7 ps, and every path under +92 ps
+       at 1.0 GHz fails. Skew over both levels had used 44.5 of its 50 ps, and an extra cycle in the grain
+       filter's lag-3 recurrence would take the template past the 30,000-cycle minimum vertical blanking.
+     - serious
+     - Every endpoint class under +92 ps is listed with its lever before closure. Sizing and threshold voltage come
+       first, then placement. RTL retiming only where a report shows the need, and never in the recurrence.
+     - ``runs/2026-12-22-grade-classes.rst``; ``slack`` of both grade runs; ``make checks-1g1`` (clock tree at
+       50 ps); ``bench_gpixels_per_s`` of the top's grade run, which falls if the template is late
+   * - Once registers move, equivalence compares the grade's netlist with the grade's RTL only, and the testbench
+       cannot see a core reset's return of the line-event state or the edges of the reset windows, so a one-cycle
+       shift there passes every check.
+     - serious
+     - An RTL change for the grade is a patch applied after release 1.1's, compared cycle by cycle with release
+       1.1's RTL over the twelve runs and a sweep of resets. The grade needed no RTL change, and its design files
+       name release 1.1's patched sources unchanged.
+     - ``equiv`` and ``rtl`` of both grade runs against release 1.1's sources; no comparison run, since no RTL
+       differs
+   * - The plan let the grade add a cycle of latency under the same ``ID``. The locked testbench requires 22
+       cycles and a 522-cycle reset sequence, and a hardened lane takes no parameter override. Two timing views
+       carry the cell ``tmo_lane``, so the top could link the 1.0 GHz lane unseen.
+     - serious
+     - The grade keeps release 1.1's port behaviour cycle for cycle. The grade's lane views carry the library
+       names ``tmo_lane_1g1_ss``, ``_tt`` and ``_ff``, and the top's flow, its sign-off run and the flat-timing
+       check read the grade's lane.
+     - ``bench`` and ``gatesim`` of both grade runs (latency 22, reset sequence 522); link lines of the top's flow,
+       sign-off and flat-timing logs (``runs/2026-12-22-grade.rst``)
+   * - At 0.909 ns the testbench's half period of 0.4545 ns rounds to 0.455 ns at its 1 ps precision, so it
+       simulates 0.910 ns (4.3956 Gpixel/s) while the throughput figure is computed from the requested period and
+       reads 4.4004, above the 4.4 goal.
+     - serious
+     - The period is 0.908 ns (half period 454 ps exactly, 4.405 Gpixel/s) in the limits, constraints and design
+       files, with the crossing bound at 908 ps and the SRAM powers scaled by 1/0.908 and rounded up.
+     - ``bench_gpixels_per_s`` and the virus window of both grade runs
 
 Changes after the plan
 ----------------------

@@ -224,6 +224,60 @@ Flat timing gives +125.0 ps setup and +36.7 ps hold across the lane boundary.
 ``runs/pictures/delphos_tmo_line_event_cells.png`` (``make eco-pictures``) shows the ECO's cells on the routed top:
 in red the cells of the change, in blue those of its repair.
 
+Repair cells
+------------
+
+The repair added more cells (475) than the change itself (457). ``scripts/repair_cells.py`` sets them apart by
+comparing the final layout with the start (``5_3_antenna``) and the change's own cell record
+(``5_4_eco.cells.txt``), and counts them by the repair step that named them and by the region of the floorplan:
+
+.. code-block:: text
+
+   python3 scripts/repair_cells.py --final build/delphos_tmo_line_event/6_2_final.def \
+       --start build/delphos_tmo/5_3_antenna.def --change build/delphos_tmo_line_event/5_4_eco.cells.txt \
+       --plan build/delphos_tmo/plan.tcl --lef ... --out repair.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Main masters
+     - Where
+   * - electrical buffers for slew and load
+     - 336
+     - BUFx2 (101), HB1xp67 (65), BUFx3 (32)
+     - spine middle, x 79 to 180 um, y 128 to 225 um
+   * - electrical buffers on long wires
+     - 16
+     - BUFx6f, BUFx3
+     - spine middle
+   * - setup buffers
+     - 83
+     - HB1xp67 (43), BUFx3 (21)
+     - spine middle
+   * - setup gate remaps
+     - 14
+     - OR2x2 and other small gates
+     - spine middle
+   * - hold buffers
+     - 26
+     - HB1xp67 (25)
+     - spine middle
+   * - setup threshold swaps on start cells (same footprint)
+     - 11 resized
+     - BUFx2 to its SLVT variant and the like
+     - 8 in the spine middle, 3 in the spine north
+
+Every repair cell sits in the middle of the spine, between the frame store and the grain SRAMs, where the
+change's own cells are (the change spans x 79 to 180 um, y 115 to 225 um). None is in a channel or at a lane.
+Most of the electrical buffers serve the change's new nets: 286 of the 336 hang on nets that a new cell drives.
+The longest of these are the nets of the far-load buffers that the change places where a new register has a start
+driver far away; they span 65 um at the median and up to 91 um, most of the 123 um spine, and each needs a few
+buffers for the slew limit. Setup and hold took 109 buffers and 14 remaps, and no start cell moved or changed size.
+23 of the change's 457 cells (16 far-load buffers and 7 gates) are not in the final layout; the repair's log
+reports buffers removed, but which step removed each one was not traced.
+
 Not checked
 -----------
 
