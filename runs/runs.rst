@@ -285,6 +285,76 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - as above
      - ``2026-12-22-release-1.1.rst``
+   * - Grade, first synthesis at 908 ps
+     - lane 1.1 GHz
+     - global placement
+     - -59.5
+     - -294.6
+     - +10.1
+     - not read
+     - not run
+     - 4,571 (synthesis)
+     - ``2026-12-22-grade.rst``
+   * - Grade, first synthesis at 908 ps
+     - top 1.1 GHz
+     - global placement
+     - -7.5
+     - -12.8
+     - +25.4
+     - not read
+     - not run
+     - 38,442 (synthesis, lanes included)
+     - ``2026-12-22-grade.rst``
+   * - Grade lane, sign-off run 1 (release settings)
+     - lane 1.1 GHz
+     - whole sign-off, FAIL on electrical (scan_out[1] meets logic with no buffer) and record (no row yet)
+     - +41.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,603 cells
+     - ``2026-12-22-grade.rst``
+   * - Grade lane, sign-off run 2 (scan output buffers)
+     - lane 1.1 GHz
+     - stopped after power and IR errors (a buffer name with brackets that the parasitics lost)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - ``2026-12-22-grade.rst``
+   * - Grade lane, sign-off run 3
+     - lane 1.1 GHz
+     - whole sign-off, PASS (drop 0.224% VDD, 0.309% VSS at 31.5 mW)
+     - +44.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,607 cells
+     - ``2026-12-22-grade.rst``
+   * - Grade top, partial sign-off (release settings, on lane run 1)
+     - top 1.1 GHz
+     - nine checks, PASS; hold +0.4 ps at FF taken as too thin
+     - +72.4
+     - 0
+     - +0.4
+     - 0
+     - not run
+     - 5,206 own cells
+     - ``2026-12-22-grade.rst``
+   * - Grade top, sign-off run 1 (hold margin 20 ps, on lane run 3)
+     - top 1.1 GHz
+     - whole sign-off, PASS (drop 1.369% VDD, 1.461% VSS at 202.5 mW; 4.4053 Gpixel/s)
+     - +36.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,324 own cells
+     - ``2026-12-22-grade.rst``
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and
