@@ -697,6 +697,67 @@ Port budgets, pin map, bumps, reset sequence and the MBIST registers are those o
 ``haddr`` to ``hrdata`` has 66.7 ps of slack left against the 1.0 ns input budget, 59.9 ps less than release 1.0's +126.6 ps,
 because the new fields join behind it.
 
+Release 2.0, the 1.1 GHz grade
+------------------------------
+
+Release 2.0 is release 1.1's function, register map, ``ID`` and port behaviour with ``clk`` at 908 ps (1.101 GHz,
+4.405 Gpixel/s). Both levels are implemented again from RTL. Each keeps the outline and the signal pin shapes of the
+release that it replaces, release 1.0's lane and release 1.1's top, which the ``frozen`` check of each grade
+configuration held (ports, pins, pin order and outline), so the grade drops into the SoC floorplan in place of
+release 1.1. Bumps and supply pins are the release's. ``make handoff`` writes the grade's views into
+``build/handoff/tmo_lane_1g1/`` and ``build/handoff/delphos_tmo_1g1/``, named after the level
+(``tmo_lane_1g1.lef``, ``delphos_tmo_1g1_ss.lib`` and so on), with the grade's constraints. The cells keep their
+names, ``tmo_lane`` and ``delphos_tmo``, and the Liberty libraries are named ``tmo_lane_1g1_ss`` and so on, so an SoC
+flow that links both releases can tell them apart.
+
+The grade's constraints differ from the release's in three numbers: the ``clk`` period is 908 ps, the crossing
+and reset-pin bounds are 908 ps in both modes, and the lane's ports give the spine 545 ps (the lane keeps 40% of
+the period, 363 ps, at its pins). Port delays at the top stay in nanoseconds (pixel in 450 ps, out 400 ps, AHB
+1.0 ns), since the neighbours' clock-to-output and wires do not shrink with the grade.
+
+The figures come from the whole sign-off runs of both grade configurations and from ``make checks-1g1``
+(run record *Release 2.0: the 1.1 GHz speed grade*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - setup, worst, extracted (SS), lane / top
+     - +41.6 / +66.7 ps
+     - +44.3 / +36.2 ps
+   * - hold, worst, extracted (FF), lane / top
+     - +8.3 / +4.5 ps
+     - +9.4 / +6.1 ps
+   * - clock skew over both levels, SS / FF
+     - 44.5 / 25.5 ps
+     - 25.5 / 20.5 ps
+   * - flat timing across the lane boundary, setup / hold
+     - +125.0 / +36.7 ps
+     - +62.2 / +43.2 ps
+   * - power at the virus window, lane / top with lanes
+     - 28.4 / 183.6 mW
+     - 31.5 / 202.5 mW
+   * - static drop, lane share (VDD / VSS)
+     - 0.236% / 0.305%
+     - 0.224% / 0.309%
+   * - static drop, top share (VDD / VSS)
+     - 1.237% / 1.321%
+     - 1.369% / 1.461%
+   * - static drop, bump to lane cell (VDD / VSS, limit 2.4%)
+     - 1.473% / 1.626%
+     - 1.593% / 1.770%
+   * - scan chains 8, 9 and 10
+     - 2,918, 2,964 and 1,335 flops
+     - 2,941, 2,941 and 1,335 flops
+   * - SLVT share, lane / top
+     - 11.8% / 10.7%
+     - 13.1% / 12.3%
+
+The reset sequence (522 ``clk`` cycles from ``rst_n`` to ``pix_in_ready``), the latency of 22 cycles and the MBIST
+registers are release 1.1's in cycles, so at 908 ps each takes 9.2% less time.
+
 Estimates
 ---------
 
@@ -706,8 +767,8 @@ These figures rest on views or numbers that no measurement of the SRAMs backs:
   corner, so the timing of every SRAM path is an estimate.
 * The kit's SRAM views give all four sizes the same placeholder internal power and leakage.
   The sign-off adds the specification's figure to each instance (1.2 mW for a lane bank, 3.5 mW for a frame-store
-  macro, 1.8 mW for a Gaussian or template macro, 2.2 mW for a histogram bank). Every power and drop figure above
-  rests on both, as the power check of each run notes.
+  macro, 1.8 mW for a Gaussian or template macro, 2.2 mW for a histogram bank; at 908 ps 1.33, 3.86, 1.99 and
+  2.43 mW). Every power and drop figure above rests on both, as the power check of each run notes.
 * Activity comes from a simulation without cell delays, so glitch power is left out.
 * The kit has no layout for its SRAMs, which stay empty cells in the GDS.
 * The MBIST run time is the specification's estimate.

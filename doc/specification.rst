@@ -56,6 +56,9 @@ has a synchronous reset or none, because the kit's scan flops have no asynchrono
 registered once more in the spine and drives each lane's ``rst_n``.
 What a reset of each domain alone does is given in the interface document.
 
+Release 2.0 is the 1.1 GHz grade of release 1.1, with ``clk`` at 0.908 ns and ``hclk`` unchanged. Every figure in
+cycles below holds for it as written, and its function and port behaviour are release 1.1's cycle for cycle.
+
 Positions and fractions (input stage)
 -------------------------------------
 

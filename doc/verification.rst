@@ -965,8 +965,9 @@ The limits that are known by reasoning are these:
   to meet it for certain.
 * The lanes are seen only through the top, which always leaves bubbles between the last valid beat of a frame and
   the next ``sof``. A lane fault that shows only when a switching ``sof`` stalls directly behind a valid beat passes
-  every run (Mutation check, Control 106). The lane's unit testbench in ``tests/unit/`` reaches that case, but no
-  flow runs it. The limit is listed in ``signoff/pending`` (``bench_mutant_scale_load``).
+  every run (Mutation check, Control 106). The lane's unit testbench in ``tests/unit/`` reaches that case, and CI
+  runs it (Unit testbenches), but no sign-off bench does. The limit is listed in ``signoff/pending``
+  (``bench_mutant_scale_load``).
 
 These outcomes of the interface document (Where requests meet, Transfers and commands) are not run by any case:
 
@@ -1347,9 +1348,31 @@ Known limits
   one against listed beats still missing at the end of the run, were not seen failing.
 * The frame of ``virus`` with ``GRAIN_APPLY`` at 0 covers 256 pixels of the first line, in the left column of
   tiles, and ``GRAIN_APPLY`` is not read back there.
-* The unit testbench ``tests/unit/line_event_unit_tb.sv`` from the unit patch checks the reset values of the three
-  copies and the flag, and sends 2^14 + 16 lines through a stand-alone output stage. Neither the sign-off command
-  nor ``scripts/run_bench.sh`` runs it, and it was not run for this section.
+* The top-level runs cannot see a core reset's return of the line count, the flag and the output copy, nor a
+  count that wraps inside a frame. The unit testbench of the line event covers them (Unit testbenches); the sign-off
+  command does not run it.
+
+Unit testbenches
+----------------
+
+Two unit testbenches reach states that the top-level runs cannot, and ``make check-unit`` (in CI, about 6 s) runs
+both, then runs each again on copies of the RTL with a planted fault from ``tests/cases/``, and fails unless every
+fault makes its testbench fail with the message that ``tests/unit/unit.mk`` gives.
+
+* ``tests/unit/tmo_lane_unit_tb.sv`` drives one lane against the lane formulas, with stalls, settings switches,
+  refills and BIST, on release 1.0's RTL. Its fault is the grain scaling points loaded on a switching ``sof`` beat
+  while the pipeline is stalled (``unit_scale_load_bad.patch``, lane control mutant 106).
+* ``tests/unit/line_event_unit_tb.sv`` comes with release 1.1's unit patch and runs in a copy of the sources with
+  the RTL and unit patches applied. Through the top it checks each event and the reset values of the three copies,
+  the line count and the one-a-frame flag after a core reset. A stand-alone output stage takes 2^14 + 16 lines and
+  then frames of that length with LINE 5, 100 and 16383, each with exactly one event at its line, and a reset at
+  line 78 of a LINE 100 frame. Count and flag are compared in four states, so X fails. Its faults are an unreset
+  output copy, count or flag, and a count that wraps at 64 lines (``line_event_reset_bad.patch``,
+  ``line_count_reset_bad.patch``, ``line_flag_reset_bad.patch``, ``line_count_width_bad.patch``).
+
+The reset checks read the count and the flag by their RTL names, so a rename stops the build and fails the check.
+The expected messages hold exact values (LINE 45 at the testbench's core reset, line 78), so a change of the
+testbench's timing also fails it.
 
 Project checks
 --------------
@@ -1641,3 +1664,18 @@ Limits
   width.
 * Flat timing before routing has no wire load and ideal clocks, so its figures are only a check of logic and
   boundary registers.
+
+Release 2.0, the 1.1 GHz grade
+------------------------------
+
+The grade has release 1.1's RTL, testbench and cases unchanged, and the testbench is locked. The sign-off command
+runs its twelve runs at the first clock's period from each grade's design file, 0.908 ns, so the half period is
+454 ps exactly and ``gpixels_per_s`` is that of the simulated clock. Both grade runs passed the twelve runs on RTL
+and, under gate simulation, on the synthesized and final netlists (4.4053 Gpixel/s, latency 22 cycles, the
+522-cycle reset sequence), with mutants and coverage at the release's figures (``runs/2026-12-22-grade.rst``).
+
+No RTL changed for the grade, so the cycle-by-cycle comparison with release 1.1's RTL over the twelve runs and a
+sweep of resets was not needed and was not written; the design files of both grade levels name release 1.1's
+patched sources. ``make checks-1g1`` runs the project's five checks on the grade's two levels, with its
+constraints and views. CI runs the lock, design and bench checks of ``delphos_tmo_1g1`` and takes the grade's lane
+through placement with its floorplan check, equivalence proof and the early checks of both grade levels.
