@@ -9,69 +9,78 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 
 ## Status
 
-**Release 1.1 adds an interrupt at a chosen output line** (`LINE_EVENT`, `STATUS[4]`, `IRQ_ENABLE[4]`, `ID`
-0x544D0101; `doc/interface.rst`, Output line event). It is made as a functional ECO on release 1.0's routed top:
-the RTL, model, testbench and case changes are patches in `eco/line_event/`, `make route-eco` takes the patched RTL
-into the routed top before fill (`flow/eco/`), and `signoff/delphos_tmo_line_event.toml` signs it off with the top's
-locked limits, a frozen table against release 1.0's routed top and goals of its own (`runs/2026-12-22-eco.rst`).
-The lane is release 1.0's. `rtl/` and the release 1.0 scripts are unchanged, so `make` still rebuilds release 1.0
-exactly.
+**Release 2.0 is the 1.1 GHz speed grade of release 1.1**: the same function, register map, `ID` and port
+behaviour cycle for cycle with `clk` at 908 ps (4.405 Gpixel/s), synthesized, placed and routed again from release
+1.1's sources at both levels (`tmo_lane_1g1`, `delphos_tmo_1g1`; `flow/speed_grade.mk`). Each level keeps the
+outline and pin shapes of the release that it replaces, so it drops into the SoC floorplan in place of release 1.1,
+and its sign-off configuration holds them by a frozen table. No RTL changed for the grade. Its constraints are
+`constraints/*_1g1.*.sdc`, and its lane views carry their own library name (`tmo_lane_1g1_ss` and so on).
+Records: `runs/2026-12-22-grade-classes.rst` (endpoint classes at 1.0 GHz and their levers) and
+`runs/2026-12-22-grade.rst` (runs, release 1.1 against 2.0, repairs).
 
-**Release 1.1 is commit `3c07e64`, and it is signed off.** `make signoff` in a fresh clone of that commit rebuilt
-the lane, release 1.0's top and the ECO from the sources to GDS and views and gave **SIGNOFF PASS** for `tmo_lane`
-(28 passed), `delphos_tmo` (29 passed) and `delphos_tmo_line_event` (30 passed), and the project's checks passed on
-both tops (5 of 5 each), in 73 minutes, with every figure equal to `runs/signoff.csv` and no changed file in the
-clone (`runs/2026-12-22-release-1.1.rst`). CI passed on `697cefd` (11 of 11 in 776 s) and on `55e4092` (11 of 11 in 738 s),
-a commit after `3c07e64` that changes the README and run records only, as do the commits after it.
+**Release 2.0's candidate is commit `90ef590`.** Both grade levels gave SIGNOFF PASS in the working checkout
+(`tmo_lane_1g1` 29 passed, `delphos_tmo_1g1` 30 passed) and `make checks-1g1` passed 5 of 5. CI passed on
+`90ef590` in a clean clone with an empty HOME (18 of 18 in 14.5 minutes). `make signoff` from a clean clone of
+`90ef590`, which rebuilds and signs off all five configurations, was running when this was written; the record of
+its result is `runs/2026-12-22-release-2.0.rst` once it lands, and until then release 2.0 is not declared signed off.
 
-**Release 1.0 is commit `c1b19d8`, and it is signed off:** `make signoff` in a fresh clone gave SIGNOFF PASS at both
-levels and the project's checks passed (`runs/2026-12-21-release.rst`), and CI passed on it.
+**Release 1.1 is commit `3c07e64`, and it is signed off** (`runs/2026-12-22-release-1.1.rst`): the output line
+event (`LINE_EVENT`, `STATUS[4]`, `IRQ_ENABLE[4]`, `ID` 0x544D0101) as a functional ECO on release 1.0's routed top,
+from the patches in `eco/line_event/` (`make route-eco`, `signoff/delphos_tmo_line_event.toml`,
+`runs/2026-12-22-eco.rst`). **Release 1.0 is commit `c1b19d8`, and it is signed off**
+(`runs/2026-12-21-release.rst`). `rtl/` and the release scripts are unchanged in effect: the layouts of releases 1.0
+and 1.1 rebuilt by this checkout are equal to those before the grade's changes to the flow.
 
 Open items are the project's own rows in `signoff/pending`, all listed weaknesses of the testbench, none a failing
-sign-off item: the twelve runs take 40 to 50 s together in the sign-off checks against the 40 s that keeps gate
-simulation quick (43 to 46 s in the release 1.1 run), a lane mutant that no top-level run can reach, the latency rule's allowance while `pix_in_ready` is
-low, `irq` between STATUS reads, the fault table's match on macro names, and three things the bench cannot see of
-the line event (the core reset's return of the count, the flag and the output copy; a count that wraps above 54
-lines; the edges of the reset windows). Power and drop rest on the kit's placeholder SRAM views and the
-specification's SRAM power figures (`doc/integration.rst`, Estimates).
+sign-off item: the twelve runs take 40 to 50 s in the sign-off checks against the 40 s that keeps gate simulation
+quick (43 s at 908 ps), the latency rule's allowance while `pix_in_ready` is low, `irq` between STATUS reads, the
+fault table's match on macro names, the edges of the line event's reset windows, and three things that no
+top-level run can reach (a lane mutant on a stalled switching `sof`, the core reset's return of the line-event
+state, a line count that wraps above 54 lines), for which CI runs the unit testbenches as stand-ins (`make
+check-unit`, each seen failing on its planted fault). Power and drop rest on the kit's placeholder SRAM views and
+the specification's SRAM power figures (`doc/integration.rst`, Estimates).
 
 RTL freeze is declared at commit `30f85d3`. The lane outline is 65.934 by 132.84 um (8,759 um2) and the top 255.15
-by 277.56 um (70,820 um2), the locked outline goals, which release 1.1 keeps.
+by 277.56 um (70,820 um2), the locked outline goals, which releases 1.1 and 2.0 keep.
 
-The table gives the targets against the release 1.1 run, whose figures equal those of the working runs (lane run 8,
-top run 4, ECO sign-off run 3).
+The table gives the targets against the release runs of 1.0 and 1.1 and the working sign-off runs of 2.0 (lane run
+3, top run 1 of `runs/2026-12-22-grade.rst`).
 
-| target | limit | lane | top, release 1.0 | top, release 1.1 | run |
-|---|---|---|---|---|---|
-| Throughput, workload at minimum blanking | 4.0 Gpixel/s | | 4.0000 Gpixel/s | 4.0000 Gpixel/s | bench `workload` |
-| Latency with no stall | 24 cycles | | 22 cycles | 22 cycles | bench `workload` |
-| Top-level testbench | every run passes | 12 of 12 | 12 of 12 | 12 of 12, with the line event checked | bench, gate simulation of both netlists; 43, 44 and 46 s in the bench checks |
-| Mutants caught, all / control | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | release 1.1 run |
-| Coverage, lines and branches | 90% | 100%, 97.8% | 99.0%, 97.1% | 99.0%, 97.1% | sign-off runs |
-| Setup / hold, extracted, SS, TT and FF | 0 ps | +41.6 / +8.3 ps | +87.5 / +10.0 ps | +66.7 / +4.5 ps | release 1.1 run |
-| Flat timing across the lane boundary, setup / hold | 0 ps | | +125.9 / +36.8 ps | +125.0 / +36.7 ps | `make check-flat-timing`, `make checks-eco` |
-| Clock skew over both levels, SS / FF | 50 ps (own bound) | | 31.4 / 25.0 ps | 44.5 / 25.5 ps | `make check-clock-tree`, `make checks-eco` |
-| Static drop at the virus power (share) | 0.6% lane, 1.8% top | 0.236% VDD, 0.305% VSS | 1.237%, 1.321% | 1.237%, 1.321% | sign-off runs |
-| Static drop, bump to lane cell | 2.4% (3% at 1.25 times) | | 1.473%, 1.626% | 1.473%, 1.626% | lane and top figures added |
-| Power at the virus | | 28.4 mW | 183.6 mW | 183.6 mW | sign-off runs |
-| DRC beyond the stock rules, router markers | 0 | 0, 0 | 0, 0 | 0, 0 | sign-off runs |
-| Outline | 8,759 um2 lane, 70,820 um2 top | 8,758.7 um2 | 70,819.4 um2 | 70,819.4 um2 | goals |
-| SLVT share of cells | 35% | 11.8% | 10.2% | 10.7% | `make check-targets`, `make checks-eco` |
-| Scan shift through every chain | all chains | 2 chains | 11 chains | 11 chains | `make check-scan`, `make checks-eco` |
-| Four-state reset | no control output unknown | | pass | pass | `make check-xreset`, `make checks-eco` |
-| ECO: ports, pins, pin order, outline, placement of the start | unchanged | | | unchanged but the 79 removed cells listed | `frozen`, release 1.1 run |
-| ECO: cells added, removed, nets rerouted | 1,050, 90, 1,650 (own goals) | | | 932, 79, 1,471 (11 resized, 0 moved) | goals, release 1.1 run |
+| target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | run |
+|---|---|---|---|---|---|---|---|
+| Throughput, workload at minimum blanking | 4.0 Gpixel/s (2.0: 4.4) | | 4.0000 | 4.0000 | 4.4053 | 4.4053 | bench `workload` |
+| Latency with no stall | 24 cycles | | 22 | 22 | 22 | 22 | bench `workload` |
+| Top-level testbench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | bench and gate simulation of both netlists |
+| Mutants caught, all / control | 85% of 30, 70% of 20 | 26, 18 | 26, 19 | 26, 19 | 26, 18 | 26, 19 | sign-off runs |
+| Coverage, lines and branches | 90% | 100%, 97.8% | 99.0%, 97.1% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | sign-off runs |
+| Setup / hold, extracted, SS, TT and FF | 0 ps | +41.6 / +8.3 | +87.5 / +10.0 | +66.7 / +4.5 | +44.3 / +9.4 | +36.2 / +6.1 | sign-off runs |
+| Flat timing across the lane boundary, setup / hold | 0 ps | | +125.9 / +36.8 | +125.0 / +36.7 | | +62.2 / +43.2 | `make check-flat-timing`, `checks-eco`, `checks-1g1` |
+| Clock skew over both levels, SS / FF | 50 ps (own bound) | | 31.4 / 25.0 | 44.5 / 25.5 | | 25.5 / 20.5 | `make check-clock-tree` and the same |
+| Static drop at the virus power, VDD / VSS (share) | 0.6% lane, 1.8% top | 0.236%, 0.305% | 1.237%, 1.321% | 1.237%, 1.321% | 0.224%, 0.309% | 1.369%, 1.461% | sign-off runs |
+| Static drop, bump to lane cell | 2.4% (3% at 1.25 times) | | 1.473%, 1.626% | 1.473%, 1.626% | | 1.593%, 1.770% | lane and top figures added |
+| Power at the virus | | 28.4 mW | 183.6 mW | 183.6 mW | 31.5 mW | 202.5 mW | sign-off runs |
+| DRC beyond the stock rules, router markers | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off runs |
+| Outline | 8,759 um2 lane, 70,820 um2 top | 8,758.7 | 70,819.4 | 70,819.4 | 8,758.7 | 70,819.4 | goals |
+| Ports, pins, pin order, outline against the release | unchanged | | | unchanged (placement too) | unchanged | unchanged | `frozen` |
+| SLVT share of cells | 35% | 11.8% | 10.2% | 10.7% | 13.1% | 12.3% | `make check-targets` and the same |
+| Scan shift through every chain | all chains | 2 chains | 11 chains | 11 chains | 2 chains | 11 chains | `make check-scan` and the same |
+| Four-state reset | no control output unknown | | pass | pass | | pass | `make check-xreset` and the same |
+| ECO: cells added, removed, nets rerouted | 1,050, 90, 1,650 (own goals) | | | 932, 79, 1,471 | | | goals |
 
-Maps of the static drop of each rail at both levels, at the virus power and on the scale of each level's share, are
-in `runs/pictures/` (`make ir-maps`), with the attempts behind the grids in `runs/2026-12-21-virus-ir.rst`. The cells
-of the ECO on the routed top are in `runs/pictures/delphos_tmo_line_event_cells.png` (`make eco-pictures`).
+Maps of the static drop of each rail at both levels of both releases, at the virus power and on the scale of each
+level's share, are in `runs/pictures/` (`make ir-maps`, `make ir-maps-1g1`), with the attempts behind the grids in
+`runs/2026-12-21-virus-ir.rst`. The cells of the ECO on the routed top are in
+`runs/pictures/delphos_tmo_line_event_cells.png` (`make eco-pictures`), and the grade's placed and routed layouts in
+`runs/pictures/*_1g1_*.png` (`make pictures-1g1`).
 
 ## Hand-off views
 
-`make handoff` builds both levels and the ECO from the sources and copies their views into `build/handoff/LEVEL/`,
-where LEVEL is `tmo_lane`, `delphos_tmo` (release 1.0) or `delphos_tmo_line_event` (release 1.1, the same file
-names as release 1.0's top, from `make route-eco`, `make gds-eco` and `make views-eco`). The top reads the lane
-through its LEF and Liberty views alone, in the flow and in its sign-off run; `make check-flat-timing` times the lanes' netlists inside the top.
+`make handoff` builds every level from the sources and copies its views into `build/handoff/LEVEL/`, where LEVEL
+is `tmo_lane`, `delphos_tmo` (release 1.0), `delphos_tmo_line_event` (release 1.1, the same file names as release
+1.0's top, from `make route-eco`, `make gds-eco` and `make views-eco`), or `tmo_lane_1g1` and `delphos_tmo_1g1`
+(release 2.0, files named after the level, from `make route-lane-1g1`, `gds-lane-1g1`, `views-lane-1g1` and the
+same for `-top-1g1`, with the grade's constraints). The top reads the lane through its LEF and Liberty views alone,
+in the flow and in its sign-off run; the flat-timing check times the lanes' netlists inside the top.
 
 | view | file in `build/handoff/LEVEL/` | built by | also in `build/LEVEL/` |
 |---|---|---|---|
@@ -107,14 +116,19 @@ The test command, which CI runs, is
 
 It checks the model and regenerates the cases, runs the sign-off command on the top's lock, design, bench and
 mutants, takes the lane through global placement with its floorplan check and equivalence proof, and runs the early
-sign-off checks of both levels, and for release 1.1 checks the patched cases (`make check-eco-cases`) and runs the
-sign-off command on the lock, design and bench of its configuration. Other targets: `make place-lane`, `make place-top`, `make gds-lane`, `make gds-top`,
-`make handoff` (the views above), `make pictures`, `make congestion-lane`, `make congestion-top`,
-`make checks` (the project's own checks), `make ir-maps`, `make signoff` (every level and the ECO from the sources
-to GDS, the sign-off command on each, then the checks on both tops), `make cases`, `make check-model`,
+sign-off checks of both levels. For release 1.1 it checks the patched cases (`make check-eco-cases`) and runs the
+sign-off command on the lock, design and bench of its configuration, and it runs the unit testbenches with their
+planted faults (`make check-unit`). For release 2.0 it runs the lock, design and bench of the grade's top at 908
+ps, takes the grade's lane through placement with the same checks and proof, and runs the early checks of both
+grade levels. Other targets: `make place-lane`, `make place-top`, `make gds-lane`, `make gds-top`, `make handoff`
+(the views above), `make pictures`, `make congestion-lane`, `make congestion-top`, `make checks` (the project's own
+checks), `make ir-maps`, `make signoff` (every level of every release from the sources to GDS, the sign-off command
+on each of the five configurations, then the checks on the three tops), `make cases`, `make check-model`,
 `bash scripts/run_bench.sh [RUN...]`. For release 1.1: `make eco-src` (the patched copy), `make eco-cases` (the
 cases patch from the patched generator), `make route-eco`, `make gds-eco`, `make views-eco`, `make checks-eco`,
-`make eco-frozen` (the frozen table from the change's cell record) and `make eco-pictures`.
+`make eco-frozen` (the frozen table from the change's cell record) and `make eco-pictures`. For release 2.0:
+`make place-lane-1g1`, `make route-lane-1g1`, `make place-top-1g1`, `make route-top-1g1`, `make checks-1g1`,
+`make pictures-1g1`, `make ir-maps-1g1` and `make grade-pins` (the outlines and pin shapes from the release layouts).
 
 The project needs the machine's `signoff` command, the open tools OpenROAD, Verilator, Yosys and KLayout, the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the four tools named in `tools/README.rst`, which says
