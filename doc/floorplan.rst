@@ -264,3 +264,18 @@ chains (every flop on exactly one chain, of one clock, with scan inputs). It als
 ``tests/cases/lane_floorplan_bad.def``, a small layout with fourteen planted faults, and fails unless it
 reports exactly the faults listed in ``tests/cases/lane_floorplan_bad.expected``. The top is not checked by
 this script yet.
+
+Release 2.0
+-----------
+
+The 1.1 GHz grade keeps both floorplans. Its flow reads the outline and the shape of every signal pin from the
+release layout that it replaces, release 1.0's routed lane (222 pins) and release 1.1's routed top (367 pins),
+through ``flow/start_pins.tcl`` and the committed ``flow/speed_grade/*.pins.tcl``, and stops if the outline that
+the plan gives differs from the start's. Banks, SRAMs, channels, grids and bumps come from the same scripts and
+plans as the release's, at the same outline, so they stand where they stood. The grade's placed lane passes
+``make check-floorplan-1g1`` (the same check), and its sign-off runs hold ports, pins, pin order and outline against
+the release layouts.
+
+Scan chains end on a buffer in the grade, because the last flop of a chain also feeds its own logic and the port
+should see one known driver. In release 1.0 the timing repair had happened to buffer its chain ends, which passed
+the port-buffer check, so its layout is unchanged and the buffer is a setting of the grade alone.

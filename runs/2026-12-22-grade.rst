@@ -55,8 +55,8 @@ Attempts
      - release settings at 908 ps
      - +33.1 / +9.6
      - FAIL: ``electrical`` (port buffers), ``record``
-     - ``scan_out[1]`` is driven by its chain's last flop, which also feeds logic. In release 1.0 a hold buffer of
-       the repair happened to stand there. The scan stitch now puts a buffer between the last flop and the port
+     - ``scan_out[1]`` is driven by its chain's last flop, which also feeds logic. In release 1.0 a setup buffer of
+       the repair (``rebuffer1622``) happened to stand there. The scan stitch now puts a buffer between the last flop and the port
        when the flop has other loads (``SCAN_PORT_BUFFERS``, set for the grade only, so that release 1.0 rebuilds
        exactly).
    * - lane 2
