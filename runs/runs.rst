@@ -355,6 +355,17 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - 5,324 own cells
      - ``2026-12-22-grade.rst``
+   * - ``make signoff`` from a clean checkout of ``90ef590`` (release 2.0)
+     - all five
+     - GDS, views and whole sign-off of the lanes and tops of releases 1.0, 1.1 and 2.0, PASS; checks 5 of 5 on
+       each top
+     - +44.3 lane 2.0, +36.2 top 2.0
+     - 0
+     - +9.4 lane 2.0, +6.1 top 2.0
+     - 0
+     - 0
+     - as above
+     - ``2026-12-22-release-2.0.rst``
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and

@@ -18,11 +18,13 @@ and its sign-off configuration holds them by a frozen table. No RTL changed for 
 Records: `runs/2026-12-22-grade-classes.rst` (endpoint classes at 1.0 GHz and their levers) and
 `runs/2026-12-22-grade.rst` (runs, release 1.1 against 2.0, repairs).
 
-**Release 2.0's candidate is commit `90ef590`.** Both grade levels gave SIGNOFF PASS in the working checkout
-(`tmo_lane_1g1` 29 passed, `delphos_tmo_1g1` 30 passed) and `make checks-1g1` passed 5 of 5. CI passed on
-`90ef590` in a clean clone with an empty HOME (18 of 18 in 14.5 minutes). `make signoff` from a clean clone of
-`90ef590`, which rebuilds and signs off all five configurations, was running when this was written; the record of
-its result is `runs/2026-12-22-release-2.0.rst` once it lands, and until then release 2.0 is not declared signed off.
+**Release 2.0 is commit `90ef590`, and it is signed off.** `make signoff` in a fresh clone of that commit rebuilt
+every level of releases 1.0, 1.1 and 2.0 from the sources to GDS and views and gave **SIGNOFF PASS** for
+`tmo_lane` (29 passed), `delphos_tmo` (30), `delphos_tmo_line_event` (31), `tmo_lane_1g1` (30) and
+`delphos_tmo_1g1` (31), and the project's checks passed on all three tops (5 of 5 each), in 117 minutes, with
+every figure equal to `runs/signoff.csv` and no changed file in the clone (`runs/2026-12-22-release-2.0.rst`). CI
+passed on `90ef590` in a clean clone with an empty HOME (18 of 18 in 14.5 minutes). The commits after `90ef590`
+change documents, run records, pictures and the project's own pending rows only.
 
 **Release 1.1 is commit `3c07e64`, and it is signed off** (`runs/2026-12-22-release-1.1.rst`): the output line
 event (`LINE_EVENT`, `STATUS[4]`, `IRQ_ENABLE[4]`, `ID` 0x544D0101) as a functional ECO on release 1.0's routed top,
@@ -43,8 +45,8 @@ the specification's SRAM power figures (`doc/integration.rst`, Estimates).
 RTL freeze is declared at commit `30f85d3`. The lane outline is 65.934 by 132.84 um (8,759 um2) and the top 255.15
 by 277.56 um (70,820 um2), the locked outline goals, which releases 1.1 and 2.0 keep.
 
-The table gives the targets against the release runs of 1.0 and 1.1 and the working sign-off runs of 2.0 (lane run
-3, top run 1 of `runs/2026-12-22-grade.rst`).
+The table gives the targets against the release runs of 1.0, 1.1 and 2.0, whose figures equal those of the working
+runs (for 2.0, lane run 3 and top run 1 of `runs/2026-12-22-grade.rst`).
 
 | target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | run |
 |---|---|---|---|---|---|---|---|
