@@ -23,7 +23,7 @@ every level of releases 1.0, 1.1 and 2.0 from the sources to GDS and views and g
 `tmo_lane` (29 passed), `delphos_tmo` (30), `delphos_tmo_line_event` (31), `tmo_lane_1g1` (30) and
 `delphos_tmo_1g1` (31), and the project's checks passed on all three tops (5 of 5 each), in 117 minutes, with
 every figure equal to `runs/signoff.csv` and no changed file in the clone (`runs/2026-12-22-release-2.0.rst`). CI
-passed on `90ef590` in a clean clone with an empty HOME (18 of 18 in 14.5 minutes). The commits after `90ef590`
+passed on `90ef590` in a clean clone with an empty HOME (18 of 18 in 14.5 minutes) and on `e15fdf5` (18 of 18 in 15.5 minutes). The commits after `90ef590`
 change documents, run records, pictures and the project's own pending rows only.
 
 **Release 1.1 is commit `3c07e64`, and it is signed off** (`runs/2026-12-22-release-1.1.rst`): the output line
