@@ -16,10 +16,10 @@ FLOW_COMMON := flow/load.tcl flow/save.tcl
 stamp = mkdir -p $(dir $1) && { sha256sum $2 && echo '$3'; } > $1.new && \
 	if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
 
-# $(call stage,LEVEL,STAGE,SCRIPT,PREVIOUS STAGE,SETTINGS)
+# $(call stage,LEVEL,STAGE,SCRIPT,PREVIOUS STAGE,SETTINGS,FURTHER INPUTS)
 define stage
-$(BUILD)/$1/$2.sha: $$($1_INPUTS) $(if $4,$(BUILD)/$1/$4.odb) FORCE
-	@$$(call stamp,$$@,$3 $(FLOW_COMMON) $$($1_INPUTS) $(if $4,$(BUILD)/$1/$4.odb),$5)
+$(BUILD)/$1/$2.sha: $$($1_INPUTS) $(if $4,$(BUILD)/$1/$4.odb) $6 FORCE
+	@$$(call stamp,$$@,$3 $6 $(FLOW_COMMON) $$($1_INPUTS) $(if $4,$(BUILD)/$1/$4.odb),$5)
 $(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.sha
 	$$($1_ENV) $5 STAGE_IN=$(if $4,$(BUILD)/$1/$4.odb) STAGE_OUT=$(BUILD)/$1/$2 $$(call layout,$3,$(BUILD)/$1/$2.log)
 endef
@@ -94,22 +94,54 @@ $(LANE)/plan.tcl: $(LANE)/plan.sha
 		--lef-dir $(PLATFORM_DIR)/lef $(LANE_PLAN) --out $@ > $(LANE)/plan.log
 
 # LANE: STAGES
-$(eval $(call stage,tmo_lane,2_1_floorplan,flow/tmo_lane/floorplan.tcl,,))
-$(eval $(call stage,tmo_lane,2_2_macros,flow/tmo_lane/macros.tcl,2_1_floorplan,))
-$(eval $(call stage,tmo_lane,2_3_pins,flow/tmo_lane/pins.tcl,2_2_macros,))
-$(eval $(call stage,tmo_lane,2_4_taps,flow/taps.tcl,2_3_pins,$(LANE_TAPS)))
-$(eval $(call stage,tmo_lane,2_5_grid,flow/tmo_lane/grid.tcl,2_4_taps,))
-$(eval $(call stage,tmo_lane,2_6_scan_swap,flow/scan_swap.tcl,2_5_grid,))
-$(eval $(call stage,tmo_lane,3_1_place,flow/place.tcl,2_6_scan_swap,$(LANE_PLACE)))
-$(eval $(call stage,tmo_lane,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(LANE_SCAN)))
-$(eval $(call stage,tmo_lane,3_3_repair,flow/repair.tcl,3_2_scan_stitch,))
-$(eval $(call stage,tmo_lane,4_1_cts,flow/cts.tcl,3_3_repair,$(LANE_CTS)))
-$(eval $(call stage,tmo_lane,4_2_timing,flow/timing.tcl,4_1_cts,$(LANE_REPAIR)))
-$(eval $(call stage,tmo_lane,5_1_global_route,flow/global_route.tcl,4_2_timing,$(LANE_GLOBAL_ROUTE)))
-$(eval $(call stage,tmo_lane,5_2_detailed_route,flow/detailed_route.tcl,5_1_global_route,$(LANE_DETAILED_ROUTE)))
-$(eval $(call stage,tmo_lane,5_3_antenna,flow/antenna.tcl,5_2_detailed_route,$(LANE_ROUTING)))
-$(eval $(call stage,tmo_lane,6_1_fill,flow/fill.tcl,5_3_antenna,$(LANE_FILL)))
-$(eval $(call stage,tmo_lane,6_2_final,flow/final.tcl,6_1_fill,$(LANE_FINAL)))
+# The stage sequence of a lane level, from the level's settings $(LEVEL)_PINS_SCRIPT, _TAPS, _PLACE, _SCAN,
+# _CTS, _REPAIR, _GLOBAL_ROUTE, _DETAILED_ROUTE, _ROUTING, _FILL and _FINAL. $(LEVEL)_PLACEMENT_STAGES lists
+# further stages between the scan stitch and the placement repair, each as NAME:SCRIPT with its settings in
+# $(LEVEL)_NAME and any input files beside the database in $(LEVEL)_NAME_INPUTS.
+define lane_stages
+$(eval $(call stage,$1,2_1_floorplan,flow/tmo_lane/floorplan.tcl,,))
+$(eval $(call stage,$1,2_2_macros,flow/tmo_lane/macros.tcl,2_1_floorplan,))
+$(eval $(call stage,$1,2_3_pins,$($1_PINS_SCRIPT),2_2_macros,))
+$(eval $(call stage,$1,2_4_taps,flow/taps.tcl,2_3_pins,$($1_TAPS)))
+$(eval $(call stage,$1,2_5_grid,flow/tmo_lane/grid.tcl,2_4_taps,))
+$(eval $(call stage,$1,2_6_scan_swap,flow/scan_swap.tcl,2_5_grid,))
+$(eval $(call stage,$1,3_1_place,flow/place.tcl,2_6_scan_swap,$($1_PLACE)))
+$(eval $(call stage,$1,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$($1_SCAN)))
+$(call placement_stages,$1,3_2_scan_stitch,$($1_PLACEMENT_STAGES))
+$(eval $(call stage,$1,3_3_repair,flow/repair.tcl,$(call last_placement_stage,$1),))
+$(call routing_stages,$1)
+endef
+
+# $(call placement_stages,LEVEL,PREVIOUS STAGE,NAME:SCRIPT ...)
+placement_stages = $(if $3,$(call placement_stage,$1,$2,$(call stage_name,$(firstword $3)),$(call stage_script,$(firstword $3)))$(call placement_stages,$1,$(call stage_name,$(firstword $3)),$(wordlist 2,$(words $3),$3)))
+placement_stage = $(eval $(call stage,$1,$3,$4,$2,$($1_$3),$($1_$3_INPUTS)))
+stage_name = $(word 1,$(subst :, ,$1))
+stage_script = $(word 2,$(subst :, ,$1))
+last_placement_stage = $(lastword 3_2_scan_stitch $(foreach entry,$($1_PLACEMENT_STAGES),$(call stage_name,$(entry))))
+
+# From the placement repair to the final database, the same sequence at both levels.
+define routing_stages
+$(eval $(call stage,$1,4_1_cts,flow/cts.tcl,3_3_repair,$($1_CTS)))
+$(eval $(call stage,$1,4_2_timing,flow/timing.tcl,4_1_cts,$($1_REPAIR)))
+$(eval $(call stage,$1,5_1_global_route,flow/global_route.tcl,4_2_timing,$($1_GLOBAL_ROUTE)))
+$(eval $(call stage,$1,5_2_detailed_route,flow/detailed_route.tcl,5_1_global_route,$($1_DETAILED_ROUTE)))
+$(eval $(call stage,$1,5_3_antenna,flow/antenna.tcl,5_2_detailed_route,$($1_ROUTING)))
+$(eval $(call stage,$1,6_1_fill,flow/fill.tcl,5_3_antenna,$($1_FILL)))
+$(eval $(call stage,$1,6_2_final,flow/final.tcl,6_1_fill,$($1_FINAL)))
+endef
+
+tmo_lane_PINS_SCRIPT := flow/tmo_lane/pins.tcl
+tmo_lane_TAPS := $(LANE_TAPS)
+tmo_lane_PLACE := $(LANE_PLACE)
+tmo_lane_SCAN := $(LANE_SCAN)
+tmo_lane_CTS := $(LANE_CTS)
+tmo_lane_REPAIR := $(LANE_REPAIR)
+tmo_lane_GLOBAL_ROUTE := $(LANE_GLOBAL_ROUTE)
+tmo_lane_DETAILED_ROUTE := $(LANE_DETAILED_ROUTE)
+tmo_lane_ROUTING := $(LANE_ROUTING)
+tmo_lane_FILL := $(LANE_FILL)
+tmo_lane_FINAL := $(LANE_FINAL)
+$(call lane_stages,tmo_lane)
 
 # LANE: REPORTS
 $(LANE)/reports.sha: $(LANE)/3_3_repair.odb FORCE
@@ -244,23 +276,34 @@ $(TOP)/plan.tcl: $(TOP)/plan.sha
 		--lef-dir $(PLATFORM_DIR)/lef $(TOP_PLAN) --out $@ > $(TOP)/plan.log
 
 # TOP: STAGES
-$(eval $(call stage,delphos_tmo,2_1_floorplan,flow/delphos_tmo/floorplan.tcl,,))
-$(eval $(call stage,delphos_tmo,2_2_macros,flow/delphos_tmo/macros.tcl,2_1_floorplan,))
-# The top's pins follow the grid, so that they keep clear of the straps at the edges.
-$(eval $(call stage,delphos_tmo,2_3_taps,flow/taps.tcl,2_2_macros,$(TOP_TAPS)))
-$(eval $(call stage,delphos_tmo,2_4_grid,flow/delphos_tmo/grid.tcl,2_3_taps,))
-$(eval $(call stage,delphos_tmo,2_5_pins,flow/delphos_tmo/pins.tcl,2_4_grid,))
-$(eval $(call stage,delphos_tmo,2_6_scan_swap,flow/scan_swap.tcl,2_5_pins,))
-$(eval $(call stage,delphos_tmo,3_1_place,flow/place.tcl,2_6_scan_swap,$(TOP_PLACE)))
-$(eval $(call stage,delphos_tmo,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(TOP_SCAN)))
-$(eval $(call stage,delphos_tmo,3_3_repair,flow/repair.tcl,3_2_scan_stitch,))
-$(eval $(call stage,delphos_tmo,4_1_cts,flow/cts.tcl,3_3_repair,$(TOP_CTS)))
-$(eval $(call stage,delphos_tmo,4_2_timing,flow/timing.tcl,4_1_cts,$(TOP_REPAIR)))
-$(eval $(call stage,delphos_tmo,5_1_global_route,flow/global_route.tcl,4_2_timing,$(TOP_GLOBAL_ROUTE)))
-$(eval $(call stage,delphos_tmo,5_2_detailed_route,flow/detailed_route.tcl,5_1_global_route,$(TOP_DETAILED_ROUTE)))
-$(eval $(call stage,delphos_tmo,5_3_antenna,flow/antenna.tcl,5_2_detailed_route,$(TOP_ROUTING)))
-$(eval $(call stage,delphos_tmo,6_1_fill,flow/fill.tcl,5_3_antenna,$(TOP_FILL)))
-$(eval $(call stage,delphos_tmo,6_2_final,flow/final.tcl,6_1_fill,$(TOP_FINAL)))
+# The stage sequence of a top level, from the same settings as a lane's. The top's pins follow the grid,
+# so that they keep clear of the straps at the edges.
+define top_stages
+$(eval $(call stage,$1,2_1_floorplan,flow/delphos_tmo/floorplan.tcl,,))
+$(eval $(call stage,$1,2_2_macros,flow/delphos_tmo/macros.tcl,2_1_floorplan,))
+$(eval $(call stage,$1,2_3_taps,flow/taps.tcl,2_2_macros,$($1_TAPS)))
+$(eval $(call stage,$1,2_4_grid,flow/delphos_tmo/grid.tcl,2_3_taps,))
+$(eval $(call stage,$1,2_5_pins,$($1_PINS_SCRIPT),2_4_grid,))
+$(eval $(call stage,$1,2_6_scan_swap,flow/scan_swap.tcl,2_5_pins,))
+$(eval $(call stage,$1,3_1_place,flow/place.tcl,2_6_scan_swap,$($1_PLACE)))
+$(eval $(call stage,$1,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$($1_SCAN)))
+$(call placement_stages,$1,3_2_scan_stitch,$($1_PLACEMENT_STAGES))
+$(eval $(call stage,$1,3_3_repair,flow/repair.tcl,$(call last_placement_stage,$1),))
+$(call routing_stages,$1)
+endef
+
+delphos_tmo_PINS_SCRIPT := flow/delphos_tmo/pins.tcl
+delphos_tmo_TAPS := $(TOP_TAPS)
+delphos_tmo_PLACE := $(TOP_PLACE)
+delphos_tmo_SCAN := $(TOP_SCAN)
+delphos_tmo_CTS := $(TOP_CTS)
+delphos_tmo_REPAIR := $(TOP_REPAIR)
+delphos_tmo_GLOBAL_ROUTE := $(TOP_GLOBAL_ROUTE)
+delphos_tmo_DETAILED_ROUTE := $(TOP_DETAILED_ROUTE)
+delphos_tmo_ROUTING := $(TOP_ROUTING)
+delphos_tmo_FILL := $(TOP_FILL)
+delphos_tmo_FINAL := $(TOP_FINAL)
+$(call top_stages,delphos_tmo)
 
 # TOP: REPORTS
 $(TOP)/reports.sha: $(TOP)/3_3_repair.odb FORCE

@@ -72,22 +72,18 @@ $(GRADE_LANE)/plan.tcl: $(GRADE_LANE)/plan.sha
 		--lef-dir $(PLATFORM_DIR)/lef $(GRADE_LANE_PLAN) --out $@ > $(GRADE_LANE)/plan.log
 
 # LANE: STAGES
-$(eval $(call stage,tmo_lane_1g1,2_1_floorplan,flow/tmo_lane/floorplan.tcl,,))
-$(eval $(call stage,tmo_lane_1g1,2_2_macros,flow/tmo_lane/macros.tcl,2_1_floorplan,))
-$(eval $(call stage,tmo_lane_1g1,2_3_pins,flow/start_pins.tcl,2_2_macros,))
-$(eval $(call stage,tmo_lane_1g1,2_4_taps,flow/taps.tcl,2_3_pins,$(GRADE_LANE_TAPS)))
-$(eval $(call stage,tmo_lane_1g1,2_5_grid,flow/tmo_lane/grid.tcl,2_4_taps,))
-$(eval $(call stage,tmo_lane_1g1,2_6_scan_swap,flow/scan_swap.tcl,2_5_grid,))
-$(eval $(call stage,tmo_lane_1g1,3_1_place,flow/place.tcl,2_6_scan_swap,$(GRADE_LANE_PLACE)))
-$(eval $(call stage,tmo_lane_1g1,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(GRADE_LANE_SCAN)))
-$(eval $(call stage,tmo_lane_1g1,3_3_repair,flow/repair.tcl,3_2_scan_stitch,))
-$(eval $(call stage,tmo_lane_1g1,4_1_cts,flow/cts.tcl,3_3_repair,$(GRADE_LANE_CTS)))
-$(eval $(call stage,tmo_lane_1g1,4_2_timing,flow/timing.tcl,4_1_cts,$(GRADE_LANE_REPAIR)))
-$(eval $(call stage,tmo_lane_1g1,5_1_global_route,flow/global_route.tcl,4_2_timing,$(GRADE_LANE_GLOBAL_ROUTE)))
-$(eval $(call stage,tmo_lane_1g1,5_2_detailed_route,flow/detailed_route.tcl,5_1_global_route,$(GRADE_LANE_DETAILED_ROUTE)))
-$(eval $(call stage,tmo_lane_1g1,5_3_antenna,flow/antenna.tcl,5_2_detailed_route,$(LANE_ROUTING)))
-$(eval $(call stage,tmo_lane_1g1,6_1_fill,flow/fill.tcl,5_3_antenna,$(LANE_FILL)))
-$(eval $(call stage,tmo_lane_1g1,6_2_final,flow/final.tcl,6_1_fill,$(GRADE_LANE_FINAL)))
+tmo_lane_1g1_PINS_SCRIPT := flow/start_pins.tcl
+tmo_lane_1g1_TAPS := $(GRADE_LANE_TAPS)
+tmo_lane_1g1_PLACE := $(GRADE_LANE_PLACE)
+tmo_lane_1g1_SCAN := $(GRADE_LANE_SCAN)
+tmo_lane_1g1_CTS := $(GRADE_LANE_CTS)
+tmo_lane_1g1_REPAIR := $(GRADE_LANE_REPAIR)
+tmo_lane_1g1_GLOBAL_ROUTE := $(GRADE_LANE_GLOBAL_ROUTE)
+tmo_lane_1g1_DETAILED_ROUTE := $(GRADE_LANE_DETAILED_ROUTE)
+tmo_lane_1g1_ROUTING := $(LANE_ROUTING)
+tmo_lane_1g1_FILL := $(LANE_FILL)
+tmo_lane_1g1_FINAL := $(GRADE_LANE_FINAL)
+$(call lane_stages,tmo_lane_1g1)
 
 # LANE: REPORTS AND PICTURES
 $(GRADE_LANE)/reports.sha: $(GRADE_LANE)/3_3_repair.odb FORCE
@@ -165,22 +161,18 @@ $(GRADE_TOP)/plan.tcl: $(GRADE_TOP)/plan.sha
 		--lef-dir $(PLATFORM_DIR)/lef $(GRADE_TOP_PLAN) --out $@ > $(GRADE_TOP)/plan.log
 
 # TOP: STAGES
-$(eval $(call stage,delphos_tmo_1g1,2_1_floorplan,flow/delphos_tmo/floorplan.tcl,,))
-$(eval $(call stage,delphos_tmo_1g1,2_2_macros,flow/delphos_tmo/macros.tcl,2_1_floorplan,))
-$(eval $(call stage,delphos_tmo_1g1,2_3_taps,flow/taps.tcl,2_2_macros,$(GRADE_TOP_TAPS)))
-$(eval $(call stage,delphos_tmo_1g1,2_4_grid,flow/delphos_tmo/grid.tcl,2_3_taps,))
-$(eval $(call stage,delphos_tmo_1g1,2_5_pins,flow/start_pins.tcl,2_4_grid,))
-$(eval $(call stage,delphos_tmo_1g1,2_6_scan_swap,flow/scan_swap.tcl,2_5_pins,))
-$(eval $(call stage,delphos_tmo_1g1,3_1_place,flow/place.tcl,2_6_scan_swap,$(GRADE_TOP_PLACE)))
-$(eval $(call stage,delphos_tmo_1g1,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(GRADE_TOP_SCAN)))
-$(eval $(call stage,delphos_tmo_1g1,3_3_repair,flow/repair.tcl,3_2_scan_stitch,))
-$(eval $(call stage,delphos_tmo_1g1,4_1_cts,flow/cts.tcl,3_3_repair,$(GRADE_TOP_CTS)))
-$(eval $(call stage,delphos_tmo_1g1,4_2_timing,flow/timing.tcl,4_1_cts,$(GRADE_TOP_REPAIR)))
-$(eval $(call stage,delphos_tmo_1g1,5_1_global_route,flow/global_route.tcl,4_2_timing,$(GRADE_TOP_GLOBAL_ROUTE)))
-$(eval $(call stage,delphos_tmo_1g1,5_2_detailed_route,flow/detailed_route.tcl,5_1_global_route,$(GRADE_TOP_DETAILED_ROUTE)))
-$(eval $(call stage,delphos_tmo_1g1,5_3_antenna,flow/antenna.tcl,5_2_detailed_route,$(TOP_ROUTING)))
-$(eval $(call stage,delphos_tmo_1g1,6_1_fill,flow/fill.tcl,5_3_antenna,$(TOP_FILL)))
-$(eval $(call stage,delphos_tmo_1g1,6_2_final,flow/final.tcl,6_1_fill,$(GRADE_TOP_FINAL)))
+delphos_tmo_1g1_PINS_SCRIPT := flow/start_pins.tcl
+delphos_tmo_1g1_TAPS := $(GRADE_TOP_TAPS)
+delphos_tmo_1g1_PLACE := $(GRADE_TOP_PLACE)
+delphos_tmo_1g1_SCAN := $(GRADE_TOP_SCAN)
+delphos_tmo_1g1_CTS := $(GRADE_TOP_CTS)
+delphos_tmo_1g1_REPAIR := $(GRADE_TOP_REPAIR)
+delphos_tmo_1g1_GLOBAL_ROUTE := $(GRADE_TOP_GLOBAL_ROUTE)
+delphos_tmo_1g1_DETAILED_ROUTE := $(GRADE_TOP_DETAILED_ROUTE)
+delphos_tmo_1g1_ROUTING := $(TOP_ROUTING)
+delphos_tmo_1g1_FILL := $(TOP_FILL)
+delphos_tmo_1g1_FINAL := $(GRADE_TOP_FINAL)
+$(call top_stages,delphos_tmo_1g1)
 
 # TOP: REPORTS AND PICTURES
 $(GRADE_TOP)/reports.sha: $(GRADE_TOP)/3_3_repair.odb FORCE
