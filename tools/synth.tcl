@@ -42,6 +42,14 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Tie cells that the RTL places hold the revision field, which a metal change can move, so neither cell
+# of a pair may go and no constant may be folded across them. Synthesis makes its own tie cells only
+# later, so the filter finds the RTL's alone.
+set tie_cells [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $tie_cells]} {
+    set_dont_touch $tie_cells
+}
+
 # BUILD
 synthesize -stages $out/stages
 
