@@ -22,4 +22,9 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include flow/speed_grade.mk
+-include eco/revision/revision.mk
+-include flow/spare_base.mk
+-include scripts/spares.mk
+-include flow/metal_eco.mk
+-include scripts/power.mk
 -include tests/unit/unit.mk

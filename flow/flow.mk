@@ -371,7 +371,7 @@ early-top: $(EARLY_TOP)
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: gds-lane views-lane gds-top views-top gds-eco views-eco handoff-1g1
+handoff: gds-lane views-lane gds-top views-top gds-eco views-eco handoff-1g1 handoff-spare
 	for level in tmo_lane delphos_tmo delphos_tmo_line_event; do \
 		mkdir -p $(HANDOFF)/$$level && \
 		cell=$${level%_line_event} && \
@@ -386,22 +386,28 @@ handoff: gds-lane views-lane gds-top views-top gds-eco views-eco handoff-1g1
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command on each: each lane before its top,
-# because the top's check of levels reads the lane's run. A whole run needs most of the machine's memory, so runs
+# because the top's check of levels reads the lane's run. The trial of a metal-only change on release 2.1's
+# top runs last, with the checks that such a change can move. A whole run needs most of the machine's memory, so runs
 # queue on a lock. Each step goes on when the one before failed, and the target fails at the end. The
 # project's own checks are the target checks, and a missing target fails too.
 SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 SIGNOFF_THREADS ?= $(THREADS)
 signoff_run = flock $(SIGNOFF_LOCK) signoff run signoff/$1.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$1
-signoff: handoff $(TOP)/bumps.toml $(BUILD)/delphos_tmo_line_event/design.json grade-design
+signoff: handoff $(TOP)/bumps.toml $(BUILD)/delphos_tmo_line_event/design.json grade-design base-design
 	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
 	$(call signoff_run,tmo_lane) || touch $(BUILD)/signoff/failed
 	$(call signoff_run,delphos_tmo) || touch $(BUILD)/signoff/failed
 	$(call signoff_run,delphos_tmo_line_event) || touch $(BUILD)/signoff/failed
 	$(call signoff_run,tmo_lane_1g1) || touch $(BUILD)/signoff/failed
 	$(call signoff_run,delphos_tmo_1g1) || touch $(BUILD)/signoff/failed
+	$(call signoff_run,tmo_lane_1g1_spare) || touch $(BUILD)/signoff/failed
+	$(call signoff_run,delphos_tmo_1g1_spare) || touch $(BUILD)/signoff/failed
 	$(MAKE) checks || touch $(BUILD)/signoff/failed
 	$(MAKE) checks-eco || touch $(BUILD)/signoff/failed
 	$(MAKE) checks-1g1 || touch $(BUILD)/signoff/failed
+	$(MAKE) checks-spare || touch $(BUILD)/signoff/failed
+	$(MAKE) metal-eco-signoff || touch $(BUILD)/signoff/failed
+	$(MAKE) check-revision-trial || touch $(BUILD)/signoff/failed
 	test ! -e $(BUILD)/signoff/failed
 
 # PICTURES OF THE DROP

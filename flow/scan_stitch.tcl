@@ -79,11 +79,39 @@ proc matches_any {name patterns} {
     return 0
 }
 
+# A spare flop has its data, scan input and scan enable on tie cells and its output open. It is known by
+# these connections, so a spare taken into use joins no chain here and shows as a flop on no chain.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc spare {inst} {
+    set output [[$inst findITerm QN] getNet]
+    return [expr {[tied [$inst findITerm D]] && [tied [$inst findITerm SI]] && [tied [$inst findITerm SE]] &&
+                  ($output eq "NULL" || [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)}]
+}
+
 # DOMAINS
 set domains {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[spare $inst]} {
+        incr spares
+        continue
+    }
     dict lappend domains [clock_port [$inst findITerm CLK]] $inst
+}
+if {$spares} {
+    puts "scan stitch: $spares spare flops left out of the chains"
 }
 if {[dict exists $domains ""]} {
     error "[llength [dict get $domains {}]] scan flops reach no clock port, such as [[lindex [dict get $domains {}] 0] getName]"
