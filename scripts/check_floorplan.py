@@ -189,6 +189,19 @@ def main():
                 loads[net].append((inst, pin))
     term_net = {(inst, pin): net for net, terms in nets.items() for inst, pin in terms}
     flops = {name for name, c in components.items() if re.match(r"(SDF|DFF)", c[0])}
+
+    # A spare flop is known by its connections, never by its name: data, scan input and scan enable on
+    # tie cells and the output open. One taken into use is a flop like any other.
+    def tied(inst, pin):
+        driver = drivers.get(term_net.get((inst, pin)))
+        return driver is not None and components[driver[0]][0].startswith("TIE")
+
+    def open_output(inst, pin):
+        net = term_net.get((inst, pin))
+        return net is None or all(term == (inst, pin) for term in nets[net])
+
+    spares = sorted(n for n in flops if all(tied(n, pin) for pin in ("D", "SI", "SE")) and open_output(n, "QN"))
+    flops -= set(spares)
     plain = sorted(unescape(n) for n in flops if not components[n][0].startswith("SDF"))
     if plain:
         faults.append(f"{len(plain)} flops have no scan input, such as {plain[0]}")
@@ -251,6 +264,8 @@ def main():
     if missing:
         faults.append(f"{len(missing)} flops are on no chain, such as {missing[0]}")
 
+    if spares:
+        print(f"check_floorplan: {len(spares)} spare flops (inputs tied, output open) left off the chains, such as {unescape(spares[0])}")
     print(f"check_floorplan: {width:.3f} x {height:.3f} um, utilization {100 * utilization:.1f}%, "
           f"{len(banks)} banks, {len(pins)} pins, {len(flops)} flops")
     for fault in faults:

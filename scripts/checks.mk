@@ -13,6 +13,7 @@ CHECK_LANE := tmo_lane
 CHECK_TOP_RTL = $(TOP_RTL)
 CHECK_TOP_SDC = $(TOP_SDC)
 CHECK_TOP_MACRO_LEFS = $(TOP_MACRO_LEFS)
+CHECK_CELL_MODELS :=
 CHECK_THREADS := 3
 CHECK_NAMES := scan xreset targets flat-timing clock-tree
 
@@ -83,7 +84,8 @@ check-scan:
 # The top RTL, and the synthesized netlists of both levels, start from all X. Every control output
 # must be known from the fourth edge of its clock after its reset first falls, through both resets
 # together, a core reset alone and a fabric reset alone.
-XRESET_RTL = tb/sram_fault_pkg.sv $(CHECK_TOP_RTL) $(foreach sram,$(SRAM_NAMES),models/sram/$(sram).sv) models/cells/ICGx1_ASAP7_75t_L.sv
+XRESET_RTL = tb/sram_fault_pkg.sv $(CHECK_TOP_RTL) $(foreach sram,$(SRAM_NAMES),models/sram/$(sram).sv) models/cells/ICGx1_ASAP7_75t_L.sv \
+	$(CHECK_CELL_MODELS)
 # The bad case patches release 1.0's RTL, whichever top is checked.
 XRESET_BAD_RTL = tb/sram_fault_pkg.sv $(TOP_RTL) $(foreach sram,$(SRAM_NAMES),models/sram/$(sram).sv) models/cells/ICGx1_ASAP7_75t_L.sv
 

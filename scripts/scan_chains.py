@@ -101,6 +101,19 @@ class Module:
             return nets[len(nets) - 1 - int(index[:-1])]
         return None
 
+    def tied(self, instance, pin):
+        net = self.net_of(instance, pin)
+        driver = self.drivers.get(net) if net else None
+        return driver is not None and self.cells.get(driver[0], "").startswith("TIE")
+
+    def open_output(self, instance, pin):
+        net = self.net_of(instance, pin)
+        return not net or (not self.loads.get(net) and net not in self.ports)
+
+    def spare(self, instance):
+        """A spare flop has data, scan input and scan enable on tie cells and its output open."""
+        return all(self.tied(instance, pin) for pin in ("D", "SI", "SE")) and self.open_output(instance, "QN")
+
     def clock_port(self, net, depth=0):
         while depth < 64:
             if self.ports.get(net) == "input":
@@ -198,6 +211,8 @@ def main():
     not_last = re.compile(args.not_last.replace(".", r"\.").replace("*", ".*") + "$")
     faults, lines, chained = [], [], {}
     flops = {name for name, cell in module.cells.items() if cell.startswith("SDF")}
+    spares = sorted(name for name in flops if module.spare(name))
+    flops -= set(spares)
     for index, chain in enumerate(args.chains.split()):
         clock, scan_in, scan_out = chain.split(":")
         order, inversions, fault = trace(module, scan_in, scan_out, lanes)
@@ -223,6 +238,8 @@ def main():
         print(f"scan_chains: {args.top} chain {scan_in} to {scan_out} on {clock}: {length} flops{through}, "
               f"{'inverting' if inversions % 2 else 'not inverting'}, last {last or 'none'}")
         lines += [f"+length_{index}={length}", f"+invert_{index}={inversions % 2}"]
+    if spares:
+        print(f"scan_chains: {args.top} {len(spares)} spare flops (inputs tied, output open) left off the chains, such as {spares[0]}")
     missing = sorted(flops - set(chained))
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
