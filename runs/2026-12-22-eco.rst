@@ -19,7 +19,9 @@ The stage (``make route-eco``) runs in ``build/delphos_tmo_line_event/``:
 * ``5_5_repair``: electrical, setup and hold repair at SS and FF together on the global routes, with every start
   cell and every net that reaches no new cell held. Start cells on paths within the 40 ps setup margin may take
   their cell's SLVT variant, which keeps the footprint.
-* ``5_6_detailed_route``, ``5_7_antenna``, ``6_1_fill``, ``6_2_final``, then GDS and views as for release 1.0.
+* ``5_6_detailed_route``, then ``5_7_routed_repair``: setup, hold and electrical repair on the extracted routed
+  layout, with the start's cells and nets held again.
+* ``5_8_antenna``, ``6_1_fill``, ``6_2_final``, then GDS and views as for release 1.0.
 
 Attempts
 --------
@@ -275,8 +277,175 @@ Most of the electrical buffers serve the change's new nets: 286 of the 336 hang 
 The longest of these are the nets of the far-load buffers that the change places where a new register has a start
 driver far away; they span 65 um at the median and up to 91 um, most of the 123 um spine, and each needs a few
 buffers for the slew limit. Setup and hold took 109 buffers and 14 remaps, and no start cell moved or changed size.
-23 of the change's 457 cells (16 far-load buffers and 7 gates) are not in the final layout; the repair's log
-reports buffers removed, but which step removed each one was not traced.
+The change's record lists 480 cells, and 457 of them are in the final layout. The other 23 (16 far-load buffers
+and 7 gates) were removed by the setup repair of ``5_5_repair``, as traced below.
+
+Change cells missing from the final layout
+------------------------------------------
+
+Each of the 23 is in ``5_4_eco`` and missing from ``5_5_repair`` and from every stage after it. No later stage
+removed a change cell: ``5_7_routed_repair`` added five hold buffers and one slew buffer and removed none, and fill
+added only filler cells.
+
+The repair stage runs electrical repair, setup repair, hold repair, the SLVT swaps on start cells and legalization,
+in that order. Its log reports removals in the setup repair alone (83 buffers removed, 8 cones of logic rebuilt).
+The electrical and hold repairs only insert buffers and resize, and the swaps change start cells alone. The 16
+far-load buffers were therefore taken out by the setup repair's buffer removal and the 7 gates by its logic
+rebuilding, which names its new gates ``remapN``. The log gives counts and no names, so this rests on those counts
+and on the cells found in each place. ``scripts/eco_cell_trace.py`` reads these from the stage DEFs. It follows the
+loads of each removed buffer up to their driver on every input pin, since the setup repair also swaps pins, and the
+first kept loads of each removed gate up through the cells that the stage made:
+
+.. code-block:: text
+
+   python3 scripts/eco_cell_trace.py --cells build/delphos_tmo_line_event/5_4_eco.cells.txt \
+       $(for stage in 5_4_eco 5_5_repair 5_6_detailed_route 5_7_routed_repair 5_8_antenna 6_1_fill 6_2_final; \
+         do echo --def build/delphos_tmo_line_event/$stage.def; done) \
+       --lef ... --out trace.txt
+
+The LEFs are the kit's three cell libraries, the top's three SRAMs and ``build/tmo_lane/tmo_lane.lef``. Start
+signals are named by the start gate that drives them, through any buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 34 14 26
+
+   * - Cell
+     - Master
+     - Role in the change
+     - Removed in ``5_5_repair`` by
+     - In its place
+   * - ``eco_37807``
+     - OAI32xp33
+     - drives ``read_data_base[13]``, the kept release 1.0 read value
+     - logic rebuild
+     - the cone of bit 13, rebuilt with the next two
+   * - ``eco_37808``
+     - AOI221xp5
+     - adds bit 13 of ``LINE_EVENT`` to the read value
+     - logic rebuild
+     - the cone of bit 13
+   * - ``eco_37809``
+     - OAI32xp33
+     - next value of ``hrdata[13]``
+     - logic rebuild
+     - the cone of bit 13
+   * - ``eco_39371``
+     - NAND2xp5
+     - term shared by the next values of ``line_count[13:0]`` and ``line_done`` (17 loads)
+     - logic rebuild
+     - ``remap20981`` (NAND2xp5, SLVT, same inputs) behind ``rebuffer20929``, ``20931`` and ``20932``
+   * - ``eco_39394``
+     - OAI22xp33
+     - next value of ``line_count[5]``
+     - logic rebuild
+     - ``remap20985`` (OAI22xp5, same inputs), then ``max_length20848``
+   * - ``eco_40634``
+     - OAI31xp33
+     - next value of ``line_done``
+     - logic rebuild
+     - ``remap20983`` (OAI31xp33, same inputs)
+   * - ``eco_40635``
+     - OAI21xp33
+     - next value of ``line_done``
+     - logic rebuild
+     - ``remap20984`` (OAI21xp33) with ``remap20982`` (NOR4xp25), then ``load_slew20849``
+   * - ``eco_load_buffer_25``
+     - BUFx4f
+     - far-load buffer, ``_36916_`` to ``eco_37560``
+     - buffer removal
+     - ``load_slew20767`` (BUFx3)
+   * - ``eco_load_buffer_26``
+     - BUFx4f
+     - far-load buffer, ``_36927_`` to ``eco_37560``
+     - buffer removal
+     - nothing, load on ``_36927_``'s net
+   * - ``eco_load_buffer_46``
+     - BUFx4f
+     - far-load buffer, ``remap12626`` to ``eco_39158`` and ``eco_39371``
+     - buffer removal
+     - ``rebuffer21003`` (BUFx3)
+   * - ``eco_load_buffer_49``
+     - BUFx4f
+     - far-load buffer, ``_36796_`` to ``eco20455``
+     - buffer removal
+     - nothing, load on ``rebuffer9473``'s net
+   * - ``eco_load_buffer_50``
+     - BUFx4f
+     - far-load buffer, ``_36986_`` to ``eco_37618``
+     - buffer removal
+     - nothing, load on ``rebuffer9516``'s net
+   * - ``eco_load_buffer_51``
+     - BUFx4f
+     - far-load buffer, ``_37027_`` to ``eco_37677``
+     - buffer removal
+     - nothing, load on ``rebuffer9517``'s net
+   * - ``eco_load_buffer_52``
+     - BUFx4f
+     - far-load buffer, ``_36679_`` to ``eco_37300``
+     - buffer removal
+     - nothing, load on ``rebuffer9548``'s net
+   * - ``eco_load_buffer_67``
+     - BUFx4f
+     - far-load buffer, ``_36536_`` to ``eco_37375``
+     - buffer removal
+     - nothing, load on ``rebuffer11694``'s net
+   * - ``eco_load_buffer_69``
+     - BUFx4f
+     - far-load buffer, ``_36873_`` to ``eco_37496``
+     - buffer removal
+     - nothing, load on ``rebuffer11853``'s net
+   * - ``eco_load_buffer_70``
+     - BUFx4f
+     - far-load buffer, ``_36871_`` to ``eco_37496``
+     - buffer removal
+     - nothing, load on ``load_slew12279``'s net
+   * - ``eco_load_buffer_103``
+     - BUFx4f
+     - far-load buffer, ``_36536_`` to ``eco_37621``, ``eco_37754`` and ``eco_37783``
+     - buffer removal
+     - ``load_slew20756``, ``load_slew20853``, ``rebuffer20969``, ``rebuffer20970``, ``rebuffer20971``
+   * - ``eco_load_buffer_107``
+     - BUFx4f
+     - far-load buffer, ``_37148_`` to ``eco20449``
+     - buffer removal
+     - nothing, load on ``load_slew19047``'s net
+   * - ``eco_load_buffer_108``
+     - BUFx4f
+     - far-load buffer, ``_37166_`` to ``eco20447``
+     - buffer removal
+     - nothing, load on ``load_slew19086``'s net
+   * - ``eco_load_buffer_109``
+     - BUFx4f
+     - far-load buffer, ``_36484_`` to ``eco_37750``
+     - buffer removal
+     - ``rebuffer20972`` (BUFx5)
+   * - ``eco_load_buffer_110``
+     - BUFx4f
+     - far-load buffer, ``_36482_`` to ``eco_37496`` and ``eco_37562``
+     - buffer removal
+     - ``rebuffer20974`` (BUFx5), ``rebuffer20975`` (BUFx3)
+   * - ``eco_load_buffer_113``
+     - BUFx4f
+     - far-load buffer, ``_36816_`` to ``eco_37437``
+     - buffer removal
+     - nothing, load on ``load_slew19142``'s net
+
+Eleven of the 16 buffers left nothing in their place. Their new loads now hang on the start net that fed the
+buffer, driven by a buffer of release 1.0's repair or, for ``eco_load_buffer_26``, by the start gate itself. The
+other five were replaced by buffers of the same stage, from the setup repair (``rebufferN``) or the electrical
+repair (``load_slewN``). Every load still reads the start signal that it read through the removed buffer. The
+far-load buffers had been added because a held start driver could not drive new loads over 15 um away. The
+electrical check of sign-off run 3 and of the release runs passed without them.
+
+The three gates at the end of read bit 13 were rebuilt as nine (``remap20950``, ``20952``, ``20954``, ``20955``,
+``20986`` to ``20989`` and ``20997``), followed by an inverter pair (``rebuffer20925`` and ``20926``) and
+``max_length20859`` before ``hrdata[13]``. None of the nine reads the same inputs as one of the three. The four
+gates of the line count and its flag were rebuilt as five (``remap20981`` to ``20985``). Three of these read
+exactly the inputs of the gate that they replace, through buffers and with ``remap20981`` standing for
+``eco_39371``. These 14 gates are the 14 setup gate remaps of the table above. The trace read the DEFs of the
+current build folder, whose 457 change and 475 repair cells make up the 932 added cells of run 3. The equivalence
+checks of run 3 and of the release runs passed with the rebuilt cones in the layout.
 
 Not checked
 -----------

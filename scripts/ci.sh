@@ -59,5 +59,15 @@ step equivalence_lane_1g1 make equivalence-lane-1g1
 step early_lane_1g1 make early-lane-1g1
 step early_top_1g1 make synth-top-1g1 early-top-1g1
 
+# RELEASE 2.1: lock, design and bench of the ECO-ready base, the proof of its RTL against release 1.1, its
+# lane through routing with the floorplan and spare checks, and the revision check's bad case
+step signoff_base bash -c "make -s base-design && \
+    signoff run signoff/delphos_tmo_1g1_spare.toml --only lock,design,bench -j 8 --out build/signoff/ci_base"
+step revision_rtl make -s check-revision-rtl
+step route_lane_spare make route-lane-spare views-lane-spare
+step floorplan_lane_spare make check-floorplan-spare
+step spares_lane make -s check-spares-lane
+step revision_bad make -s check-revision-bad
+
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
