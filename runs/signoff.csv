@@ -39,6 +39,26 @@ delphos_tmo_1g1,setup_slack_ns,0.036249
 delphos_tmo_1g1,synth_cells,23345
 delphos_tmo_1g1,timed_endpoints,32482
 delphos_tmo_1g1,wire_length_um,309045
+delphos_tmo_1g1_spare,bench_cycles,143513
+delphos_tmo_1g1_spare,bench_gpixels_per_s,4.4053
+delphos_tmo_1g1_spare,bench_latency_cycles,22
+delphos_tmo_1g1_spare,bench_traffic_end_ns,145249
+delphos_tmo_1g1_spare,bench_traffic_start_ns,69860.2
+delphos_tmo_1g1_spare,bench_virus_end_ns,127324
+delphos_tmo_1g1_spare,bench_virus_start_ns,94635.8
+delphos_tmo_1g1_spare,cell_area_um2,5575.55
+delphos_tmo_1g1_spare,core_area_um2,34218.2
+delphos_tmo_1g1_spare,die_area_um2,70819.4
+delphos_tmo_1g1_spare,excepted_endpoints,3096
+delphos_tmo_1g1_spare,exceptions,16
+delphos_tmo_1g1_spare,hold_slack_ns,0.013028
+delphos_tmo_1g1_spare,max_delays_ns,0.908
+delphos_tmo_1g1_spare,period_ns,0.908
+delphos_tmo_1g1_spare,power_mw,204.664
+delphos_tmo_1g1_spare,setup_slack_ns,0.054608
+delphos_tmo_1g1_spare,synth_cells,23569
+delphos_tmo_1g1_spare,timed_endpoints,32482
+delphos_tmo_1g1_spare,wire_length_um,310621
 delphos_tmo_line_event,bench_cycles,144024
 delphos_tmo_line_event,bench_gpixels_per_s,4
 delphos_tmo_line_event,bench_latency_cycles,22
@@ -97,3 +117,22 @@ tmo_lane_1g1,setup_slack_ns,0.044268
 tmo_lane_1g1,synth_cells,24339
 tmo_lane_1g1,timed_endpoints,16558
 tmo_lane_1g1,wire_length_um,112457
+tmo_lane_1g1_spare,bench_cycles,143513
+tmo_lane_1g1_spare,bench_gpixels_per_s,4.4053
+tmo_lane_1g1_spare,bench_latency_cycles,22
+tmo_lane_1g1_spare,bench_traffic_end_ns,145249
+tmo_lane_1g1_spare,bench_traffic_start_ns,69860.2
+tmo_lane_1g1_spare,bench_virus_end_ns,127324
+tmo_lane_1g1_spare,bench_virus_start_ns,94635.8
+tmo_lane_1g1_spare,cell_area_um2,3672.47
+tmo_lane_1g1_spare,core_area_um2,8758.67
+tmo_lane_1g1_spare,die_area_um2,8758.67
+tmo_lane_1g1_spare,excepted_endpoints,0
+tmo_lane_1g1_spare,exceptions,4
+tmo_lane_1g1_spare,hold_slack_ns,0.008369
+tmo_lane_1g1_spare,period_ns,0.908
+tmo_lane_1g1_spare,power_mw,31.8572
+tmo_lane_1g1_spare,setup_slack_ns,0.044508
+tmo_lane_1g1_spare,synth_cells,24339
+tmo_lane_1g1_spare,timed_endpoints,16558
+tmo_lane_1g1_spare,wire_length_um,113671
