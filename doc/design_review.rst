@@ -230,6 +230,64 @@ the latency and throughput goals, and the outline areas. The plan and the grade'
        files, with the crossing bound at 908 ps and the SRAM powers scaled by 1/0.908 and rounded up.
      - ``bench_gpixels_per_s`` and the virus window of both grade runs
 
+Review of release 2.1
+---------------------
+
+Release 2.1 is the 1.1 GHz grade laid out again as a base for metal-only changes, with spare cells in both levels
+and a revision field that metal alone can change. One review read the requirements, the plan's release 2.1 section
+against the earlier sections, the grade's limits, the sign-off command's help on frozen tables, spares and
+metal-only changes, and in the project release 1.1's RTL patch, the register file, the synthesis script, the scan
+stitch and floorplan check, the grade's configurations and its record. It worked cases through a later metal-only
+change, resets, shift mode and the flow's steps, and against the budgets, and found the four faults below. It found
+sound about 1.8 um2 a group and about one point of utilization a level, the group pitch against the 20 um reach,
+about 0.3 mW for the spare flops, the cell ceilings (judged on the synthesized netlist, which holds no spares), the
+spare gates held and the flops left free, equivalence, gate simulation, four-state reset, shift and MBIST with tied
+spares, the grade's constraints serving the base unchanged, and the frozen table against release 2.0. The plan
+carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Release 1.1 sets ``ID[0]`` by a term behind the read multiplexer. Tie pairs added on top of it still read
+       bit 0 as 1, so a later move to 0x02 reads 0x544D0103. Synthesis holds only clock gates, so the tie cells can
+       be folded, and placement need not keep the open cell beside its partner. The proof against release 1.1 and
+       the locked testbench pass in every case.
+     - serious
+     - All eight bits from tie pairs and the bit-0 term removed; synthesis holds the pair cells as it holds the
+       clock gates; a placement stage abuts each open cell to its partner and holds both, with the bit's net,
+       against the repairs.
+     - ``make check-revision`` on the base's routed netlist, and its bad case (the bit-0 term kept), which fails as
+       recorded; the trial's netlist reads 0x544D01FE (``make check-revision-trial``)
+   * - A lane stage register runs on a clock gate enabled by ``stage_enable``, so a used spare flop must hold with
+       its stage, but sits on the free clock. A clock-gate spare taken from a leaf adds about 30 ps to its flops
+       against 24.5 ps left of the 50 ps skew bound. The register file and crossings run on ``hclk``.
+     - serious
+     - Spare flops on free-running leaves of their region's clock (``clk``, or ``hclk`` beside the register file
+       and the fabric-side crossings); a used flop that must hold does so by a recirculating AO22 and inverter on
+       the stage's enable; no clock-gate spares.
+     - spare check (flops on the tree by clock); ``make check-clock-tree`` over both levels of the base at 50 ps
+   * - Spares created before the scan stitch are chained with every scan flop of their clock, and a spare with scan
+       enable tied low then loads its tied data in shift. Created later, the floorplan check that CI runs reports
+       80 flops on no chain in the lane.
+     - serious
+     - Groups created after the scan stitch; the stitch, the floorplan check and the scan check leave out and report
+       as spares the flops whose data, scan input and scan enable are tied and whose output is open, known by
+       connection.
+     - ``make check-scan`` through every chain of the base; ``make check-floorplan-spare`` in CI
+   * - Release 1.1's change needed one repair cell per change cell, most of them buffers on new long nets, and a
+       metal-only change can add no cell, swap no threshold and redo no fill. 2% of cells is derived from no fix,
+       so the first real change would learn its size at sign-off.
+     - serious
+     - A class of fix (up to 8 flops and 40 gates with their buffers, within 30 um, anywhere), from which the
+       floorplan notes derive the group's kinds and counts; a trial metal-only stage on a copy of the base's top.
+     - spare check against the class at each level; the trial's run of ``frozen``, ``routing``, ``drc``, ``lvs`` and
+       ``slack`` (``runs/2026-12-23-trial.rst``)
+
 Changes after the plan
 ----------------------
 

@@ -279,3 +279,104 @@ the release layouts.
 Scan chains end on a buffer in the grade, because the last flop of a chain also feeds its own logic and the port
 should see one known driver. In release 1.0 the timing repair had happened to buffer its chain ends, which passed
 the port-buffer check, so its layout is unchanged and the buffer is a setting of the grade alone.
+
+Release 2.1
+-----------
+
+Release 2.1 lays out the 1.1 GHz grade again as a base for metal-only changes: the grade's floorplans, pins,
+grids and settings, with a spare-cell fabric in both levels and a revision field of tie-cell pairs. The outline and
+pin shapes come from the committed ``flow/speed_grade/*.pins.tcl`` as in the grade, and the sign-off runs hold
+ports, pins, pin order and outline against release 2.0's routed lane and top.
+
+Class of fix
+~~~~~~~~~~~~
+
+The fabric is sized for a metal-only fix of up to 8 flops and 40 logic gates, with a buffer on each new net
+that needs one for slew, load or hold, all within 30 um of the logic that changes, anywhere in the lane or in
+the spine. A metal-only change adds no cell, swaps no threshold and redoes no fill, so every cell of the fix,
+its buffers included, must already stand within reach.
+
+Release 1.1's change is the one fix of this design on record (run record *Release 1.1 ECO*, Repair cells). It
+added 92 flops and about 210 logic gates, of which 57 inverters, 50 NAND2, 21 NOR2, 15 OAI22, 15 AOI221 and 15
+XOR2 and XNOR2, and its repair added 336 slew and load buffers on nets of 65 um median span, 83 setup buffers and
+26 hold buffers. The design's own netlists lean the same way: inverters, NOR2, NAND2, OAI22, AOI21 and OAI21,
+XOR2 and XNOR2 and AOI22 are the most used logic cells at both levels, and SDFHx1 at regular threshold is 78% of
+the lane's flops and 88% of the top's. We derive the group from these counts.
+
+* Two-input NAND and NOR and inverters are over half of the change's gates. The complex gates that a fix
+  needs (AOI221, OAI331, a multiplexer) are built from AOI22, OAI22 and AO22 with NAND2 and NOR2. XOR2 and
+  XNOR2 serve compares and counters, which made up the change's line count.
+* A group holds 9 logic gates (NAND2, NOR2, AOI22, OAI22, AO22, XOR2, XNOR2 and inverters at x1 and x2),
+  buffers at x2 and x4, a tie-high and a tie-low cell, and two SDFHx1 flops, 15 cells and 1.78 um2 in all, every
+  cell at regular threshold. Five groups hold 45 gates, 10 flops and 10 buffers, so five groups within 30 um
+  cover the class.
+* The class needs 8 buffers within 30 um. Release 1.1 needed 0.28 hold buffers a new flop; a fix by metal
+  cannot resize a driver, so we count one a flop. Its slew and load buffers sat on nets of 65 to 91 um, longer
+  than any net inside the class's 60 um span, where the group's x4 buffer and its inverter pairs give the
+  drive.
+
+Groups and placement
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/spare_plan.py`` places the groups on the placed netlist after the scan stitch. It starts from a regular
+grid of the planned count (40 in the lane, 60 in the top), moves the points to where the logic is by Lloyd's
+iterations, and then adds groups until every logic cell and signal pin has a group start within 17 um and five
+group starts within 25 um. The 3 and 5 um left of the 20 um reach and of the class's 30 um are for legalization
+and for the buffers that the placement repair adds where no logic stood. A group starts only on a site where
+rows run on for its cells: two rows of 3.5 um in the open, or a column of seven rows in the 2.1 um slivers
+beside the grain SRAMs at the north edge of the spine, where the top's signal pins are. The top's groups stay in
+the spine, 2 um clear of the lanes and out of the channels.
+
+``flow/spares.tcl`` (stage ``3_2_1_spares``) creates each group's cells, named ``spare_<group>_<kind>``, ties
+every input to the group's tie-low cell and leaves every output open. Gates, ties and the tie net are held
+against sizing and removal; the flops are left free, since the tree builder must take them. A spare flop's clock
+pin goes on its clock port's own net before the tree, so that it becomes a free-running leaf of that clock, never
+behind a clock gate. Each top group takes the clock of most of the sixteen flops nearest to it: ``hclk`` beside
+the register file and the fabric-side crossings, ``clk`` elsewhere. The placement repair legalizes the groups
+with the rest.
+
+==========================================  ===================  ===================
+figure (routed base, make check-spares)     lane                 top
+==========================================  ===================  ===================
+groups, spare cells                         44, 660              106, 1,590
+share of placed cells                       2.4%                 3.7%
+spare flops by clock                        88 on clk            174 on clk, 38 on hclk
+farthest logic cell from a group            11.4 um              16.5 um
+fabric within 30 um of the worst-served     11 flops, 49 gates,  10 flops, 44 gates,
+logic cell (class: 8, 40, 8)                10 buffers           10 buffers
+==========================================  ===================  ===================
+
+The top needs more groups than the plan's 60 and the 2% share, because the spine is cut by SRAMs into strips and
+slivers, each of which must hold the class on its own within 30 um. The 284 cells in the channels between and
+beside the lanes (wire buffers and the input stage's pixel registers at the channels' mouths) are left out of the
+top's reach and class, since no group may stand there.
+
+Revision pairs
+~~~~~~~~~~~~~~
+
+The eight pairs of tie cells that give ``ID[7:0]`` are placed by the stage ``3_2_2_revision`` of the top: the
+cell that drives the bit stays where global placement put it, beside the ``ID`` read logic, on a legal site, and
+its open partner is put against it in the same row. Synthesis leaves a net without loads on the open cell, which
+the stage removes. The placement repair would give each load of a tie net a tie cell of its own, so the bit's net
+and both cells are held against every repair, and both cells are fixed in place.
+
+Using the fabric by metal alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix takes spare cells by moving their inputs from the group's tie-low net onto the fix's nets and by
+connecting their outputs. A spare flop joins the design as follows, in metal and vias alone.
+
+* Clock: the flop stays on its free-running leaf of ``clk`` or ``hclk``, so the tree and its skew do not
+  change.
+* Reset: the design's registers reset synchronously and ASAP7 scan flops have no reset pin, so a used flop takes
+  its domain's synchronized reset as logic in front of its data, through a spare NOR2, NAND2 or AO22.
+* Enable: a flop that must hold with a gated stage (the lane's stage registers follow ``stage_enable``) holds by
+  a recirculating multiplexer of spare gates, an AO22 and an inverter on the enable, with the flop's own output
+  through the second inverter, since SDFHx1 gives QN alone. No clock-gate spare exists.
+* Scan: the flop's scan input moves from the tie-low net onto the output of a chain flop near it, the scan input
+  of that flop's old successor onto the spare's QN, and its scan enable onto the nearest ``scan_en`` net. The
+  chain gains one inversion, which the tester's patterns follow.
+
+The scan stitch, ``make check-floorplan-spare`` and the scan check know a spare flop by its connections (data,
+scan input and scan enable on tie cells, output open), leave it out of the chains and report it, so a spare
+taken into use and not stitched shows as a flop on no chain.

@@ -398,3 +398,12 @@ Fabric reset (``hresetn`` low)                 ``LINE_EVENT`` returns to 0x3FFF,
 A settings write after ``LINE_EVENT``          ``LINE_EVENT`` keeps its value.
 MBIST                                          No beat leaves the output, so no event is set.
 =============================================  ==========================================================================
+
+Revision field (releases 2.0 and 2.1)
+-------------------------------------
+
+``ID[31:8]`` is 0x544D01 in every release, and ``ID[7:0]`` is the minor revision: 0x00 in release 1.0 and 0x01 in
+releases 1.1, 2.0 and 2.1. The register map and every behaviour at the ports of releases 2.0 and 2.1 are release
+1.1's. In release 2.1 each bit of ``ID[7:0]`` comes from a pair of tie cells, so that a later release built from
+release 2.1's base by metal alone reads its own minor revision there. Software should identify a release by the
+whole of ``ID``.

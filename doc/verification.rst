@@ -1679,3 +1679,62 @@ sweep of resets was not needed and was not written; the design files of both gra
 patched sources. ``make checks-1g1`` runs the project's five checks on the grade's two levels, with its
 constraints and views. CI runs the lock, design and bench checks of ``delphos_tmo_1g1`` and takes the grade's lane
 through placement with its floorplan check, equivalence proof and the early checks of both grade levels.
+
+Release 2.1, the ECO-ready base
+-------------------------------
+
+The base has release 1.1's testbench and cases unchanged, on release 1.1's RTL with the revision patch
+(``eco/revision/rtl.patch``). The testbench reads ``ID`` as 0x544D0101 in the ``gauss`` and ``fabric_reset``
+runs, and both base runs passed the twelve runs on RTL and, under gate simulation, on both netlists, with mutants
+and coverage at the grade's figures (``runs/2026-12-23-base.rst``). The kit has no simulation model of its tie
+cells, so the base's configurations give the models in ``models/cells/`` to the sign-off command (``[sim]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - What it does
+     - Bad case
+   * - ``check-revision-rtl``
+     - Every file of the patched copy but the register file, the design's file list and the new wrapper is
+       release 1.1's byte for byte, and the patched register file is proved equal to release 1.1's at every port
+       and register (induction over two steps), with the tie cells' models. Runs in CI.
+     - the patched register file with a revision of 0x02, which the proof refuses at ``read_data``
+   * - ``check-revision``
+     - On copies of the base's routed netlist, each bit's net moves from its tie cell onto the open partner in
+       turn, and ``ID`` is read through the AHB port by netlist simulation: 0x544D0101 unmoved, and that value
+       with the moved bit inverted after each of the eight moves. The lanes are simulated from their RTL, since
+       the ``ID`` path does not pass through them.
+     - ``tests/cases/revision_bad.patch`` keeps release 1.1's bit-0 term; synthesized, it leaves bit 0's tie
+       cell without a load, and the move of bit 0 reads 0x544D0101 (``check-revision-bad``, in CI)
+   * - ``check-revision-trial``
+     - The same reads on the trial's netlist, which must read 0x544D01FE unmoved.
+     - as above
+   * - ``check-spares-lane``, ``check-spares-top``
+     - ``scripts/check_spares.py`` on the level's final layout: spare cells known by connection (inputs on tie
+       cells, outputs open), counts by kind, every planned group whole, the largest distance from a logic cell to
+       a group (20 um) and to a spare flop, the fabric within 30 um of the worst-served logic cell against the
+       class of fix (8 flops, 40 gates, 8 buffers), spare flops on a clock tree with no clock gate above them and
+       off the chains. It writes the spare list of the hand-off. The top is measured over its spine.
+     - ``tests/cases/spare_bad/``: a group removed, and a spare input cut from its tie net, each made from the
+       placed layout by ``scripts/spare_bad_case.py`` and failing with exactly its recorded lines (lane in CI)
+
+``make checks-spare`` runs the five project checks on the base's two levels, then the spare checks of both
+levels and the revision check. The scan stitch, the floorplan check (``make check-floorplan-spare`` in CI) and
+the scan check leave out spare flops and report them. The lane's fabric has a group to spare everywhere: with any
+one of its 44 groups removed the reach and the class still hold (all 44 tried on the placed lane), so its bad case
+fails on the group missing from the plan alone. In the top, 11 of 18 groups near the north edge break the class
+when removed alone.
+
+Limits
+~~~~~~
+
+* The proof of the revision patch covers the register file alone. The rest of the design rests on the files being
+  byte-equal to release 1.1's.
+* The revision check moves the bit's net in the netlist, not in the layout; the trial does the same in the layout
+  and the sign-off command checks its routing, DRC, LVS and timing.
+* The spare check measures distances between cell centres in a straight line, not along routes. Group
+  makeup beyond the plan's list, and spare cells outside any group, are reported and do not fail it.
+* No fix has been made with the fabric. The class of fix is derived from release 1.1's change, the one fix on
+  record.
