@@ -451,5 +451,6 @@ Not checked
 -----------
 
 * The unit testbench of the event is run by hand, not by the sign-off command or ``make``.
-* Power at the workload (typical) was not measured again.
+* Power at the workload (typical) was not measured again in these runs; it was measured later (162.3 mW for the
+  top with its lanes) in ``2026-12-23-base.rst`` (Workload power).
 * The mutation check draws its own mutants; in run 3 none was on a LINE copy, the line count or its flag.

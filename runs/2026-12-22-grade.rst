@@ -312,6 +312,7 @@ The grade's lane views carry their own library name, and each step that times th
 Not checked
 -----------
 
-* The workload (typical) power was not measured at 908 ps.
+* The workload (typical) power was not measured at 908 ps in these runs; it was measured later, for this grade and
+  for release 1.1, in ``2026-12-23-base.rst`` (Workload power).
 * No ECO stage was needed: both levels passed on their first routed databases.
 * Power and drop rest on the kit's placeholder SRAM views and the specification's SRAM powers scaled to 908 ps.
