@@ -758,6 +758,114 @@ The figures come from the whole sign-off runs of both grade configurations and f
 The reset sequence (522 ``clk`` cycles from ``rst_n`` to ``pix_in_ready``), the latency of 22 cycles and the MBIST
 registers are release 1.1's in cycles, so at 908 ps each takes 9.2% less time.
 
+Release 2.1, the ECO-ready base
+-------------------------------
+
+Release 2.1 is release 2.0 laid out again as a base for metal-only changes: the same function, register map,
+``ID`` (0x544D0101), port behaviour, clocks and constraints (``constraints/*_1g1.*.sdc``), outline and pins, with a
+spare-cell fabric in both levels and a revision field of tie-cell pairs (floorplan notes, Release 2.1). The
+``frozen`` check of each base configuration held ports, pins, pin order and outline against release 2.0's routed
+lane and top, so the base drops into the SoC floorplan in place of release 2.0. ``make handoff`` writes its views
+into ``build/handoff/tmo_lane_1g1_spare/`` and ``build/handoff/delphos_tmo_1g1_spare/``, named after the level, with
+the grade's constraints and the spare list of the level (``LEVEL.spares.tsv``: instance, kind, clock, x and y in
+um), which a later metal-only change starts from. The lane's Liberty libraries are named ``tmo_lane_1g1_spare_ss``
+and so on, and the top's flow, its sign-off run and the flat-timing check link them.
+
+A later release made from this base by metal alone keeps every cell and fill cell in place. It can change
+``ID[7:0]`` by moving the revision bits' wires, and take spare cells by moving their inputs off the tie nets
+(floorplan notes, Using the fabric by metal alone). The trial of such a change on a copy of the base moved all
+eight revision bits (0x544D01FE) on M2 and M3 alone (run record *Trial of a metal-only change*).
+
+The figures come from the whole sign-off runs of both base configurations and from ``make checks-spare`` and
+``make checks-1g1`` (run record *Release 2.1: the ECO-ready base of the 1.1 GHz grade*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - setup, worst, extracted (SS), lane / top
+     - +44.3 / +36.2 ps
+     - +44.5 / +54.6 ps
+   * - hold, worst, extracted (FF), lane / top
+     - +9.4 / +6.1 ps
+     - +8.4 / +13.0 ps
+   * - clock skew over both levels, SS / FF
+     - 25.5 / 20.5 ps
+     - 33.6 / 36.5 ps
+   * - flat timing across the lane boundary, setup / hold
+     - +62.2 / +43.2 ps
+     - +59.3 / +38.8 ps
+   * - power at the virus window, lane / top with lanes
+     - 31.5 / 202.5 mW
+     - 31.9 / 204.7 mW
+   * - static drop, lane share (VDD / VSS)
+     - 0.224% / 0.309%
+     - 0.232% / 0.266%
+   * - static drop, top share (VDD / VSS)
+     - 1.369% / 1.461%
+     - 1.386% / 1.478%
+   * - static drop, bump to lane cell (VDD / VSS, limit 2.4%)
+     - 1.593% / 1.770%
+     - 1.618% / 1.744%
+   * - SLVT share, lane / top
+     - 13.1% / 12.3%
+     - 13.5% / 11.9%
+   * - spare cells, lane / top
+     - none
+     - 660 in 44 groups / 1,590 in 106 groups
+
+Workload power
+~~~~~~~~~~~~~~
+
+The power of record is the virus's. The typical figures below are those of the testbench run ``workload``, taken
+by the sign-off command's own power check on copies of each configuration in which only the run and its window
+change (``make workload-power``, ``scripts/workload_config.py``): the lane over the whole run, the top's own cells
+over the traffic window, and each lane copy at the lane's figure. The top's check does not take a lane's figure from
+a run of the power check alone, so the copy gives it as the lane's macro power, which is how the check counts a
+lane from a whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk``
+     - Virus (mW)
+     - Workload (mW)
+   * - lane, release 1.1 (release 1.0's lane)
+     - 1.0 ns
+     - 28.4
+     - 23.53
+   * - top with lanes, release 1.1
+     - 1.0 ns
+     - 183.6
+     - 162.31
+   * - lane, release 2.0
+     - 908 ps
+     - 31.5
+     - 26.02
+   * - top with lanes, release 2.0
+     - 908 ps
+     - 202.5
+     - 178.83
+   * - lane, release 2.1
+     - 908 ps
+     - 31.9
+     - 26.40
+   * - top with lanes, release 2.1
+     - 908 ps
+     - 204.7
+     - 180.98
+
+At 908 ps the lane draws 10.6% and the top 10.2% more than release 1.1 at 1.0 GHz, about as the clock rises
+(10.1%), and the base 1.5% and 1.2% more than the grade, for its spare flops on the clock trees. SRAM power is the
+specification's figure at one access per cycle and does not follow activity; it is 68% of the lane's workload power
+and 91% of the top's own. With the lanes also taken over the traffic window, the tops of releases 1.1 and 2.0 read
+167.5 and 184.6 mW, 3.2% more. All four lane copies count at the first lane's figure, although they carry different
+pixels. The runs are listed in the run record *Release 2.1: the ECO-ready base of the 1.1 GHz grade* (Workload
+power).
+
 Estimates
 ---------
 

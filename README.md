@@ -9,65 +9,65 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 
 ## Status
 
-**Release 2.0 is the 1.1 GHz speed grade of release 1.1**: the same function, register map, `ID` and port
-behaviour cycle for cycle with `clk` at 908 ps (4.405 Gpixel/s), synthesized, placed and routed again from release
-1.1's sources at both levels (`tmo_lane_1g1`, `delphos_tmo_1g1`; `flow/speed_grade.mk`). Each level keeps the
-outline and pin shapes of the release that it replaces, so it drops into the SoC floorplan in place of release 1.1,
-and its sign-off configuration holds them by a frozen table. No RTL changed for the grade. Its constraints are
-`constraints/*_1g1.*.sdc`, and its lane views carry their own library name (`tmo_lane_1g1_ss` and so on).
-Records: `runs/2026-12-22-grade-classes.rst` (endpoint classes at 1.0 GHz and their levers) and
-`runs/2026-12-22-grade.rst` (runs, release 1.1 against 2.0, repairs).
+**Release 2.1 is the ECO-ready base of the 1.1 GHz grade**: release 2.0 laid out again with a spare-cell fabric in
+both levels (44 groups, 660 cells in the lane; 106 groups, 1,590 cells in the top's spine) and a revision field
+(`ID[7:0]`) of eight tie-cell pairs that metal alone can change, in release 2.0's outlines and on its pins, with the
+same function, constraints and `ID` (0x544D0101). Levels `tmo_lane_1g1_spare` and `delphos_tmo_1g1_spare`
+(`flow/spare_base.mk`, the revision patch in `eco/revision/`); the fabric is derived from a class of fix in
+`doc/floorplan.rst` (Release 2.1). A metal-only stage (`flow/metal_eco.tcl`, `make metal-eco`) was tried on a copy of
+the base's top: it moved every revision bit (0x01 to 0xFE) on M2 and M3 alone, and the trial's netlist reads
+0x544D01FE. Records: `runs/2026-12-23-base.rst` and `runs/2026-12-23-trial.rst`.
 
-**Release 2.0 is commit `90ef590`, and it is signed off.** `make signoff` in a fresh clone of that commit rebuilt
-every level of releases 1.0, 1.1 and 2.0 from the sources to GDS and views and gave **SIGNOFF PASS** for
-`tmo_lane` (29 passed), `delphos_tmo` (30), `delphos_tmo_line_event` (31), `tmo_lane_1g1` (30) and
-`delphos_tmo_1g1` (31), and the project's checks passed on all three tops (5 of 5 each), in 117 minutes, with
-every figure equal to `runs/signoff.csv` and no changed file in the clone (`runs/2026-12-22-release-2.0.rst`). CI
-passed on `90ef590` in a clean clone with an empty HOME (18 of 18 in 14.5 minutes) and on `e15fdf5` (18 of 18 in 15.5 minutes). The commits after `90ef590`
-change documents, run records, pictures and the project's own pending rows only.
+**Release 2.1's candidate is commit `a34701f`; it is not yet signed off.** Both base configurations gave SIGNOFF PASS
+in the working checkout (`tmo_lane_1g1_spare` 29 passed, `delphos_tmo_1g1_spare` 30 passed), the project's checks
+and the spare and revision checks passed on the base, and CI passed on `a34701f` in a clean clone with an empty HOME
+(24 of 24 in 19.6 minutes). `make signoff` from a clean clone of `a34701f`, which must give SIGNOFF PASS for all
+seven configurations, is running; the trial's sign-off subset is running too.
 
+**Release 2.0 is commit `90ef590`, and it is signed off** (`runs/2026-12-22-release-2.0.rst`): release 1.1's
+function with `clk` at 908 ps (4.405 Gpixel/s), levels `tmo_lane_1g1` and `delphos_tmo_1g1` (`flow/speed_grade.mk`).
 **Release 1.1 is commit `3c07e64`, and it is signed off** (`runs/2026-12-22-release-1.1.rst`): the output line
-event (`LINE_EVENT`, `STATUS[4]`, `IRQ_ENABLE[4]`, `ID` 0x544D0101) as a functional ECO on release 1.0's routed top,
-from the patches in `eco/line_event/` (`make route-eco`, `signoff/delphos_tmo_line_event.toml`,
-`runs/2026-12-22-eco.rst`). **Release 1.0 is commit `c1b19d8`, and it is signed off**
-(`runs/2026-12-21-release.rst`). `rtl/` and the release scripts are unchanged in effect: the layouts of releases 1.0
-and 1.1 rebuilt by this checkout are equal to those before the grade's changes to the flow.
+event as a functional ECO on release 1.0's routed top (`eco/line_event/`). **Release 1.0 is commit `c1b19d8`, and it
+is signed off** (`runs/2026-12-21-release.rst`). The stage sequences are now one make function for each kind of
+level; the layouts of releases 1.0, 1.1 and 2.0 rebuilt from scratch with this checkout are byte-equal to those of
+release 2.0's run (`runs/2026-12-23-base.rst`, Stage functions).
 
 Open items are the project's own rows in `signoff/pending`, all listed weaknesses of the testbench, none a failing
 sign-off item: the twelve runs take 40 to 50 s in the sign-off checks against the 40 s that keeps gate simulation
-quick (43 s at 908 ps), the latency rule's allowance while `pix_in_ready` is low, `irq` between STATUS reads, the
-fault table's match on macro names, the edges of the line event's reset windows, and three things that no
-top-level run can reach (a lane mutant on a stalled switching `sof`, the core reset's return of the line-event
-state, a line count that wraps above 54 lines), for which CI runs the unit testbenches as stand-ins (`make
-check-unit`, each seen failing on its planted fault). Power and drop rest on the kit's placeholder SRAM views and
-the specification's SRAM power figures (`doc/integration.rst`, Estimates).
+quick, the latency rule's allowance while `pix_in_ready` is low, `irq` between STATUS reads, the fault table's match
+on macro names, the edges of the line event's reset windows, and three things that no top-level run can reach, for
+which CI runs the unit testbenches as stand-ins (`make check-unit`). Power and drop rest on the kit's placeholder
+SRAM views and the specification's SRAM power figures (`doc/integration.rst`, Estimates).
 
 RTL freeze is declared at commit `30f85d3`. The lane outline is 65.934 by 132.84 um (8,759 um2) and the top 255.15
-by 277.56 um (70,820 um2), the locked outline goals, which releases 1.1 and 2.0 keep.
+by 277.56 um (70,820 um2), the locked outline goals, which releases 1.1, 2.0 and 2.1 keep.
 
-The table gives the targets against the release runs of 1.0, 1.1 and 2.0, whose figures equal those of the working
-runs (for 2.0, lane run 3 and top run 1 of `runs/2026-12-22-grade.rst`).
+The table gives the targets against the release runs of 1.0, 1.1 and 2.0 and the sign-off runs of 2.1 (lane run 3
+and top run 1 of `runs/2026-12-23-base.rst`).
 
-| target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | run |
-|---|---|---|---|---|---|---|---|
-| Throughput, workload at minimum blanking | 4.0 Gpixel/s (2.0: 4.4) | | 4.0000 | 4.0000 | 4.4053 | 4.4053 | bench `workload` |
-| Latency with no stall | 24 cycles | | 22 | 22 | 22 | 22 | bench `workload` |
-| Top-level testbench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | bench and gate simulation of both netlists |
-| Mutants caught, all / control | 85% of 30, 70% of 20 | 26, 18 | 26, 19 | 26, 19 | 26, 18 | 26, 19 | sign-off runs |
-| Coverage, lines and branches | 90% | 100%, 97.8% | 99.0%, 97.1% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | sign-off runs |
-| Setup / hold, extracted, SS, TT and FF | 0 ps | +41.6 / +8.3 | +87.5 / +10.0 | +66.7 / +4.5 | +44.3 / +9.4 | +36.2 / +6.1 | sign-off runs |
-| Flat timing across the lane boundary, setup / hold | 0 ps | | +125.9 / +36.8 | +125.0 / +36.7 | | +62.2 / +43.2 | `make check-flat-timing`, `checks-eco`, `checks-1g1` |
-| Clock skew over both levels, SS / FF | 50 ps (own bound) | | 31.4 / 25.0 | 44.5 / 25.5 | | 25.5 / 20.5 | `make check-clock-tree` and the same |
-| Static drop at the virus power, VDD / VSS (share) | 0.6% lane, 1.8% top | 0.236%, 0.305% | 1.237%, 1.321% | 1.237%, 1.321% | 0.224%, 0.309% | 1.369%, 1.461% | sign-off runs |
-| Static drop, bump to lane cell | 2.4% (3% at 1.25 times) | | 1.473%, 1.626% | 1.473%, 1.626% | | 1.593%, 1.770% | lane and top figures added |
-| Power at the virus | | 28.4 mW | 183.6 mW | 183.6 mW | 31.5 mW | 202.5 mW | sign-off runs |
-| DRC beyond the stock rules, router markers | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off runs |
-| Outline | 8,759 um2 lane, 70,820 um2 top | 8,758.7 | 70,819.4 | 70,819.4 | 8,758.7 | 70,819.4 | goals |
-| Ports, pins, pin order, outline against the release | unchanged | | | unchanged (placement too) | unchanged | unchanged | `frozen` |
-| SLVT share of cells | 35% | 11.8% | 10.2% | 10.7% | 13.1% | 12.3% | `make check-targets` and the same |
-| Scan shift through every chain | all chains | 2 chains | 11 chains | 11 chains | 2 chains | 11 chains | `make check-scan` and the same |
-| Four-state reset | no control output unknown | | pass | pass | | pass | `make check-xreset` and the same |
-| ECO: cells added, removed, nets rerouted | 1,050, 90, 1,650 (own goals) | | | 932, 79, 1,471 | | | goals |
+| target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | lane 2.1 | top 2.1 | run |
+|---|---|---|---|---|---|---|---|---|---|
+| Throughput, workload at minimum blanking | 4.0 Gpixel/s (2.x: 4.4) | | 4.0000 | 4.0000 | 4.4053 | 4.4053 | 4.4053 | 4.4053 | bench `workload` |
+| Latency with no stall | 24 cycles | | 22 | 22 | 22 | 22 | 22 | 22 | bench `workload` |
+| Top-level testbench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | bench and gate simulation of both netlists |
+| Mutants caught, all / control | 85% of 30, 70% of 20 | 26, 18 | 26, 19 | 26, 19 | 26, 18 | 26, 19 | 26, 18 | 26, 19 | sign-off runs |
+| Coverage, lines and branches | 90% | 100%, 97.8% | 99.0%, 97.1% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | sign-off runs |
+| Setup / hold, extracted, SS, TT and FF | 0 ps | +41.6 / +8.3 | +87.5 / +10.0 | +66.7 / +4.5 | +44.3 / +9.4 | +36.2 / +6.1 | +44.5 / +8.4 | +54.6 / +13.0 | sign-off runs |
+| Flat timing across the lane boundary, setup / hold | 0 ps | | +125.9 / +36.8 | +125.0 / +36.7 | | +62.2 / +43.2 | | +59.3 / +38.8 | `make check-flat-timing`, `checks-eco`, `checks-1g1`, `checks-spare` |
+| Clock skew over both levels, SS / FF | 50 ps (own bound) | | 31.4 / 25.0 | 44.5 / 25.5 | | 25.5 / 20.5 | | 33.6 / 36.5 | `make check-clock-tree` and the same |
+| Static drop at the virus power, VDD / VSS (share) | 0.6% lane, 1.8% top | 0.236%, 0.305% | 1.237%, 1.321% | 1.237%, 1.321% | 0.224%, 0.309% | 1.369%, 1.461% | 0.232%, 0.266% | 1.386%, 1.478% | sign-off runs |
+| Static drop, bump to lane cell | 2.4% (3% at 1.25 times) | | 1.473%, 1.626% | 1.473%, 1.626% | | 1.593%, 1.770% | | 1.618%, 1.744% | lane and top figures added |
+| Power at the virus | | 28.4 mW | 183.6 mW | 183.6 mW | 31.5 mW | 202.5 mW | 31.9 mW | 204.7 mW | sign-off runs |
+| DRC beyond the stock rules, router markers | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off runs |
+| Outline | 8,759 um2 lane, 70,820 um2 top | 8,758.7 | 70,819.4 | 70,819.4 | 8,758.7 | 70,819.4 | 8,758.7 | 70,819.4 | goals |
+| Ports, pins, pin order, outline against the release | unchanged | | | unchanged (placement too) | unchanged | unchanged | unchanged | unchanged | `frozen` |
+| SLVT share of cells | 35% | 11.8% | 10.2% | 10.7% | 13.1% | 12.3% | 13.5% | 11.9% | `make check-targets` and the same |
+| Scan shift through every chain | all chains | 2 chains | 11 chains | 11 chains | 2 chains | 11 chains | 2 chains | 11 chains | `make check-scan` and the same |
+| Four-state reset | no control output unknown | | pass | pass | | pass | | pass | `make check-xreset` and the same |
+| Spare fabric: reach, class of fix within 30 um | 20 um; 8 flops, 40 gates, 8 buffers | | | | | | 11.4 um; 11, 49, 10 | 16.5 um; 10, 44, 10 | `make check-spares-lane`, `check-spares-top` |
+| Revision field: each bit moved by metal reads inverted | 8 of 8 | | | | | | | 8 of 8 | `make check-revision` |
+| Trial of a metal-only change: frozen base layers, routing, DRC, LVS, slack | pass | | | | | | | running | `make metal-eco-signoff` |
+| ECO: cells added, removed, nets rerouted | 1,050, 90, 1,650 (own goals) | | | 932, 79, 1,471 | | | | | goals |
 
 Maps of the static drop of each rail at both levels of both releases, at the virus power and on the scale of each
 level's share, are in `runs/pictures/` (`make ir-maps`, `make ir-maps-1g1`), with the attempts behind the grids in
@@ -81,7 +81,9 @@ level's share, are in `runs/pictures/` (`make ir-maps`, `make ir-maps-1g1`), wit
 is `tmo_lane`, `delphos_tmo` (release 1.0), `delphos_tmo_line_event` (release 1.1, the same file names as release
 1.0's top, from `make route-eco`, `make gds-eco` and `make views-eco`), or `tmo_lane_1g1` and `delphos_tmo_1g1`
 (release 2.0, files named after the level, from `make route-lane-1g1`, `gds-lane-1g1`, `views-lane-1g1` and the
-same for `-top-1g1`, with the grade's constraints). The top reads the lane through its LEF and Liberty views alone,
+same for `-top-1g1`, with the grade's constraints), or `tmo_lane_1g1_spare` and `delphos_tmo_1g1_spare` (release
+2.1, the same way, with the grade's constraints under the level's name and the spare list `LEVEL.spares.tsv`:
+instance, kind, clock, x and y). The top reads the lane through its LEF and Liberty views alone,
 in the flow and in its sign-off run; the flat-timing check times the lanes' netlists inside the top.
 
 | view | file in `build/handoff/LEVEL/` | built by | also in `build/LEVEL/` |
@@ -122,15 +124,22 @@ sign-off checks of both levels. For release 1.1 it checks the patched cases (`ma
 sign-off command on the lock, design and bench of its configuration, and it runs the unit testbenches with their
 planted faults (`make check-unit`). For release 2.0 it runs the lock, design and bench of the grade's top at 908
 ps, takes the grade's lane through placement with the same checks and proof, and runs the early checks of both
-grade levels. Other targets: `make place-lane`, `make place-top`, `make gds-lane`, `make gds-top`, `make handoff`
+grade levels. For release 2.1 it runs the lock, design and bench of the base's top, the proof of the revision
+patch against release 1.1, the base's lane through routing with its floorplan and spare checks, and the revision
+check's bad case. Other targets: `make place-lane`, `make place-top`, `make gds-lane`, `make gds-top`, `make handoff`
 (the views above), `make pictures`, `make congestion-lane`, `make congestion-top`, `make checks` (the project's own
 checks), `make ir-maps`, `make signoff` (every level of every release from the sources to GDS, the sign-off command
-on each of the five configurations, then the checks on the three tops), `make cases`, `make check-model`,
+on each of the seven configurations, the checks on the four tops, and the trial's checks), `make cases`, `make check-model`,
 `bash scripts/run_bench.sh [RUN...]`. For release 1.1: `make eco-src` (the patched copy), `make eco-cases` (the
 cases patch from the patched generator), `make route-eco`, `make gds-eco`, `make views-eco`, `make checks-eco`,
 `make eco-frozen` (the frozen table from the change's cell record) and `make eco-pictures`. For release 2.0:
 `make place-lane-1g1`, `make route-lane-1g1`, `make place-top-1g1`, `make route-top-1g1`, `make checks-1g1`,
 `make pictures-1g1`, `make ir-maps-1g1` and `make grade-pins` (the outlines and pin shapes from the release layouts).
+For release 2.1: `make base-src` (the sources with the revision patch), `make place-lane-spare`, `make route-lane-spare`,
+`make place-top-spare`, `make route-top-spare`, `make checks-spare` (the project's checks with the spare and revision
+checks), `make check-revision-rtl`, `make spare-pictures`, `make pictures-spare`, `make ir-maps-spare`,
+`make metal-eco` and `make metal-eco-signoff` (the trial), `make check-revision-trial` and `make workload-power
+LEVELS="..."` (typical power of any level).
 
 The project needs the machine's `signoff` command, the open tools OpenROAD, Verilator, Yosys and KLayout, the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the four tools named in `tools/README.rst`, which says
