@@ -22,7 +22,7 @@ the base's top: it moved every revision bit (0x01 to 0xFE) on M2 and M3 alone, a
 in the working checkout (`tmo_lane_1g1_spare` 29 passed, `delphos_tmo_1g1_spare` 30 passed), the project's checks
 and the spare and revision checks passed on the base, and CI passed on `a34701f` in a clean clone with an empty HOME
 (24 of 24 in 19.6 minutes). `make signoff` from a clean clone of `a34701f`, which must give SIGNOFF PASS for all
-seven configurations, is running; the trial's sign-off subset is running too.
+seven configurations, is running. The trial's five checks passed in the working checkout (`runs/2026-12-23-trial.rst`).
 
 **Release 2.0 is commit `90ef590`, and it is signed off** (`runs/2026-12-22-release-2.0.rst`): release 1.1's
 function with `clk` at 908 ps (4.405 Gpixel/s), levels `tmo_lane_1g1` and `delphos_tmo_1g1` (`flow/speed_grade.mk`).
@@ -66,7 +66,7 @@ and top run 1 of `runs/2026-12-23-base.rst`).
 | Four-state reset | no control output unknown | | pass | pass | | pass | | pass | `make check-xreset` and the same |
 | Spare fabric: reach, class of fix within 30 um | 20 um; 8 flops, 40 gates, 8 buffers | | | | | | 11.4 um; 11, 49, 10 | 16.5 um; 10, 44, 10 | `make check-spares-lane`, `check-spares-top` |
 | Revision field: each bit moved by metal reads inverted | 8 of 8 | | | | | | | 8 of 8 | `make check-revision` |
-| Trial of a metal-only change: frozen base layers, routing, DRC, LVS, slack | pass | | | | | | | running | `make metal-eco-signoff` |
+| Trial of a metal-only change: frozen base layers, routing, DRC, LVS, slack | pass | | | | | | | pass, 8 nets on M2 and M3, slack as the base | `make metal-eco-signoff` |
 | ECO: cells added, removed, nets rerouted | 1,050, 90, 1,650 (own goals) | | | 932, 79, 1,471 | | | | | goals |
 
 Maps of the static drop of each rail at both levels of both releases, at the virus power and on the scale of each
