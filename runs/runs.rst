@@ -366,6 +366,67 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - as above
      - ``2026-12-22-release-2.0.rst``
+   * - Base lane, sign-off run 1 (41 groups)
+     - lane 2.1
+     - whole sign-off, FAIL: the testbench did not build (no model of the tie cells)
+     -
+     -
+     -
+     -
+     -
+     - 41 spare groups
+     - ``2026-12-23-base.rst``
+   * - Base lane, sign-off run 2 (41 groups, models given)
+     - lane 2.1
+     - whole sign-off, PASS
+     - +40.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 41 spare groups
+     - ``2026-12-23-base.rst``
+   * - Base lane, sign-off run 3 (44 groups, final plan)
+     - lane 2.1
+     - whole sign-off, PASS (drop 0.232% VDD, 0.266% VSS at 31.9 mW)
+     - +44.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 27,367 cells, 660 spares
+     - ``2026-12-23-base.rst``
+   * - Base top, sign-off run 1 (106 groups)
+     - top 2.1
+     - whole sign-off, PASS (drop 1.386% VDD, 1.478% VSS at 204.7 mW; 4.4053 Gpixel/s)
+     - +54.6
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 42,597 cells, 1,590 spares
+     - ``2026-12-23-base.rst``
+   * - Trial of a metal-only change (8 revision bits)
+     - top 2.1 copy
+     - frozen, slack, routing, LVS, DRC, PASS; 8 nets rerouted on M2, M3
+     - +54.6
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - no cell changed
+     - ``2026-12-23-trial.rst``
+   * - ``make signoff`` from a clean checkout of ``a34701f`` (release 2.1)
+     - all seven
+     - GDS, views and whole sign-off of every level of releases 1.0 to 2.1, PASS; checks 5 of 5 on each top,
+       spare and revision checks, the trial's checks
+     - +44.5 lane 2.1, +54.6 top 2.1
+     - 0
+     - +8.4 lane 2.1, +13.0 top 2.1
+     - 0
+     - 0
+     - as above
+     - ``2026-12-23-release-2.1.rst``
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and

@@ -15,22 +15,25 @@ both levels (44 groups, 660 cells in the lane; 106 groups, 1,590 cells in the to
 same function, constraints and `ID` (0x544D0101). Levels `tmo_lane_1g1_spare` and `delphos_tmo_1g1_spare`
 (`flow/spare_base.mk`, the revision patch in `eco/revision/`); the fabric is derived from a class of fix in
 `doc/floorplan.rst` (Release 2.1). A metal-only stage (`flow/metal_eco.tcl`, `make metal-eco`) was tried on a copy of
-the base's top: it moved every revision bit (0x01 to 0xFE) on M2 and M3 alone, and the trial's netlist reads
+the base's top: it moved every revision bit (0x01 to 0xFE) on M2, M3 and their vias alone, and the trial's netlist reads
 0x544D01FE. Records: `runs/2026-12-23-base.rst` and `runs/2026-12-23-trial.rst`.
 
-**Release 2.1's candidate is commit `a34701f`; it is not yet signed off.** Both base configurations gave SIGNOFF PASS
-in the working checkout (`tmo_lane_1g1_spare` 29 passed, `delphos_tmo_1g1_spare` 30 passed), the project's checks
-and the spare and revision checks passed on the base, and CI passed on `a34701f` in a clean clone with an empty HOME
-(24 of 24 in 19.6 minutes). `make signoff` from a clean clone of `a34701f`, which must give SIGNOFF PASS for all
-seven configurations, is running. The trial's five checks passed in the working checkout (`runs/2026-12-23-trial.rst`).
+**Release 2.1 is commit `a34701f`, and it is signed off.** `make signoff` in a fresh clone of that commit rebuilt
+every level of releases 1.0, 1.1, 2.0 and 2.1 from the sources to GDS and views and gave **SIGNOFF PASS** for
+`tmo_lane` (29 passed), `delphos_tmo` (30), `delphos_tmo_line_event` (31), `tmo_lane_1g1` (30), `delphos_tmo_1g1`
+(31), `tmo_lane_1g1_spare` (30) and `delphos_tmo_1g1_spare` (31); the project's checks passed on all four tops (5 of
+5 each) with the spare and revision checks on the base, and the trial's five checks and revision reads passed, in
+189 minutes, with every figure equal to `runs/signoff.csv` and no changed file in the clone
+(`runs/2026-12-23-release-2.1.rst`). CI passed on `a34701f` in a clean clone with an empty HOME (24 of 24 in 19.6
+minutes). The commits after `a34701f` change documents, run records and pictures only.
 
 **Release 2.0 is commit `90ef590`, and it is signed off** (`runs/2026-12-22-release-2.0.rst`): release 1.1's
 function with `clk` at 908 ps (4.405 Gpixel/s), levels `tmo_lane_1g1` and `delphos_tmo_1g1` (`flow/speed_grade.mk`).
 **Release 1.1 is commit `3c07e64`, and it is signed off** (`runs/2026-12-22-release-1.1.rst`): the output line
 event as a functional ECO on release 1.0's routed top (`eco/line_event/`). **Release 1.0 is commit `c1b19d8`, and it
 is signed off** (`runs/2026-12-21-release.rst`). The stage sequences are now one make function for each kind of
-level; the layouts of releases 1.0, 1.1 and 2.0 rebuilt from scratch with this checkout are byte-equal to those of
-release 2.0's run (`runs/2026-12-23-base.rst`, Stage functions).
+level; the layouts of releases 1.0, 1.1 and 2.0 rebuilt by release 2.1's run are byte-equal to those of release 2.0's run
+(`runs/2026-12-23-release-2.1.rst`).
 
 Open items are the project's own rows in `signoff/pending`, all listed weaknesses of the testbench, none a failing
 sign-off item: the twelve runs take 40 to 50 s in the sign-off checks against the 40 s that keeps gate simulation
@@ -42,8 +45,8 @@ SRAM views and the specification's SRAM power figures (`doc/integration.rst`, Es
 RTL freeze is declared at commit `30f85d3`. The lane outline is 65.934 by 132.84 um (8,759 um2) and the top 255.15
 by 277.56 um (70,820 um2), the locked outline goals, which releases 1.1, 2.0 and 2.1 keep.
 
-The table gives the targets against the release runs of 1.0, 1.1 and 2.0 and the sign-off runs of 2.1 (lane run 3
-and top run 1 of `runs/2026-12-23-base.rst`).
+The table gives the targets against the release runs of 1.0, 1.1, 2.0 and 2.1, whose figures for 2.1 equal those of
+lane run 3 and top run 1 of `runs/2026-12-23-base.rst`.
 
 | target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | lane 2.1 | top 2.1 | run |
 |---|---|---|---|---|---|---|---|---|---|
