@@ -399,11 +399,65 @@ A settings write after ``LINE_EVENT``          ``LINE_EVENT`` keeps its value.
 MBIST                                          No beat leaves the output, so no event is set.
 =============================================  ==========================================================================
 
-Revision field (releases 2.0 and 2.1)
--------------------------------------
+Revision field (releases 2.0 to 2.2)
+------------------------------------
 
-``ID[31:8]`` is 0x544D01 in every release, and ``ID[7:0]`` is the minor revision: 0x00 in release 1.0 and 0x01 in
-releases 1.1, 2.0 and 2.1. The register map and every behaviour at the ports of releases 2.0 and 2.1 are release
+``ID[31:8]`` is 0x544D01 in every release, and ``ID[7:0]`` is the minor revision: 0x00 in release 1.0, 0x01 in
+releases 1.1, 2.0 and 2.1, and 0x02 in release 2.2. The register map and every behaviour at the ports of releases 2.0 and 2.1 are release
 1.1's. In release 2.1 each bit of ``ID[7:0]`` comes from a pair of tie cells, so that a later release built from
 release 2.1's base by metal alone reads its own minor revision there. Software should identify a release by the
 whole of ``ID``.
+
+Curve hold (release 2.2)
+------------------------
+
+Across a channel change or a decoder mute the decoder sends black or repeated frames, and curves built from them
+would map the first frames of the new stream with a visible flash. Release 2.2 adds ``CURVE_HOLD``, a setting that
+stops the curve builder from replacing the curves in use. Everything else is release 2.1's, and with ``CURVE_HOLD``
+never set every port behaves as in release 2.1 cycle for cycle, ``ID`` aside.
+
+=======  ================  ======  ===========  ================================================================
+address  name              access  reset        fields
+=======  ================  ======  ===========  ================================================================
+0x0000   ``ID``            RO      0x544D0102   identification of release 2.2
+0x004C   ``CLIP_LIMIT``    RW      0x0000FFFF   ``[15:0]`` histogram clip limit a bin, ``[16]`` CURVE_HOLD, in the
+                                                settings image
+=======  ================  ======  ===========  ================================================================
+
+Bits ``[31:17]`` of ``CLIP_LIMIT`` read as 0. ``CURVE_HOLD`` is a bit of the settings image like the clip limit
+beside it. A write waits while a transfer is in flight, the value reaches the core only through a transfer, and it
+becomes active at the ``sof`` that makes its image active (or at the replay after a core reset). A read returns the
+value after the cycle's write, so a read in the address phase right behind a write to ``CLIP_LIMIT`` returns the
+written bit.
+
+A frame whose active image has ``CURVE_HOLD`` set is a held frame. In a held frame the histogram engine and the
+builder run as in any other frame: each tile row is read and cleared on time, and the next ``sof`` is held while
+row 8 is built. Nothing is written to the frame store, and the builder never waits for that. A held frame does not
+count as complete for the source of curves, so it never sets ``curves_ready``. The frame after a held frame is
+therefore mapped with the curves that the held frame used, from the frame store if ``curves_ready`` was set at its
+row-0 refill, else the default curve. The first frame with the bit clear builds curves again, and the frame after
+it uses them.
+
+Every tile row follows the hold of its own frame. The row's request to the builder takes the bit from a copy of the
+frame's value that is one cycle late, so a row whose last ``eol`` is followed at once by an early ``sof`` of a frame
+with another value still follows the frame it belongs to.
+
+=============================================  ==========================================================================
+requests                                       outcome
+=============================================  ==========================================================================
+Hold set from reset or after MBIST             The default curve stays until a frame with the bit clear has been built
+                                               whole, and the frame after that one uses its curves.
+Transfer that sets or clears it mid-frame      The frame in progress keeps its value. The new value applies from the next
+                                               ``sof``, with the rest of its image.
+Early ``sof`` in a held frame                  The cut frame has written nothing, also when the ``sof`` is accepted one,
+                                               two or three cycles after the ``eol`` that ends a tile row. The frame that
+                                               the ``sof`` starts follows its own value.
+Core reset (``rst_n`` low) in a held frame     The replay after the reset carries the committed image with its bit, so
+                                               the frames after the reset are held until a transfer clears it.
+Fabric reset (``hresetn`` low)                 ``CURVE_HOLD`` returns to 0 in the register file and in the committed image.
+                                               The core keeps its copies until the next transfer or replay.
+MBIST                                          The test writes and reads all 27 macros as in release 2.1. The hold
+                                               gates only the builder's writes to the frame store, never the test's,
+                                               and never the loader's reads.
+Loader and builder on the frame store          The loader keeps priority. A held write takes no cycle from the loader.
+=============================================  ==========================================================================

@@ -249,6 +249,11 @@ Row 8 of a frame and row 0 of the next share bank 0, so the next ``sof`` beat is
 With the vertical blanking the generator needs this never happens in a stream, and it is listed among the reasons
 for ``pix_in_ready`` to be low.
 
+In release 2.2 each row request also carries the ``CURVE_HOLD`` bit of its frame, taken from a copy of the frame's
+value one cycle late, so that a row ended just before an early ``sof`` keeps its own frame's bit. The builder
+processes a held row exactly as any other and offers every word to the frame store, which accepts it without
+writing it (below).
+
 Frame store
 -----------
 
@@ -257,6 +262,9 @@ The even and odd tiles of one row are in different macros, so a refill reads two
 Curves built in frame N are used in frame N+1. Row ``r`` of frame N+1 is written only after row ``r`` of frame N has
 been loaded, which the load times below give without an interlock, so the store is single-buffered.
 The loader has priority over the builder.
+In release 2.2 a word of a held row is accepted on the builder's handshake as before, but the macro is not written:
+the write enable is cleared for the builder's words alone, so the access becomes a read of that word whose data
+nobody takes. The memory test's writes and the loader's reads are never gated.
 
 Loader
 ------
@@ -284,6 +292,10 @@ with ``sof`` and reached its last line without an early ``sof``), and cleared by
 the start of a frame samples the flag, and every refill of that frame takes the frame store if it was set, else the
 default curve. So the first frame after reset or MBIST uses the default curve, and the second uses the first's curves
 throughout. After an early ``sof`` the store holds the rows built most recently, which the next frame uses.
+In release 2.2 a held frame (``CURVE_HOLD`` set in its image) never sets ``curves_ready``, since the end-of-frame
+signal to the loader is gated by the frame's bit, one cycle late like the row requests. The next frame's row-0
+refill then samples the flag as the held frame left it, so it takes the store's curves if the flag was set and the
+default curve if not.
 
 Grain
 -----
