@@ -16,18 +16,37 @@ proc find_pin {block name} {
 }
 
 # EDIT LIST
-set edits {}
+# Two forms. A line of three words moves a net from one pin to another, as the revision moves do. Otherwise
+# a line creates a net, connects a pin to a net, or disconnects a pin, in the order of the list.
+set moves {}
+set steps {}
 set file [open $::env(METAL_ECO_EDITS)]
 foreach line [split [read $file] \n] {
     set words [regexp -all -inline {\S+} $line]
     if {![llength $words] || [string index [lindex $words 0] 0] eq "#"} continue
-    if {[llength $words] != 3} {
-        error "metal eco: '$line' is not a net, its old pin and its new pin"
+    switch -- [lindex $words 0] {
+        create - disconnect {
+            if {[llength $words] != 2} {
+                error "metal eco: '$line' takes one name"
+            }
+            lappend steps $words
+        }
+        connect {
+            if {[llength $words] != 3} {
+                error "metal eco: '$line' is not a net and a pin"
+            }
+            lappend steps $words
+        }
+        default {
+            if {[llength $words] != 3} {
+                error "metal eco: '$line' is not a net, its old pin and its new pin"
+            }
+            lappend moves $words
+        }
     }
-    lappend edits $words
 }
 close $file
-if {![llength $edits]} {
+if {![llength $moves] && ![llength $steps]} {
     error "metal eco: $::env(METAL_ECO_EDITS) lists no edit"
 }
 
@@ -38,15 +57,15 @@ foreach inst [$block getInsts] {
 }
 
 # CONNECTIONS
-# Every old pin is freed before any new pin is taken, so that two nets can trade pins. A new pin must be
-# open, freed by another edit, or alone on a net of its own: such a net then takes the freed old pin, so
-# that the cell that no longer drives keeps an open net as it had before.
+# Every old pin of a move is freed before any new pin is taken, so that two nets can trade pins. A new pin
+# must be open, freed by another move, or alone on a net of its own: such a net then takes the freed old
+# pin, so that the cell that no longer drives keeps an open net as it had before.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_route -start_incremental
 set changed {}
 set freed {}
 set taken {}
-foreach edit $edits {
+foreach edit $moves {
     lassign $edit name from to
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -64,7 +83,7 @@ foreach edit $edits {
     lappend changed $net
 }
 set lone {}
-foreach edit $edits {
+foreach edit $moves {
     lassign $edit name from to
     set pin [find_pin $block $to]
     set other [$pin getNet]
@@ -74,19 +93,24 @@ foreach edit $edits {
     }
     dict set lone $from $other
 }
-# The cells and nets of the change may be held against the repairs, as the revision pairs are. They are
-# released while their pins move, and held again after.
+
+# The cells and nets of the change may be held against the repairs, as the revision pairs and the spares
+# are. They are released while their pins move, and held again after.
 set held {}
-foreach edit $edits {
-    lassign $edit name from to
-    foreach object [list [[find_pin $block $from] getInst] [[find_pin $block $to] getInst] [$block findNet $name]] {
-        if {[$object isDoNotTouch]} {
-            $object setDoNotTouch 0
-            lappend held $object
-        }
+proc release {object} {
+    global held
+    if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend held $object
     }
 }
-foreach edit $edits {
+foreach edit $moves {
+    lassign $edit name from to
+    foreach object [list [[find_pin $block $from] getInst] [[find_pin $block $to] getInst] [$block findNet $name]] {
+        release $object
+    }
+}
+foreach edit $moves {
     lassign $edit name from to
     [find_pin $block $from] disconnect
 }
@@ -96,7 +120,7 @@ dict for {from other} $lone {
         odb::dbWire_destroy [$other getWire]
     }
 }
-foreach edit $edits {
+foreach edit $moves {
     lassign $edit name from to
     [find_pin $block $to] connect [$block findNet $name]
     puts "metal eco: $name moves from $from to $to"
@@ -112,9 +136,58 @@ dict for {from other} $lone {
     }
 }
 
+# A pin is connected only while open, and a net is created only under a new name.
+set created 0
+set connected 0
+set disconnected 0
+foreach step $steps {
+    switch -- [lindex $step 0] {
+        create {
+            set name [lindex $step 1]
+            if {[$block findNet $name] ne "NULL"} {
+                error "metal eco: net $name exists"
+            }
+            lappend changed [odb::dbNet_create $block $name]
+            incr created
+        }
+        disconnect {
+            set pin [find_pin $block [lindex $step 1]]
+            set net [$pin getNet]
+            if {$net eq "NULL"} {
+                error "metal eco: [lindex $step 1] is open already"
+            }
+            release [$pin getInst]
+            release $net
+            lappend changed $net
+            $pin disconnect
+            incr disconnected
+        }
+        connect {
+            lassign $step word name target
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "metal eco: no net $name"
+            }
+            set pin [find_pin $block $target]
+            if {[$pin getNet] ne "NULL"} {
+                error "metal eco: $target is on [[$pin getNet] getName], not open"
+            }
+            release [$pin getInst]
+            release $net
+            $pin connect $net
+            lappend changed $net
+            incr connected
+        }
+    }
+}
+if {[llength $steps]} {
+    puts "metal eco: $created nets created, $connected pins connected, $disconnected disconnected"
+}
+
 foreach object $held {
     $object setDoNotTouch 1
 }
+set changed [lsort -unique $changed]
 
 # Each changed net keeps exactly one driver.
 foreach net $changed {

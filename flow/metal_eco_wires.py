@@ -3,8 +3,12 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from metal_eco_edits import read_def  # noqa: E402
 
 
 def blocks(path, section):
@@ -94,12 +98,26 @@ def main():
     parser.add_argument("--final", required=True, help="DEF after the change")
     parser.add_argument("--edits", help="edit list, whose nets are expected to change")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--strict", action="store_true", help="fail when a net that is not listed changed")
     args = parser.parse_args()
 
     listed = set()
     if args.edits:
+        pin_net = {}
         with open(args.edits) as handle:
-            listed = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+            lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+        if any(words[0] == "disconnect" for words in lines):
+            _, nets = read_def(args.start)
+            pin_net = {f"{inst}/{pin}": net for net, pins in nets.items() for inst, pin in pins}
+        for words in lines:
+            if words[0] in ("create", "connect"):
+                listed.add(words[1])
+            elif words[0] == "disconnect":
+                if words[1] not in pin_net:
+                    sys.exit(f"wires: {words[1]} is on no net of {args.start}")
+                listed.add(pin_net[words[1]])
+            else:
+                listed.add(words[0])
 
     scale = units(args.final)
     start = {name: shapes(text) for name, text in blocks(args.start, "NETS")}
@@ -117,9 +135,9 @@ def main():
         difference = (before - after) + (after - before)
         layers = sorted({layer for layer, _ in difference})
         layers_touched.update(layers)
-        rows.append((name, name in listed, layers, length(before) / scale, length(after) / scale))
+        rows.append((name, name.replace("\\", "") in listed, layers, length(before) / scale, length(after) / scale))
 
-    missing = sorted(listed - {row[0] for row in rows})
+    missing = sorted(listed - {row[0].replace("\\", "") for row in rows})
     others = [row for row in rows if not row[1]]
     with open(args.out, "w") as out:
         out.write(f"nets compared: {len(set(start) | set(final))}\n")
@@ -131,6 +149,10 @@ def main():
         for name, is_listed, layers, before, after in rows:
             out.write(f"{name}\t{'yes' if is_listed else 'no'}\t{','.join(layers)}\t{before:.3f}\t{after:.3f}\n")
     print(f"wires: {len(rows)} nets changed, {len(others)} of them not listed; layers {' '.join(sorted(layers_touched))}")
+    if args.strict and (others or not special_same):
+        names = " ".join(row[0] for row in others[:10])
+        sys.exit(f"wires: FAIL {len(others)} nets changed that are not listed {names}"
+                 + ("" if special_same else "; the special nets changed"))
 
 
 if __name__ == "__main__":
