@@ -13,7 +13,8 @@ ci:
 
 help:
 	@echo "make ci        what CI runs (see README)"
-	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and the project's checks"
+	@echo "make signoff   every level from a clean checkout to GDS, digests of releases 1.0 to 2.1, sign-off of the current release"
+	@echo "make signoff-all   the same, with the sign-off command and the checks on every release"
 
 include tools/tools.mk
 -include model/model.mk
@@ -26,5 +27,6 @@ include tools/tools.mk
 -include flow/spare_base.mk
 -include scripts/spares.mk
 -include flow/metal_eco.mk
+-include eco/curve_hold/curve_hold.mk
 -include scripts/power.mk
 -include tests/unit/unit.mk

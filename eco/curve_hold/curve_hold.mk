@@ -1,0 +1,163 @@
+# RELEASE 2.2: CURVE HOLD
+# The first change on release 2.1's base by metal alone. Its sources are a copy of the base's patched
+# sources with the patches of eco/curve_hold/ applied in this order.
+
+HOLD := $(BUILD)/delphos_tmo_1g1_hold
+HOLD_SRC := $(HOLD)/src
+HOLD_PATCHES := $(foreach part,rtl model tb cases,eco/curve_hold/$(part).patch)
+
+.PHONY: hold-src
+$(HOLD_SRC).sha: $(BASE_SRC)/design.json FORCE
+	@$(call stamp,$@,$(BASE_SRC).sha $(wildcard $(HOLD_PATCHES)),)
+$(HOLD_SRC)/design.json: $(HOLD_SRC).sha
+	rm -rf $(HOLD_SRC) && mkdir -p $(HOLD_SRC)
+	cp -r $(BASE_SRC)/. $(HOLD_SRC)/
+	for patch in $(HOLD_PATCHES); do \
+		[ ! -s $$patch ] || patch -s -p1 -d $(HOLD_SRC) < $$patch || exit 1; \
+	done
+hold-src: $(HOLD_SRC)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+# The sign-off command holds the edited layout's netlist to this netlist and to the patched RTL. It is not
+# laid out: the layout is release 2.1's with wires changed.
+HOLD_TOP_RTL = $(addprefix $(HOLD_SRC)/,$(call design_files,$(HOLD_SRC)/design.json))
+$(HOLD)/synth.sha: $(HOLD_SRC)/design.json $(BASE_LANE)/tmo_lane_1g1_spare_ss.lib FORCE
+	@$(call stamp,$@,$(HOLD_TOP_RTL) $(GRADE_TOP_SDC) $(SYNTHESIS_SETUP) $(BASE_LANE)/tmo_lane_1g1_spare_ss.lib $(BASE_LANE)/tmo_lane_1g1_spare.lef,)
+$(HOLD)/synth.v: $(HOLD)/synth.sha
+	$(call synthesize,delphos_tmo,$(HOLD_TOP_RTL),$(GRADE_TOP_SDC),$(HOLD),$(BASE_TOP_MACRO_LIBS),$(BASE_TOP_MACRO_LEFS))
+.PHONY: synth-hold
+synth-hold: $(HOLD)/synth.v
+
+# SIGN-OFF DESIGN FILE
+# The bench runs the patched copy with the patched cases.
+$(HOLD)/design.json: $(HOLD_SRC)/design.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --design $(HOLD_SRC)/design.json --root $(HOLD_SRC) --period 0.908 \
+		--sdc $(GRADE_TOP_SDC) --claimed 4.405 --out $@
+
+# PRACTICE RUN
+# One spare inverter and one spare flop of the base taken into use and stitched into the hclk chain, to try
+# the edit list, the route and the checks that a metal-only change moves before the change itself.
+PRACTICE := $(BUILD)/delphos_tmo_1g1_practice
+$(eval $(call metal_eco_gates,$(PRACTICE),eco/curve_hold/practice.tsv))
+$(eval $(call metal_eco_stages,$(PRACTICE),delphos_tmo_1g1_practice,$(PRACTICE)/edits.tsv))
+
+.PHONY: practice-eco practice-signoff
+practice-eco: $(PRACTICE)/delphos_tmo_1g1_practice.gds $(PRACTICE)/wires.txt $(PRACTICE)/masks.txt
+practice-signoff: practice-eco base-design
+	flock $(SIGNOFF_LOCK) signoff run signoff/delphos_tmo_1g1_practice.toml --only frozen,routing,drc,lvs,slack,crossings \
+		-j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/delphos_tmo_1g1_practice
+
+# THE CHANGE
+# eco/curve_hold/gates.tsv is the gate-level form of rtl.patch on the spare kinds. Its edit list and the list of
+# used spares are generated against the base and committed beside it; the generated pair must equal them.
+$(eval $(call metal_eco_gates,$(HOLD),eco/curve_hold/gates.tsv))
+$(eval $(call metal_eco_stages,$(HOLD),delphos_tmo_1g1_hold,eco/curve_hold/edits.tsv))
+
+.PHONY: hold-edits check-hold-edits
+hold-edits: $(HOLD)/edits.tsv
+	cp $(HOLD)/edits.tsv eco/curve_hold/edits.tsv
+	cp $(HOLD)/spares.tsv eco/curve_hold/spares.tsv
+check-hold-edits: $(HOLD)/edits.tsv
+	cmp $(HOLD)/edits.tsv eco/curve_hold/edits.tsv
+	cmp $(HOLD)/spares.tsv eco/curve_hold/spares.tsv
+	@echo "check-hold-edits: the committed edit list and spare list are those of eco/curve_hold/gates.tsv"
+
+# VIEWS
+$(HOLD)/views.sha: $(HOLD)/6_2_final.odb FORCE
+	@$(call stamp,$@,flow/abstract.tcl $(GRADE_TOP_SDC) $(HOLD)/6_2_final.odb $(HOLD)/6_2_final.spef,)
+$(HOLD)/delphos_tmo_1g1_hold_ss.lib: $(HOLD)/views.sha
+	grep -v set_driving_cell $(GRADE_TOP_SDC) > $(HOLD)/views.sdc
+	for corner in SS TT FF; do \
+		$(METAL_ECO_ENV) SDC=$(HOLD)/views.sdc STAGE_IN=$(HOLD)/6_2_final.odb SPEF=$(HOLD)/6_2_final.spef \
+			CLOCK_TREE=1 VIEW_OUT=$(HOLD)/delphos_tmo_1g1_hold VIEW_LIBRARY=delphos_tmo_1g1_hold CORNER=$$corner \
+			$(call layout,flow/abstract.tcl,$(HOLD)/views_$$corner.log) || exit 1; \
+	done
+
+.PHONY: hold-eco views-hold hold-design hold-crossings
+hold-eco: $(HOLD)/delphos_tmo_1g1_hold.gds $(HOLD)/wires.txt $(HOLD)/masks.txt
+views-hold: $(HOLD)/delphos_tmo_1g1_hold_ss.lib
+hold-design: $(HOLD)/design.json $(HOLD)/synth.v base-design
+hold-crossings: hold-eco hold-design
+	signoff run signoff/delphos_tmo_1g1_hold.toml --only crossings -j $(SIGNOFF_THREADS) \
+		--out $(BUILD)/signoff/delphos_tmo_1g1_hold.crossings
+
+# PROJECT CHECKS OF RELEASE 2.2
+# The release's checks on its top with the base's lane, then the revision check (0x544D0102, each moved bit
+# read inverted) and the spare check on the used fabric, in folders of their own.
+.PHONY: checks-hold check-revision-hold
+checks-hold: $(HOLD_SRC)/design.json
+	@failed=0; \
+	$(MAKE) --no-print-directory checks CHECK_TOP=delphos_tmo_1g1_hold CHECK_LANE=tmo_lane_1g1_spare CHECK_TOP_RTL="$(HOLD_TOP_RTL)" \
+		CHECK_TOP_SDC=$(GRADE_TOP_SDC) CHECK_TOP_MACRO_LEFS="$(BASE_TOP_MACRO_LEFS)" \
+		CHECK_CELL_MODELS="$(wildcard models/cells/TIE*_ASAP7_75t_L.sv)" CHECKS=$(BUILD)/checks_hold || failed=1; \
+	for name in revision-hold spares-hold; do \
+		$(MAKE) --no-print-directory check-$$name || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+check-revision-hold: REVISION_ID := 544D0102
+check-revision-hold: NETLIST := $(HOLD)/6_2_final.v
+check-revision-hold: $(BASE_SRC)/design.json
+	@rm -rf $(REVISION_CHECKS)/hold && mkdir -p $(REVISION_CHECKS)/hold
+	@[ -f $(NETLIST) ] || { echo "$@: FAIL no netlist $(NETLIST)"; exit 1; }
+	@echo "$@: netlist $(NETLIST)"
+	@$(call revision_moves,$(NETLIST),$(REVISION_CHECKS)/hold)
+	@[ "$$(grep -c '^revision: PASS ' $(REVISION_CHECKS)/hold/results.txt)" -eq 9 ] && \
+		! grep -q FAIL $(REVISION_CHECKS)/hold/results.txt || { echo "$@: FAIL"; exit 1; }
+	@echo "$@: PASS"
+
+# PATHS THROUGH THE CHANGE
+# Worst setup and hold through each net of the edit list, one corner a session, on the final database.
+$(HOLD)/paths_SS.txt $(HOLD)/paths_FF.txt: $(HOLD)/6_2_final.odb flow/changed_paths.tcl eco/curve_hold/edits.tsv
+	for corner in SS FF; do \
+		$(METAL_ECO_ENV) CLOCK_TREE=1 CORNER=$$corner STAGE_IN=$(HOLD)/6_2_final.odb SPEF=$(HOLD)/6_2_final.spef \
+			METAL_ECO_EDITS=eco/curve_hold/edits.tsv PATHS_OUT=$(HOLD)/paths_$$corner.txt \
+			$(call layout,flow/changed_paths.tcl,$(HOLD)/paths_$$corner.log) || exit 1; \
+	done
+.PHONY: hold-paths
+hold-paths: $(HOLD)/paths_SS.txt
+
+# HAND-OFF
+# The release's views under the level's name, the grade's constraints, the edit list with the used spares and
+# their distances, the spares that remain free, and the mask record, so that only the changed masks are cut.
+.PHONY: handoff-hold
+handoff-hold: hold-eco views-hold spare-lists
+	mkdir -p $(HANDOFF)/delphos_tmo_1g1_hold
+	cp $(HOLD)/6_2_final.odb $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.odb
+	cp $(HOLD)/6_2_final.def $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.def
+	cp $(HOLD)/6_2_final.v $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.v
+	cp $(HOLD)/6_2_final.spef $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.spef
+	cp $(HOLD)/delphos_tmo_1g1_hold.gds $(HOLD)/delphos_tmo_1g1_hold.lef $(HOLD)/delphos_tmo_1g1_hold_ss.lib \
+		$(HOLD)/delphos_tmo_1g1_hold_tt.lib $(HOLD)/delphos_tmo_1g1_hold_ff.lib $(HANDOFF)/delphos_tmo_1g1_hold/
+	cp constraints/delphos_tmo_1g1.func.sdc $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.func.sdc
+	cp constraints/delphos_tmo_1g1.shift.sdc $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.shift.sdc
+	cp eco/curve_hold/edits.tsv $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.edits.tsv
+	cp eco/curve_hold/spares.tsv $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.used_spares.tsv
+	awk -F'\t' 'NR == FNR { if (FNR > 2) used[$$1] = 1; next } !($$1 in used)' eco/curve_hold/spares.tsv $(SPARE_TOP_LIST) \
+		> $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.spares.tsv
+	cp $(HOLD)/masks.txt $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.masks.txt
+	cp $(HOLD)/wires.txt $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.wires.txt
+-include eco/curve_hold/compare.mk
+
+# BAD CASES OF THE EDIT LIST
+# Gate lists that the mapper must refuse, and edit lists that the metal-only stage must refuse before it
+# routes, each on the base's routed lane, with the message recorded in tests/cases/metal_eco_bad/expected.
+METAL_ECO_BAD := $(BUILD)/metal_eco_bad
+METAL_ECO_BAD_CASES := tests/cases/metal_eco_bad
+.PHONY: check-metal-eco-bad
+check-metal-eco-bad: $(BASE_LANE)/6_2_final.odb
+	@rm -rf $(METAL_ECO_BAD) && mkdir -p $(METAL_ECO_BAD)
+	@for name in unknown_source missing_net flop_no_scan move_outside; do \
+		! $(PYTHON) flow/metal_eco_map.py --def $(BASE_LANE)/6_2_final.def --gates $(METAL_ECO_BAD_CASES)/$$name.tsv \
+			--chains "clk:0-1" --edits $(METAL_ECO_BAD)/$$name.edits --used $(METAL_ECO_BAD)/$$name.used \
+			> $(METAL_ECO_BAD)/$$name.log 2>&1 || { echo "$@: FAIL $$name was taken"; exit 1; }; \
+		printf '%s\t%s\n' $$name "$$(tail -n 1 $(METAL_ECO_BAD)/$$name.log)" >> $(METAL_ECO_BAD)/found; \
+	done
+	@for name in two_drivers pin_taken; do \
+		! $(tmo_lane_1g1_spare_ENV) $(LANE_ROUTING) CLOCK_LAYERS=$(LANE_SIGNAL_LAYERS) \
+			METAL_ECO_EDITS=$(METAL_ECO_BAD_CASES)/$$name.tsv STAGE_IN=$(BASE_LANE)/6_2_final.odb STAGE_OUT=$(METAL_ECO_BAD)/$$name \
+			$(call layout,flow/metal_eco.tcl,$(METAL_ECO_BAD)/$$name.log) || { echo "$@: FAIL $$name was routed"; exit 1; }; \
+		printf '%s\t%s\n' $$name "$$(grep -o 'metal eco: .*' $(METAL_ECO_BAD)/$$name.log | tail -n 1)" >> $(METAL_ECO_BAD)/found; \
+	done
+	@diff $(METAL_ECO_BAD_CASES)/expected $(METAL_ECO_BAD)/found || { echo "$@: FAIL the messages differ from those recorded"; exit 1; }
+	@echo "$@: the $$(wc -l < $(METAL_ECO_BAD_CASES)/expected) bad cases fail with their recorded messages"
