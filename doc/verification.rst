@@ -1719,6 +1719,14 @@ cells, so the base's configurations give the models in ``models/cells/`` to the 
        off the chains. It writes the spare list of the hand-off. The top is measured over its spine.
      - ``tests/cases/spare_bad/``: a group removed, and a spare input cut from its tie net, each made from the
        placed layout by ``scripts/spare_bad_case.py`` and failing with exactly its recorded lines (lane in CI)
+   * - ``check-spares-used-bad``
+     - The check's used mode (Used fabric, below) on a used fabric made from the base's routed top, which must
+       pass, and on the cases made from it.
+     - the cases of the table below
+   * - ``check-spares-hold``
+     - The used mode on release 2.2's final top with the list of the spares that its change took into use. It
+       writes the list of the spares left.
+     - as above
 
 ``make checks-spare`` runs the five project checks on the base's two levels, then the spare checks of both
 levels and the revision check. The scan stitch, the floorplan check (``make check-floorplan-spare`` in CI) and
@@ -1726,6 +1734,76 @@ the scan check leave out spare flops and report them. The lane's fabric has a gr
 one of its 44 groups removed the reach and the class still hold (all 44 tried on the placed lane), so its bad case
 fails on the group missing from the plan alone. In the top, 11 of 18 groups near the north edge break the class
 when removed alone.
+
+Used fabric
+~~~~~~~~~~~
+
+A metal-only change on the base takes spares into use and moves no cell, so its layout keeps every group in
+place, short of the cells that the change took. Given the change's list of used spares (``--used``, a TSV of
+instance, kind, role, the logic cells served joined by ``+`` and the distance, after any ``#`` lines), the
+check knows the cells of a group by name rather than by connection. A listed spare must stand in a group
+under its listed kind, drive a load and leave no input open, and a listed flop must be clocked from ``clk`` or
+``hclk``, behind a clock gate or not. Every other cell of a group is held to a spare's connections as before,
+so a used spare that the list leaves out fails on its loads, and so does a group's tie cell that drives logic.
+The plan, the share and the reach count the used spares in, and a used spare counts as a logic cell, since a
+later change may need to reach it.
+
+The check reports the used spares by group, and the fabric left within 30 um against the class of fix at two
+places: the worst-served of the cells that the change serves (a used spare that serves no listed cell stands
+for itself), and the worst-served logic cell of the level. These counts leave the used spares out. A remainder
+below the class is printed as a ``SHORT`` line and does not fail the check. A metal-only change can neither
+add nor move a spare, so no change to the layout could clear such a failure, and the base has little margin
+where its fabric is thinnest (2 flops, 4 gates and 2 buffers over the class at the top's worst-served cell).
+A failure would therefore stop any change that draws on that corner, however sound. The class stays a hard
+check of the placed fabric. With the used spares given back, every logic cell must still have the class
+within 30 um, as in the base, so a layout that lost or moved fabric still fails. The remainder goes into the
+release record, and the next change is planned against it.
+
+The cases start from a used fabric that ``scripts/spare_bad_case.py`` makes from the base's routed top by the
+recipe ``tests/cases/spare_bad/top_used.recipe``. The AO22 of group 40 drives input B of the AOI21
+``_37343_``, and flop 0 of group 40 copies bit 0 of the register file's line event on that register's gated
+``hclk`` and joins the scan chain between bits 12 and 0. The copy leaves out the fill, taps and wiring, which
+the check does not read, and the eight runs take about a minute. Each case must print exactly its recorded
+``SHORT`` and ``FAIL`` lines, and fail exactly when it records a ``FAIL`` line. The figures below are from
+``make check-spares-used-bad`` on release 2.1's routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - Case
+     - Change to the used fabric
+     - Lines printed
+   * - ``top_used``
+     - none
+     - none, and the worst-served cell of the change (``_37343_``) has 13 flops, 62 gates and 14 buffers left
+   * - ``top_used_short``
+     - five gates of group 57, beside the sliver at the north edge, used as well
+     - ``SHORT 1 logic cells have fewer than 40 spare logic gates left within 30 um, the fewest 39 at
+       load_slew23615``, and the check passes
+   * - ``top_used_unlisted``
+     - the AO22 left off the list
+     - ``FAIL output Y of spare_40_ao22 drives 1 pins, such as _37343_ B``, and its inputs A1 and A2 off its
+       tie net
+   * - ``top_used_output``
+     - the AO22's output cut from the AOI21
+     - ``FAIL spare_40_ao22 is listed as used and its output Y is open``
+   * - ``top_used_clock``
+     - flop 0's clock pin cut
+     - ``FAIL spare_40_flop0 is listed as used and its clock pin CLK is open``
+   * - ``top_used_input``
+     - input B of group 40's free XOR2 cut from the tie net
+     - ``FAIL input B of spare_40_xor2 is open``
+   * - ``top_used_list``
+     - a wrong header, a wrong kind, a spare listed twice, a served cell and a spare not in the layout, a logic
+       cell, and a distance that is not a number
+     - one ``FAIL`` line for each (``top_used_list.expected``)
+   * - ``top_used_fabric``
+     - group 57 removed, a logic input on group 40's tie-low net, and flop 0's scan enable open and its clock
+       on a data net
+     - ``FAIL`` lines for the group missing from the plan, the open input, the clock, the tie cell, 2 cells
+       over 20 um from a group and 15 short of the class with the used spares given back, and the matching
+       ``SHORT`` line
 
 Limits
 ~~~~~~
@@ -1738,3 +1816,12 @@ Limits
   makeup beyond the plan's list, and spare cells outside any group, are reported and do not fail it.
 * No fix has been made with the fabric. The class of fix is derived from release 1.1's change, the one fix on
   record.
+* The used mode takes the list's served cell as the place of the change and does not check that the spare is
+  wired to it. The listed distance is printed beside the measured one and is not compared.
+* A used spare is held only to a load on its output, no open input and, for a flop, a clock. Its function,
+  and the reset, enable and scan joins of a used flop, are not checked by the spare check.
+* The used mode's cases run on a copy of the routed top without fill, taps and wiring. The check's reading
+  of a routed layout is exercised by ``check-spares-top``.
+* A list that names no spare of the layout fails the check, and no case shows it.
+* ``check-spares-hold`` has not been run, because release 2.2's layout does not exist yet. Neither it nor
+  ``check-spares-used-bad`` runs in CI.

@@ -32,6 +32,8 @@ CLASS_FLOPS = 8
 CLASS_GATES = 40
 CLOCKS = ("clk", "hclk")
 
+USED_HEADER = ["instance", "kind", "role", "served", "distance_um"]
+
 FOLLOW = re.compile(r"^(BUF|HB|INV|CKINV)")
 PHYSICAL = ("SPACER", "WELLTAP")
 
@@ -78,6 +80,8 @@ def read_lefs(paths):
 class Layout:
     def __init__(self, def_path, lef_paths):
         self.masters = read_lefs(lef_paths)
+        self.standard_masters = {name for name, (kind, *_) in self.masters.items()
+                                 if kind.startswith("CORE") and not kind.endswith(PHYSICAL)}
         if not Path(def_path).is_file():
             fail(f"{def_path} is missing")
         text = Path(def_path).read_text()
@@ -90,11 +94,19 @@ class Layout:
         scale = float(units.group(1))
         self.die = [int(v) / scale for v in die.groups()]
 
+        # The sections are found by plain string search, since a lazy match over a routed DEF takes seconds.
         def section(name):
-            found = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\s*$", text, re.M | re.S)
-            if not found:
+            found = re.search(rf"\n{name} (\d+) ;\n", text)
+            end = found.end() - 1 if found else -1
+            while end >= 0:
+                end = text.find(f"\nEND {name}", end)
+                line_end = text.find("\n", end + 1)
+                if end < 0 or not text[end + 5 + len(name):line_end if line_end >= 0 else None].strip():
+                    break
+                end += 1
+            if end < 0:
                 fail(f"no {name} section in {def_path}")
-            return int(found.group(1)), found.group(2)
+            return int(found.group(1)), text[found.end():end + 1]
 
         count, body = section("COMPONENTS")
         self.components = {}
@@ -150,7 +162,7 @@ class Layout:
         return (x0 + x1) / 2, (y0 + y1) / 2
 
     def standard(self, inst):
-        return self.master(inst)[0].startswith("CORE") and not self.master(inst)[0].endswith(PHYSICAL)
+        return self.components[inst][0] in self.standard_masters
 
     def outputs(self, inst):
         return [pin for pin, (direction, _) in self.master(inst)[2].items() if direction == "OUTPUT"]
@@ -238,6 +250,46 @@ def kind_of(master):
     return KINDS.get(master, master.split("_ASAP7")[0])
 
 
+def read_used(path, layout, faults):
+    """Spares that a metal-only change took into use: kind, role, the cells served and the listed distance."""
+    if not Path(path).is_file():
+        fail(f"{path} is missing")
+    lines = [(number, line) for number, line in enumerate(Path(path).read_text().splitlines(), start=1)
+             if line.strip() and not line.startswith("#")]
+    if not lines or lines[0][1].split("\t") != USED_HEADER:
+        faults.append(f"the list of used spares does not begin with the header line {' '.join(USED_HEADER)}")
+    names = {unescape(inst): inst for inst in layout.components}
+    used = {}
+    for number, line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(USED_HEADER) or not re.fullmatch(r"-|\d+(\.\d*)?", fields[4]):
+            faults.append(f"line {number} of the list of used spares is not five tab-separated fields ending in a distance: "
+                          + " ".join(fields))
+            continue
+        label, kind, role, served, distance = fields
+        inst = names.get(unescape(label))
+        if inst is None:
+            faults.append(f"{label} is listed as used and is not in the layout")
+            continue
+        if inst in used:
+            faults.append(f"{label} is listed twice")
+            continue
+        if group_of(inst) is None:
+            faults.append(f"{label} is listed as used and belongs to no spare group")
+            continue
+        if kind != kind_of(layout.components[inst][0]):
+            faults.append(f"{label} is listed as {kind} and is {kind_of(layout.components[inst][0])}")
+        # A spare that serves several cells names them joined by '+'.
+        served = [] if served == "-" else served.split("+")
+        for name in served:
+            if unescape(name) not in names:
+                faults.append(f"{label} is listed as serving {name}, which is not in the layout")
+        used[inst] = (kind, role, [names[unescape(name)] for name in served if unescape(name) in names], distance)
+    if not used:
+        faults.append("the list of used spares holds no spare of the layout")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -249,19 +301,35 @@ def main():
     parser.add_argument("--spine", action="store_true", help="measure the logic between the lanes alone")
     parser.add_argument("--plan", help="the groups that the flow planned, each of which must stand whole")
     parser.add_argument("--lane-keepout", type=float, default=2.0, help="distance kept from the lanes, um")
+    parser.add_argument("--used", help="TSV of the spares that a metal-only change took into use "
+                                       "(instance, kind, role, served, distance_um)")
     args = parser.parse_args()
 
     layout = Layout(args.def_file, args.lef)
     spares, tie_nets = find_spares(layout)
-    faults = []
+    faults, shortfalls = [], []
     print(f"check_spares: {layout.design} from {args.def_file}")
+    group_cells = [inst for inst in layout.components if group_of(inst) is not None]
+
+    # USED FABRIC
+    # A listed spare is used whatever its connections. Every other cell of a group is held to a spare's
+    # connections, so a spare taken into use and left off the list fails on its output's loads, and a tie
+    # cell on the loads that it drives outside the fabric.
+    used = read_used(args.used, layout, faults) if args.used else {}
+    if args.used:
+        for inst in used:
+            spares.pop(inst, None)
+        for inst in group_cells:
+            if inst not in used and inst not in spares and layout.standard(inst):
+                spares[inst] = category(layout.components[inst][0])
 
     # COUNTS
     placed = [inst for inst in layout.components if layout.standard(inst)]
     kinds = Counter(kind_of(layout.components[inst][0]) for inst in spares)
     share = len(spares) / len(placed) if placed else 0.0
+    fabric_share = (len(spares) + len(used)) / len(placed) if placed else 0.0
     groups = defaultdict(list)
-    for inst in spares:
+    for inst in list(spares) + list(used):
         groups[group_of(inst)].append(inst)
     loose = sorted(groups.pop(None, []))
     order = [kind for kind in GROUP_MAKEUP if kinds[kind]] + sorted(set(kinds) - set(GROUP_MAKEUP))
@@ -269,8 +337,8 @@ def main():
           + ", ".join(f"{kind} {kinds[kind]}" for kind in order))
     if not spares:
         faults.append("the layout holds no spare cells")
-    if share < SHARE:
-        faults.append(f"spares are {100 * share:.2f}% of the placed cells, under {100 * SHARE:.0f}%")
+    if fabric_share < SHARE:
+        faults.append(f"spares are {100 * fabric_share:.2f}% of the placed cells, under {100 * SHARE:.0f}%")
     if loose:
         print(f"check_spares: {len(loose)} spares belong to no group, such as {unescape(loose[0])}")
     incomplete = sorted(g for g, members in groups.items()
@@ -297,19 +365,58 @@ def main():
                        if master.startswith("TIE") and inst not in spares and not any(layout.loads(inst, pin) for pin in layout.outputs(inst)))
     if open_ties:
         print(f"check_spares: {len(open_ties)} open tie cells outside the groups are not counted as spares, such as {open_ties[0]}")
-    named = sorted(unescape(inst) for inst in layout.components if group_of(inst) is not None and inst not in spares)
+    named = sorted(unescape(inst) for inst in group_cells if inst not in spares and inst not in used)
     if named:
         print(f"check_spares: {len(named)} cells named as spares are in use (an input driven by logic), such as {named[0]}")
+    if args.used:
+        given = defaultdict(list)
+        for inst in sorted(used, key=unescape):
+            given[group_of(inst)].append(unescape(inst)[len(f"spare_{group_of(inst)}_"):])
+        print(f"check_spares: {len(used)} spares used from {len(given)} groups in {args.used}: "
+              + "; ".join(f"group {group} gave {', '.join(cells)}" for group, cells in sorted(given.items())))
+
+    # USED SPARES
+    for inst in sorted(used, key=unescape):
+        label = unescape(inst)
+        kind, role, served, distance = used[inst]
+        for pin in layout.data_inputs(inst):
+            if not layout.loads(inst, pin):
+                faults.append(f"input {pin} of {label} is open")
+        loads = {pin: len(layout.loads(inst, pin)) for pin in layout.outputs(inst)}
+        if not any(loads.values()):
+            faults.append(f"{label} is listed as used and its output {', '.join(loads)} is open")
+        clock = ""
+        if category(layout.components[inst][0]) == "flop":
+            net = layout.term_net.get((inst, "CLK"))
+            port, _, gate = layout.clock_root(net) if net else (None, [], None)
+            if not layout.loads(inst, "CLK"):
+                faults.append(f"{label} is listed as used and its clock pin CLK is open")
+            elif port not in CLOCKS:
+                faults.append(f"{label} is listed as used and is clocked from {unescape(net)}, which comes from no clock port")
+            else:
+                clock = f", clocked from {unescape(net)} ({port}{' behind the clock gate ' + unescape(gate) if gate else ''})"
+        gaps = [f"{unescape(cell)} at {np.hypot(*np.subtract(layout.centre(inst), layout.centre(cell))):.2f} um" for cell in served]
+        print(f"check_spares: used {label} of group {group_of(inst)} as {kind} ({role}): output "
+              + ", ".join(f"{pin} drives {count} pins" for pin, count in loads.items()) + clock
+              + (f", serving {', '.join(gaps)} (listed {distance} um)" if served else ", serving no listed cell"))
 
     # CONNECTIONS
     for inst in sorted(spares, key=unescape):
         label = unescape(inst)
         if spares[inst] == "tie":
+            outside = [term for pin in layout.outputs(inst) for term in layout.loads(inst, pin)
+                       if term[0] not in spares and term[0] not in used]
+            if outside:
+                faults.append(f"{label} is not listed as used and drives {len(outside)} pins outside the fabric, "
+                              f"such as {unescape(' '.join(outside[0]))}")
             continue
         for pin in layout.data_inputs(inst):
             net = layout.term_net.get((inst, pin))
             if net is None or not [term for term in layout.nets[net] if term != (inst, pin)]:
                 faults.append(f"input {pin} of {label} is open")
+            elif net in layout.drivers and net not in tie_nets:
+                faults.append(f"input {pin} of {label} is on {unescape(net)}, driven by "
+                              f"{unescape(' '.join(layout.drivers[net]))}, off its tie net")
             elif net not in tie_nets:
                 faults.append(f"input {pin} of {label} is on {unescape(net)}, which no cell drives")
         for pin in layout.outputs(inst):
@@ -351,7 +458,7 @@ def main():
         logic = [inst for inst in logic if west <= layout.centre(inst)[0] <= east]
         print(f"check_spares: {len(logic)} logic cells in the spine from x {west:.2f} to {east:.2f} um; "
               f"{len(outside)} in the lanes' channels are left out of the reach and the class")
-    centres = {inst: layout.centre(inst) for inst in list(spares) + logic}
+    centres = {inst: layout.centre(inst) for inst in list(spares) + list(used) + logic}
     group_ids = sorted(groups)
     group_xy = np.array([np.mean([centres[inst] for inst in groups[g]], axis=0) for g in group_ids]).reshape(-1, 2)
     spread = max(((np.hypot(*(np.array(centres[inst]) - group_xy[k])), g, inst) for k, g in enumerate(group_ids) for inst in groups[g]),
@@ -364,6 +471,9 @@ def main():
     spare_names = sorted(spares)
     spare_xy = np.array([centres[inst] for inst in spare_names]).reshape(-1, 2)
     spare_kind = np.array([spares[inst] for inst in spare_names])
+    used_names = sorted(used)
+    used_xy = np.array([centres[inst] for inst in used_names]).reshape(-1, 2)
+    used_kind = np.array([category(layout.components[inst][0]) for inst in used_names])
     if not len(logic) or not len(group_ids) or not len(flop_names):
         faults.append("the layout has no logic cell, no spare group or no spare flop to measure")
     else:
@@ -371,16 +481,28 @@ def main():
         nearest_group = np.empty(len(logic), dtype=int)
         flop_distance = np.empty(len(logic))
         holdings = {name: np.empty(len(logic), dtype=int) for name in ("flop", "gate", "inverter", "buffer", "tie")}
-        for start in range(0, len(logic), 2048):
-            block = logic_xy[start:start + 2048]
+        given_back = {name: np.empty(len(logic), dtype=int) for name in holdings}
+        # The logic cells are taken in blocks by height, and a block is measured against the spares within
+        # the radius of its span in y alone, which gives the counts of the whole fabric in a fraction of the time.
+        by_height = np.argsort(logic_xy[:, 1], kind="stable")
+        spare_order = np.argsort(spare_xy[:, 1], kind="stable")
+        spare_heights = spare_xy[spare_order, 1]
+        for start in range(0, len(logic), 1024):
+            rows = by_height[start:start + 1024]
+            block = logic_xy[rows]
             to_groups = np.hypot(block[:, None, 0] - group_xy[None, :, 0], block[:, None, 1] - group_xy[None, :, 1])
-            nearest_group[start:start + 2048] = to_groups.argmin(axis=1)
-            group_distance[start:start + 2048] = to_groups.min(axis=1)
+            nearest_group[rows] = to_groups.argmin(axis=1)
+            group_distance[rows] = to_groups.min(axis=1)
             to_flops = np.hypot(block[:, None, 0] - flop_xy[None, :, 0], block[:, None, 1] - flop_xy[None, :, 1])
-            flop_distance[start:start + 2048] = to_flops.min(axis=1)
-            near = np.hypot(block[:, None, 0] - spare_xy[None, :, 0], block[:, None, 1] - spare_xy[None, :, 1]) <= RADIUS
+            flop_distance[rows] = to_flops.min(axis=1)
+            low, high = np.searchsorted(spare_heights, [block[:, 1].min() - RADIUS - 1, block[:, 1].max() + RADIUS + 1])
+            reach = spare_order[low:high]
+            near = np.hypot(block[:, None, 0] - spare_xy[None, reach, 0], block[:, None, 1] - spare_xy[None, reach, 1]) <= RADIUS
             for name, counts in holdings.items():
-                counts[start:start + 2048] = near[:, spare_kind == name].sum(axis=1)
+                counts[rows] = near[:, spare_kind[reach] == name].sum(axis=1)
+            near = np.hypot(block[:, None, 0] - used_xy[None, :, 0], block[:, None, 1] - used_xy[None, :, 1]) <= RADIUS
+            for name, counts in given_back.items():
+                counts[rows] = near[:, used_kind == name].sum(axis=1)
         worst = int(group_distance.argmax())
         far = int((group_distance > REACH).sum())
         print(f"check_spares: farthest logic cell from a group: {unescape(logic[worst])} at {group_distance[worst]:.2f} um "
@@ -404,12 +526,46 @@ def main():
               f"{holdings['flop'][served]} flops, {gates[served]} logic gates ({holdings['inverter'][served]} inverters), "
               f"{holdings['buffer'][served]} buffers and {holdings['tie'][served]} ties, against a class of "
               f"{CLASS_FLOPS} flops, {CLASS_GATES} logic gates and {args.class_buffers} buffers")
-        for name, (counts, required) in need.items():
+        # The placed fabric, used spares given back, must hold the class as in the base. What the change
+        # leaves is reported against the class and does not fail, since a metal-only change cannot add a spare.
+        placed_gates = gates + given_back["gate"] + given_back["inverter"]
+        placed_need = {"flops": (holdings["flop"] + given_back["flop"], CLASS_FLOPS), "logic gates": (placed_gates, CLASS_GATES),
+                       "buffers": (holdings["buffer"] + given_back["buffer"], args.class_buffers)}
+        for name, (counts, required) in placed_need.items():
             short = int((counts < required).sum())
             if short:
                 lowest = int(counts.argmin())
                 faults.append(f"{short} logic cells have fewer than {required} spare {name} within {RADIUS:g} um, "
                               f"the fewest {counts[lowest]} at {unescape(logic[lowest])}")
+        for name, (counts, required) in need.items() if used else ():
+            short = int((counts < required).sum())
+            if short:
+                lowest = int(counts.argmin())
+                shortfalls.append(f"{short} logic cells have fewer than {required} spare {name} left within {RADIUS:g} um, "
+                                  f"the fewest {counts[lowest]} at {unescape(logic[lowest])}")
+
+        # AROUND THE CHANGE
+        if used:
+            places = sorted({cell for inst in used for cell in used[inst][2] or [inst]}, key=unescape)
+            place_xy = np.array([layout.centre(inst) for inst in places]).reshape(-1, 2)
+            near = np.hypot(place_xy[:, None, 0] - spare_xy[None, :, 0], place_xy[:, None, 1] - spare_xy[None, :, 1]) <= RADIUS
+            left = {name: near[:, spare_kind == name].sum(axis=1) for name in holdings}
+            left_gates = left["gate"] + left["inverter"]
+            left_need = {"flops": (left["flop"], CLASS_FLOPS), "logic gates": (left_gates, CLASS_GATES),
+                         "buffers": (left["buffer"], args.class_buffers)}
+            worst_place = int(np.min([counts / max(required, 1) for counts, required in left_need.values()], axis=0).argmin())
+            x, y = place_xy[worst_place]
+            print(f"check_spares: worst-served cell of the change {unescape(places[worst_place])} at ({x:.2f}, {y:.2f}) has left within "
+                  f"{RADIUS:g} um {left['flop'][worst_place]} flops, {left_gates[worst_place]} logic gates "
+                  f"({left['inverter'][worst_place]} inverters), {left['buffer'][worst_place]} buffers and {left['tie'][worst_place]} ties, "
+                  f"against a class of {CLASS_FLOPS} flops, {CLASS_GATES} logic gates and {args.class_buffers} buffers "
+                  f"({len(places)} cells served or used)")
+            for name, (counts, required) in left_need.items():
+                short = int((counts < required).sum())
+                if short:
+                    lowest = int(counts.argmin())
+                    shortfalls.append(f"{short} of the change's {len(places)} cells have fewer than {required} spare {name} left "
+                                      f"within {RADIUS:g} um, the fewest {counts[lowest]} at {unescape(places[lowest])}")
 
     # LIST
     if args.list:
@@ -420,6 +576,8 @@ def main():
         Path(args.list).write_text("\n".join(lines) + "\n")
         print(f"check_spares: {len(spares)} spares listed in {args.list}")
 
+    for shortfall in shortfalls:
+        print(f"check_spares: SHORT {shortfall}")
     for fault in faults:
         print(f"check_spares: FAIL {fault}")
     if faults:

@@ -90,7 +90,7 @@ checks-hold: $(HOLD_SRC)/design.json
 	$(MAKE) --no-print-directory checks CHECK_TOP=delphos_tmo_1g1_hold CHECK_LANE=tmo_lane_1g1_spare CHECK_TOP_RTL="$(HOLD_TOP_RTL)" \
 		CHECK_TOP_SDC=$(GRADE_TOP_SDC) CHECK_TOP_MACRO_LEFS="$(BASE_TOP_MACRO_LEFS)" \
 		CHECK_CELL_MODELS="$(wildcard models/cells/TIE*_ASAP7_75t_L.sv)" CHECKS=$(BUILD)/checks_hold || failed=1; \
-	for name in revision-hold spares-hold; do \
+	for name in revision-hold spares-hold spares-used-bad; do \
 		$(MAKE) --no-print-directory check-$$name || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
@@ -121,7 +121,8 @@ hold-paths: $(HOLD)/paths_SS.txt
 # The release's views under the level's name, the grade's constraints, the edit list with the used spares and
 # their distances, the spares that remain free, and the mask record, so that only the changed masks are cut.
 .PHONY: handoff-hold
-handoff-hold: hold-eco views-hold spare-lists
+handoff-hold: hold-eco views-hold
+	$(MAKE) check-spares-hold
 	mkdir -p $(HANDOFF)/delphos_tmo_1g1_hold
 	cp $(HOLD)/6_2_final.odb $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.odb
 	cp $(HOLD)/6_2_final.def $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.def
@@ -133,8 +134,7 @@ handoff-hold: hold-eco views-hold spare-lists
 	cp constraints/delphos_tmo_1g1.shift.sdc $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.shift.sdc
 	cp eco/curve_hold/edits.tsv $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.edits.tsv
 	cp eco/curve_hold/spares.tsv $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.used_spares.tsv
-	awk -F'\t' 'NR == FNR { if (FNR > 2) used[$$1] = 1; next } !($$1 in used)' eco/curve_hold/spares.tsv $(SPARE_TOP_LIST) \
-		> $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.spares.tsv
+	cp $(HOLD)/spares.remaining.tsv $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.spares.tsv
 	cp $(HOLD)/masks.txt $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.masks.txt
 	cp $(HOLD)/wires.txt $(HANDOFF)/delphos_tmo_1g1_hold/delphos_tmo_1g1_hold.wires.txt
 -include eco/curve_hold/compare.mk
