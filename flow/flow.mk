@@ -385,30 +385,109 @@ handoff: gds-lane views-lane gds-top views-top gds-eco views-eco handoff-1g1 han
 	done
 
 # SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command on each: each lane before its top,
-# because the top's check of levels reads the lane's run. The trial of a metal-only change on release 2.1's
-# top runs last, with the checks that such a change can move. A whole run needs most of the machine's memory, so runs
-# queue on a lock. Each step goes on when the one before failed, and the target fails at the end. The
-# project's own checks are the target checks, and a missing target fails too.
+# Every level of every release from its sources to GDS, then the final layouts of releases 1.0 to 2.1 against
+# their committed digests. make signoff then runs the sign-off command on the current release's
+# configurations and the project's checks on its tops, and make signoff-all does so for every release. Each
+# lane runs before the tops that read it, because a top's check of levels reads the lane's run. Each step goes
+# on when the one before failed, and the target fails at the end. The project's own checks are the targets
+# checks*, and a missing target fails too.
 SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
+SIGNOFF_LOCK_MODE ?= --exclusive
 SIGNOFF_THREADS ?= $(THREADS)
-signoff_run = flock $(SIGNOFF_LOCK) signoff run signoff/$1.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$1
-signoff: handoff $(TOP)/bumps.toml $(BUILD)/delphos_tmo_line_event/design.json grade-design base-design
-	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/failed
-	$(call signoff_run,tmo_lane) || touch $(BUILD)/signoff/failed
-	$(call signoff_run,delphos_tmo) || touch $(BUILD)/signoff/failed
-	$(call signoff_run,delphos_tmo_line_event) || touch $(BUILD)/signoff/failed
-	$(call signoff_run,tmo_lane_1g1) || touch $(BUILD)/signoff/failed
-	$(call signoff_run,delphos_tmo_1g1) || touch $(BUILD)/signoff/failed
-	$(call signoff_run,tmo_lane_1g1_spare) || touch $(BUILD)/signoff/failed
-	$(call signoff_run,delphos_tmo_1g1_spare) || touch $(BUILD)/signoff/failed
-	$(MAKE) checks || touch $(BUILD)/signoff/failed
-	$(MAKE) checks-eco || touch $(BUILD)/signoff/failed
-	$(MAKE) checks-1g1 || touch $(BUILD)/signoff/failed
-	$(MAKE) checks-spare || touch $(BUILD)/signoff/failed
-	$(MAKE) metal-eco-signoff || touch $(BUILD)/signoff/failed
-	$(MAKE) check-revision-trial || touch $(BUILD)/signoff/failed
-	test ! -e $(BUILD)/signoff/failed
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+SIGNOFF_BUILD := handoff handoff-hold $(TOP)/bumps.toml $(BUILD)/delphos_tmo_line_event/design.json \
+	grade-design base-design hold-design
+
+# A line for each configuration's run: its name, threads, start and end in UTC from the moment it holds the
+# lock, and its exit status.
+SIGNOFF_TIMES := $(BUILD)/signoff/times.tsv
+
+# $(call signoff_run,CONFIGURATION)
+signoff_run = (flock $(SIGNOFF_LOCK_MODE) 9 || exit 1; start=$$(date -u +%FT%TZ); \
+	signoff run signoff/$1.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$1 9>&-; status=$$?; \
+	printf '%s\t%s\t%s\t%s\t%s\n' $1 $(SIGNOFF_THREADS) $$start $$(date -u +%FT%TZ) $$status >> $(SIGNOFF_TIMES); \
+	exit $$status) 9> $(SIGNOFF_LOCK)
+
+# CHAINS
+# A chain is a lane and the tops that read its run, in that order. Chains are independent of each other.
+SIGNOFF_CHAINS := tmo_lane tmo_lane_1g1_spare tmo_lane_1g1
+SIGNOFF_CHAIN_tmo_lane := tmo_lane delphos_tmo delphos_tmo_line_event
+SIGNOFF_CHAIN_tmo_lane_1g1 := tmo_lane_1g1 delphos_tmo_1g1
+SIGNOFF_CHAIN_tmo_lane_1g1_spare := tmo_lane_1g1_spare delphos_tmo_1g1_spare delphos_tmo_1g1_hold
+
+.PHONY: signoff signoff-all signoff-chains trial-signoff $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
+$(addprefix signoff-chain-,$(SIGNOFF_CHAINS)): signoff-chain-%:
+	mkdir -p $(BUILD)/signoff
+	for config in $(SIGNOFF_CHAIN_$*); do \
+		$(call signoff_run,$$config) || touch $(SIGNOFF_FAILED); \
+	done
+signoff-chains: $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
+
+# CURRENT RELEASE
+signoff: $(SIGNOFF_BUILD)
+	mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_TIMES)
+	$(MAKE) check-release-digests || touch $(SIGNOFF_FAILED)
+	$(MAKE) signoff-chain-tmo_lane_1g1_spare || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks-spare || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks-hold || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
+
+# EVERY RELEASE
+# Two chains run side by side at half the threads each, and the longest start first. A top's run peaks at
+# 9 GB, so two fit the machine with room to spare. They share the lock, which keeps out any run that takes
+# it alone, such as the trial's.
+SIGNOFF_PAIR_THREADS ?= $(shell expr $(SIGNOFF_THREADS) / 2)
+signoff-all: $(SIGNOFF_BUILD)
+	mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_TIMES)
+	$(MAKE) check-release-digests || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j2 signoff-chains SIGNOFF_THREADS=$(SIGNOFF_PAIR_THREADS) SIGNOFF_LOCK_MODE=--shared || touch $(SIGNOFF_FAILED)
+	for checks in checks checks-eco checks-1g1 checks-spare checks-hold; do \
+		$(MAKE) $$checks || touch $(SIGNOFF_FAILED); \
+	done
+	test ! -e $(SIGNOFF_FAILED)
+
+# TRIAL OF A METAL-ONLY CHANGE
+# The trial on a copy of release 2.1's top, with the checks that such a change can move, and its revision reads.
+trial-signoff: base-design
+	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/trial.failed
+	$(MAKE) metal-eco-signoff || touch $(BUILD)/signoff/trial.failed
+	$(MAKE) check-revision-trial || touch $(BUILD)/signoff/trial.failed
+	test ! -e $(BUILD)/signoff/trial.failed
+
+# RELEASE DIGESTS
+# The sha256 of the final DEF, routed netlist and GDS of every level of releases 1.0 to 2.1. The list is written
+# from a build of those levels and committed. Neither target builds a level, so a file that is missing fails.
+# The bad case alters the digest of one file in a copy of the list, and the check must fail at that file alone.
+RELEASE_DIGESTS := signoff/release_digests.tsv
+RELEASE_DIGESTS_BAD := $(BUILD)/signoff/release_digests_bad
+RELEASE_DIGESTS_BAD_FILE := tmo_lane/6_2_final.v
+
+# $(call release_level,RELEASE,LEVEL,GDS)
+release_level = --level $1 $2 6_2_final.def 6_2_final.v $3
+RELEASE_LEVELS := $(call release_level,1.0,tmo_lane,tmo_lane.gds) $(call release_level,1.0,delphos_tmo,delphos_tmo.gds) \
+	$(call release_level,1.1,delphos_tmo_line_event,delphos_tmo.gds) \
+	$(call release_level,2.0,tmo_lane_1g1,tmo_lane_1g1.gds) $(call release_level,2.0,delphos_tmo_1g1,delphos_tmo_1g1.gds) \
+	$(call release_level,2.1,tmo_lane_1g1_spare,tmo_lane_1g1_spare.gds) \
+	$(call release_level,2.1,delphos_tmo_1g1_spare,delphos_tmo_1g1_spare.gds)
+release_digests = $(PYTHON) scripts/release_digests.py $1 --build $(BUILD) $(RELEASE_LEVELS)
+
+.PHONY: release-digests check-release-digests
+release-digests:
+	$(call release_digests,write) --list $(RELEASE_DIGESTS)
+
+check-release-digests:
+	@$(call release_digests,check) --list $(RELEASE_DIGESTS) | sed -e '/^release digests: PASS$$/d' -e 's/^release digests: /$@: /'; \
+		[ $${PIPESTATUS[0]} -eq 0 ]
+	@mkdir -p $(BUILD)/signoff
+	@awk -F '\t' -v OFS='\t' -v name=$(RELEASE_DIGESTS_BAD_FILE) '$$1 !~ /^#/ && $$2 "/" $$3 == name \
+		{ $$4 = (substr($$4, 1, 1) == "0" ? "1" : "0") substr($$4, 2) } { print }' $(RELEASE_DIGESTS) > $(RELEASE_DIGESTS_BAD).tsv
+	@! cmp -s $(RELEASE_DIGESTS) $(RELEASE_DIGESTS_BAD).tsv
+	@! $(call release_digests,check) --list $(RELEASE_DIGESTS_BAD).tsv > $(RELEASE_DIGESTS_BAD).log
+	@grep ' FAIL ' $(RELEASE_DIGESTS_BAD).log | grep -v '^release digests: FAIL $(RELEASE_DIGESTS_BAD_FILE) differs ' | \
+		sed 's/^release digests: /$@: the bad case gave /' | { ! grep .; }
+	@grep -q '^release digests: FAIL $(RELEASE_DIGESTS_BAD_FILE) differs ' $(RELEASE_DIGESTS_BAD).log
+	@echo "$@: the bad case (one digest altered) fails at $(RELEASE_DIGESTS_BAD_FILE) alone, as it must"
+	@echo "$@: PASS"
 
 # PICTURES OF THE DROP
 # Maps of each rail's static drop from the last whole sign-off run of each level, on the scale of the

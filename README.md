@@ -131,8 +131,7 @@ grade levels. For release 2.1 it runs the lock, design and bench of the base's t
 patch against release 1.1, the base's lane through routing with its floorplan and spare checks, and the revision
 check's bad case. Other targets: `make place-lane`, `make place-top`, `make gds-lane`, `make gds-top`, `make handoff`
 (the views above), `make pictures`, `make congestion-lane`, `make congestion-top`, `make checks` (the project's own
-checks), `make ir-maps`, `make signoff` (every level of every release from the sources to GDS, the sign-off command
-on each of the seven configurations, the checks on the four tops, and the trial's checks), `make cases`, `make check-model`,
+checks), `make ir-maps`, `make signoff` and `make signoff-all` (below), `make cases`, `make check-model`,
 `bash scripts/run_bench.sh [RUN...]`. For release 1.1: `make eco-src` (the patched copy), `make eco-cases` (the
 cases patch from the patched generator), `make route-eco`, `make gds-eco`, `make views-eco`, `make checks-eco`,
 `make eco-frozen` (the frozen table from the change's cell record) and `make eco-pictures`. For release 2.0:
@@ -143,6 +142,17 @@ For release 2.1: `make base-src` (the sources with the revision patch), `make pl
 checks), `make check-revision-rtl`, `make spare-pictures`, `make pictures-spare`, `make ir-maps-spare`,
 `make metal-eco` and `make metal-eco-signoff` (the trial), `make check-revision-trial` and `make workload-power
 LEVELS="..."` (typical power of any level).
+
+`make signoff` builds every level of every release from the sources to GDS and checks that the final DEF, routed
+netlist and GDS of each level of releases 1.0 to 2.1 are byte-equal to those whose digests are committed in
+`signoff/release_digests.tsv` (`make check-release-digests`, and `make release-digests` writes the list from a build).
+It then runs the sign-off command on the configurations of the current release, `tmo_lane_1g1_spare`,
+`delphos_tmo_1g1_spare` and `delphos_tmo_1g1_hold` in that order, and the project's checks on their two tops
+(`make checks-spare` and `make checks-hold`). `make signoff-all` does the same rebuild and digest check, then signs
+off all eight configurations and runs the checks on all five tops. Its runs form three chains, each lane ahead of the
+tops that read its run, and two chains run side by side at half the threads each. Both targets go on past a failed
+step and fail at the end, and `build/signoff/times.tsv` gives the start and end of each run. The trial of a metal-only
+change has a target of its own, `make trial-signoff`, which runs the trial's sign-off subset and its revision reads.
 
 The project needs the machine's `signoff` command, the open tools OpenROAD, Verilator, Yosys and KLayout, the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the four tools named in `tools/README.rst`, which says
