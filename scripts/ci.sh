@@ -69,5 +69,13 @@ step floorplan_lane_spare make check-floorplan-spare
 step spares_lane make -s check-spares-lane
 step revision_bad make -s check-revision-bad
 
+# RELEASE 2.2: lock, design and bench of the curve hold, the comparison with release 2.1 cycle by cycle while the
+# bit is never set, the directed case of the base's window, and the bad cases of the edit list on the base's lane
+step signoff_hold bash -c "make -s hold-design && \
+    signoff run signoff/delphos_tmo_1g1_hold.toml --only lock,design,bench -j 8 --out build/signoff/ci_hold"
+step hold_compare make -s check-hold-compare check-hold-compare-bad
+step base_window make -s check-base-window check-base-window-bad check-hold-window
+step metal_eco_bad make -s check-metal-eco-bad
+
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
