@@ -442,6 +442,13 @@ Every tile row follows the hold of its own frame. The row's request to the build
 frame's value that is one cycle late, so a row whose last ``eol`` is followed at once by an early ``sof`` of a frame
 with another value still follows the frame it belongs to.
 
+Erratum of every release: a tile row's request takes the clip limit and tile size of the active image in the cycle
+in which the row ends. When the ``eol`` that ends a tile row is followed in the very next cycle by an accepted early
+``sof`` whose image carries another clip limit or tile size, that row is built with the next frame's values. With the
+``sof`` two or more cycles later the row keeps its own frame's values. Only the curves of that cut row are affected,
+and the frame store holds them until the row is built again. Software that changes the clip limit or the tile size
+and cuts frames can avoid it by not cutting a frame at the end of a tile row. ``CURVE_HOLD`` is not affected.
+
 =============================================  ==========================================================================
 requests                                       outcome
 =============================================  ==========================================================================
