@@ -446,8 +446,7 @@ Erratum of every release: a tile row's request takes the clip limit and tile siz
 in which the row ends. When the ``eol`` that ends a tile row is followed in the very next cycle by an accepted early
 ``sof`` whose image carries another clip limit or tile size, that row is built with the next frame's values. With the
 ``sof`` two or more cycles later the row keeps its own frame's values. Only the curves of that cut row are affected,
-and the frame store holds them until the row is built again. Software that changes the clip limit or the tile size
-and cuts frames can avoid it by not cutting a frame at the end of a tile row. ``CURVE_HOLD`` is not affected.
+and the frame store holds them until the row is built again. ``CURVE_HOLD`` is not affected.
 
 =============================================  ==========================================================================
 requests                                       outcome
