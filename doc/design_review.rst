@@ -288,6 +288,70 @@ carries every fix.
      - spare check against the class at each level; the trial's run of ``frozen``, ``routing``, ``drc``, ``lvs`` and
        ``slack`` (``runs/2026-12-23-trial.rst``)
 
+Review of release 2.2
+---------------------
+
+Release 2.2 adds ``CURVE_HOLD`` and moves the minor revision to 0x02 by metal and vias alone on release 2.1's base.
+One review read the requirements, the plan with its release 2.2 section, the specification's builder, frame store,
+loader and histogram sections, the interface's registers, transfers and meetings, the floorplan notes of release 2.1,
+the trial record, and the RTL of the loader, histogram engine, input stage, settings units and register file. It
+worked cases through ordinary operation, resets, MBIST, early ``sof`` and transfers, and against the class of fix, the
+metal-only rules, timing at 0.908 ns and the sign-off checks, and found the five faults below. It found sound the gate
+on the frame-complete term, the single-buffered store order as the hold is set and cleared, the row-8 build and the
+hold of the next ``sof``, loader priority and the builder's handshake with the gate on the store's side, MBIST and the
+default curve after it, the replay after a core reset and the committed copy after a fabric reset, six flops against
+the class and the ``hclk`` spares beside the register file, ``ID`` by two tie moves, the scan stitch and frozen base
+layers. The plan carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The frame's active copy loads with ``settings_load``, which comes from ``pix_in_valid`` and ``pix_in_sof``. A
+       spare flop held on its free-running leaf by an AO22 and an inverter adds 80 to 110 ps at SS to a path with
+       908 - 450 - 30 = 428 ps, and a metal-only change cannot resize.
+     - serious
+     - A used flop whose siblings sit behind a clock gate on a tight enable moves its clock pin by metal onto a leaf
+       of that gate's tree, with its data straight from the source; the active copy is on the input stage's
+       settings gate.
+     - ``slack`` of the release's run; the paths through every changed net (``make hold-paths``); ``make
+       check-clock-tree`` over both levels
+   * - Frame N held, an image with the bit clear ready: the ``eol`` that ends tile row r is accepted at t, the next
+       ``sof`` at t+1, and the row's request copies the active copy at t+2, already the next frame's 0, so row r of
+       the black frame is written. Clip limit and tile size have the same window in releases 1.0 to 2.1.
+     - serious
+     - The request takes the hold from a free-running copy of the frame's value one cycle late (one more flop, 6
+       of 8). The base's window is confirmed by a directed case and kept as an erratum and a listed miss.
+     - ``early_sof`` with the ``sof`` one, two and three cycles after a row-ending ``eol`` in a held frame; ``make
+       check-base-window`` (confirmed at one cycle) and ``make check-hold-window``
+   * - The committed copy is a spare named ``spare_<group>_<kind>``, outside the configuration's image crossing, and
+       a capture through a spare AO22 is not the image's structure, so ``crossings`` fails.
+     - serious
+     - The core's pending copy joins the image capture gate's tree, and the configuration lists the committed bit's
+       spare under the image's scheme with its reason.
+     - ``crossings`` of the practice run and of the release, first with ``--only crossings`` on the edited netlist
+   * - A write of 0x0001_0100 to ``CLIP_LIMIT`` and a read in the next address phase: the multiplexer passes the
+       write data for the limit field, but a term that ORs in the stored hold bit returns its old value, against bus
+       order.
+     - minor
+     - The read-back of bit 16 takes the write data on a read right behind a write, as the register file's other
+       fields do; its gates are counted in the change.
+     - the bench's read of ``CLIP_LIMIT`` right behind its write; ``slack`` on the ``haddr`` to ``hrdata`` paths
+   * - The trial's stage moves one pin between existing nets and stops on a new pin that shares a net, and every
+       spare input shares its group's tie net, so it cannot add a load or create a net. The spare check fails on any
+       group that gave up a cell.
+     - serious
+     - The edit list connects and disconnects pins and creates nets; a practice run with one spare gate and one
+       stitched spare flop in use passes ``frozen``, ``routing``, ``drc``, ``lvs``, ``slack`` and ``crossings`` first;
+       the spare check takes the list of used spares, reports them and the class that remains, and still fails on
+       structural faults.
+     - practice run (``runs/2026-12-23-hold.rst``); ``make check-spares-hold`` and its bad cases (``make
+       check-spares-used-bad``); the edit list's bad cases (``make check-metal-eco-bad``)
+
 Changes after the plan
 ----------------------
 

@@ -380,3 +380,57 @@ connecting their outputs. A spare flop joins the design as follows, in metal and
 The scan stitch, ``make check-floorplan-spare`` and the scan check know a spare flop by its connections (data,
 scan input and scan enable on tie cells, output open), leave it out of the chains and report it, so a spare
 taken into use and not stitched shows as a flop on no chain.
+
+Release 2.2
+-----------
+
+Release 2.2 adds ``CURVE_HOLD`` to release 2.1's top by metal and vias alone. Every cell and fill cell stays where
+the base put it, the lane is the base's unchanged, and the change lives in the spine as wires to spare cells.
+
+From RTL to spares
+~~~~~~~~~~~~~~~~~~
+
+The RTL patch is the single description of the change. Its gate-level form on the spare kinds is written by hand in
+``eco/curve_hold/gates.tsv``, one line a cell with the existing cells that it serves and the nets that it reads, and
+``flow/metal_eco_map.py`` turns it into the edit list. We wrote it by hand because the change is small and most of it
+reads existing signals (the decoded ``CLIP_LIMIT`` read address, ``read_after_write``, ``hrst_n``, the clock gates'
+enables), which a synthesis of the changed logic alone cannot find in the base's netlist. Those nets were found by
+random simulation of the routed netlist cut at its registers (``flow/eco_signals.py``, 256 patterns, biased toward
+the decoded address), and the sign-off command's ``equiv`` check proves the final netlist equal to a synthesis of the
+patched RTL.
+
+* Polarity: SDFHx1 gives QN alone, so each used flop keeps the true value of its RTL register and its readers take QN
+  into an inverted input (the AOI22 multiplexers and the NAND2 gates) or through a spare inverter.
+* Clocks: the register bit and the committed image's copy stay on free-running ``hclk`` leaves and hold by a
+  recirculating AOI22 on their enable, read at the enable pin of their siblings' clock gate, with an inverter for its
+  complement. The core's pending copy and the frame's active copy move their clock pins onto a leaf of the image
+  capture gate and of the input stage's settings gate, whose enables have no room for a multiplexer (review findings
+  24 and 26). The one-cycle-late copy is free-running, and the row request's copy recirculates on ``row_done``.
+* Reset: only the register bit has one. Its data is ``hrst_n`` and ``wdata[16]`` through a NAND2, and the clip limit
+  gate's enable, which is high in reset, loads it.
+* Frame store: the builder's write enable to each of the three macros passes an AO22 used as an AND with
+  ``~(hold & ~bist_sel)``, so a held word becomes a read and MBIST's writes pass.
+* Read back: an AO22 ORs ``clip_limit_read & (read_after_write ? wdata[16] : hold)`` onto the kept net
+  ``read_data_base[16]`` ahead of the ``hrdata`` register, with the group's tie-high on its fourth input.
+* Revision: bits 0 and 1 of ``ID`` move to the other cell of their pairs.
+
+The mapper takes, for each cell in order, the nearest free spare of its kind to the cells that it serves, and
+records the distance to the farthest of them. The one-cycle-late copy serves the row request and the loader's gate
+67 um apart, so it takes the spares nearest the middle, 52.5 um from the request gate; group 23 there is left out,
+since the router reached its pins only by moving the wires of a net beside it. Each used flop joins the chain of its
+clock just before the chain flop nearest to it, never beside a synchronizer stage, taking that flop's scan input
+and scan enable.
+
+==============================  ==============================================================
+figure (make hold-edits)        release 2.2
+==============================  ==============================================================
+spares used                     26 of 1,590: 6 flops, 9 inverters, 5 AO22, 3 AOI22, 3 NAND2
+farthest spare from its logic   7.6 um, and 52.5 um for the one-cycle-late copy and its inverter
+nets created                    27, the group tie-high of one AO22 among them
+chains lengthened               8 by three flops, 9 by one, 10 by two
+==============================  ==============================================================
+
+A chain's added flops each add an inversion, so chains 8 and 9 now end with the opposite polarity of release 2.1's
+and chain 10 with the same. The class of fix (8 flops, 40 gates and 8 buffers within 30 um) holds: the change used 6
+flops and 20 gates and no buffer, and the fabric left within 30 um of the change still holds 12 flops, 52 gates and
+12 buffers (``make check-spares-hold``).

@@ -1814,8 +1814,8 @@ Limits
   and the sign-off command checks its routing, DRC, LVS and timing.
 * The spare check measures distances between cell centres in a straight line, not along routes. Group
   makeup beyond the plan's list, and spare cells outside any group, are reported and do not fail it.
-* No fix has been made with the fabric. The class of fix is derived from release 1.1's change, the one fix on
-  record.
+* The class of fix is derived from release 1.1's change. Release 2.2 is the first fix made with the fabric (6
+  flops and 20 gates, no buffer).
 * The used mode takes the list's served cell as the place of the change and does not check that the spare is
   wired to it. The listed distance is printed beside the measured one and is not compared.
 * A used spare is held only to a load on its output, no open input and, for a flop, a clock. Its function,
@@ -1823,5 +1823,5 @@ Limits
 * The used mode's cases run on a copy of the routed top without fill, taps and wiring. The check's reading
   of a routed layout is exercised by ``check-spares-top``.
 * A list that names no spare of the layout fails the check, and no case shows it.
-* ``check-spares-hold`` has not been run, because release 2.2's layout does not exist yet. Neither it nor
-  ``check-spares-used-bad`` runs in CI.
+* Neither ``check-spares-hold`` nor ``check-spares-used-bad`` runs in CI, since both read the base's routed top,
+  which CI does not build. ``make checks-hold`` runs both.

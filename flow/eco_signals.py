@@ -126,5 +126,10 @@ class Netlist:
         return value
 
 
+def register(netlist, value, name):
+    """True value of a register by its instance name, from its inverted output."""
+    return ~value[netlist.pin_net[(name, "QN")]] & MASK
+
+
 def liberty_files(platform):
     return sorted(glob.glob(f"{platform}/lib/NLDM/*_TT_*.lib*")) + sorted(glob.glob(f"{platform}/lib/NLDM/fake*.lib"))

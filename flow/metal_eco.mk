@@ -36,13 +36,13 @@ $1/revision.tsv: $1/revision.sha
 	$$(PYTHON) flow/metal_eco_edits.py --def $(METAL_ECO_START).def --pairs '$(METAL_ECO_PAIRS)' --out $$@
 endef
 
-# $(call metal_eco_gates,FOLDER,GATE LIST)
+# $(call metal_eco_gates,FOLDER,GATE LIST,NET PREFIX)
 define metal_eco_gates
 $1/edits.sha: $(METAL_ECO_START).odb $2 FORCE
-	@$$(call stamp,$$@,flow/metal_eco_map.py flow/metal_eco_edits.py $(METAL_ECO_START).def $2,$(METAL_ECO_CHAINS))
+	@$$(call stamp,$$@,flow/metal_eco_map.py flow/metal_eco_edits.py $(METAL_ECO_START).def $2,$(METAL_ECO_CHAINS) $3)
 $1/edits.tsv: $1/edits.sha
 	$$(PYTHON) flow/metal_eco_map.py --def $(METAL_ECO_START).def --gates $2 --chains "$(METAL_ECO_CHAINS)" \
-		--edits $$@ --used $1/spares.tsv > $1/edits.log
+		--prefix $3 --edits $$@ --used $1/spares.tsv > $1/edits.log
 	cat $1/edits.log
 $1/spares.tsv: $1/edits.tsv
 endef

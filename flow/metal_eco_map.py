@@ -168,6 +168,7 @@ def main():
     parser.add_argument("--chains", required=True, help="clock of each chain, such as 'clk:0-9 hclk:10'")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--used", required=True)
+    parser.add_argument("--prefix", default="eco_", help="start of the names of the nets that the change creates")
     args = parser.parse_args()
 
     layout = Layout(args.def_file)
@@ -216,8 +217,12 @@ def main():
         distance = max(math.hypot(x - layout.locations[near][0], y - layout.locations[near][1]) for near in cell["near"])
         used.append((inst, layout.components[inst], cell["name"], "+".join(cell["near"]), distance))
 
+    # A new net is named after its cell, and a flop's after its inverted output, so that no name of the RTL,
+    # which the checks pair registers by, is given to a net of the other polarity.
+    kinds = {cell["name"]: cell["kind"] for cell in cells}
+
     def output_net(name):
-        return f"curve_hold_{name}"
+        return f"{args.prefix}{name}" + ("_n" if kinds.get(name) == "flop" else "")
 
     # EDITS
     edits = []

@@ -38,7 +38,7 @@ $(HOLD)/design.json: $(HOLD_SRC)/design.json scripts/eco_design.py
 # One spare inverter and one spare flop of the base taken into use and stitched into the hclk chain, to try
 # the edit list, the route and the checks that a metal-only change moves before the change itself.
 PRACTICE := $(BUILD)/delphos_tmo_1g1_practice
-$(eval $(call metal_eco_gates,$(PRACTICE),eco/curve_hold/practice.tsv))
+$(eval $(call metal_eco_gates,$(PRACTICE),eco/curve_hold/practice.tsv,practice_))
 $(eval $(call metal_eco_stages,$(PRACTICE),delphos_tmo_1g1_practice,$(PRACTICE)/edits.tsv))
 
 .PHONY: practice-eco practice-signoff
@@ -50,7 +50,7 @@ practice-signoff: practice-eco base-design
 # THE CHANGE
 # eco/curve_hold/gates.tsv is the gate-level form of rtl.patch on the spare kinds. Its edit list and the list of
 # used spares are generated against the base and committed beside it; the generated pair must equal them.
-$(eval $(call metal_eco_gates,$(HOLD),eco/curve_hold/gates.tsv))
+$(eval $(call metal_eco_gates,$(HOLD),eco/curve_hold/gates.tsv,hold_))
 $(eval $(call metal_eco_stages,$(HOLD),delphos_tmo_1g1_hold,eco/curve_hold/edits.tsv))
 
 .PHONY: hold-edits check-hold-edits
@@ -90,7 +90,7 @@ checks-hold: $(HOLD_SRC)/design.json
 	$(MAKE) --no-print-directory checks CHECK_TOP=delphos_tmo_1g1_hold CHECK_LANE=tmo_lane_1g1_spare CHECK_TOP_RTL="$(HOLD_TOP_RTL)" \
 		CHECK_TOP_SDC=$(GRADE_TOP_SDC) CHECK_TOP_MACRO_LEFS="$(BASE_TOP_MACRO_LEFS)" \
 		CHECK_CELL_MODELS="$(wildcard models/cells/TIE*_ASAP7_75t_L.sv)" CHECKS=$(BUILD)/checks_hold || failed=1; \
-	for name in revision-hold spares-hold spares-used-bad; do \
+	for name in revision-hold spares-hold spares-used-bad hold-signals hold-edits metal-eco-bad; do \
 		$(MAKE) --no-print-directory check-$$name || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
@@ -161,3 +161,25 @@ check-metal-eco-bad: $(BASE_LANE)/6_2_final.odb
 	done
 	@diff $(METAL_ECO_BAD_CASES)/expected $(METAL_ECO_BAD)/found || { echo "$@: FAIL the messages differ from those recorded"; exit 1; }
 	@echo "$@: the $$(wc -l < $(METAL_ECO_BAD_CASES)/expected) bad cases fail with their recorded messages"
+
+# PICTURE
+# The used spares and the wires of the changed nets over the top's layout.
+.PHONY: hold-picture
+hold-picture: $(HOLD)/wires.txt
+	$(PYTHON) scripts/change_map.py --def $(HOLD)/6_2_final.def --start $(METAL_ECO_START).def \
+		$(foreach lef,$(SPARE_TOP_LEFS),--lef $(lef)) --used eco/curve_hold/spares.tsv --wires $(HOLD)/wires.txt \
+		--level delphos_tmo_1g1_hold --scale 3 --out runs/pictures/delphos_tmo_1g1_hold_change.png
+
+# EXISTING SIGNALS
+# The nets that the gate list reads carry the RTL's signals on random patterns of the base's routed netlist.
+# The bad case reads the reset of the wrong polarity, which the check must refuse.
+HOLD_SIGNALS = $(PYTHON) eco/curve_hold/signals.py --def $(METAL_ECO_START).def --platform $(PLATFORM_DIR) \
+	--lib $(METAL_ECO_LANE)/$(METAL_ECO_LANE_LEVEL)_tt.lib
+.PHONY: check-hold-signals
+check-hold-signals: $(METAL_ECO_START).odb
+	@$(HOLD_SIGNALS) --gates eco/curve_hold/gates.tsv | sed 's/^signals: /$@: /'; [ $${PIPESTATUS[0]} -eq 0 ]
+	@mkdir -p $(HOLD) && sed 's/B=net:net12757|/B=net:net1592|/' eco/curve_hold/gates.tsv > $(HOLD)/gates_bad.tsv
+	@! cmp -s eco/curve_hold/gates.tsv $(HOLD)/gates_bad.tsv
+	@! $(HOLD_SIGNALS) --gates $(HOLD)/gates_bad.tsv > $(HOLD)/signals_bad.log
+	@grep -q '^signals: FAIL reg_clear/B: net1592 is not hrst_n' $(HOLD)/signals_bad.log
+	@echo "$@: the bad case (the reset of the other polarity) fails as it must"

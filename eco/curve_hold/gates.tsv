@@ -2,14 +2,15 @@
 # the change: its name, spare kind, the existing cells that it serves (its spare is the nearest free one of
 # the kind to them) and its inputs. A source is an existing net (alternatives joined by |, the nearest to
 # the spare is taken), the net on an existing pin, the output of another cell of the change, the nearest
-# leaf of a clock gate's tree, or the spare's own free-running clock; avoid= leaves out spare groups. Inputs that are not named stay on the
-# group's tie-low net. A cell that serves several cells takes the spare nearest to their centre, and its
-# recorded distance is that to the farthest of them. Every spare flop has only QN, and each register keeps
-# the true value of its RTL register, so that every register of the change matches its RTL register bit for
-# bit.
+# leaf of a clock gate's tree, or the spare's own free-running clock; avoid= leaves out spare groups.
+# Inputs that are not named stay on the group's tie-low net. A cell that serves several cells takes the
+# spare nearest to their centre, and its recorded distance is that to the farthest of them. Every spare
+# flop has only QN, and each register keeps the true value of its RTL register, so that every register of
+# the change matches its RTL register bit for bit.
 #
 # Existing nets were found by random simulation of the routed netlist cut at its registers
-# (flow/eco_signals.py, 256 patterns, biased towards the decoded address where needed):
+# (flow/eco_signals.py, 256 patterns, biased towards the decoded address where needed; make check-hold-signals
+# repeats it):
 #   hwdata[16] and its buffered copies   wdata[16] of the register file
 #   net12757 and 18 more                 hrst_n of the register file (the fabric reset synchronizer's output)
 #   _20950_, net8040                     read_after_write
