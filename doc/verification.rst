@@ -1825,3 +1825,63 @@ Limits
 * A list that names no spare of the layout fails the check, and no case shows it.
 * Neither ``check-spares-hold`` nor ``check-spares-used-bad`` runs in CI, since both read the base's routed top,
   which CI does not build. ``make checks-hold`` runs both.
+
+Release 2.2, curve hold
+-----------------------
+
+Release 2.2 is release 2.1's top with ``CURVE_HOLD`` and ``ID`` 0x544D0102, changed by metal alone. The patches in
+``eco/curve_hold/`` apply to a copy of release 2.1's sources: the RTL, the model, the testbench and the cases. The
+sign-off command holds the edited top's final netlist to a synthesis of the patched RTL (``equiv``) and to the
+patched RTL (``rtl``), so the project does not prove the change again; the checks below cover what those two do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - What it does
+     - Bad case
+   * - ``check-hold-compare``
+     - Release 2.1's testbench and cases on the release 2.1 and 2.2 RTLs, with a port trace bound into the
+       testbench (``scripts/cycle_trace.sv``), compared edge for edge by ``scripts/cycle_compare.py``:
+       ``pix_out_*``, ``pix_in_ready``, ``irq``, ``hrdata``, ``hreadyout`` and ``hresp``. The two ``ID`` reads may
+       differ in bits 7 to 0 alone, and the trace stops if any copy of ``CURVE_HOLD`` is ever set. Runs in CI.
+     - a copy that gates every frame's completion, and one whose ``CLIP_LIMIT`` reads bit 16 as 1
+       (``check-hold-compare-bad``, in CI)
+   * - ``check-base-window``, ``check-hold-window``
+     - ``tests/unit/base_window_tb.sv`` cuts a held frame with an early ``sof`` one, two and three cycles after
+       the ``eol`` that ends tile row 2, with an image of another clip limit and tile size waiting, and reads the
+       row's request registers and every builder word. On release 2.1 it shows the erratum at one cycle; on
+       release 2.2 the same, while ``build_hold`` follows the row's own frame at all three delays and the held
+       row writes nothing. Runs in CI.
+     - the request registers loaded a cycle late, which takes the next frame's values at two cycles too
+       (``check-base-window-bad``, in CI)
+   * - ``check-revision-hold``
+     - The revision check on release 2.2's routed netlist: 0x544D0102 unmoved, and each moved bit read inverted.
+     - as for the base
+   * - ``check-hold-signals``
+     - The existing nets that the gate list reads carry the RTL's signals (``wdata[16]``, ``hrst_n``,
+       ``read_after_write`` and its complement, the decoded ``CLIP_LIMIT`` read), on 256 random patterns of the
+       base's routed netlist in each of three simulations, two of them biased to the decoded address.
+     - the register's reset read from a net of the other polarity
+   * - ``check-hold-edits``
+     - The committed edit list and list of used spares are those that ``flow/metal_eco_map.py`` makes from the
+       gate list and the base.
+     - none: the lists are generated files
+   * - ``check-metal-eco-bad``
+     - Gate lists that the mapper must refuse and edit lists that the metal-only stage must refuse before it
+       routes, on the base's lane. Runs in CI.
+     - six cases in ``tests/cases/metal_eco_bad/``, each failing with its recorded message
+   * - ``check-spares-hold``
+     - The spare check's used mode on the release's top (Used fabric, above).
+     - ``check-spares-used-bad``
+
+The metal-only stage itself stops on any cell or fill cell that was added, removed, moved, resized or swapped, on
+a route that ends with violations, on wiring or antenna faults, and on a net with other than one driver; the wire
+comparison that follows it fails on any net whose wires changed without being in the edit list
+(``flow/metal_eco_wires.py --strict``). The last was seen failing twice while the change was made: on a net whose
+escaped name the comparison did not read as listed, and on a net beside a spare group that the router moved (run
+record *Release 2.2*).
+
+``make checks-hold`` runs the five project checks on the release's top with the base's lane, then the checks of the
+table above that read the layout. CI runs the lock, design and bench checks of ``delphos_tmo_1g1_hold``.

@@ -10,7 +10,7 @@ from collections import defaultdict
 from metal_eco_edits import read_def, unescape
 
 KINDS = {
-    "inv": ("inv_x1", "inv_x2"), "buf": ("buf_x2", "buf_x4"), "nand2": ("nand2",), "nor2": ("nor2",),
+    "inv": ("inv_x1", "inv_x2"), "buf": ("buf_x2", "buf_x4"), "buf_x2": ("buf_x2",), "buf_x4": ("buf_x4",), "nand2": ("nand2",), "nor2": ("nor2",),
     "aoi22": ("aoi22",), "oai22": ("oai22",), "ao22": ("ao22",), "xor2": ("xor2",), "xnor2": ("xnor2",),
     "flop": ("flop0", "flop1"),
 }

@@ -44,8 +44,8 @@ active       flop  u_input.u_settings_gate.u_icg  D=cell:active_data  CLK=tree:u
 # LATE COPY (clk)
 # It serves the row request and the loader's gate, 67 um apart, so its spares are those nearest the middle.
 # Group 23 there is left out: its pins could be reached only by moving the wires of net _08280_ beside it.
-late_data  inv   u_histogram.u_request_gate.u_icg+u_input.frame_complete$_SDFF_PP0_  A=cell:active  avoid=23
-late       flop  u_histogram.u_request_gate.u_icg+u_input.frame_complete$_SDFF_PP0_  D=cell:late_data  CLK=clock:clk  scan=clock:clk  avoid=23
+late_data  inv   u_histogram.u_request_gate.u_icg+u_input.frame_complete$_SDFF_PP0_  A=cell:active  avoid=23,70
+late       flop  u_histogram.u_request_gate.u_icg+u_input.frame_complete$_SDFF_PP0_  D=cell:late_data  CLK=clock:clk  scan=clock:clk  avoid=23,70
 
 # ROW REQUEST COPY (clk)
 request_enable  inv    u_histogram.u_request_gate.u_icg  A=pin:u_histogram.u_request_gate.u_icg/ENA
@@ -56,9 +56,12 @@ request         flop   u_histogram.u_request_gate.u_icg  D=cell:request_next  CL
 # The builder's writes turn into reads while the row is held, never the test's: we & (~hold | bist_sel).
 store_hold    inv    u_control.u_mbist_ctrl.bist_sel$_DFF_P_  A=cell:request
 store_write   nand2  u_control.u_mbist_ctrl.bist_sel$_DFF_P_  A=cell:store_hold  B=pin:u_control.u_mbist_ctrl.bist_sel$_DFF_P_/QN
-store_we_0    ao22   rebuffer11552  A1=pin:u_frame_store.macro[0].u_sram.u_macro/we_in  A2=cell:store_write
-store_we_1    ao22   rebuffer11589  A1=pin:u_frame_store.macro[1].u_sram.u_macro/we_in  A2=cell:store_write
-store_we_2    ao22   rebuffer6842   A1=pin:u_frame_store.macro[2].u_sram.u_macro/we_in  A2=cell:store_write
+# The three write enables lie 144 um of wire from the NAND2, beyond its load and the slew limit at the AO22s,
+# so the x4 buffer beside it drives them.
+store_drive   buf_x4  u_control.u_mbist_ctrl.bist_sel$_DFF_P_  A=cell:store_write  avoid=28
+store_we_0    ao22   rebuffer11552  A1=pin:u_frame_store.macro[0].u_sram.u_macro/we_in  A2=cell:store_drive
+store_we_1    ao22   rebuffer11589  A1=pin:u_frame_store.macro[1].u_sram.u_macro/we_in  A2=cell:store_drive
+store_we_2    ao22   rebuffer6842   A1=pin:u_frame_store.macro[2].u_sram.u_macro/we_in  A2=cell:store_drive
 move  u_frame_store.macro[0].u_sram.u_macro/we_in  cell:store_we_0
 move  u_frame_store.macro[1].u_sram.u_macro/we_in  cell:store_we_1
 move  u_frame_store.macro[2].u_sram.u_macro/we_in  cell:store_we_2
