@@ -409,28 +409,30 @@ patched RTL.
 * Reset: only the register bit has one. Its data is ``hrst_n`` and ``wdata[16]`` through a NAND2, and the clip limit
   gate's enable, which is high in reset, loads it.
 * Frame store: the builder's write enable to each of the three macros passes an AO22 used as an AND with
-  ``~(hold & ~bist_sel)``, so a held word becomes a read and MBIST's writes pass.
+  ``~(hold & ~bist_sel)``, so a held word becomes a read and MBIST's writes pass. The three AO22s lie 144 um of wire
+  from the NAND2 that makes it, over its load and the slew limit at their inputs, so the x4 buffer of the NAND2's
+  group drives them.
 * Read back: an AO22 ORs ``clip_limit_read & (read_after_write ? wdata[16] : hold)`` onto the kept net
   ``read_data_base[16]`` ahead of the ``hrdata`` register, with the group's tie-high on its fourth input.
 * Revision: bits 0 and 1 of ``ID`` move to the other cell of their pairs.
 
 The mapper takes, for each cell in order, the nearest free spare of its kind to the cells that it serves, and
 records the distance to the farthest of them. The one-cycle-late copy serves the row request and the loader's gate
-67 um apart, so it takes the spares nearest the middle, 52.5 um from the request gate; group 23 there is left out,
-since the router reached its pins only by moving the wires of a net beside it. Each used flop joins the chain of its
+67 um apart, so it takes the spares nearest the middle, 55.6 um from the request gate; groups 23 and 70 there are
+left out, since with either the router moved a jog of a neighbouring net to reach the new pins. Each used flop joins the chain of its
 clock just before the chain flop nearest to it, never beside a synchronizer stage, taking that flop's scan input
 and scan enable.
 
 ==============================  ==============================================================
 figure (make hold-edits)        release 2.2
 ==============================  ==============================================================
-spares used                     26 of 1,590: 6 flops, 9 inverters, 5 AO22, 3 AOI22, 3 NAND2
-farthest spare from its logic   7.6 um, and 52.5 um for the one-cycle-late copy and its inverter
-nets created                    27, the group tie-high of one AO22 among them
+spares used                     27 of 1,590: 6 flops, 9 inverters, 5 AO22, 3 AOI22, 3 NAND2, 1 x4 buffer
+farthest spare from its logic   8.0 um, and 55.6 um for the one-cycle-late copy and its inverter
+nets created                    28, the group tie-high of one AO22 among them
 chains lengthened               8 by three flops, 9 by one, 10 by two
 ==============================  ==============================================================
 
 A chain's added flops each add an inversion, so chains 8 and 9 now end with the opposite polarity of release 2.1's
 and chain 10 with the same. The class of fix (8 flops, 40 gates and 8 buffers within 30 um) holds: the change used 6
-flops and 20 gates and no buffer, and the fabric left within 30 um of the change still holds 12 flops, 52 gates and
+flops, 20 gates and one buffer, and the fabric left within 30 um of the change still holds 12 flops, 52 gates and
 12 buffers (``make check-spares-hold``).

@@ -1815,7 +1815,7 @@ Limits
 * The spare check measures distances between cell centres in a straight line, not along routes. Group
   makeup beyond the plan's list, and spare cells outside any group, are reported and do not fail it.
 * The class of fix is derived from release 1.1's change. Release 2.2 is the first fix made with the fabric (6
-  flops and 20 gates, no buffer).
+  flops, 20 gates and one buffer).
 * The used mode takes the list's served cell as the place of the change and does not check that the spare is
   wired to it. The listed distance is printed beside the measured one and is not compared.
 * A used spare is held only to a load on its output, no open input and, for a flop, a clock. Its function,
@@ -1879,9 +1879,9 @@ patched RTL (``rtl``), so the project does not prove the change again; the check
 The metal-only stage itself stops on any cell or fill cell that was added, removed, moved, resized or swapped, on
 a route that ends with violations, on wiring or antenna faults, and on a net with other than one driver; the wire
 comparison that follows it fails on any net whose wires changed without being in the edit list
-(``flow/metal_eco_wires.py --strict``). The last was seen failing twice while the change was made: on a net whose
-escaped name the comparison did not read as listed, and on a net beside a spare group that the router moved (run
-record *Release 2.2*).
+(``flow/metal_eco_wires.py --strict``). The last was seen failing four times while the change was made: once on a
+net whose escaped name the comparison did not read as listed, and three times on nets beside the change whose jogs
+the router moved (run record *Release 2.2*).
 
 ``make checks-hold`` runs the five project checks on the release's top with the base's lane, then the checks of the
 table above that read the layout. CI runs the lock, design and bench checks of ``delphos_tmo_1g1_hold``.

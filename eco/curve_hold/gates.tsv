@@ -43,7 +43,8 @@ active       flop  u_input.u_settings_gate.u_icg  D=cell:active_data  CLK=tree:u
 
 # LATE COPY (clk)
 # It serves the row request and the loader's gate, 67 um apart, so its spares are those nearest the middle.
-# Group 23 there is left out: its pins could be reached only by moving the wires of net _08280_ beside it.
+# Groups 23 and 70 there are left out: with either, the router moved a jog of a neighbouring net (_08280_,
+# then net1119) to reach the new pins.
 late_data  inv   u_histogram.u_request_gate.u_icg+u_input.frame_complete$_SDFF_PP0_  A=cell:active  avoid=23,70
 late       flop  u_histogram.u_request_gate.u_icg+u_input.frame_complete$_SDFF_PP0_  D=cell:late_data  CLK=clock:clk  scan=clock:clk  avoid=23,70
 
