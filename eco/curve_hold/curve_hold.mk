@@ -183,3 +183,12 @@ check-hold-signals: $(METAL_ECO_START).odb
 	@! $(HOLD_SIGNALS) --gates $(HOLD)/gates_bad.tsv > $(HOLD)/signals_bad.log
 	@grep -q '^signals: FAIL reg_clear/B: net1592 is not hrst_n' $(HOLD)/signals_bad.log
 	@echo "$@: the bad case (the reset of the other polarity) fails as it must"
+
+# DRC WINDOWS
+# The kit's deck runs on a sample of windows. The nets and spares of the change that lie in a sampled window of
+# the release's sign-off run, and those that the deck did not check.
+HOLD_DRC ?= $(BUILD)/signoff/delphos_tmo_1g1_hold/drc
+.PHONY: hold-drc-windows
+hold-drc-windows:
+	$(PYTHON) scripts/drc_windows.py --drc $(HOLD_DRC) --def $(HOLD)/6_2_final.def --start $(METAL_ECO_START).def \
+		--edits eco/curve_hold/edits.tsv --used eco/curve_hold/spares.tsv --out $(HOLD)/drc_windows.txt
