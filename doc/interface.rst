@@ -225,7 +225,7 @@ address                  name                   reset         fields
 0x0040                   ``TILE_SIZE``          480, 480      ``[9:0]`` TILE_W in pixels (a multiple of 8), ``[25:16]`` TILE_H in lines (even)
 0x0044                   ``INC_X``              4370          ``[W+9:0]`` horizontal fraction step a pixel, ``ceil(2^(W+10) / TILE_W)``
 0x0048                   ``INC_Y``              4370          ``[W+9:0]`` vertical fraction step a line, ``ceil(2^(W+10) / TILE_H)``
-0x004C                   ``CLIP_LIMIT``         0xFFFF        ``[15:0]`` histogram clip limit a bin
+0x004C                   ``CLIP_LIMIT``         0xFFFF        ``[15:0]`` histogram clip limit a bin (release 2.2: ``[16]`` CURVE_HOLD)
 0x0050                   ``GRAIN_APPLY``        0             ``[0]`` add grain to frames that have a valid template
 0x0054                   ``LUMA_CLIP``          0, 1023       ``[9:0]`` low, ``[25:16]`` high
 0x0058                   ``CHROMA_CLIP``        0, 1023       ``[9:0]`` low, ``[25:16]`` high
@@ -434,13 +434,14 @@ A frame whose active image has ``CURVE_HOLD`` set is a held frame. In a held fra
 builder run as in any other frame: each tile row is read and cleared on time, and the next ``sof`` is held while
 row 8 is built. Nothing is written to the frame store, and the builder never waits for that. A held frame does not
 count as complete for the source of curves, so it never sets ``curves_ready``. The frame after a held frame is
-therefore mapped with the curves that the held frame used, from the frame store if ``curves_ready`` was set at its
-row-0 refill, else the default curve. The first frame with the bit clear builds curves again, and the frame after
+therefore mapped with the curves that the held frame used, from the frame store if ``curves_ready`` was set at the
+held frame's row-0 refill, else the default curve. The first frame with the bit clear builds curves again, and the frame after
 it uses them.
 
 Every tile row follows the hold of its own frame. The row's request to the builder takes the bit from a copy of the
-frame's value that is one cycle late, so a row whose last ``eol`` is followed at once by an early ``sof`` of a frame
-with another value still follows the frame it belongs to.
+frame's value that is one cycle late, so a row whose last ``eol`` is accepted in the cycle before an early ``sof`` of a
+frame with another value still follows the frame it belongs to. Delays here count from the cycle in which the ``eol``
+was accepted.
 
 Erratum of every release: a tile row's request takes the clip limit and tile size of the active image in the cycle
 in which the row ends. When the ``eol`` that ends a tile row is followed in the very next cycle by an accepted early
@@ -451,8 +452,8 @@ and the frame store holds them until the row is built again. ``CURVE_HOLD`` is n
 =============================================  ==========================================================================
 requests                                       outcome
 =============================================  ==========================================================================
-Hold set from reset or after MBIST             The default curve stays until a frame with the bit clear has been built
-                                               whole, and the frame after that one uses its curves.
+Hold set from reset or after MBIST             The default curve stays until a complete frame with the bit clear has
+                                               been built, and the frame after that one uses its curves.
 Transfer that sets or clears it mid-frame      The frame in progress keeps its value. The new value applies from the next
                                                ``sof``, with the rest of its image.
 Early ``sof`` in a held frame                  The cut frame has written nothing, also when the ``sof`` is accepted one,

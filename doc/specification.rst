@@ -226,7 +226,8 @@ Curve builder
 -------------
 
 When the last line of tile row ``r`` (line ``(r+1) * TH - 1``) has been accepted, the builder processes the 16 tiles of
-that row from the idle bank, with the clip limit and tile size of that frame. For tile ``c`` with bins ``b[0..31]``:
+that row from the idle bank, with the clip limit and tile size of that frame (but see the erratum in the interface,
+Curve hold). For tile ``c`` with bins ``b[0..31]``:
 
 #. It reads the tile's 8 words and writes them back as zero.
 #. ``excess = sum max(b[s] - L, 0)`` and ``b'[s] = min(b[s], L)``, with ``L`` = CLIP_LIMIT.

@@ -1876,6 +1876,156 @@ patched RTL (``rtl``), so the project does not prove the change again; the check
      - The spare check's used mode on the release's top (Used fabric, above).
      - ``check-spares-used-bad``
 
+Release 2.2 testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The model, the testbench and the cases of release 2.2 are ``eco/curve_hold/model.patch``, ``tb.patch`` and
+``cases.patch``, applied after the RTL patch. The model takes ``CURVE_HOLD`` from bit 16 of ``CLIP_LIMIT``, which
+reads back with bits 31 to 17 at 0, and ``ID`` is 0x544D0102. A held row takes the builder's time and clears its
+bank like any other, but the frame store keeps its words, and a held frame leaves ``curves_ready`` as it found it.
+The model builds a row at its own last ``eol``, so the row follows its own frame also when an ``sof`` comes in the
+next cycle. It stops with ``ModelError`` on a case in which a row that is not held ends in the cycle before an early
+``sof`` whose image has another clip limit or tile size, because the erratum in the interface document (Curve hold)
+is not modelled. Nine unit tests were added, and the unit tests (51) and the fraction check of ``check-model``
+pass.
+
+We added op 11 for the early ``sof`` cases. It replaces the blanking before beat ``when``, which must follow an
+``eol``, with ``data`` idle cycles, and it must be the first op at its beat. With attribute bit 0 it must be the only
+op there, and the testbench fails unless the beat is taken exactly ``data + 1`` edges after the ``eol`` before it.
+It prints the gap, for example ``run early_sof: beat 3946 taken 1 cycle after the eol before it, with sof``. The
+model refuses attribute bit 0 where the documents let the block hold the beat: after a refill ``eol``, in a run with
+stalls or gaps, and at an ``sof`` that a generation or the row-8 build may hold.
+
+The new cases sit in six of the twelve runs. New frames have 8-pixel tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Run and what it checks
+   * - hold over two frames, release, a transfer that sets the bit mid-frame
+     - ``stalls``. The commit in line 5 of frame 1 sets the bit, and frame 1 still writes the rows it ends after
+       it. Frames 2 and 3 are held and map with frame 1's curves. The release is committed in frame 3 and applies
+       at frame 4, which still maps with frame 1's curves and builds. Frame 5 (6 lines) maps with rows 0 to 2 of
+       frame 4. Frame 4 starts 1,500 cycles after frame 3, because the model's 820-cycle bound a row is longer
+       than a row of 2-line tiles.
+   * - hold from reset
+     - ``fabric_reset``. The image that is committed while ``rst_n`` is low sets the bit. Frame 2 and a new
+       6-line frame 3 keep the identity curve. After the fabric reset ``CLIP_LIMIT`` reads 0x0000FFFF while
+       the core keeps its hold.
+   * - hold across MBIST
+     - ``bist``. The commit in line 2 of frame 1 sets the bit, so frame 2 is held and MBIST runs under the hold
+       (``BIST_FAIL`` reads 0). Frame 3, held after the test, keeps the identity curve. The release is committed in
+       frame 3, and a new 4-line frame 4 keeps the identity curve. Frame 4 starts after 1,000 idle cycles instead
+       of the run's 10,000.
+   * - core reset in a held frame
+     - ``core_reset``. Frame 1 is held when ``rst_n`` falls, and the replayed image holds. Frame 2 keeps the
+       identity curve and sets no ``curves_ready``, so a new 6-line frame after it keeps it too. Image D clears
+       the bit.
+   * - early ``sof`` in a held frame, 1, 2 and 3 cycles after the ``eol``
+     - ``early_sof``. After frame 4 come three held frames of 2-line tiles. Each is cut by an ``sof`` 1, 2 and 3
+       cycles after the ``eol`` that ends row 1 (op 11). The released frame that follows has 6-line tiles and maps
+       row 1 from the store more than 820 cycles after that ``eol``, so a wrongly written row would be there. The
+       first two released frames are cut in line 5 by the next held frame.
+   * - read right behind a write, field mask, ``ID``
+     - ``gauss``. 0x00010100 is written and read back in the next address phase, and 0xFFFFFFFF reads back as
+       0x0001FFFF. ``ID`` reads 0x544D0102 in ``gauss`` and ``fabric_reset``.
+
+On release 2.1's RTL the six changed runs fail and the other six pass. On release 2.2's RTL all twelve pass. Each
+fault below was planted alone in a copy of the patched RTL, and all twelve runs were run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Fault
+     - Runs that failed
+     - First message
+   * - frame store write enable without the hold term
+     - ``stalls``, ``early_sof``
+     - ``run stalls: output beat 1728 differs from expected.hex`` (first beat of frame 3, Y 0 for 256)
+   * - ``curves_complete`` without the hold term
+     - ``core_reset``, ``fabric_reset``, ``bist``
+     - ``run core_reset: output beat 1454 differs from expected.hex`` (frame after the held frame 2, Y 64 for
+       673); ``bist`` at beat 2304, ``fabric_reset`` at beat 1539
+   * - histogram engine request taking the input stage's active hold instead of the late copy
+     - ``early_sof``
+     - ``run early_sof: output beat 4074 differs from expected.hex`` (line 4 of the frame after the 1-cycle cut,
+       pixel 3 Y 1023 for 1001)
+
+Only the 1-cycle cut shows the third fault, as the erratum's timing predicts. In a copy of the model with the
+wrong write forced at each cut alone, the 2- and 3-cycle cuts change beats 4372 and 4670, so those cases would show
+the fault if it acted there.
+
+The testbench's guards on op 11 were seen failing on edited copies of the cases. An exact op 11 moved in front of a
+refill gave ``beat 3850 was taken 259 cycles after the eol before it, not 1``. A second op at the beat of an exact
+op 11 failed, and so did an op 11 that was not first at its beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14
+
+   * - Run
+     - Cycles, 2.1
+     - Cycles, 2.2
+     - Mean time, 2.1
+     - Mean time, 2.2
+   * - ``stalls``
+     - 24,740
+     - 43,653
+     - 1.95 s
+     - 3.04 s
+   * - ``core_reset``
+     - 32,820
+     - 35,666
+     - 2.28 s
+     - 2.82 s
+   * - ``fabric_reset``
+     - 28,942
+     - 31,790
+     - 2.01 s
+     - 2.39 s
+   * - ``bist``
+     - 83,196
+     - 85,542
+     - 6.32 s
+     - 5.25 s
+   * - ``early_sof``
+     - 71,573
+     - 85,665
+     - 5.00 s
+     - 7.04 s
+   * - ``gauss``
+     - 27,715
+     - 27,725
+     - 1.96 s
+     - 2.27 s
+   * - twelve runs
+     - 832,216
+     - 873,271
+     - 64.7 s
+     - 69.2 s
+
+The other six runs have the same cycles as before. The times are the means of three alternating rounds of the
+bench script on release 2.1 and release 2.2 at a load average of 4 to 12, so only the cycles compare closely.
+The typical cycles of the generator add up to 944,438.
+
+Limits:
+
+* The third fault shows only at the 1-cycle cut. A late copy that is late by more than one cycle was not planted.
+* Frame 5 of ``stalls`` checks rows 0 to 2 of the released frame's curves alone.
+* In ``fabric_reset`` the core's hold after the fabric reset is seen only as the identity curve of frame 3. No
+  fault that drops the core's hold at a fabric reset was planted.
+* That a held write takes no cycle from the loader is not measured. Only the existing latency and ready checks
+  see the refills after held rows.
+* The guard against an exact op 11 whose beat is never taken was not seen failing, since the beat timeout comes
+  first.
+* The 2.2 runs above are RTL runs. No gate-level run of release 2.2 was made here.
+* The cases cut held frames after tile row 1, not 0, 2, 4 or 6. An early ``sof`` right after those rows meets the
+  next frame's row 0 in the same histogram bank, and the specification says that the ``sof`` is held only for row 8,
+  so the model treats the next frame's row 0 as unknown there and no case goes there.
+
 The metal-only stage itself stops on any cell or fill cell that was added, removed, moved, resized or swapped, on
 a route that ends with violations, on wiring or antenna faults, and on a net with other than one driver; the wire
 comparison that follows it fails on any net whose wires changed without being in the edit list
