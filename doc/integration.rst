@@ -866,6 +866,28 @@ and 91% of the top's own. With the lanes also taken over the traffic window, the
 pixels. The runs are listed in the run record *Release 2.1: the ECO-ready base of the 1.1 GHz grade* (Workload
 power).
 
+Release 2.2, curve hold
+-----------------------
+
+Release 2.2 is release 2.1's top with ``CURVE_HOLD`` (``CLIP_LIMIT[16]``) and ``ID`` 0x544D0102, made by metal and
+vias alone on the base (floorplan notes, Release 2.2). For the integrator:
+
+* Every cell and fill cell of release 2.1's top is in place, and ports, pins, pin order and outline are unchanged
+  (``frozen`` of the release's run against ``build/delphos_tmo_1g1_spare/6_2_final.def``). The lane is release 2.1's
+  ``tmo_lane_1g1_spare``, unchanged, with its views and GDS.
+* Only the masks of the metal and via layers from M2 to M7 (V1 to V6) differ from release 2.1's: the GDS comparison
+  in ``LEVEL.masks.txt`` lists 12 of 49 layers, and no front-end layer. The edit list (``LEVEL.edits.tsv``), the used
+  spares with their distances (``LEVEL.used_spares.tsv``), the spares that remain (``LEVEL.spares.tsv``, 1,563) and
+  the wire comparison by net and layer (``LEVEL.wires.txt``) are in ``build/handoff/delphos_tmo_1g1_hold/`` with the
+  views (``make handoff``).
+* Scan chains 8 and 9 gain three and one flops and end with the opposite polarity of release 2.1's, chain 10 gains two
+  and keeps its polarity. Test patterns of release 2.1 must be regenerated for the new chain lengths (2,944, 2,942 and
+  1,337 flops).
+* Software reads ``ID`` 0x544D0102 and bit 16 of ``CLIP_LIMIT``. With ``CURVE_HOLD`` never set the ports behave as in
+  release 2.1 cycle for cycle, ``ID`` aside (``make check-hold-compare``). The interface states the hold and the
+  erratum of every release found on the way.
+* The constraints are the grade's, unchanged. The timing views are ``delphos_tmo_1g1_hold_ss`` and so on.
+
 Estimates
 ---------
 

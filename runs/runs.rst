@@ -427,6 +427,36 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - as above
      - ``2026-12-23-release-2.1.rst``
+   * - Practice of a metal-only change (1 spare gate, 1 spare flop stitched)
+     - top 2.1 copy
+     - frozen, routing, DRC, LVS, slack, crossings, PASS; 6 nets rerouted on M2 to M4
+     - +54.6
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - no cell changed
+     - ``2026-12-23-hold.rst``
+   * - Release 2.2 attempts 1 to 8 (curve hold by metal)
+     - top 2.2
+     - metal-only stage, flow timing, ``--only`` subsets; wire comparison, equiv, rtl and electrical faults mended
+     - +49.8 (flow)
+     - 0
+     - +14.7 to +15.0 (flow)
+     - 0
+     - 0
+     - no cell changed
+     - ``2026-12-23-hold.rst``
+   * - ``make signoff`` from a clean checkout of ``8367c39`` (release 2.2 candidate)
+     - lane 2.1, top 2.2
+     - digests of releases 1.0 to 2.1 equal; lane PASS; top 30 passed, ``record`` failed (no row yet)
+     - +56.2 top 2.2
+     - 0
+     - +13.1 top 2.2
+     - 0
+     - 0
+     - 27 spares used
+     - ``2026-12-23-hold.rst``
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and

@@ -9,6 +9,29 @@ ASAP7 as a top level (`delphos_tmo`, 11 SRAMs) with four hardened lane partition
 
 ## Status
 
+**Release 2.2 adds `CURVE_HOLD` by metal alone**: release 2.1's top with a setting that stops the curve builder from
+replacing the curves in use (`CLIP_LIMIT[16]`, across a channel change or a decoder mute) and `ID` 0x544D0102, made
+by wires and vias on the base with every cell and fill cell in place. Level `delphos_tmo_1g1_hold`, change folder
+`eco/curve_hold/` (RTL, model, testbench and cases patches, the gate-level form on the spare kinds, the generated edit
+list and used spares), stage `flow/metal_eco.tcl` (`make hold-eco`). 27 spares are used (6 flops, 20 gates, one
+buffer); 72 nets changed, all listed, on M2 to M7; 12 of 49 GDS layers differ from release 2.1's, none below M2.
+Record: `runs/2026-12-23-hold.rst`.
+
+**Release 2.2 is candidate commit `8367c39`, and it is not yet signed off.** `make signoff` in a fresh clone of that
+commit rebuilt every level of every release, held releases 1.0 to 2.1 byte-equal to the committed digest list (21 of
+21 files), and gave SIGNOFF PASS for `tmo_lane_1g1_spare` (30 passed); `delphos_tmo_1g1_hold` passed 30 checks
+(setup +56.2 ps, hold +13.1 ps, 204.7 mW at the virus, drop 1.386% / 1.478%, DRC, LVS, `frozen` against release 2.1,
+bench with the hold's cases and gate simulation, MBIST of all 27 macros, mutants 26 of 30 and 20 of 20, coverage
+99.0% / 97.1%) and failed `record` alone, since `runs/signoff.csv` had no row for the new configuration; the figures
+were recorded afterwards by a whole run on the byte-equal working-tree layout, and the clean run has not been
+repeated. The project's checks on the release's top passed (scan through 11 chains, four-state reset, targets, flat
+timing, skew 33.6 / 36.6 ps, revision 0x544D0102, the spare check on the used fabric). CI passed on `8367c39` in a
+clean clone with an empty HOME (28 of 28). Open: `make signoff-all` over all eight configurations, which this
+session started and stopped for time (run record *Release 2.2*, Stopped and open), and the base top's run and
+checks in the same clean clone, which were still running. The erratum of every release that the work confirmed (a
+row ended one cycle before an early `sof` takes the next frame's clip limit and tile size) is stated in the
+interface and kept as a listed miss in `signoff/pending`.
+
 **Release 2.1 is the ECO-ready base of the 1.1 GHz grade**: release 2.0 laid out again with a spare-cell fabric in
 both levels (44 groups, 660 cells in the lane; 106 groups, 1,590 cells in the top's spine) and a revision field
 (`ID[7:0]`) of eight tie-cell pairs that metal alone can change, in release 2.0's outlines and on its pins, with the
@@ -35,8 +58,8 @@ is signed off** (`runs/2026-12-21-release.rst`). The stage sequences are now one
 level; the layouts of releases 1.0, 1.1 and 2.0 rebuilt by release 2.1's run are byte-equal to those of release 2.0's run
 (`runs/2026-12-23-release-2.1.rst`).
 
-Open items are the project's own rows in `signoff/pending`, all listed weaknesses of the testbench, none a failing
-sign-off item: the twelve runs take 40 to 50 s in the sign-off checks against the 40 s that keeps gate simulation
+Open items are the project's own rows in `signoff/pending`: the erratum of every release that the base's window case
+confirmed, and listed weaknesses of the testbench, none a failing sign-off item: the twelve runs take 40 to 50 s in the sign-off checks against the 40 s that keeps gate simulation
 quick, the latency rule's allowance while `pix_in_ready` is low, `irq` between STATUS reads, the fault table's match
 on macro names, the edges of the line event's reset windows, and three things that no top-level run can reach, for
 which CI runs the unit testbenches as stand-ins (`make check-unit`). Power and drop rest on the kit's placeholder
@@ -46,31 +69,32 @@ RTL freeze is declared at commit `30f85d3`. The lane outline is 65.934 by 132.84
 by 277.56 um (70,820 um2), the locked outline goals, which releases 1.1, 2.0 and 2.1 keep.
 
 The table gives the targets against the release runs of 1.0, 1.1, 2.0 and 2.1, whose figures for 2.1 equal those of
-lane run 3 and top run 1 of `runs/2026-12-23-base.rst`.
+lane run 3 and top run 1 of `runs/2026-12-23-base.rst`, and for release 2.2 the clean clone's run and the checks of
+`runs/2026-12-23-hold.rst` (the lane is release 2.1's).
 
-| target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | lane 2.1 | top 2.1 | run |
-|---|---|---|---|---|---|---|---|---|---|
-| Throughput, workload at minimum blanking | 4.0 Gpixel/s (2.x: 4.4) | | 4.0000 | 4.0000 | 4.4053 | 4.4053 | 4.4053 | 4.4053 | bench `workload` |
-| Latency with no stall | 24 cycles | | 22 | 22 | 22 | 22 | 22 | 22 | bench `workload` |
-| Top-level testbench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | bench and gate simulation of both netlists |
-| Mutants caught, all / control | 85% of 30, 70% of 20 | 26, 18 | 26, 19 | 26, 19 | 26, 18 | 26, 19 | 26, 18 | 26, 19 | sign-off runs |
-| Coverage, lines and branches | 90% | 100%, 97.8% | 99.0%, 97.1% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | sign-off runs |
-| Setup / hold, extracted, SS, TT and FF | 0 ps | +41.6 / +8.3 | +87.5 / +10.0 | +66.7 / +4.5 | +44.3 / +9.4 | +36.2 / +6.1 | +44.5 / +8.4 | +54.6 / +13.0 | sign-off runs |
-| Flat timing across the lane boundary, setup / hold | 0 ps | | +125.9 / +36.8 | +125.0 / +36.7 | | +62.2 / +43.2 | | +59.3 / +38.8 | `make check-flat-timing`, `checks-eco`, `checks-1g1`, `checks-spare` |
-| Clock skew over both levels, SS / FF | 50 ps (own bound) | | 31.4 / 25.0 | 44.5 / 25.5 | | 25.5 / 20.5 | | 33.6 / 36.5 | `make check-clock-tree` and the same |
-| Static drop at the virus power, VDD / VSS (share) | 0.6% lane, 1.8% top | 0.236%, 0.305% | 1.237%, 1.321% | 1.237%, 1.321% | 0.224%, 0.309% | 1.369%, 1.461% | 0.232%, 0.266% | 1.386%, 1.478% | sign-off runs |
-| Static drop, bump to lane cell | 2.4% (3% at 1.25 times) | | 1.473%, 1.626% | 1.473%, 1.626% | | 1.593%, 1.770% | | 1.618%, 1.744% | lane and top figures added |
-| Power at the virus | | 28.4 mW | 183.6 mW | 183.6 mW | 31.5 mW | 202.5 mW | 31.9 mW | 204.7 mW | sign-off runs |
-| DRC beyond the stock rules, router markers | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off runs |
-| Outline | 8,759 um2 lane, 70,820 um2 top | 8,758.7 | 70,819.4 | 70,819.4 | 8,758.7 | 70,819.4 | 8,758.7 | 70,819.4 | goals |
-| Ports, pins, pin order, outline against the release | unchanged | | | unchanged (placement too) | unchanged | unchanged | unchanged | unchanged | `frozen` |
-| SLVT share of cells | 35% | 11.8% | 10.2% | 10.7% | 13.1% | 12.3% | 13.5% | 11.9% | `make check-targets` and the same |
-| Scan shift through every chain | all chains | 2 chains | 11 chains | 11 chains | 2 chains | 11 chains | 2 chains | 11 chains | `make check-scan` and the same |
-| Four-state reset | no control output unknown | | pass | pass | | pass | | pass | `make check-xreset` and the same |
-| Spare fabric: reach, class of fix within 30 um | 20 um; 8 flops, 40 gates, 8 buffers | | | | | | 11.4 um; 11, 49, 10 | 16.5 um; 10, 44, 10 | `make check-spares-lane`, `check-spares-top` |
-| Revision field: each bit moved by metal reads inverted | 8 of 8 | | | | | | | 8 of 8 | `make check-revision` |
-| Trial of a metal-only change: frozen base layers, routing, DRC, LVS, slack | pass | | | | | | | pass, 8 nets on M2 and M3, slack as the base | `make metal-eco-signoff` |
-| ECO: cells added, removed, nets rerouted | 1,050, 90, 1,650 (own goals) | | | 932, 79, 1,471 | | | | | goals |
+| target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | lane 2.1 | top 2.1 | top 2.2 | run |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Throughput, workload at minimum blanking | 4.0 Gpixel/s (2.x: 4.4) | | 4.0000 | 4.0000 | 4.4053 | 4.4053 | 4.4053 | 4.4053 | 4.4053 | bench `workload` |
+| Latency with no stall | 24 cycles | | 22 | 22 | 22 | 22 | 22 | 22 | 22 | bench `workload` |
+| Top-level testbench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12, with the hold's cases | bench and gate simulation of both netlists |
+| Mutants caught, all / control | 85% of 30, 70% of 20 | 26, 18 | 26, 19 | 26, 19 | 26, 18 | 26, 19 | 26, 18 | 26, 19 | 26, 20 | sign-off runs |
+| Coverage, lines and branches | 90% | 100%, 97.8% | 99.0%, 97.1% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | 99.0%, 97.1% | sign-off runs |
+| Setup / hold, extracted, SS, TT and FF | 0 ps | +41.6 / +8.3 | +87.5 / +10.0 | +66.7 / +4.5 | +44.3 / +9.4 | +36.2 / +6.1 | +44.5 / +8.4 | +54.6 / +13.0 | +56.2 / +13.1 | sign-off runs |
+| Flat timing across the lane boundary, setup / hold | 0 ps | | +125.9 / +36.8 | +125.0 / +36.7 | | +62.2 / +43.2 | | +59.3 / +38.8 | +59.3 / +38.8 | `make check-flat-timing`, `checks-eco`, `checks-1g1`, `checks-spare` |
+| Clock skew over both levels, SS / FF | 50 ps (own bound) | | 31.4 / 25.0 | 44.5 / 25.5 | | 25.5 / 20.5 | | 33.6 / 36.5 | 33.6 / 36.6 | `make check-clock-tree` and the same |
+| Static drop at the virus power, VDD / VSS (share) | 0.6% lane, 1.8% top | 0.236%, 0.305% | 1.237%, 1.321% | 1.237%, 1.321% | 0.224%, 0.309% | 1.369%, 1.461% | 0.232%, 0.266% | 1.386%, 1.478% | 1.386%, 1.478% | sign-off runs |
+| Static drop, bump to lane cell | 2.4% (3% at 1.25 times) | | 1.473%, 1.626% | 1.473%, 1.626% | | 1.593%, 1.770% | | 1.618%, 1.744% | 1.618%, 1.744% | lane and top figures added |
+| Power at the virus | | 28.4 mW | 183.6 mW | 183.6 mW | 31.5 mW | 202.5 mW | 31.9 mW | 204.7 mW | 204.7 mW | sign-off runs |
+| DRC beyond the stock rules, router markers | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off runs |
+| Outline | 8,759 um2 lane, 70,820 um2 top | 8,758.7 | 70,819.4 | 70,819.4 | 8,758.7 | 70,819.4 | 8,758.7 | 70,819.4 | 70,819.4 | goals |
+| Ports, pins, pin order, outline against the release | unchanged | | | unchanged (placement too) | unchanged | unchanged | unchanged | unchanged | unchanged, base layers too | `frozen` |
+| SLVT share of cells | 35% | 11.8% | 10.2% | 10.7% | 13.1% | 12.3% | 13.5% | 11.9% | 11.9% | `make check-targets` and the same |
+| Scan shift through every chain | all chains | 2 chains | 11 chains | 11 chains | 2 chains | 11 chains | 2 chains | 11 chains | 11 chains | `make check-scan` and the same |
+| Four-state reset | no control output unknown | | pass | pass | | pass | | pass | pass | `make check-xreset` and the same |
+| Spare fabric: reach, class of fix within 30 um | 20 um; 8 flops, 40 gates, 8 buffers | | | | | | 11.4 um; 11, 49, 10 | 16.5 um; 10, 44, 10 | 27 used; 12, 52, 12 left by the change | `make check-spares-lane`, `check-spares-top` |
+| Revision field: each bit moved by metal reads inverted | 8 of 8 | | | | | | | 8 of 8 | 8 of 8 (0x544D0102) | `make check-revision` |
+| Trial of a metal-only change: frozen base layers, routing, DRC, LVS, slack | pass | | | | | | | pass, 8 nets on M2 and M3, slack as the base | the change: 72 nets on M2 to M7, 12 layers | `make metal-eco-signoff` |
+| ECO: cells added, removed, nets rerouted | 1,050, 90, 1,650 (own goals) | | | 932, 79, 1,471 | | | | |  | goals |
 
 Maps of the static drop of each rail at both levels of both releases, at the virus power and on the scale of each
 level's share, are in `runs/pictures/` (`make ir-maps`, `make ir-maps-1g1`), with the attempts behind the grids in
