@@ -208,8 +208,10 @@ DEF, netlist and GDS)::
     FAIL  record       runs/signoff.csv has no row for delphos_tmo_1g1_hold: run once with --record, and commit it
     SIGNOFF FAIL delphos_tmo_1g1_hold (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
-The figures were recorded by a whole run with ``--record`` in the working tree on the same layout, and
-``runs/signoff.csv`` holds them now; the clean clone's run has not been repeated with the record in place.
+The figures were recorded by a whole run with ``--record`` in the working tree on the same layout (6 threads,
+17:21 to 18:21), which gave ``SIGNOFF PASS delphos_tmo_1g1_hold: 30 passed; not applicable: antenna, rebuilt,
+faults, record``; ``runs/signoff.csv`` holds its rows now. The clean clone's run has not been repeated with the rows
+in place.
 
 Release 2.1 against release 2.2
 -------------------------------

@@ -39,6 +39,26 @@ delphos_tmo_1g1,setup_slack_ns,0.036249
 delphos_tmo_1g1,synth_cells,23345
 delphos_tmo_1g1,timed_endpoints,32482
 delphos_tmo_1g1,wire_length_um,309045
+delphos_tmo_1g1_hold,bench_cycles,143513
+delphos_tmo_1g1_hold,bench_gpixels_per_s,4.4053
+delphos_tmo_1g1_hold,bench_latency_cycles,22
+delphos_tmo_1g1_hold,bench_traffic_end_ns,145249
+delphos_tmo_1g1_hold,bench_traffic_start_ns,69860.2
+delphos_tmo_1g1_hold,bench_virus_end_ns,127324
+delphos_tmo_1g1_hold,bench_virus_start_ns,94635.8
+delphos_tmo_1g1_hold,cell_area_um2,5575.55
+delphos_tmo_1g1_hold,core_area_um2,34218.2
+delphos_tmo_1g1_hold,die_area_um2,70819.4
+delphos_tmo_1g1_hold,excepted_endpoints,3100
+delphos_tmo_1g1_hold,exceptions,16
+delphos_tmo_1g1_hold,hold_slack_ns,0.013142
+delphos_tmo_1g1_hold,max_delays_ns,0.908
+delphos_tmo_1g1_hold,period_ns,0.908
+delphos_tmo_1g1_hold,power_mw,204.662
+delphos_tmo_1g1_hold,setup_slack_ns,0.056191
+delphos_tmo_1g1_hold,synth_cells,23337
+delphos_tmo_1g1_hold,timed_endpoints,32506
+delphos_tmo_1g1_hold,wire_length_um,311392
 delphos_tmo_1g1_spare,bench_cycles,143513
 delphos_tmo_1g1_spare,bench_gpixels_per_s,4.4053
 delphos_tmo_1g1_spare,bench_latency_cycles,22

@@ -22,9 +22,9 @@ commit rebuilt every level of every release, held releases 1.0 to 2.1 byte-equal
 21 files), and gave SIGNOFF PASS for `tmo_lane_1g1_spare` (30 passed); `delphos_tmo_1g1_hold` passed 30 checks
 (setup +56.2 ps, hold +13.1 ps, 204.7 mW at the virus, drop 1.386% / 1.478%, DRC, LVS, `frozen` against release 2.1,
 bench with the hold's cases and gate simulation, MBIST of all 27 macros, mutants 26 of 30 and 20 of 20, coverage
-99.0% / 97.1%) and failed `record` alone, since `runs/signoff.csv` had no row for the new configuration; the figures
-were recorded afterwards by a whole run on the byte-equal working-tree layout, and the clean run has not been
-repeated. The project's checks on the release's top passed (scan through 11 chains, four-state reset, targets, flat
+99.0% / 97.1%) and failed `record` alone, since `runs/signoff.csv` had no row for the new configuration. A whole run with
+`--record` on the byte-equal working-tree layout gave SIGNOFF PASS (30 passed, `record` not applicable while it
+records) and wrote the rows, which are committed; a clean run with the rows in place has not been made. The project's checks on the release's top passed (scan through 11 chains, four-state reset, targets, flat
 timing, skew 33.6 / 36.6 ps, revision 0x544D0102, the spare check on the used fabric). CI passed on `8367c39` in a
 clean clone with an empty HOME (28 of 28). Open: `make signoff-all` over all eight configurations, which this
 session started and stopped for time (run record *Release 2.2*, Stopped and open), and the base top's run and
