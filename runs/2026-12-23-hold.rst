@@ -194,8 +194,9 @@ DEF, netlist and GDS)::
 
     check-release-digests: 21 of 21 files byte-equal to signoff/release_digests.tsv
     check-release-digests: the bad case (one digest altered) fails at tmo_lane/6_2_final.v alone, as it must
-    tmo_lane_1g1_spare    6  2026-12-23T16:20:19Z  2026-12-23T17:01:59Z  0
-    delphos_tmo_1g1_hold  6  2026-12-23T17:01:59Z  2026-12-23T17:56:16Z  1
+    tmo_lane_1g1_spare     6  2026-12-23T16:20:19Z  2026-12-23T17:01:59Z  0
+    delphos_tmo_1g1_hold   6  2026-12-23T17:01:59Z  2026-12-23T17:56:16Z  1
+    delphos_tmo_1g1_spare  6  2026-12-23T17:56:16Z  2026-12-23T18:43:52Z  0
 
 ``tmo_lane_1g1_spare``: SIGNOFF PASS (30 passed). ``delphos_tmo_1g1_hold``: 30 passed and ``record`` failed, because
 ``runs/signoff.csv`` had no row for the new configuration::
@@ -277,7 +278,9 @@ Stopped and open
   was killed at its time-out (exit -15, the runs took 73 s) under a load of about 10. So release 2.2's change to the
   metal-only stage and the spare check has not been shown on the five earlier configurations; their final layouts are
   byte-equal to their release runs'.
-* The base top's run of the clean clone, ``checks-spare`` and ``checks-hold`` there were still running when this
-  record was written; ``checks-hold`` above is the working tree's, on byte-equal files.
+* The rest of the clean clone's ``make signoff`` ended after the first version of this record: ``delphos_tmo_1g1_spare``
+  SIGNOFF PASS (31 passed, 17:56 to 18:43), and ``checks-spare`` and ``checks-hold`` both passed there (5 of 5 each,
+  the revision, spare, existing-signal, edit-list and bad-case checks), so the target ended at 18:50, 3 h 7 min after
+  it started, failing on release 2.2's ``record`` item alone.
 * CI (``.ci/run``, clean clone of ``8367c39``, empty HOME): 28 of 28 in 32.5 minutes, with the clean clone's sign-off
   run on the machine beside it.

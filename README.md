@@ -26,9 +26,10 @@ bench with the hold's cases and gate simulation, MBIST of all 27 macros, mutants
 `--record` on the byte-equal working-tree layout gave SIGNOFF PASS (30 passed, `record` not applicable while it
 records) and wrote the rows, which are committed; a clean run with the rows in place has not been made. The project's checks on the release's top passed (scan through 11 chains, four-state reset, targets, flat
 timing, skew 33.6 / 36.6 ps, revision 0x544D0102, the spare check on the used fabric). CI passed on `8367c39` in a
-clean clone with an empty HOME (28 of 28). Open: `make signoff-all` over all eight configurations, which this
-session started and stopped for time (run record *Release 2.2*, Stopped and open), and the base top's run and
-checks in the same clean clone, which were still running. The erratum of every release that the work confirmed (a
+clean clone with an empty HOME (28 of 28). In the same clean run `delphos_tmo_1g1_spare` gave SIGNOFF PASS (31) and
+`checks-spare` and `checks-hold` passed, in 3 h 7 min; the target failed on the hold's `record` alone. Open:
+`make signoff-all` over all eight configurations, which this session started and stopped for time (run record
+*Release 2.2*, Stopped and open), and a clean run with the recorded rows in place. The erratum of every release that the work confirmed (a
 row ended one cycle before an early `sof` takes the next frame's clip limit and tile size) is stated in the
 interface and kept as a listed miss in `signoff/pending`.
 
