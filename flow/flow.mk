@@ -433,14 +433,15 @@ signoff: $(SIGNOFF_BUILD)
 	test ! -e $(SIGNOFF_FAILED)
 
 # EVERY RELEASE
-# Two chains run side by side at half the threads each, and the longest start first. A top's run peaks at
-# 9 GB, so two fit the machine with room to spare. They share the lock, which keeps out any run that takes
-# it alone, such as the trial's.
-SIGNOFF_PAIR_THREADS ?= $(shell expr $(SIGNOFF_THREADS) / 2)
+# SIGNOFF_CHAIN_JOBS chains run side by side (two by default, the longest first), each at that share of the
+# threads. A top's run peaks at 9 GB, so three fit the machine with room to spare. They share the lock, which
+# keeps out any run that takes it alone, such as the trial's.
+SIGNOFF_CHAIN_JOBS ?= 2
+SIGNOFF_PAIR_THREADS ?= $(shell expr $(SIGNOFF_THREADS) / $(SIGNOFF_CHAIN_JOBS))
 signoff-all: $(SIGNOFF_BUILD)
 	mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_TIMES)
 	$(MAKE) check-release-digests || touch $(SIGNOFF_FAILED)
-	$(MAKE) -j2 signoff-chains SIGNOFF_THREADS=$(SIGNOFF_PAIR_THREADS) SIGNOFF_LOCK_MODE=--shared || touch $(SIGNOFF_FAILED)
+	$(MAKE) -j$(SIGNOFF_CHAIN_JOBS) signoff-chains SIGNOFF_THREADS=$(SIGNOFF_PAIR_THREADS) SIGNOFF_LOCK_MODE=--shared || touch $(SIGNOFF_FAILED)
 	for checks in checks checks-eco checks-1g1 checks-spare checks-hold; do \
 		$(MAKE) $$checks || touch $(SIGNOFF_FAILED); \
 	done

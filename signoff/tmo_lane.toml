@@ -1,5 +1,8 @@
 include = "signoff/tmo_lane.limits.toml"
 design = "designs/tmo_lane.json"
+# Each tool's time-out twice over: with two configurations and CI on the machine, the lane's timing sessions
+# and one bench run were killed at their time-outs.
+patience = 2
 
 # Power, and the drop at that power, are taken over the steady state of the power virus.
 [power]

@@ -3,6 +3,9 @@
 include = ["signoff/tmo_lane_1g1.limits.toml"]
 name = "tmo_lane_1g1_spare"
 design = "build/tmo_lane_1g1_spare/design.json"
+# Each tool's time-out twice over: with two configurations and CI on the machine, the lane's timing sessions
+# and one bench run were killed at their time-outs.
+patience = 2
 
 [frozen]
 start = "build/tmo_lane_1g1/6_2_final.def"

@@ -175,7 +175,8 @@ It then runs the sign-off command on the configurations of the current release, 
 `delphos_tmo_1g1_spare` and `delphos_tmo_1g1_hold` in that order, and the project's checks on their two tops
 (`make checks-spare` and `make checks-hold`). `make signoff-all` does the same rebuild and digest check, then signs
 off all eight configurations and runs the checks on all five tops. Its runs form three chains, each lane ahead of the
-tops that read its run, and two chains run side by side at half the threads each. Both targets go on past a failed
+tops that read its run, and two chains run side by side at half the threads each (`SIGNOFF_CHAIN_JOBS=3` runs all
+three at a third each, `SIGNOFF_PAIR_THREADS` sets the threads of each). Both targets go on past a failed
 step and fail at the end, and `build/signoff/times.tsv` gives the start and end of each run. The trial of a metal-only
 change has a target of its own, `make trial-signoff`, which runs the trial's sign-off subset and its revision reads.
 
