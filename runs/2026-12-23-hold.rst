@@ -284,3 +284,9 @@ Stopped and open
   it started, failing on release 2.2's ``record`` item alone.
 * CI (``.ci/run``, clean clone of ``8367c39``, empty HOME): 28 of 28 in 32.5 minutes, with the clean clone's sign-off
   run on the machine beside it.
+* In the stopped ``make signoff-all`` the timing sessions of ``sdc``, ``exceptions``, ``clocks`` and ``constrained``
+  of both ``tmo_lane`` and ``tmo_lane_1g1_spare`` were also killed at their time-outs (exit -15 at 877 s). The lanes'
+  configurations now take each tool's time-out twice over (``patience = 2``, commit ``a96cf76``).
+* Both open items were closed by the release run: ``make signoff-all`` in a clean clone of ``a96cf76`` gave SIGNOFF
+  PASS for all eight configurations, ``delphos_tmo_1g1_hold`` with its ``record`` item against the committed rows
+  (31 passed), and the checks passed on all five tops (``2026-12-23-release-2.2.rst``).

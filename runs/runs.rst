@@ -457,6 +457,17 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - 27 spares used
      - ``2026-12-23-hold.rst``
+   * - ``make signoff-all`` from a clean checkout of ``a96cf76`` (release 2.2)
+     - all eight
+     - GDS, views and whole sign-off of every level of releases 1.0 to 2.2, PASS; digests of releases 1.0 to 2.1
+       equal; checks 5 of 5 on each of the five tops, spare and revision checks on 2.1 and 2.2
+     - +56.2 top 2.2
+     - 0
+     - +13.1 top 2.2
+     - 0
+     - 0
+     - 27 spares used
+     - ``2026-12-23-release-2.2.rst``
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and

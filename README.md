@@ -17,21 +17,20 @@ list and used spares), stage `flow/metal_eco.tcl` (`make hold-eco`). 27 spares a
 buffer); 72 nets changed, all listed, on M2 to M7; 12 of 49 GDS layers differ from release 2.1's, none below M2.
 Record: `runs/2026-12-23-hold.rst`.
 
-**Release 2.2 is candidate commit `8367c39`, and it is not yet signed off.** `make signoff` in a fresh clone of that
-commit rebuilt every level of every release, held releases 1.0 to 2.1 byte-equal to the committed digest list (21 of
-21 files), and gave SIGNOFF PASS for `tmo_lane_1g1_spare` (30 passed); `delphos_tmo_1g1_hold` passed 30 checks
-(setup +56.2 ps, hold +13.1 ps, 204.7 mW at the virus, drop 1.386% / 1.478%, DRC, LVS, `frozen` against release 2.1,
-bench with the hold's cases and gate simulation, MBIST of all 27 macros, mutants 26 of 30 and 20 of 20, coverage
-99.0% / 97.1%) and failed `record` alone, since `runs/signoff.csv` had no row for the new configuration. A whole run with
-`--record` on the byte-equal working-tree layout gave SIGNOFF PASS (30 passed, `record` not applicable while it
-records) and wrote the rows, which are committed; a clean run with the rows in place has not been made. The project's checks on the release's top passed (scan through 11 chains, four-state reset, targets, flat
-timing, skew 33.6 / 36.6 ps, revision 0x544D0102, the spare check on the used fabric). CI passed on `8367c39` in a
-clean clone with an empty HOME (28 of 28). In the same clean run `delphos_tmo_1g1_spare` gave SIGNOFF PASS (31) and
-`checks-spare` and `checks-hold` passed, in 3 h 7 min; the target failed on the hold's `record` alone. Open:
-`make signoff-all` over all eight configurations, which this session started and stopped for time (run record
-*Release 2.2*, Stopped and open), and a clean run with the recorded rows in place. The erratum of every release that the work confirmed (a
-row ended one cycle before an early `sof` takes the next frame's clip limit and tile size) is stated in the
-interface and kept as a listed miss in `signoff/pending`.
+**Release 2.2 is commit `a96cf76`, and it is signed off.** `make signoff-all` in a fresh clone of that commit, with
+an empty `build/`, rebuilt every level of every release, held releases 1.0 to 2.1 byte-equal to the committed digest
+list (21 of 21 files), and gave **SIGNOFF PASS** for all eight configurations: `tmo_lane` (29 passed), `delphos_tmo`
+(30), `delphos_tmo_line_event` (31), `tmo_lane_1g1` (30), `delphos_tmo_1g1` (31), `tmo_lane_1g1_spare` (30),
+`delphos_tmo_1g1_spare` (31) and `delphos_tmo_1g1_hold` (31, `record` included). The project's checks passed on all
+five tops (5 of 5 each), with the spare and revision checks on releases 2.1 and 2.2 (`ID` 0x544D0102 on 2.2's final
+netlist), in 3 h 57 min with three chains of runs side by side (`runs/2026-12-23-release-2.2.rst`). Release 2.2's
+figures: setup +56.2 / +166.7 / +219.0 ps at SS / TT / FF, hold +42.3 / +27.3 / +13.1 ps, 204.7 mW at the virus,
+drop 1.386% / 1.478%, DRC 0, `frozen` base layers, ports, pins, pin order and outline unchanged against release 2.1,
+mutants 26 of 30 and 20 of 20, coverage 99.0% / 97.1%, flat boundary slack +59.3 / +38.8 ps, skew 33.6 / 36.6 ps.
+CI passed on `a96cf76` in a clean clone with an empty HOME (28 of 28 in 31 minutes). The commits after `a96cf76`
+change documents and run records only. The erratum of every release that the work confirmed (a row ended one cycle
+before an early `sof` takes the next frame's clip limit and tile size) is stated in the interface and kept as a
+listed miss in `signoff/pending`.
 
 **Release 2.1 is the ECO-ready base of the 1.1 GHz grade**: release 2.0 laid out again with a spare-cell fabric in
 both levels (44 groups, 660 cells in the lane; 106 groups, 1,590 cells in the top's spine) and a revision field
@@ -70,8 +69,9 @@ RTL freeze is declared at commit `30f85d3`. The lane outline is 65.934 by 132.84
 by 277.56 um (70,820 um2), the locked outline goals, which releases 1.1, 2.0 and 2.1 keep.
 
 The table gives the targets against the release runs of 1.0, 1.1, 2.0 and 2.1, whose figures for 2.1 equal those of
-lane run 3 and top run 1 of `runs/2026-12-23-base.rst`, and for release 2.2 the clean clone's run and the checks of
-`runs/2026-12-23-hold.rst` (the lane is release 2.1's).
+lane run 3 and top run 1 of `runs/2026-12-23-base.rst`, and for release 2.2 its release run
+(`runs/2026-12-23-release-2.2.rst`, the lane is release 2.1's), in which every earlier level gave the figures below
+again (`record` within 2% at each).
 
 | target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | lane 2.1 | top 2.1 | top 2.2 | run |
 |---|---|---|---|---|---|---|---|---|---|---|
