@@ -28,5 +28,6 @@ include tools/tools.mk
 -include scripts/spares.mk
 -include flow/metal_eco.mk
 -include eco/curve_hold/curve_hold.mk
+-include eco/port_fix/port_fix.mk
 -include scripts/power.mk
 -include tests/unit/unit.mk
