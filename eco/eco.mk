@@ -1,23 +1,6 @@
-# RELEASE 1.1: OUTPUT LINE EVENT
-# Release 1.0's sources stay as they are. The change is a set of patches in eco/line_event/, applied in
-# this order to a copy of the sources in $(ECO_SRC), from which the ECO is synthesized, simulated and
-# signed off.
-
-ECO := $(BUILD)/delphos_tmo_line_event
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(foreach part,rtl unit model tb cases,eco/line_event/$(part).patch)
-ECO_COPIED := design.json rtl models model tb tests scripts
-
-.PHONY: eco-src
-$(ECO)/src.sha: FORCE
-	@$(call stamp,$@,$(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f),)
-$(ECO_SRC)/design.json: $(ECO)/src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-		[ ! -s $$patch ] || patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-eco-src: $(ECO_SRC)/design.json
+# RELEASE 1.1: THE LINE EVENT AS A FUNCTIONAL ECO ON RELEASE 1.0'S ROUTED TOP
+# Not included in the build, since no later layout needs it. It runs at release 2.2's commit, which the README
+# names, where its sources part was still in this file.
 
 # SIGN-OFF DESIGN FILE
 # The sign-off command runs the bench from the project's root, so the ECO's design file names the
@@ -26,7 +9,6 @@ $(ECO)/design.json: $(ECO_SRC)/design.json scripts/eco_design.py
 	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --root $(ECO_SRC) --out $@
 
 # SYNTHESIS OF THE PATCHED RTL
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 $(ECO)/synth.sha: $(ECO_SRC)/design.json $(LANE)/tmo_lane_ss.lib FORCE
 	@$(call stamp,$@,$(ECO_RTL) $(TOP_SDC) $(SYNTHESIS_SETUP) $(LANE)/tmo_lane_ss.lib $(LANE)/tmo_lane.lef,)
 $(ECO)/synth.v: $(ECO)/synth.sha
@@ -99,8 +81,6 @@ views-eco: $(ECO)/delphos_tmo_ss.lib
 .PHONY: checks-eco
 checks-eco: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory checks CHECK_TOP=delphos_tmo_line_event CHECK_TOP_RTL="$(ECO_RTL)" CHECKS=$(BUILD)/checks_eco
-
--include eco/line_event/cases.mk
 
 # FROZEN TABLE
 # The cells that the change removed, from the record of its first stage, for the sign-off configuration.

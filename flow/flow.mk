@@ -366,15 +366,15 @@ early-top: $(EARLY_TOP)
 	signoff run signoff/delphos_tmo.toml --early $(EARLY_TOP) --out $(BUILD)/signoff/delphos_tmo.early
 
 # HAND-OFF
-# What chip integration takes of each level: the routed database and its DEF, layout, abstract, timing
-# views at SS, TT and FF, the routed netlist, its extracted parasitics and the constraints of both modes.
-# The kit has one set of extraction rules, so one SPEF serves every corner.
+# What chip integration takes of each laid-out level: the routed database and its DEF, layout, abstract,
+# timing views at SS, TT and FF, the routed netlist, its extracted parasitics and the constraints of both
+# modes. The kit has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: gds-lane views-lane gds-top views-top gds-eco views-eco handoff-1g1 handoff-spare
-	for level in tmo_lane delphos_tmo delphos_tmo_line_event; do \
+handoff: gds-lane views-lane gds-top views-top handoff-1g1 handoff-spare handoff-fix
+	for level in tmo_lane delphos_tmo; do \
 		mkdir -p $(HANDOFF)/$$level && \
-		cell=$${level%_line_event} && \
+		cell=$$level && \
 		cp $(BUILD)/$$level/6_2_final.odb $(HANDOFF)/$$level/$$cell.odb && \
 		cp $(BUILD)/$$level/6_2_final.def $(HANDOFF)/$$level/$$cell.def && \
 		cp $(BUILD)/$$level/$$cell.gds $(BUILD)/$$level/$$cell.lef $(BUILD)/$$level/$${cell}_ss.lib \
@@ -385,18 +385,17 @@ handoff: gds-lane views-lane gds-top views-top gds-eco views-eco handoff-1g1 han
 	done
 
 # SIGN-OFF
-# Every level of every release from its sources to GDS, then the final layouts of releases 1.0 to 2.1 against
-# their committed digests. make signoff then runs the sign-off command on the current release's
-# configurations and the project's checks on its tops, and make signoff-all does so for every release. Each
-# lane runs before the tops that read it, because a top's check of levels reads the lane's run. Each step goes
-# on when the one before failed, and the target fails at the end. The project's own checks are the targets
-# checks*, and a missing target fails too.
+# Every laid-out level of every release from its sources to GDS, then the final layouts of releases 1.0, 2.0 and
+# 2.1 against their committed digests. make signoff then runs the sign-off command on the current release's
+# configurations and the project's checks on its top, and make signoff-all does so for every laid-out release.
+# Each lane runs before the tops that read it, because a top's check of levels reads the lane's run. Each step
+# goes on when the one before failed, and the target fails at the end. The project's own checks are the targets
+# checks*, and a missing target fails too. Releases 1.1 and 2.2, changes on a routed top, are outside the build.
 SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 SIGNOFF_LOCK_MODE ?= --exclusive
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FAILED := $(BUILD)/signoff/failed
-SIGNOFF_BUILD := handoff handoff-hold $(TOP)/bumps.toml $(BUILD)/delphos_tmo_line_event/design.json \
-	grade-design base-design hold-design
+SIGNOFF_BUILD := handoff $(TOP)/bumps.toml grade-design base-design fix-design
 
 # A line for each configuration's run: its name, threads, start and end in UTC from the moment it holds the
 # lock, and its exit status.
@@ -411,25 +410,30 @@ signoff_run = (flock $(SIGNOFF_LOCK_MODE) 9 || exit 1; start=$$(date -u +%FT%TZ)
 # CHAINS
 # A chain is a lane and the tops that read its run, in that order. Chains are independent of each other.
 SIGNOFF_CHAINS := tmo_lane tmo_lane_1g1_spare tmo_lane_1g1
-SIGNOFF_CHAIN_tmo_lane := tmo_lane delphos_tmo delphos_tmo_line_event
+SIGNOFF_CHAIN_tmo_lane := tmo_lane delphos_tmo
 SIGNOFF_CHAIN_tmo_lane_1g1 := tmo_lane_1g1 delphos_tmo_1g1
-SIGNOFF_CHAIN_tmo_lane_1g1_spare := tmo_lane_1g1_spare delphos_tmo_1g1_spare delphos_tmo_1g1_hold
+SIGNOFF_CHAIN_tmo_lane_1g1_spare := tmo_lane_1g1_spare delphos_tmo_1g1_fix delphos_tmo_1g1_spare
+SIGNOFF_CURRENT := tmo_lane_1g1_spare delphos_tmo_1g1_fix
 
-.PHONY: signoff signoff-all signoff-chains trial-signoff $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
+.PHONY: signoff signoff-all signoff-chains signoff-current $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
 $(addprefix signoff-chain-,$(SIGNOFF_CHAINS)): signoff-chain-%:
 	mkdir -p $(BUILD)/signoff
 	for config in $(SIGNOFF_CHAIN_$*); do \
 		$(call signoff_run,$$config) || touch $(SIGNOFF_FAILED); \
 	done
 signoff-chains: $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
+signoff-current:
+	mkdir -p $(BUILD)/signoff
+	for config in $(SIGNOFF_CURRENT); do \
+		$(call signoff_run,$$config) || touch $(SIGNOFF_FAILED); \
+	done
 
 # CURRENT RELEASE
 signoff: $(SIGNOFF_BUILD)
 	mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_TIMES)
 	$(MAKE) check-release-digests || touch $(SIGNOFF_FAILED)
-	$(MAKE) signoff-chain-tmo_lane_1g1_spare || touch $(SIGNOFF_FAILED)
-	$(MAKE) checks-spare || touch $(SIGNOFF_FAILED)
-	$(MAKE) checks-hold || touch $(SIGNOFF_FAILED)
+	$(MAKE) signoff-current || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks-fix || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
 # EVERY RELEASE
@@ -442,22 +446,14 @@ signoff-all: $(SIGNOFF_BUILD)
 	mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_TIMES)
 	$(MAKE) check-release-digests || touch $(SIGNOFF_FAILED)
 	$(MAKE) -j$(SIGNOFF_CHAIN_JOBS) signoff-chains SIGNOFF_THREADS=$(SIGNOFF_PAIR_THREADS) SIGNOFF_LOCK_MODE=--shared || touch $(SIGNOFF_FAILED)
-	for checks in checks checks-eco checks-1g1 checks-spare checks-hold; do \
+	for checks in checks checks-1g1 checks-spare checks-fix; do \
 		$(MAKE) $$checks || touch $(SIGNOFF_FAILED); \
 	done
 	test ! -e $(SIGNOFF_FAILED)
 
-# TRIAL OF A METAL-ONLY CHANGE
-# The trial on a copy of release 2.1's top, with the checks that such a change can move, and its revision reads.
-trial-signoff: base-design
-	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/trial.failed
-	$(MAKE) metal-eco-signoff || touch $(BUILD)/signoff/trial.failed
-	$(MAKE) check-revision-trial || touch $(BUILD)/signoff/trial.failed
-	test ! -e $(BUILD)/signoff/trial.failed
-
 # RELEASE DIGESTS
-# The sha256 of the final DEF, routed netlist and GDS of every level of releases 1.0 to 2.1. The list is written
-# from a build of those levels and committed. Neither target builds a level, so a file that is missing fails.
+# The sha256 of the final DEF, routed netlist and GDS of every level of releases 1.0, 2.0 and 2.1. The list is
+# written from a build of those levels and committed. Neither target builds a level, so a file that is missing fails.
 # The bad case alters the digest of one file in a copy of the list, and the check must fail at that file alone.
 RELEASE_DIGESTS := signoff/release_digests.tsv
 RELEASE_DIGESTS_BAD := $(BUILD)/signoff/release_digests_bad
@@ -466,7 +462,6 @@ RELEASE_DIGESTS_BAD_FILE := tmo_lane/6_2_final.v
 # $(call release_level,RELEASE,LEVEL,GDS)
 release_level = --level $1 $2 6_2_final.def 6_2_final.v $3
 RELEASE_LEVELS := $(call release_level,1.0,tmo_lane,tmo_lane.gds) $(call release_level,1.0,delphos_tmo,delphos_tmo.gds) \
-	$(call release_level,1.1,delphos_tmo_line_event,delphos_tmo.gds) \
 	$(call release_level,2.0,tmo_lane_1g1,tmo_lane_1g1.gds) $(call release_level,2.0,delphos_tmo_1g1,delphos_tmo_1g1.gds) \
 	$(call release_level,2.1,tmo_lane_1g1_spare,tmo_lane_1g1_spare.gds) \
 	$(call release_level,2.1,delphos_tmo_1g1_spare,delphos_tmo_1g1_spare.gds)

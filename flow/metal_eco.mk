@@ -1,3 +1,6 @@
+# Not included in the build, since no later layout needs it. It runs at release 2.2's commit, which the README
+# names.
+
 # METAL-ONLY ECO
 # A change by wires alone on a copy of release 2.1's routed and filled top: listed pins move between nets
 # of cells that are already placed, and new nets join the pins of spare cells. Only the changed nets lose

@@ -31,10 +31,8 @@ step cases make -s check-cases
 step signoff_top signoff run signoff/delphos_tmo.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 step signoff_lane signoff run signoff/tmo_lane.toml --only lock,design,bench -j 4 --out build/signoff/ci_lane
 
-# RELEASE 1.1: the patched copy, its cases, and lock, design and bench of its configuration
+# RELEASE 1.1 SOURCES: the line event's cases patch against its patched generator
 step eco_cases make -s check-eco-cases
-step signoff_eco bash -c "make -s build/delphos_tmo_line_event/design.json && \
-    signoff run signoff/delphos_tmo_line_event.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco"
 
 # UNIT TESTBENCHES: the lane's and the line event's, where the top-level runs cannot reach
 step unit make -s check-unit
@@ -69,13 +67,15 @@ step floorplan_lane_spare make check-floorplan-spare
 step spares_lane make -s check-spares-lane
 step revision_bad make -s check-revision-bad
 
-# RELEASE 2.2: lock, design and bench of the curve hold, the comparison with release 2.1 cycle by cycle while the
-# bit is never set, the directed case of the base's window, and the bad cases of the edit list on the base's lane
-step signoff_hold bash -c "make -s hold-design && \
-    signoff run signoff/delphos_tmo_1g1_hold.toml --only lock,design,bench -j 8 --out build/signoff/ci_hold"
-step hold_compare make -s check-hold-compare check-hold-compare-bad
-step base_window make -s check-base-window check-base-window-bad check-hold-window
-step metal_eco_bad make -s check-metal-eco-bad
+# RELEASE 2.3: the model, the cases patch against its patched generator, the new runs on release 2.2's RTL, lock,
+# design and bench of the port fixes, the unit testbench on both RTLs, and the top's early check on the base's lane
+step fix_model make -s check-fix-model
+step fix_cases make -s check-fix-cases
+step fix_faults make -s check-fix-faults
+step signoff_fix bash -c "make -s fix-design && \
+    signoff run signoff/delphos_tmo_1g1_fix.toml --only lock,design,bench -j 8 --out build/signoff/ci_fix"
+step unit_fix make -s check-unit-fix
+step early_top_fix make synth-top-fix early-top-fix
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

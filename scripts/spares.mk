@@ -4,7 +4,7 @@
 # scripts/spare_bad_case.py makes from the level's placed layout by the recipes in tests/cases/spare_bad, one
 # with a group removed and one with a spare input left open, and each must fail exactly as recorded.
 
-.PHONY: check-spares-lane check-spares-top check-spares-used-bad check-spares-hold spare-lists spare-pictures
+.PHONY: check-spares-lane check-spares-top spare-lists spare-pictures
 SPARES := $(BUILD)/spares
 SPARE_CASES := tests/cases/spare_bad
 SPARE_PICTURES := runs/pictures
@@ -62,47 +62,6 @@ check-spares-top:
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
 	$(call spare_cases,check-spares-top,top,$(SPARE_TOP_BAD_DEF),$(SPARE_TOP_LEFS),$(SPARE_TOP_OPTIONS)); \
 	[ $$failed -eq 0 ] && echo "check-spares-top: PASS" || { echo "check-spares-top: FAIL"; exit 1; }
-
-# USED FABRIC
-# With a list of the spares that a metal-only change took into use, the check holds the rest of the fabric
-# as before and reports what the change leaves. Its cases start from a used fabric that
-# scripts/spare_bad_case.py makes from the base's routed top by the recipe top_used, with the fill, taps and
-# wiring left out since the check reads none of them, and each further case is made from that. A case must
-# print exactly its recorded SHORT and FAIL lines, and fail the check exactly when it records a FAIL line.
-SPARE_USED_BASE = $(BASE_TOP)/6_2_final.def
-SPARE_USED_CASES := top_used top_used_short top_used_unlisted top_used_output top_used_clock top_used_input \
-	top_used_list top_used_fabric
-
-check-spares-used-bad:
-	@mkdir -p $(SPARES)
-	@failed=0; \
-	for case in $(SPARE_USED_CASES); do \
-		expected=$(SPARE_CASES)/$$case.expected; \
-		if [ $$case = top_used ]; then start="--def $(SPARE_USED_BASE) --bare"; \
-		else start="--def $(SPARES)/top_used.def --used $(SPARES)/top_used.tsv"; fi; \
-		$(PYTHON) scripts/spare_bad_case.py $$start --recipe $(SPARE_CASES)/$$case.recipe $(foreach lef,$(SPARE_TOP_LEFS),--lef $(lef)) \
-			--out $(SPARES)/$$case.def --used-out $(SPARES)/$$case.tsv > $(SPARES)/$$case.log 2>&1 && \
-		{ $(call check_spares,$(SPARES)/$$case.def,$(SPARE_TOP_LEFS),$(SPARE_TOP_OPTIONS) --used $(SPARES)/$$case.tsv) \
-			>> $(SPARES)/$$case.log 2>&1; status=$$?; } && \
-		if grep -q '^check_spares: FAIL' $$expected; then verdict=fails; [ $$status -ne 0 ]; else verdict=passes; [ $$status -eq 0 ]; fi && \
-		grep '^check_spares: \(SHORT\|FAIL\)' $(SPARES)/$$case.log | diff - $$expected > /dev/null; \
-		if [ $$? -eq 0 ]; then \
-			echo "check-spares-used-bad: the case $(SPARE_CASES)/$$case $$verdict with exactly its $$(wc -l < $$expected) recorded lines"; \
-		else echo "check-spares-used-bad: FAIL the case $(SPARE_CASES)/$$case did not end as recorded (log in $(SPARES)/$$case.log)"; failed=1; fi; \
-	done; \
-	rm -f $(foreach case,$(SPARE_USED_CASES),$(SPARES)/$(case).def); \
-	[ $$failed -eq 0 ] && echo "check-spares-used-bad: PASS" || { echo "check-spares-used-bad: FAIL"; exit 1; }
-
-# Release 2.2 takes spares of the base's top into use by metal alone, so its layout keeps the base's groups
-# and plan. The list of the spares left is written for the next change.
-SPARE_HOLD = $(BUILD)/delphos_tmo_1g1_hold
-SPARE_HOLD_USED = eco/curve_hold/spares.tsv
-
-check-spares-hold:
-	@mkdir -p $(SPARES)
-	@$(call check_spares,$(SPARE_HOLD)/6_2_final.def,$(SPARE_TOP_LEFS),$(SPARE_TOP_OPTIONS) --used $(SPARE_HOLD_USED) \
-		--list $(SPARE_HOLD)/spares.remaining.tsv) | sed -e 's/^check_spares: /check-spares-hold: /'; \
-	exit $${PIPESTATUS[0]}
 
 # SPARE LISTS
 # The list is written whatever the check finds, and its verdict is left to the checks above.

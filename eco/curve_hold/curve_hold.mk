@@ -1,21 +1,6 @@
-# RELEASE 2.2: CURVE HOLD
-# The first change on release 2.1's base by metal alone. Its sources are a copy of the base's patched
-# sources with the patches of eco/curve_hold/ applied in this order.
-
-HOLD := $(BUILD)/delphos_tmo_1g1_hold
-HOLD_SRC := $(HOLD)/src
-HOLD_PATCHES := $(foreach part,rtl model tb cases,eco/curve_hold/$(part).patch)
-
-.PHONY: hold-src
-$(HOLD_SRC).sha: $(BASE_SRC)/design.json FORCE
-	@$(call stamp,$@,$(BASE_SRC).sha $(wildcard $(HOLD_PATCHES)),)
-$(HOLD_SRC)/design.json: $(HOLD_SRC).sha
-	rm -rf $(HOLD_SRC) && mkdir -p $(HOLD_SRC)
-	cp -r $(BASE_SRC)/. $(HOLD_SRC)/
-	for patch in $(HOLD_PATCHES); do \
-		[ ! -s $$patch ] || patch -s -p1 -d $(HOLD_SRC) < $$patch || exit 1; \
-	done
-hold-src: $(HOLD_SRC)/design.json
+# RELEASE 2.2: CURVE HOLD, THE FIRST CHANGE ON RELEASE 2.1'S BASE BY METAL ALONE
+# Not included in the build, since no later layout needs it. It runs at release 2.2's commit, which the README
+# names, where its sources part was still in this file.
 
 # SYNTHESIS OF THE PATCHED RTL
 # The sign-off command holds the edited layout's netlist to this netlist and to the patched RTL. It is not
@@ -192,3 +177,45 @@ HOLD_DRC ?= $(BUILD)/signoff/delphos_tmo_1g1_hold/drc
 hold-drc-windows:
 	$(PYTHON) scripts/drc_windows.py --drc $(HOLD_DRC) --def $(HOLD)/6_2_final.def --start $(METAL_ECO_START).def \
 		--edits eco/curve_hold/edits.tsv --used eco/curve_hold/spares.tsv --out $(HOLD)/drc_windows.txt
+
+# USED FABRIC
+.PHONY: check-spares-used-bad check-spares-hold
+# With a list of the spares that a metal-only change took into use, the check holds the rest of the fabric
+# as before and reports what the change leaves. Its cases start from a used fabric that
+# scripts/spare_bad_case.py makes from the base's routed top by the recipe top_used, with the fill, taps and
+# wiring left out since the check reads none of them, and each further case is made from that. A case must
+# print exactly its recorded SHORT and FAIL lines, and fail the check exactly when it records a FAIL line.
+SPARE_USED_BASE = $(BASE_TOP)/6_2_final.def
+SPARE_USED_CASES := top_used top_used_short top_used_unlisted top_used_output top_used_clock top_used_input \
+	top_used_list top_used_fabric
+
+check-spares-used-bad:
+	@mkdir -p $(SPARES)
+	@failed=0; \
+	for case in $(SPARE_USED_CASES); do \
+		expected=$(SPARE_CASES)/$$case.expected; \
+		if [ $$case = top_used ]; then start="--def $(SPARE_USED_BASE) --bare"; \
+		else start="--def $(SPARES)/top_used.def --used $(SPARES)/top_used.tsv"; fi; \
+		$(PYTHON) scripts/spare_bad_case.py $$start --recipe $(SPARE_CASES)/$$case.recipe $(foreach lef,$(SPARE_TOP_LEFS),--lef $(lef)) \
+			--out $(SPARES)/$$case.def --used-out $(SPARES)/$$case.tsv > $(SPARES)/$$case.log 2>&1 && \
+		{ $(call check_spares,$(SPARES)/$$case.def,$(SPARE_TOP_LEFS),$(SPARE_TOP_OPTIONS) --used $(SPARES)/$$case.tsv) \
+			>> $(SPARES)/$$case.log 2>&1; status=$$?; } && \
+		if grep -q '^check_spares: FAIL' $$expected; then verdict=fails; [ $$status -ne 0 ]; else verdict=passes; [ $$status -eq 0 ]; fi && \
+		grep '^check_spares: \(SHORT\|FAIL\)' $(SPARES)/$$case.log | diff - $$expected > /dev/null; \
+		if [ $$? -eq 0 ]; then \
+			echo "check-spares-used-bad: the case $(SPARE_CASES)/$$case $$verdict with exactly its $$(wc -l < $$expected) recorded lines"; \
+		else echo "check-spares-used-bad: FAIL the case $(SPARE_CASES)/$$case did not end as recorded (log in $(SPARES)/$$case.log)"; failed=1; fi; \
+	done; \
+	rm -f $(foreach case,$(SPARE_USED_CASES),$(SPARES)/$(case).def); \
+	[ $$failed -eq 0 ] && echo "check-spares-used-bad: PASS" || { echo "check-spares-used-bad: FAIL"; exit 1; }
+
+# Release 2.2 takes spares of the base's top into use by metal alone, so its layout keeps the base's groups
+# and plan. The list of the spares left is written for the next change.
+SPARE_HOLD = $(BUILD)/delphos_tmo_1g1_hold
+SPARE_HOLD_USED = eco/curve_hold/spares.tsv
+
+check-spares-hold:
+	@mkdir -p $(SPARES)
+	@$(call check_spares,$(SPARE_HOLD)/6_2_final.def,$(SPARE_TOP_LEFS),$(SPARE_TOP_OPTIONS) --used $(SPARE_HOLD_USED) \
+		--list $(SPARE_HOLD)/spares.remaining.tsv) | sed -e 's/^check_spares: /check-spares-hold: /'; \
+	exit $${PIPESTATUS[0]}

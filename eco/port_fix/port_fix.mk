@@ -241,3 +241,12 @@ check-unit-fix: $(FIX_SRC)/design.json
 			[ -n "$$expected" ] && [ "$$found" = "$$expected" ]; then \
 			echo "$@: release 2.2 fails as it must: $$found"; echo "$@: PASS"; \
 		else echo "$@: FAIL release 2.2 gave \"$$found\", exit status $$status, not \"$$expected\" (see $(FIX_FAULTS)/unit/hold.log)"; exit 1; fi
+
+# MODEL
+# The unit tests and the fraction check of release 2.3's model, in its copy of the sources.
+.PHONY: check-fix-model
+check-fix-model: $(FIX_SRC)/design.json
+	mkdir -p $(FIX)/model
+	cd $(FIX_SRC) && $(MODEL_ENV) $(MODEL_PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(abspath $(FIX))/model/pytest \
+		model/test_model.py
+	cd $(FIX_SRC) && $(MODEL_ENV) $(MODEL_PYTHON) model/check_fractions.py

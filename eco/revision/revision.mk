@@ -100,18 +100,3 @@ check-revision-bad: $(BASE_SRC)/design.json $(BUILD)/tmo_lane_1g1_spare/tmo_lane
 		grep FAIL $(REVISION_CHECKS)/bad/moves/results.txt | diff - <(printf '%s\n' $(REVISION_BAD_FAULTS)) > /dev/null || \
 		{ echo "check-revision-bad: FAIL the bad case tests/cases/revision_bad.patch did not fail as recorded"; exit 1; }
 	@echo "check-revision-bad: the bad case tests/cases/revision_bad.patch fails with exactly its 2 recorded faults, as it must"
-
-# TRIAL OF A METAL-ONLY CHANGE
-# The trial moves every bit of the base by metal, so its routed netlist must read 0x544D01FE unmoved, and each
-# bit moved back on a copy must read that value with the bit inverted.
-.PHONY: check-revision-trial
-check-revision-trial: REVISION_ID := 544D01FE
-check-revision-trial: NETLIST := $(BUILD)/delphos_tmo_1g1_spare_trial/6_2_final.v
-check-revision-trial: $(BASE_SRC)/design.json
-	@rm -rf $(REVISION_CHECKS)/trial && mkdir -p $(REVISION_CHECKS)/trial
-	@[ -f $(NETLIST) ] || { echo "$@: FAIL no netlist $(NETLIST)"; exit 1; }
-	@echo "$@: netlist $(NETLIST)"
-	@$(call revision_moves,$(NETLIST),$(REVISION_CHECKS)/trial)
-	@[ "$$(grep -c '^revision: PASS ' $(REVISION_CHECKS)/trial/results.txt)" -eq 9 ] && \
-		! grep -q FAIL $(REVISION_CHECKS)/trial/results.txt || { echo "$@: FAIL"; exit 1; }
-	@echo "$@: PASS"
