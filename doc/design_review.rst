@@ -325,7 +325,7 @@ layers. The plan carries every fix.
        the black frame is written. Clip limit and tile size have the same window in releases 1.0 to 2.1.
      - serious
      - The request takes the hold from a free-running copy of the frame's value one cycle late (one more flop, 6
-       of 8). The base's window is confirmed by a directed case and kept as an erratum and a listed miss.
+       of 8). The base's window is confirmed by a directed case.
      - ``early_sof`` with the ``sof`` one, two and three cycles after a row-ending ``eol`` in a held frame; ``make
        check-base-window`` (confirmed at one cycle) and ``make check-hold-window``
    * - The committed copy is a spare named ``spare_<group>_<kind>``, outside the configuration's image crossing, and

@@ -300,9 +300,11 @@ Pixel streams
 The source must leave at least 330 ``clk`` cycles of horizontal blanking after every ``eol`` (*Delphos-TMO
 specification*, Loader) and, when grain is on, at least 30,000 cycles between the last line of a frame and the next
 ``sof`` (*Delphos-TMO specification*, Grain). With less, ``pix_in_ready`` falls and no data is lost, but the macro
-no longer takes four pixels a cycle. A beat leaves 22 cycles after it was accepted when the output is not stalled.
-That is the ``workload`` figure of lane run 8 and top run 4, and the testbench holds every beat of every run to it
-(*Delphos-TMO interface*, Pixel stream rules).
+no longer takes four pixels a cycle. The 30,000 cycles hold with up to 481 Gaussian table reads, or 240 writes, or
+any mix costing at most 481 cycles during the generator's first pass, which pauses one cycle for a read and two for
+a write. When the output is not stalled, a beat accepted at ``clk`` edge E is in the ``pix_out`` register from edge
+E + 22, so the sink can take it at edge E + 23 at the earliest. That is the ``workload`` figure of lane run 8 and top
+run 4, and the testbench holds every beat of every run to it (*Delphos-TMO interface*, Pixel stream rules).
 
 AHB-Lite slave
 --------------
@@ -315,7 +317,7 @@ The slave therefore never reads ``htrans[0]``, and no writable field reaches ``h
 addresses return 0 and writes to them are ignored, both with OKAY (*Delphos-TMO interface*, Registers).
 
 Register accesses have no wait state. The exceptions are those where two requests meet on one resource
-(*Delphos-TMO interface*, Where requests meet):
+(*Delphos-TMO interface*, Transfers and commands and Where requests meet):
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +331,12 @@ Register accesses have no wait state. The exceptions are those where two request
    * - Gaussian table entry while MBIST runs
      - Waits until the test ends, up to the MBIST run time (Test).
    * - Gaussian table entry while the core is in reset, or when it enters reset during the wait
-     - Ends with ERROR, also when the access waits behind MBIST.
+     - Ends with ERROR, also when the access waits behind MBIST. One that meets the fall of ``rst_n`` ends with
+       OKAY if the core performed it first, and a write that ends with ERROR may have been performed.
    * - Write to the settings image or ``COMMAND`` while a settings transfer is in flight
      - Waits until the transfer ends (6 to 12 ``hclk`` cycles after the ``COMMAND`` write), then takes effect.
+   * - Settings or ``COMMAND`` write right behind a ``COMMAND`` write
+     - Waits one cycle, whatever value the ``COMMAND`` write carried, also one that starts nothing.
    * - Two writes to one register
      - Take effect in bus order.
    * - ``STATUS`` clear in the cycle of an event of the same bit
@@ -354,15 +359,15 @@ specified. The shortest resets simulated were 16 ``clk`` cycles of ``rst_n`` tog
 ``hresetn`` alone in ``make check-xreset``. The SoC should not go below them.
 
 After ``rst_n`` rises the core clears both histogram banks, writes the linear default curve into every lane, takes
-the fabric's replay of the last committed settings image, and only then raises ``pix_in_ready``. This takes exactly
-522 ``clk`` cycles from the first ``clk`` edge at which ``rst_n`` is high, when ``hresetn`` is high by then or rises
-together with ``rst_n`` (*Delphos-TMO interface*, Reset behaviour). A fabric that stays in reset longer delays the
-replay, and ``pix_in_ready`` with it, by an amount that no run has measured. The testbench checks the 522 cycles
-after every core reset of every run, and the runs passed on the RTL and on both netlists of each level in lane run 8
-and top run 4. ``make check-xreset`` in the same ``make checks`` measured 522.0 ns at the 1 ns period, after both
-resets and after a core reset alone, on the RTL and on the synthesized netlists. Software then writes the settings
-image and ``COMMAND[0]``, and loads the Gaussian table before the first grain command (*Delphos-TMO interface*,
-Transfers and commands).
+the fabric's replay of the last committed settings image, and only then raises ``pix_in_ready``. It is first high at
+edge R + 522, where R is the first ``clk`` edge at which ``rst_n`` is high (it is loaded at edge R + 521), when
+``hresetn`` is high by then or rises together with ``rst_n`` (*Delphos-TMO interface*, Reset behaviour). A fabric
+that stays in reset longer delays the replay, and ``pix_in_ready`` with it, by an amount that no run has measured.
+The testbench checks the 522 cycles after every core reset of every run, and the runs passed on the RTL and on both
+netlists of each level in lane run 8 and top run 4. ``make check-xreset`` in the same ``make checks`` measured
+522.0 ns at the 1 ns period, after both resets and after a core reset alone, on the RTL and on the synthesized
+netlists. Software then writes the settings image and ``COMMAND[0]``, and loads the Gaussian table before the first
+grain command (*Delphos-TMO interface*, Transfers and commands).
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +379,9 @@ Transfers and commands).
      - Both pixel ports are idle within 3 ``clk`` cycles and beats in flight are lost. The register file keeps its
        contents. The Gaussian table keeps them as well, which the interface leaves open and the testbench run
        ``gauss`` reads back. A settings transfer ends at once and its image is kept for the replay, a grain or MBIST
-       request in it is dropped, and a Gaussian table access ends with ERROR. A running MBIST ends without
-       ``BIST_DONE``. After the release the core replays the last committed image and grain stays off until a grain
-       command completes.
+       request in it is dropped, and a Gaussian table access ends with ERROR unless the core performed it first. A
+       running MBIST ends without ``BIST_DONE``. After the release the core replays the last committed image and
+       grain stays off until a grain command completes.
    * - ``hresetn`` alone
      - The registers and the replay copy return to their reset values, ``hreadyout`` is high and ``irq`` is low. The
        core keeps running with the settings it has. A transfer in the first ``hclk`` cycle after the release waits
@@ -884,8 +889,7 @@ vias alone on the base (floorplan notes, Release 2.2). For the integrator:
   and keeps its polarity. Test patterns of release 2.1 must be regenerated for the new chain lengths (2,944, 2,942 and
   1,337 flops).
 * Software reads ``ID`` 0x544D0102 and bit 16 of ``CLIP_LIMIT``. With ``CURVE_HOLD`` never set the ports behave as in
-  release 2.1 cycle for cycle, ``ID`` aside (``make check-hold-compare``). The interface states the hold and the
-  erratum of every release found on the way.
+  release 2.1 cycle for cycle, ``ID`` aside (``make check-hold-compare``). The interface states the hold.
 * The constraints are the grade's, unchanged. The timing views are ``delphos_tmo_1g1_hold_ss`` and so on.
 
 Estimates

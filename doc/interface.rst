@@ -67,15 +67,18 @@ Pixel stream rules
 * The output carries exactly one beat for every input beat that was not discarded, in order, with the
   same ``sof`` and ``eol``.
 * With no stall at the output, a beat appears on ``pix_out_*`` 22 cycles after the cycle in which it was
-  accepted. The pipeline holds only in cycles in which ``pix_in_ready`` is low. A beat therefore never appears
-  earlier than 22 cycles after its acceptance, and it appears no later than the later of two cycles: 22 cycles
-  after its acceptance plus one for each cycle in which ``pix_in_ready`` was low meanwhile, and the cycle in which
-  the beat before it is taken.
+  accepted. A beat accepted at ``clk`` edge E is in the ``pix_out`` register from edge E + 22, so the sink can take
+  it at edge E + 23 at the earliest. The pipeline holds only in cycles in which ``pix_in_ready`` is low. A beat
+  therefore never appears earlier than 22 cycles after its acceptance, and it appears no later than the later of
+  two cycles: 22 cycles after its acceptance plus one for each cycle in which ``pix_in_ready`` was low meanwhile,
+  and the cycle in which the beat before it is taken.
 * ``pix_in_ready`` is low only during a refill of the lane curve banks (at most 262 cycles after
   the ``eol`` of the line before a tile-row centre), while a held early ``sof`` is being served, while the
   grain template of the next frame is not ready at ``sof``, while the last tile row of the previous frame is still
   being built at ``sof`` (at most 820 cycles after its last ``eol``), during reset and the clearing after it, during
   MBIST, and when the output has been stalled long enough to fill the output buffer.
+  Between frames ``pix_in_ready`` stays low while a grain command is pending or its generation runs, while the last
+  tile row is built and while MBIST is requested or runs, so beats then wait instead of being discarded.
 
 Reset behaviour
 ~~~~~~~~~~~~~~~
@@ -87,16 +90,21 @@ event                      outcome
                            within 3 ``clk`` cycles of ``rst_n`` falling and stay low until the clearing below ends.
                            Beats in flight are lost. The register file keeps its contents. Core-side memory
                            accesses from AHB complete with ERROR while the core is in reset.
+                           An event of any ``STATUS`` bit that occurs 8 or more ``clk`` cycles before ``rst_n``
+                           falls is set in ``STATUS``, and one in the last 8 cycles may be set or lost.
 ``rst_n`` rises            Two ``clk`` cycles of synchronizer, then the core clears both histogram banks
                            (128 cycles) while it writes the linear default curve into all four banks of every
                            lane (512 cycles), and it receives the fabric's replay of the last committed settings
                            image and loads it into the active copies, lanes included. Only then does
-                           ``pix_in_ready`` rise, 522 ``clk`` cycles after the first ``clk`` edge at which
-                           ``rst_n`` is high, when ``hresetn`` is high by then or rises together with ``rst_n``.
+                           ``pix_in_ready`` rise. It is first high at edge R + 522, where R is the first ``clk``
+                           edge at which ``rst_n`` is high (it is loaded at edge R + 521), when ``hresetn`` is
+                           high by then or rises together with ``rst_n``.
                            A fabric that stays in reset longer delays the replay, and ``pix_in_ready`` with it.
                            The grain template is invalid, so grain stays off until a grain command completes.
 ``hresetn`` low alone      Fabric domain reset. Registers return to reset values, ``hreadyout`` is high,
                            ``irq`` is low. The core domain keeps running with the settings it has.
+                           A ``COMMAND`` write whose data phase or transfer is cut by the reset reaches the core
+                           whole, as written, or not at all.
 ``hresetn`` rises          The slave accepts an address phase in the first ``hclk`` cycle after the rise.
                            If that is before its synchronized reset has ended, ``hreadyout`` is held low in the data
                            phase until the slave is out of reset, and the transfer is then performed.
@@ -195,7 +203,8 @@ Registers
 The slave takes word accesses only (``hsize`` 2, address bits ``[1:0]`` zero). Any other size or an unaligned
 address gets the two-cycle ERROR response and changes nothing, so a byte or halfword transfer ends with ERROR
 at an aligned address too. Reads of unmapped addresses return 0 and writes to them are ignored, both with OKAY.
-Fields not listed read 0. Every access has zero wait states, except those given below.
+Fields not listed read 0. Every access has zero wait states, except Gaussian table accesses and the settings
+and ``COMMAND`` writes given in Transfers and commands.
 
 NONSEQ and SEQ transfers are taken alike, each at its own address, so an incrementing burst walks through
 consecutive registers or table entries. IDLE and BUSY cycles get a zero-wait OKAY response and are ignored,
@@ -213,6 +222,9 @@ address  name             access  reset        fields
 0x000C   ``IRQ_ENABLE``   RW      0            ``[3:0]`` enables for the events of ``STATUS``
 0x0010   ``BIST_FAIL``    RO      0            ``[2:0]`` frame store 0 to 2, ``[4:3]`` histogram banks, ``[6:5]`` Gaussian table, ``[10:7]`` template, ``[26:11]`` lane ``k`` bank ``b`` at bit ``11 + 4k + b``
 =======  ===============  ======  ===========  =====================================================================
+
+``CORE_RESET`` is 1 while the core domain is in reset and falls about 16 ``clk`` cycles after ``rst_n`` rises, long
+before the clearing ends.
 
 Settings image
 ~~~~~~~~~~~~~~
@@ -256,43 +268,53 @@ Gaussian table
 Entry ``i`` (0 to 2047) of the Gaussian table is at ``0x2000 + 4i``, in ``[11:0]`` as a signed value.
 Reads return the 12 bits with zeros above. Each access waits (``hreadyout`` low) until the core has
 performed it, normally 7 to 14 ``hclk`` cycles. An access during MBIST waits until the test has ended. While the
-core domain is in reset, or enters reset during the wait, the access ends with ERROR. MBIST overwrites the
-table: software must load it again after MBIST.
+core domain is in reset the access ends with ERROR. An access that meets the fall of ``rst_n`` in its wait ends
+with ERROR, or with OKAY if the core performed it first. A write that ends with ERROR may have been performed.
+MBIST overwrites the table: software must load it again after MBIST.
 
 Transfers and commands
 ----------------------
 
 A write to ``COMMAND`` with ``[0]`` or ``[1]`` set starts one transfer of the whole settings image to the core.
 With ``[1]`` set the transfer also carries a grain command. While a transfer is in flight, writes to the settings
-image and to ``COMMAND`` wait (``hreadyout`` low) until it ends, so no image is ever half written. Reads never wait.
+image and to ``COMMAND`` wait (``hreadyout`` low) until it ends, so no image is ever half written. A settings or
+``COMMAND`` write in the address phase right behind a ``COMMAND`` write waits one cycle, whatever value that write
+carried. Reads never wait.
 The transfer ends when the core has taken the image into its pending copy, 6 to 12 ``hclk`` cycles after
 the write. While the core domain is in reset, a transfer ends at once on the fabric side: the image is kept
 as the one that the core will receive when it leaves reset, and a grain or MBIST request in that write is dropped
 (``COMMAND`` reads 0). The fabric keeps a copy of the image of the last transfer for the replay. A fabric reset
 returns that copy to the reset values, so a later core-only reset replays the reset values.
-A ``COMMAND`` write with bit 2 alone uses the same handshake but carries no image.
+The replay and a ``COMMAND`` write with bit 2 alone, which carries no image, use the same handshake as a transfer.
+While either is in flight ``COMMAND[0]`` reads 1 and settings and ``COMMAND`` writes wait.
 
 The core makes the image active at the first ``sof`` that is accepted after the lane copies have been
 broadcast (41 cycles after the transfer ends). That ``sof`` beat carries ``in_switch`` through the lanes,
 and ``STATUS.APPLIED`` is set when it leaves the last lane. The replay after a core reset does not set it.
-A transfer that ends while a broadcast runs restarts the broadcast with the newer image. A second transfer that ends before that beat
-has left the lanes waits in the core: it is broadcast only after the beat has left, so the frame that the
-first image was applied to keeps it throughout. Of images transferred in one frame, the last is applied.
+A transfer that ends while a broadcast runs restarts the broadcast with the newer image. One that ends after the
+broadcast has ended but before that ``sof`` replaces the image that was ready. An ``sof`` accepted before its
+broadcast ends applies neither, and the next one applies the newer image. A transfer that ends after that ``sof``
+but before its beat has left the lanes waits in the core: it is broadcast only after the beat has left, so the frame
+that the first image was applied to keeps it throughout. Of images transferred in one frame, the last is applied.
 
 The grain command is taken by the generator when its transfer ends: it copies ``GRAIN_SEED``,
 ``GRAIN_PARAM`` and ``AR_COEFF`` at once. It starts after the ``eol`` of the last line of the current frame,
 or at once when no frame is in progress, and generates the template of the next frame. A second grain
 command while one is pending or running replaces the pending one, or waits (``COMMAND[1]`` reads 1) until
 the running one ends. At ``sof`` the template that was completed last, with its seed, becomes the frame's.
-If a generation is still running at ``sof``, the ``sof`` beat is held until it ends.
+If a generation is still running at ``sof``, the ``sof`` beat is held until it ends. A command waiting behind that
+generation runs next, the ``sof`` stays held until it ends, and the frame takes its template.
 ``STATUS.GRAIN_DONE`` is set when a generation ends.
 
 Writing ``COMMAND[2]`` requests MBIST. It starts after the last line of the current frame has left the
 output, or at once when no frame is in progress, and holds ``pix_in_ready`` low while it runs. A request made
-during the clearing after a core reset or an earlier test waits for the clearing to end.
-It tests all 27 macros and then sets ``STATUS.BIST_DONE`` and ``BIST_FAIL``. Afterwards the histogram banks
+during the clearing after a core reset or an earlier test waits for the clearing to end. A request made while a test
+runs starts a second test after it.
+MBIST tests all 27 macros and then sets ``STATUS.BIST_DONE`` and ``BIST_FAIL``. Afterwards the histogram banks
 are cleared, the lanes get the linear default curve until one frame of curves has been built, the template
-is invalid and the Gaussian table must be loaded again. A core reset during MBIST ends the test without
+is invalid and the Gaussian table must be loaded again. ``TEMPLATE_VALID`` keeps its value during the test and reads
+0 from the first ``STATUS`` read that shows ``BIST_DONE``. A grain command that reaches the core while MBIST is
+pending or runs is cancelled with the test, without ``GRAIN_DONE``. A core reset during MBIST ends the test without
 ``BIST_DONE``: ``BIST_FAIL`` keeps the result of the last completed test, ``COMMAND[2]`` reads 0 after the
 reset, and the table must be loaded again.
 
@@ -320,7 +342,9 @@ Settings write while a transfer is in flight          The write waits until the 
 Two AHB writes to one register                        Bus order.
 ``STATUS`` clear and an event of the same bit         The bit stays set, and ``irq`` with it when the bit is enabled.
 Early ``sof`` and a pending grain command             The command is run while the ``sof`` beat is held.
-Core reset and a waiting Gaussian access              The access ends with ERROR, also when it waits behind MBIST.
+Core reset and a waiting Gaussian access              The access ends with ERROR, also when it waits behind MBIST. If the
+                                                      core performed it first, it ends with OKAY (Gaussian table).
+Fabric reset and a ``COMMAND`` write                  The transfer reaches the core whole, as written, or not at all.
 Core reset and MBIST                                  The test ends without ``BIST_DONE``, as in Transfers and commands.
 ===================================================  ========================================================================
 
@@ -368,11 +392,13 @@ input          from the pending copy at the accepted ``sof`` that makes the imag
 output         from the input copy when a ``sof`` beat is loaded into the ``pix_out`` register
 =============  =======================================================================================
 
-The compare uses the output copy, so a frame's event always uses the LINE that was active when the frame's ``sof``
-was accepted at the input, however long the output is stalled. A second transfer that ends during a frame changes
-only the pending copy, and applies at the next ``sof`` like the rest of its image. All three copies are 0x3FFF
-after a core reset until the replay loads the input copy. A line is longer than the pipeline and the output buffer
-together, so a frame that has a whole line at the output keeps its output copy until that line has left. A frame cut
+The compare uses the output copy, so for lines of ``4 * TILE_W`` beats a frame's event always uses the LINE that
+was active when the frame's ``sof`` was accepted at the input, however long the output is stalled. A second
+transfer that ends during a frame changes only the pending copy, and applies at the next ``sof`` like the rest of
+its image. All three copies are 0x3FFF after a core reset until the replay loads the input copy. A line of
+``4 * TILE_W`` beats is longer than the pipeline and the output buffer together, so a frame that has a whole line at
+the output keeps its output copy until that line has left. A frame whose lines are shorter can take, at its ``sof``
+beat, the input copy then current, which may be the next frame's LINE, and its own event need not fire. A frame cut
 by an early ``sof`` before its first ``eol`` can take the next frame's LINE at its ``sof`` beat, but it has no line
 to count.
 
@@ -399,13 +425,14 @@ A settings write after ``LINE_EVENT``          ``LINE_EVENT`` keeps its value.
 MBIST                                          No beat leaves the output, so no event is set.
 =============================================  ==========================================================================
 
-Revision field (releases 2.0 to 2.2)
+Revision field (releases 2.0 to 2.3)
 ------------------------------------
 
 ``ID[31:8]`` is 0x544D01 in every release, and ``ID[7:0]`` is the minor revision: 0x00 in release 1.0, 0x01 in
-releases 1.1, 2.0 and 2.1, and 0x02 in release 2.2. The register map and every behaviour at the ports of releases 2.0 and 2.1 are release
-1.1's. In release 2.1 each bit of ``ID[7:0]`` comes from a pair of tie cells, so that a later release built from
-release 2.1's base by metal alone reads its own minor revision there. Software should identify a release by the
+releases 1.1, 2.0 and 2.1, 0x02 in release 2.2 and 0x03 in release 2.3, whose register map is release 2.2's. The
+register map and every behaviour at the ports of releases 2.0 and 2.1 are release 1.1's. In release 2.1 each bit
+of ``ID[7:0]`` comes from a pair of tie cells, so that a later release built from release 2.1's base by metal alone
+reads its own minor revision there, and release 2.3 keeps the pairs. Software should identify a release by the
 whole of ``ID``.
 
 Curve hold (release 2.2)
@@ -442,12 +469,6 @@ Every tile row follows the hold of its own frame. The row's request to the build
 frame's value that is one cycle late, so a row whose last ``eol`` is accepted in the cycle before an early ``sof`` of a
 frame with another value still follows the frame it belongs to. Delays here count from the cycle in which the ``eol``
 was accepted.
-
-Erratum of every release: a tile row's request takes the clip limit and tile size of the active image in the cycle
-in which the row ends. When the ``eol`` that ends a tile row is followed in the very next cycle by an accepted early
-``sof`` whose image carries another clip limit or tile size, that row is built with the next frame's values. With the
-``sof`` two or more cycles later the row keeps its own frame's values. Only the curves of that cut row are affected,
-and the frame store holds them until the row is built again. ``CURVE_HOLD`` is not affected.
 
 =============================================  ==========================================================================
 requests                                       outcome

@@ -226,8 +226,7 @@ Curve builder
 -------------
 
 When the last line of tile row ``r`` (line ``(r+1) * TH - 1``) has been accepted, the builder processes the 16 tiles of
-that row from the idle bank, with the clip limit and tile size of that frame (but see the erratum in the interface,
-Curve hold). For tile ``c`` with bins ``b[0..31]``:
+that row from the idle bank, with the clip limit and tile size of that frame. For tile ``c`` with bins ``b[0..31]``:
 
 #. It reads the tile's 8 words and writes them back as zero.
 #. ``excess = sum max(b[s] - L, 0)`` and ``b'[s] = min(b[s], L)``, with ``L`` = CLIP_LIMIT.
@@ -250,10 +249,10 @@ Row 8 of a frame and row 0 of the next share bank 0, so the next ``sof`` beat is
 With the vertical blanking the generator needs this never happens in a stream, and it is listed among the reasons
 for ``pix_in_ready`` to be low.
 
-In release 2.2 each row request also carries the ``CURVE_HOLD`` bit of its frame, taken from a copy of the frame's
-value one cycle late, so that a row ended just before an early ``sof`` keeps its own frame's bit. The builder
-processes a held row exactly as any other and offers every word to the frame store, which accepts it without
-writing it (below).
+A row request takes the clip limit and tile size of its frame, and in release 2.2 on also its ``CURVE_HOLD`` bit,
+from copies of the frame's values one cycle late, so that a row ended just before an early ``sof`` keeps its own
+frame's values. The builder processes a held row exactly as any other and offers every word to the frame store,
+which accepts it without writing it (below).
 
 Frame store
 -----------
@@ -281,7 +280,7 @@ event                                         refill
 ============================================  =====================================================
 ``eol`` of line ``yc(r) - 1``, r = 0 to 7       row ``r + 1`` into pair ``(r + 1) & 1``
 ``eol`` of the last line of a frame           row 0 into pair 0
-early ``sof`` (held)                          row 0 into pair 0
+early ``sof`` (held)                          row 0 into pair 0, once the row in build has been written
 after reset and after MBIST                   default curve into both pairs (512 cycles)
 ============================================  =====================================================
 
@@ -316,8 +315,9 @@ cancels a pending one. Reset and MBIST cancel a pending or running generation, w
 
 #. ``R = seed``. For rows ``y = 0..72`` and columns ``x = 0..81`` in raster order:
    ``T[y][x] = clamp((G[next(11)] + 2^(n-1)) >> n, -512, 511)`` with ``n = 2 + GRAIN_SCALE_SHIFT`` and ``G`` the
-   Gaussian table. (The clamp is this design's: AV1 leaves rows 0 to 2 and the border columns unclamped,
-   and those samples never reach a pixel.)
+   Gaussian table. (The clamp is this design's. AV1 leaves the first pass unclamped. The clamp changes a sample
+   only for table values of 2046 and 2047 at ``GRAIN_SCALE_SHIFT`` 0, which the AV1 Gaussian sequence does not
+   contain, so with that sequence the template is AV1's.)
 #. For ``y = 3..72`` and ``x = 3..78`` in raster order:
    ``sum`` over ``dr = -L..0`` and ``dc = -L..L``, stopping before ``(0, 0)``, of ``T[y+dr][x+dc] * a[pos]`` with ``pos``
    counting from 0, then ``T[y][x] = clamp(T[y][x] + ((sum + 2^(k-1)) >> k), -512, 511)`` with ``k = AR_SHIFT + 6``.
@@ -330,6 +330,9 @@ The generator starts after the ``eol`` of the last line of the frame in which it
 no frame is in progress, or while an early ``sof`` is held) and finishes within 30,000 cycles (29,519 at lag 1 to 3
 with no table access meanwhile, 5,999 at lag 0), which the plan's bound of 40,000 allows. This bound is the minimum
 vertical blanking that the block needs when grain is on.
+The first pass pauses one cycle for each AHB read of the Gaussian table and two for each write made during it.
+The 29,519 cycles leave 481 of the 30,000, so the bound holds with up to 481 such reads, 240 such writes, or any
+mix that costs at most 481 cycles.
 At ``sof`` the last completed template and its seed become the frame's, and the frame has grain when
 GRAIN_APPLY is set and a valid template exists. Reset and MBIST make the template invalid.
 
