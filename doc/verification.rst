@@ -1833,6 +1833,7 @@ Release 2.2 is release 2.1's top with ``CURVE_HOLD`` and ``ID`` 0x544D0102, chan
 ``eco/curve_hold/`` apply to a copy of release 2.1's sources: the RTL, the model, the testbench and the cases. The
 sign-off command holds the edited top's final netlist to a synthesis of the patched RTL (``equiv``) and to the
 patched RTL (``rtl``), so the project does not prove the change again; the checks below cover what those two do not.
+They run at release 2.2's commit, since release 2.3 took the changes on routed tops out of the build and CI.
 
 .. list-table::
    :header-rows: 1
@@ -1845,17 +1846,16 @@ patched RTL (``rtl``), so the project does not prove the change again; the check
      - Release 2.1's testbench and cases on the release 2.1 and 2.2 RTLs, with a port trace bound into the
        testbench (``scripts/cycle_trace.sv``), compared edge for edge by ``scripts/cycle_compare.py``:
        ``pix_out_*``, ``pix_in_ready``, ``irq``, ``hrdata``, ``hreadyout`` and ``hresp``. The two ``ID`` reads may
-       differ in bits 7 to 0 alone, and the trace stops if any copy of ``CURVE_HOLD`` is ever set. Runs in CI.
+       differ in bits 7 to 0 alone, and the trace stops if any copy of ``CURVE_HOLD`` is ever set.
      - a copy that gates every frame's completion, and one whose ``CLIP_LIMIT`` reads bit 16 as 1
-       (``check-hold-compare-bad``, in CI)
+       (``check-hold-compare-bad``)
    * - ``check-base-window``, ``check-hold-window``
      - ``tests/unit/base_window_tb.sv`` cuts a held frame with an early ``sof`` one, two and three cycles after
        the ``eol`` that ends tile row 2, with an image of another clip limit and tile size waiting, and reads the
-       row's request registers and every builder word. On release 2.1 it shows the erratum at one cycle; on
-       release 2.2 the same, while ``build_hold`` follows the row's own frame at all three delays and the held
-       row writes nothing. Runs in CI.
+       row's request registers and every builder word. On release 2.2 ``build_hold`` follows the row's own frame
+       at all three delays and the held row writes nothing.
      - the request registers loaded a cycle late, which takes the next frame's values at two cycles too
-       (``check-base-window-bad``, in CI)
+       (``check-base-window-bad``)
    * - ``check-revision-hold``
      - The revision check on release 2.2's routed netlist: 0x544D0102 unmoved, and each moved bit read inverted.
      - as for the base
@@ -1870,7 +1870,7 @@ patched RTL (``rtl``), so the project does not prove the change again; the check
      - none: the lists are generated files
    * - ``check-metal-eco-bad``
      - Gate lists that the mapper must refuse and edit lists that the metal-only stage must refuse before it
-       routes, on the base's lane. Runs in CI.
+       routes, on the base's lane.
      - six cases in ``tests/cases/metal_eco_bad/``, each failing with its recorded message
    * - ``check-spares-hold``
      - The spare check's used mode on the release's top (Used fabric, above).
@@ -1885,8 +1885,7 @@ reads back with bits 31 to 17 at 0, and ``ID`` is 0x544D0102. A held row takes t
 bank like any other, but the frame store keeps its words, and a held frame leaves ``curves_ready`` as it found it.
 The model builds a row at its own last ``eol``, so the row follows its own frame also when an ``sof`` comes in the
 next cycle. It stops with ``ModelError`` on a case in which a row that is not held ends in the cycle before an early
-``sof`` whose image has another clip limit or tile size, because the erratum in the interface document (Curve hold)
-is not modelled. Nine unit tests were added, and the unit tests (51) and the fraction check of ``check-model``
+``sof`` whose image has another clip limit or tile size, a case that release 2.2's model leaves out. Nine unit tests were added, and the unit tests (51) and the fraction check of ``check-model``
 pass.
 
 We added op 11 for the early ``sof`` cases. It replaces the blanking before beat ``when``, which must follow an
@@ -1954,7 +1953,7 @@ fault below was planted alone in a copy of the patched RTL, and all twelve runs 
      - ``run early_sof: output beat 4074 differs from expected.hex`` (line 4 of the frame after the 1-cycle cut,
        pixel 3 Y 1023 for 1001)
 
-Only the 1-cycle cut shows the third fault, as the erratum's timing predicts. In a copy of the model with the
+Only the 1-cycle cut shows the third fault, as the request's timing predicts. In a copy of the model with the
 wrong write forced at each cut alone, the 2- and 3-cycle cuts change beats 4372 and 4670, so those cases would show
 the fault if it acted there.
 
@@ -2034,4 +2033,122 @@ net whose escaped name the comparison did not read as listed, and three times on
 the router moved (run record *Release 2.2*).
 
 ``make checks-hold`` runs the five project checks on the release's top with the base's lane, then the checks of the
-table above that read the layout. CI runs the lock, design and bench checks of ``delphos_tmo_1g1_hold``.
+table above that read the layout.
+
+Release 2.3, port fixes
+-----------------------
+
+Release 2.3 is release 2.2's function with seven faults at the ports mended in the RTL and ``ID`` 0x544D0103. The
+patches in ``eco/port_fix/`` apply to a copy of release 2.2's sources: the RTL with the design file, the model and
+generator, the cases, and one unit testbench. The top is laid out again, so every sign-off check runs on it,
+``rtl`` and ``equiv`` included. The new cases were written from the documents by a writer who did not write the
+RTL change, and each was run on release 2.2's RTL first.
+
+The model follows the documents where release 2.2's model stopped or took another reading:
+
+* After an early ``sof`` the row-0 refill waits for the row in build, so the next frame maps with the rows that the
+  builder completed. The model refused such a case before.
+* A row ended in the cycle before an early ``sof`` is built with its own frame's clip limit and tile size. The
+  refusal of that case is gone.
+* A transfer in flight at a fabric reset reaches the core whole, grain command included.
+* MBIST cancels a pending or running generation, without ``GRAIN_DONE``, and cancels a grain command that reaches
+  the core while the test is pending or runs. A generation that may or may not have ended at the test's start
+  stops the model as ambiguous.
+
+The unit tests are 58 (``make check-fix-model``). The generator writes the twelve runs of release 2.2 byte for byte
+but for the ``ID`` reads of ``gauss`` and ``fabric_reset``, which expect 0x544D0103, and six new runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Run
+     - What it drives and checks
+     - First fault on release 2.2's RTL
+   * - ``early_sof_refill``
+     - ``TILE_W`` 16, ``TILE_H`` 4. Frame 2 is cut after tile row 0, and the next ``sof`` is taken exactly 301
+       cycles after that row's last ``eol`` (exact op 11). Frame 3 must map with frame 2's row 0, which differs
+       from frame 1's in all 16 tiles, and frame 1's other rows.
+     - beat 2562, frame 3's line 0, on the pixels that weigh an odd tile
+   * - ``sof_eol_line``
+     - ``TILE_W`` 8, 420 cycles of blanking. Line 0 of every frame is one beat with ``sof`` and ``eol``. The image
+       with ``TILE_H`` 2 applies at frame 2's one-beat line, which must load row 1. Frame 3 is cut, so frame 4
+       starts with an early ``sof`` that carries ``eol``.
+     - beat 1154, frame 2's line 2, the first line that weighs row 1
+   * - ``request_window``
+     - Tile row 2 of frame 2 ends with an ``eol`` that starts no refill, and the early ``sof`` of an image with
+       another clip limit and ``TILE_H`` is taken one cycle later. Frame 3 weighs row 2 from the store before it
+       builds its own.
+     - beat 1857, frame 3's line 10
+   * - ``grain_queue``
+     - Generation A at lag 0 with no frame in progress, command B queued behind it, and an ``sof`` offered during
+       A. The ``sof`` must wait for B, and the frame must take B's template and seed.
+     - beat 0 (the ``sof`` was taken as B started)
+   * - ``bist_cancel``
+     - A grain command and then MBIST requested during a frame, and again with the generation already running
+       and no frame. Compared ``STATUS`` reads after each test expect ``BIST_DONE`` alone.
+     - ``op 39: read of 0x0008 returned 0x00000404, expected 0x00000002``
+   * - ``fabric_reset_access``
+     - Four fabric resets alone, each followed by Gaussian table writes and reads and a ``STATUS`` read in the first
+       and fourth ``hclk`` cycles after the rise (op 0B), all compared.
+     - ``AHB write of 0x200c got ERROR, expected OKAY``
+
+``tests/unit/fabric_reset_unit_tb.sv`` runs the control unit alone against a behavioural generator and table, with
+``hclk`` at 2.026 ns so that its trials meet the crossings at many phases. It cuts ``COMMAND`` = 3 with ``hresetn``
+falling in the address phase, in the data phase and one to four cycles after, four trials each, and requires the
+image and the grain command together, as written, or neither, and whole from the data phase on. It then makes one
+access in each of the first six ``hclk`` cycles after a fabric reset: a ``STATUS`` read and a table read and
+write, each after a reset of its own. The top-level testbench cannot cut a write, since its op 05 ends the data
+phase first. On release 2.3's RTL it checks 853 conditions with no error. On release 2.2's it gives 24 errors: the
+four data-phase trials torn (image as written, grain command at reset values) and cycles 1 to 4 with ERROR and
+``STATUS`` 0x00000100, as the fault report saw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it does
+     - Bad case
+   * - ``check-fix-runs``
+     - The six new runs with release 2.3's testbench and cases (the simulator, four states): on release 2.3's RTL
+       each must pass, and on release 2.2's each must fail at the first fault recorded in
+       ``tests/cases/fix_faults/expected``. Runs in CI.
+     - release 2.2's RTL; a record that names no fault fails the check (seen with a placeholder record)
+   * - ``check-unit-fix``
+     - The unit testbench on release 2.3's RTL, which must pass, and on release 2.2's, which must fail at its
+       recorded first error. Runs in CI.
+     - release 2.2's RTL; an empty record fails the check (seen)
+   * - ``check-fix-cases``
+     - The committed cases patch is what the patched generator writes over release 2.2's cases. Runs in CI.
+     - none: the patch is a generated file
+   * - ``check-fix-model``
+     - The model's unit tests and the fraction check on the patched copy. Runs in CI.
+     - as for release 1.0's model
+   * - ``checks-fix``
+     - The five project checks on the release's top with the base's lane, the spare checks of both levels on the
+       release's plan, and the revision check at 0x544D0103.
+     - those of each check
+
+The sign-off command's bench takes twelve runs at most, so the release's configuration keeps release 2.2's twelve,
+and ``make check-fix-runs`` runs the six new ones. The sign-off's gate-level runs, mutants and coverage therefore use
+the twelve, and the netlists are held to the RTL by its ``rtl`` and ``equiv`` checks. All eighteen runs pass on
+release 2.3's RTL in ``scripts/run_bench.sh`` (Verilator) as well.
+
+Limits:
+
+* ``grain_queue`` drives the ``sof`` that waits at the port between frames. The held early ``sof`` that the same
+  mend covers is not driven, and both commands are at lag 0.
+* ``bist_cancel`` bounds ``BIST_DONE`` only by the model's window for the test (20,480 to 30,000 cycles), and no
+  ``STATUS`` read falls during a test. A grain command sent while MBIST is pending or runs is covered by the model's
+  tests alone.
+* ``fabric_reset_access`` reaches the first and fourth ``hclk`` cycles after the rise; the unit testbench covers one
+  to six. The event mask right after a fabric reset is checked by neither.
+* The unit testbench cuts ``COMMAND`` = 3 only. With ``hresetn`` falling in the address phase release 2.2 drops the
+  write although its data phase ends OKAY; the documents allow that (not at all), and release 2.3 does the same.
+* ``request_window`` changes ``TILE_H`` and the clip limit together and sees row 2 through blended pixels only.
+  ``early_sof_refill`` holds one gap (the generator's ``--variant`` option writes others: release 2.2 fails from 0
+  to 450 cycles and passes from 600 on), and ``sof_eol_line`` covers ``TILE_H`` 2 alone. On release 2.2 the run
+  stops in frame 2, so its frame 4 is reached only on release 2.3.
+* The model does not stop on an ``sof`` offered while a grain transfer is still crossing between frames, although
+  the RTL can take that ``sof`` before the command arrives.

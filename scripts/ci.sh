@@ -67,11 +67,11 @@ step floorplan_lane_spare make check-floorplan-spare
 step spares_lane make -s check-spares-lane
 step revision_bad make -s check-revision-bad
 
-# RELEASE 2.3: the model, the cases patch against its patched generator, the new runs on release 2.2's RTL, lock,
+# RELEASE 2.3: the model, the cases patch against its patched generator, the new runs on both RTLs, lock,
 # design and bench of the port fixes, the unit testbench on both RTLs, and the top's early check on the base's lane
 step fix_model make -s check-fix-model
 step fix_cases make -s check-fix-cases
-step fix_faults make -s check-fix-faults
+step fix_runs make -s check-fix-runs
 step signoff_fix bash -c "make -s fix-design && \
     signoff run signoff/delphos_tmo_1g1_fix.toml --only lock,design,bench -j 8 --out build/signoff/ci_fix"
 step unit_fix make -s check-unit-fix

@@ -194,11 +194,12 @@ ir-maps-fix:
 			--scale 2 --out runs/pictures/delphos_tmo_1g1_fix_ir_$$net.png || exit 1; \
 	done
 
-# FAULTS OF RELEASE 2.2
-# The runs that release 2.3 adds must fail on release 2.2's RTL, each at its recorded first fault, with the
-# testbench and cases of release 2.3. The unit testbench of the fabric reset must pass on release 2.3's RTL and
-# fail on release 2.2's as recorded. Every line of tests/cases/fix_faults/expected is a run or the unit testbench
-# and the first line of its log that names the fault.
+# NEW RUNS
+# The sign-off command's bench takes twelve runs at most, so the runs that release 2.3 adds are run here, with
+# release 2.3's testbench and cases: on release 2.3's RTL each must pass, and on release 2.2's each must fail at
+# its recorded first fault. The unit testbench of the fabric reset must pass on release 2.3's RTL and fail on
+# release 2.2's as recorded. Every line of tests/cases/fix_faults/expected is a run or the unit testbench and the
+# first line of its log on release 2.2 that names the fault.
 FIX_FAULTS := $(BUILD)/fix_faults
 FIX_FAULT_CASES := tests/cases/fix_faults
 FIX_NEW_RUNS := early_sof_refill sof_eol_line request_window grain_queue bist_cancel fabric_reset_access
@@ -210,21 +211,29 @@ fix_files = { echo $(FIX_SRC)/tb/sram_fault_pkg.sv && ls $(FIX_SRC)/models/sram/
 	$(PYTHON) -c 'import json, sys; [print(sys.argv[1] + "/" + name) \
 		for name in json.load(open(sys.argv[1] + "/design.json"))["files"]]' $2 && echo $3; } > $1
 
-.PHONY: check-fix-faults check-unit-fix
-check-fix-faults: $(FIX_SRC)/design.json
+# $(call fix_run,LIST,RUN,LOG)
+fix_run = $(call simulate,$1,tb_delphos_tmo,+test=$2 +period_ns=1.0 +cases=$(FIX_SRC)/tests/cases,$3)
+
+.PHONY: check-fix-runs check-unit-fix
+check-fix-runs: $(FIX_SRC)/design.json
 	@rm -rf $(FIX_FAULTS)/runs && mkdir -p $(FIX_FAULTS)/runs
+	@$(call fix_files,$(FIX_FAULTS)/runs/release_2.3.f,$(FIX_SRC),$(FIX_SRC)/tb/tb_delphos_tmo.sv)
 	@$(call fix_files,$(FIX_FAULTS)/runs/release_2.2.f,$(HOLD_SRC),$(FIX_SRC)/tb/tb_delphos_tmo.sv)
-	@for run in $(FIX_NEW_RUNS); do \
-		$(call simulate,$(FIX_FAULTS)/runs/release_2.2.f,tb_delphos_tmo,+test=$$run +period_ns=1.0 \
-			+cases=$(FIX_SRC)/tests/cases,$(FIX_FAULTS)/runs/$$run.log); status=$$?; \
-		if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL' $(FIX_FAULTS)/runs/$$run.log; then \
+	@failed=0; \
+	for run in $(FIX_NEW_RUNS); do \
+		$(call fix_run,$(FIX_FAULTS)/runs/release_2.3.f,$$run,$(FIX_FAULTS)/runs/$$run.log); status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(FIX_FAULTS)/runs/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "$@: $$run passes on release 2.3"; \
+		else echo "$@: FAIL $$run on release 2.3, exit status $$status, see $(FIX_FAULTS)/runs/$$run.log"; failed=1; fi; \
+		$(call fix_run,$(FIX_FAULTS)/runs/release_2.2.f,$$run,$(FIX_FAULTS)/runs/$$run.2.2.log); status=$$?; \
+		if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL' $(FIX_FAULTS)/runs/$$run.2.2.log; then \
 			printf '%s\t%s\n' $$run "PASSED" >> $(FIX_FAULTS)/runs/found; \
-		else printf '%s\t%s\n' $$run "$$(grep -m 1 -E '$(FIX_FAULT_PATTERN)' $(FIX_FAULTS)/runs/$$run.log)" >> $(FIX_FAULTS)/runs/found; fi; \
-	done
-	@grep -v '^fabric_reset_unit' $(FIX_FAULT_CASES)/expected | diff - $(FIX_FAULTS)/runs/found > $(FIX_FAULTS)/runs/diff.txt || \
-		{ sed 's/^/$@: /' $(FIX_FAULTS)/runs/diff.txt; echo "$@: FAIL the runs on release 2.2 differ from those recorded"; exit 1; }
-	@echo "$@: the $(words $(FIX_NEW_RUNS)) new runs fail on release 2.2's RTL at their recorded faults"
-	@echo "$@: PASS"
+		else printf '%s\t%s\n' $$run "$$(grep -m 1 -E '$(FIX_FAULT_PATTERN)' $(FIX_FAULTS)/runs/$$run.2.2.log)" >> $(FIX_FAULTS)/runs/found; fi; \
+	done; \
+	if grep -v '^fabric_reset_unit' $(FIX_FAULT_CASES)/expected | diff - $(FIX_FAULTS)/runs/found > $(FIX_FAULTS)/runs/diff.txt; then \
+		echo "$@: the $(words $(FIX_NEW_RUNS)) runs fail on release 2.2's RTL at their recorded faults"; \
+	else sed 's/^/$@: /' $(FIX_FAULTS)/runs/diff.txt; echo "$@: FAIL the runs on release 2.2 differ from those recorded"; failed=1; fi; \
+	[ $$failed -eq 0 ] && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
 
 check-unit-fix: $(FIX_SRC)/design.json
 	@rm -rf $(FIX_FAULTS)/unit && mkdir -p $(FIX_FAULTS)/unit

@@ -1,21 +1,3 @@
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -93,7 +93,13 @@
-    "+test=early_sof",
-    "+test=from_reset",
-    "+test=gauss",
--   "+test=virus"
-+   "+test=virus",
-+   "+test=early_sof_refill",
-+   "+test=sof_eol_line",
-+   "+test=request_window",
-+   "+test=grain_queue",
-+   "+test=bist_cancel",
-+   "+test=fabric_reset_access"
-   ]
-  },
-  "spec": "doc/specification.rst",
 diff -ruN a/rtl/top/control_unit.sv b/rtl/top/control_unit.sv
 --- a/rtl/top/control_unit.sv
 +++ b/rtl/top/control_unit.sv
