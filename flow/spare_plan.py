@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--spine", action="store_true", help="only between the lanes, never over or beside them")
     parser.add_argument("--lane-lef", help="the lane's abstract, for its width")
     parser.add_argument("--lane-keepout", type=float, default=2.0, help="distance kept from the lanes, um")
+    parser.add_argument("--long-nets", type=float, default=0.0,
+                        help="two-pin nets longer than this get points along them, where repair buffers them, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -120,7 +122,28 @@ def main():
     # The buffers that the flow will put at the signal pins need spares as the logic does. A cell that global
     # placement left over a macro is legalized onto the rows beside it later, so only cells on rows count.
     edge_pins = [(x, y) for x, y in pins if west_edge <= x <= east_edge]
-    points = numpy.vstack([cells, numpy.array(edge_pins).reshape(-1, 2)])
+
+    # Repair buffers long wires where no logic stands, such as a scan link between distant flops. Where a cell of
+    # a net lies more than --long-nets from every other cell of the net, the straight line to the nearest one gets
+    # points at most half that length apart.
+    spine_cells = {name: (x, y) for name, x, y in logic}
+    wire_points = []
+    if args.long_nets > 0:
+        for connections in nets.values():
+            ends = sorted({spine_cells[instance] for instance, _ in connections if instance in spine_cells})
+            if len(ends) < 2:
+                continue
+            spans_taken = set()
+            for x0, y0 in ends:
+                x1, y1 = min((end for end in ends if end != (x0, y0)),
+                             key=lambda end: (end[0] - x0) ** 2 + (end[1] - y0) ** 2)
+                length = ((x1 - x0) ** 2 + (y1 - y0) ** 2) ** 0.5
+                span = tuple(sorted([(x0, y0), (x1, y1)]))
+                if length > args.long_nets and span not in spans_taken:
+                    spans_taken.add(span)
+                    steps = int(numpy.ceil(length / (args.long_nets / 2)))
+                    wire_points += [(x0 + (x1 - x0) * k / steps, y0 + (y1 - y0) * k / steps) for k in range(1, steps)]
+    points = numpy.vstack([cells, numpy.array(edge_pins).reshape(-1, 2), numpy.array(wire_points).reshape(-1, 2)])
 
     # A group starts only where rows run on for as many of its cells as they hold, so that legalization does not
     # tear it apart beside a macro. In the slivers beside the SRAMs its cells stack into a column. The free
@@ -244,7 +267,8 @@ def main():
     with open(args.out) as plan:
         for line in plan.readlines()[1:]:
             counts[line.split()[3]] += 1
-    print(f"spare_plan: {len(sites)} groups over {len(cells)} logic cells and {len(edge_pins)} pins, "
+    print(f"spare_plan: {len(sites)} groups over {len(cells)} logic cells, {len(edge_pins)} pins and "
+          f"{len(wire_points)} points on long nets, "
           f"largest distance to a group start {farthest:.1f} um, fewest groups within "
           f"{args.class_radius - args.class_margin:g} um {fewest}, "
           + ", ".join(f"{count} on {clock}" for clock, count in counts.items()))

@@ -61,7 +61,10 @@ $(FIX)/plan.tcl: $(FIX)/plan.sha
 		--lef-dir $(PLATFORM_DIR)/lef $(GRADE_TOP_PLAN) --out $@ > $(FIX)/plan.log
 
 # STAGES
-$(eval $(call spare_plan,delphos_tmo_1g1_fix,$(BASE_TOP_SPARE_PLAN)))
+# The base's spare plan, with points along long wires: on the first layout a scan link of 55 um between the
+# divider and the output collector took a repair buffer 22 um from any logic, with four groups within 30 um.
+FIX_TOP_SPARE_PLAN = $(BASE_TOP_SPARE_PLAN) --long-nets 20
+$(eval $(call spare_plan,delphos_tmo_1g1_fix,$(FIX_TOP_SPARE_PLAN)))
 $(call top_stages,delphos_tmo_1g1_fix)
 
 # REPORTS AND PICTURES
@@ -132,7 +135,8 @@ check-fix-cases: fix-src
 
 # PROJECT CHECKS OF RELEASE 2.3
 # The release's checks on its top with the base's lane, then the spare check of both levels and the revision
-# check (0x544D0103, each moved bit read inverted), in folders of their own.
+# check (0x544D0103, each moved bit read inverted), in folders of their own. The top's spare check runs its bad
+# cases on the release's placed top, whose figures tests/cases/spare_bad_fix records.
 .PHONY: checks-fix check-spares-fix check-revision-fix
 checks-fix: $(FIX_SRC)/design.json
 	@failed=0; \
@@ -148,10 +152,11 @@ check-spares-fix: SPARE_TOP_DEF = $(FIX)/$(call layout_stage,delphos_tmo_1g1_fix
 check-spares-fix: SPARE_TOP_BAD_DEF = $(FIX)/3_3_repair.def
 check-spares-fix: SPARE_TOP_LIST = $(FIX)/spares.tsv
 check-spares-fix: SPARE_TOP_OPTIONS = --plan $(FIX)/spares.plan.tsv --spine
+check-spares-fix: SPARE_CASES = tests/cases/spare_bad_fix
 check-spares-fix:
 	@$(MAKE) --no-print-directory check-spares-top SPARE_TOP_DEF=$(SPARE_TOP_DEF) SPARE_TOP_BAD_DEF=$(SPARE_TOP_BAD_DEF) \
-		SPARE_TOP_LIST=$(SPARE_TOP_LIST) SPARE_TOP_OPTIONS="$(SPARE_TOP_OPTIONS)" | sed 's/^check-spares-top: /$@: /'; \
-		exit $${PIPESTATUS[0]}
+		SPARE_TOP_LIST=$(SPARE_TOP_LIST) SPARE_TOP_OPTIONS="$(SPARE_TOP_OPTIONS)" SPARE_CASES=$(SPARE_CASES) \
+		| sed 's/^check-spares-top: /$@: /'; exit $${PIPESTATUS[0]}
 
 check-revision-fix: REVISION_ID := 544D0103
 check-revision-fix: NETLIST := $(FIX)/6_2_final.v
