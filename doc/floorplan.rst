@@ -322,7 +322,9 @@ Groups and placement
 grid of the planned count (40 in the lane, 60 in the top), moves the points to where the logic is by Lloyd's
 iterations, and then adds groups until every logic cell and signal pin has a group start within 17 um and five
 group starts within 25 um. The 3 and 5 um left of the 20 um reach and of the class's 30 um are for legalization
-and for the buffers that the placement repair adds where no logic stood. A group starts only on a site where
+and for the buffers that the placement repair adds where no logic stood. From release 2.3 on, the top's plan also takes points along
+long wires (``--long-nets 20``): where a cell of a net lies more than 20 um from every other cell of the net, the
+line to the nearest one gets points at most 10 um apart, since the repair buffers such a wire where no logic stands. A group starts only on a site where
 rows run on for its cells: two rows of 3.5 um in the open, or a column of seven rows in the 2.1 um slivers
 beside the grain SRAMs at the north edge of the spine, where the top's signal pins are. The top's groups stay in
 the spine, 2 um clear of the lanes and out of the channels.
@@ -436,3 +438,29 @@ A chain's added flops each add an inversion, so chains 8 and 9 now end with the 
 and chain 10 with the same. The class of fix (8 flops, 40 gates and 8 buffers within 30 um) holds: the change used 6
 flops, 20 gates and one buffer, and the fabric left within 30 um of the change still holds 12 flops, 52 gates and
 12 buffers (``make check-spares-hold``).
+
+Release 2.3
+-----------
+
+Release 2.3 lays the top out again from release 2.2's sources with the port fixes, on release 2.1's lane, in the
+grade's outline and on its pins, with the base's floorplan, grid and macro places, and spare groups and revision
+pairs of its own, made as the base's are.
+The RTL adds the grain command's 214 bits to the committed image and 36 flops of late copies for the row request (34
+of them read), and with release 2.2's curve hold synthesis gives 23,924 cells and 7,474 registers against the base's
+23,584 and 7,217.
+
+On the first layout the spare check failed at two repair buffers: one of them carried a scan link of 55 um between
+the divider and the output collector and stood 22.7 um from every logic cell of the stitched placement that the plan
+reads, with four groups within 30 um, the fifth at 30.5 um. The plan's points along long wires (Groups and
+placement) give that spot five groups within 25 um, with 108 groups in all.
+
+==========================================  ===================
+figure (routed top, make check-spares-fix)  release 2.3
+==========================================  ===================
+groups, spare cells                         108, 1,620
+share of placed cells                       3.8%
+spare flops by clock                        200 on clk, 16 on hclk
+farthest logic cell from a group            17.4 um
+fabric within 30 um of the worst-served     10 flops, 45 gates,
+logic cell (class: 8, 40, 8)                10 buffers
+==========================================  ===================

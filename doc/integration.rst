@@ -884,13 +884,31 @@ vias alone on the base (floorplan notes, Release 2.2). For the integrator:
   in ``LEVEL.masks.txt`` lists 12 of 49 layers, and no front-end layer. The edit list (``LEVEL.edits.tsv``), the used
   spares with their distances (``LEVEL.used_spares.tsv``), the spares that remain (``LEVEL.spares.tsv``, 1,563) and
   the wire comparison by net and layer (``LEVEL.wires.txt``) are in ``build/handoff/delphos_tmo_1g1_hold/`` with the
-  views (``make handoff``).
+  views (``make handoff`` at release 2.2's commit).
 * Scan chains 8 and 9 gain three and one flops and end with the opposite polarity of release 2.1's, chain 10 gains two
   and keeps its polarity. Test patterns of release 2.1 must be regenerated for the new chain lengths (2,944, 2,942 and
   1,337 flops).
 * Software reads ``ID`` 0x544D0102 and bit 16 of ``CLIP_LIMIT``. With ``CURVE_HOLD`` never set the ports behave as in
   release 2.1 cycle for cycle, ``ID`` aside (``make check-hold-compare``). The interface states the hold.
 * The constraints are the grade's, unchanged. The timing views are ``delphos_tmo_1g1_hold_ss`` and so on.
+
+Release 2.3, port fixes
+-----------------------
+
+Release 2.3 is release 2.2's function with seven faults at the ports mended and ``ID`` 0x544D0103, its top laid out
+again (floorplan notes, Release 2.3). For the integrator:
+
+* The top drops in place of release 2.2's: ports, pins, pin order and outline are release 2.1's (``frozen`` of the
+  release's run against ``build/delphos_tmo_1g1_spare/6_2_final.def``). The lane is release 2.1's
+  ``tmo_lane_1g1_spare``, unchanged. Every mask of the top differs from release 2.2's.
+* The views, the spare list (``LEVEL.spares.tsv``) and the grade's constraints under the level's name are in
+  ``build/handoff/delphos_tmo_1g1_fix/`` (``make handoff``), the lane's in ``build/handoff/tmo_lane_1g1_spare/``.
+* Scan chains 8, 9 and 10 hold 2,962, 2,961 and 1,551 flops (``make check-scan`` in ``make checks-fix``), so test
+  patterns of earlier releases must be regenerated.
+* Software reads ``ID`` 0x544D0103. The register map is release 2.2's. The behaviours that the interface states at
+  the ports are those of this release; the commit message of the change and its run record list where releases 1.0
+  to 2.2 differ from them.
+* The constraints are the grade's, unchanged. The timing views are ``delphos_tmo_1g1_fix_ss`` and so on.
 
 Estimates
 ---------

@@ -468,6 +468,26 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - 27 spares used
      - ``2026-12-23-release-2.2.rst``
+   * - Release 2.3 run 1 (port fixes, top laid out again on release 2.1's lane)
+     - top
+     - final
+     - +45.4
+     - 0
+     - +12.8
+     -
+     - 0
+     - 55,778
+     - ``2026-12-24-port-fix.rst``: spare check FAIL, 2 cells with 37 gates within 30 um
+   * - Release 2.3 run 2 (spare plan with points along long wires)
+     - top
+     - final; sign-off on the working checkout with ``--record``
+     - +51.8
+     - 0
+     - +15.5
+     - 1
+     - 0
+     - 55,788
+     - ``2026-12-24-port-fix.rst``: checks 5 of 5, spare and revision checks pass
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and

@@ -39,6 +39,26 @@ delphos_tmo_1g1,setup_slack_ns,0.036249
 delphos_tmo_1g1,synth_cells,23345
 delphos_tmo_1g1,timed_endpoints,32482
 delphos_tmo_1g1,wire_length_um,309045
+delphos_tmo_1g1_fix,bench_cycles,143513
+delphos_tmo_1g1_fix,bench_gpixels_per_s,4.4053
+delphos_tmo_1g1_fix,bench_latency_cycles,22
+delphos_tmo_1g1_fix,bench_traffic_end_ns,145249
+delphos_tmo_1g1_fix,bench_traffic_start_ns,69860.2
+delphos_tmo_1g1_fix,bench_virus_end_ns,127324
+delphos_tmo_1g1_fix,bench_virus_start_ns,94635.8
+delphos_tmo_1g1_fix,cell_area_um2,5640.24
+delphos_tmo_1g1_fix,core_area_um2,34218.2
+delphos_tmo_1g1_fix,die_area_um2,70819.4
+delphos_tmo_1g1_fix,excepted_endpoints,3100
+delphos_tmo_1g1_fix,exceptions,16
+delphos_tmo_1g1_fix,hold_slack_ns,0.016264
+delphos_tmo_1g1_fix,max_delays_ns,0.908
+delphos_tmo_1g1_fix,period_ns,0.908
+delphos_tmo_1g1_fix,power_mw,204.816
+delphos_tmo_1g1_fix,setup_slack_ns,0.057743
+delphos_tmo_1g1_fix,synth_cells,23909
+delphos_tmo_1g1_fix,timed_endpoints,33510
+delphos_tmo_1g1_fix,wire_length_um,313999
 delphos_tmo_1g1_hold,bench_cycles,143513
 delphos_tmo_1g1_hold,bench_gpixels_per_s,4.4053
 delphos_tmo_1g1_hold,bench_latency_cycles,22
