@@ -18,7 +18,7 @@ model, cases and unit testbench patches, `port_fix.mk`), configuration `signoff/
 fault has a case that fails on release 2.2's RTL at its recorded fault and passes on release 2.3's (`make
 check-fix-runs`, `make check-unit-fix`). Record: `runs/2026-12-24-port-fix.rst`.
 
-**Release 2.3 is a candidate, not yet signed off from a clean clone.** On the working checkout of commit `PENDING`
+**Release 2.3 is a candidate, not yet signed off from a clean clone.** On the working checkout at commit `4155334`
 the sign-off command gave **SIGNOFF PASS** for `tmo_lane_1g1_spare` (30 passed) and `delphos_tmo_1g1_fix` (30
 passed, its figures written to `runs/signoff.csv`), and `make checks-fix` passed (5 of 5, spare checks of both levels,
 revision check at 0x544D0103). Release 2.3's figures: setup +57.7 / +170.6 / +223.0 ps at SS / TT / FF, hold
