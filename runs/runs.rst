@@ -488,6 +488,17 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - 55,788
      - ``2026-12-24-port-fix.rst``: checks 5 of 5, spare and revision checks pass
+   * - ``make signoff`` from a clean checkout of ``83172ba`` (release 2.3)
+     - lane, top
+     - GDS, views and whole sign-off of ``tmo_lane_1g1_spare`` and ``delphos_tmo_1g1_fix``, PASS; digests of
+       releases 1.0, 2.0 and 2.1 equal; checks 5 of 5, spare and revision checks on the top
+     - +57.7 top
+     - 0
+     - +16.3 top
+     - 1
+     - 0
+     - 55,788
+     - ``2026-12-24-release-2.3.rst``
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and

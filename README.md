@@ -18,20 +18,23 @@ model, cases and unit testbench patches, `port_fix.mk`), configuration `signoff/
 fault has a case that fails on release 2.2's RTL at its recorded fault and passes on release 2.3's (`make
 check-fix-runs`, `make check-unit-fix`). Record: `runs/2026-12-24-port-fix.rst`.
 
-**Release 2.3 is a candidate, not yet signed off from a clean clone.** On the working checkout at commit `4155334`
-the sign-off command gave **SIGNOFF PASS** for `tmo_lane_1g1_spare` (30 passed) and `delphos_tmo_1g1_fix` (30
-passed, its figures written to `runs/signoff.csv`), and `make checks-fix` passed (5 of 5, spare checks of both levels,
-revision check at 0x544D0103). Release 2.3's figures: setup +57.7 / +170.6 / +223.0 ps at SS / TT / FF, hold
-+41.7 / +27.1 / +16.3 ps, 204.8 mW at the virus, drop 1.385% / 1.477%, DRC 0, `frozen` ports, pins, pin order and
-outline unchanged against release 2.1's top, mutants 26 of 30 and 18 of 20, coverage 98.8% / 96.3%, flat boundary
-slack +67.1 / +42.2 ps, skew 23.9 / 22.9 ps over both levels. The six new runs are outside the sign-off bench,
-which takes twelve runs at most.
+**Release 2.3 is commit `83172ba`, and it is signed off.** `make signoff` in a fresh clone of that commit, with an
+empty `build/`, rebuilt every laid-out level of releases 1.0, 2.0, 2.1 and 2.3, held releases 1.0, 2.0 and 2.1
+byte-equal to the committed digest list (18 of 18 files), and gave **SIGNOFF PASS** for `tmo_lane_1g1_spare` (30
+passed) and `delphos_tmo_1g1_fix` (31, `record` included); `make checks-fix` passed (5 of 5, the spare checks of both
+levels, the revision check at 0x544D0103), in 1 h 31 min (`runs/2026-12-24-release-2.3.rst`). Release 2.3's
+figures: setup +57.7 / +170.6 / +223.0 ps at SS / TT / FF, hold +41.7 / +27.1 / +16.3 ps, 204.8 mW at the virus,
+drop 1.385% / 1.477%, DRC 0, `frozen` ports, pins, pin order and outline unchanged against release 2.1's top, mutants
+26 of 30 and 18 of 20, coverage 98.8% / 96.3%, flat boundary slack +67.1 / +42.2 ps, skew 23.9 / 22.9 ps over both
+levels. The six new runs are outside the sign-off bench, which takes twelve runs at most; CI runs them on both RTLs.
+CI passed on `83172ba` in a clean clone with an empty HOME (29 of 29 in 35 minutes). The commits after `83172ba`
+change documents and run records only.
 
 **Release 2.2 adds `CURVE_HOLD` by metal alone**: release 2.1's top with a setting that stops the curve builder from
 replacing the curves in use (`CLIP_LIMIT[16]`, across a channel change or a decoder mute) and `ID` 0x544D0102, made
 by wires and vias on the base with every cell and fill cell in place. Level `delphos_tmo_1g1_hold`, change folder
 `eco/curve_hold/` (RTL, model, testbench and cases patches, the gate-level form on the spare kinds, the generated edit
-list and used spares), stage `flow/metal_eco.tcl` (`make hold-eco`). 27 spares are used (6 flops, 20 gates, one
+list and used spares), stage `flow/metal_eco.tcl` (`make hold-eco` at `a96cf76`). 27 spares are used (6 flops, 20 gates, one
 buffer); 72 nets changed, all listed, on M2 to M7; 12 of 49 GDS layers differ from release 2.1's, none below M2.
 Record: `runs/2026-12-23-hold.rst`.
 
@@ -88,8 +91,8 @@ by 277.56 um (70,820 um2), the locked outline goals, which releases 1.1 to 2.3 k
 The table gives the targets against the release runs of 1.0, 1.1, 2.0 and 2.1, whose figures for 2.1 equal those of
 lane run 3 and top run 1 of `runs/2026-12-23-base.rst`, and for release 2.2 its release run
 (`runs/2026-12-23-release-2.2.rst`, the lane is release 2.1's), in which every earlier level gave the figures below
-again (`record` within 2% at each), and for release 2.3 its sign-off and checks on the working checkout
-(`runs/2026-12-24-port-fix.rst`, the lane is release 2.1's).
+again (`record` within 2% at each), and for release 2.3 its release run (`runs/2026-12-24-release-2.3.rst`, the
+lane is release 2.1's), whose figures equal those of the working run in `runs/2026-12-24-port-fix.rst`.
 
 | target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | lane 2.1 | top 2.1 | top 2.2 | top 2.3 | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|
