@@ -34,8 +34,9 @@ change documents and run records only.
 replacing the curves in use (`CLIP_LIMIT[16]`, across a channel change or a decoder mute) and `ID` 0x544D0102, made
 by wires and vias on the base with every cell and fill cell in place. Level `delphos_tmo_1g1_hold`, change folder
 `eco/curve_hold/` (RTL, model, testbench and cases patches, the gate-level form on the spare kinds, the generated edit
-list and used spares), stage `flow/metal_eco.tcl` (`make hold-eco` at `a96cf76`). 27 spares are used (6 flops, 20 gates, one
-buffer); 72 nets changed, all listed, on M2 to M7; 12 of 49 GDS layers differ from release 2.1's, none below M2.
+list and used spares), stage `flow/metal_eco.tcl` (`make hold-eco` at `a96cf76`). 27 spares are used (6 flops, 20
+gates, one buffer); 72 nets changed, all listed, on M2 to M7; 12 of 49 GDS layers differ from release 2.1's, none
+below M2.
 Record: `runs/2026-12-23-hold.rst`.
 
 **Release 2.2 is commit `a96cf76`, and it is signed off.** `make signoff-all` in a fresh clone of that commit, with
