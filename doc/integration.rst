@@ -460,8 +460,9 @@ through the AHB-Lite slave.
      - One bit per macro. Frame store ``[2:0]``, histogram banks ``[4:3]``, Gaussian table ``[6:5]``, template
        ``[10:7]``, and lane ``k`` bank ``b`` at bit ``11 + 4k + b``.
 
-MBIST starts after the last line of the current frame has left the output, or at once when no frame is in
-progress, and holds ``pix_in_ready`` low while it runs. A request made during the clearing after a core reset or an
+MBIST starts once the last line of the current frame has left the output and the frame's last tile row has been
+built (at most 820 cycles after its last ``eol``), and at once when no frame is in progress and no row is being
+built. It holds ``pix_in_ready`` low while it runs. A request made during the clearing after a core reset or an
 earlier test waits for the clearing to end. Afterwards the histograms are cleared, the lanes run on the default curve
 until a frame of curves has been built, the grain template is invalid, and the Gaussian table must be loaded again.
 A core reset during the test ends it without ``BIST_DONE``, ``BIST_FAIL`` keeps the result of the last completed

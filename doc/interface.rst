@@ -306,8 +306,9 @@ If a generation is still running at ``sof``, the ``sof`` beat is held until it e
 generation runs next, the ``sof`` stays held until it ends, and the frame takes its template.
 ``STATUS.GRAIN_DONE`` is set when a generation ends.
 
-Writing ``COMMAND[2]`` requests MBIST. It starts after the last line of the current frame has left the
-output, or at once when no frame is in progress, and holds ``pix_in_ready`` low while it runs. A request made
+Writing ``COMMAND[2]`` requests MBIST. It starts once the last line of the current frame has left the output and
+the frame's last tile row has been built (at most 820 cycles after its last ``eol``), and at once when no frame is
+in progress and no row is being built. It holds ``pix_in_ready`` low while it runs. A request made
 during the clearing after a core reset or an earlier test waits for the clearing to end. A request made while a test
 runs starts a second test after it.
 MBIST tests all 27 macros and then sets ``STATUS.BIST_DONE`` and ``BIST_FAIL``. Afterwards the histogram banks
@@ -334,7 +335,8 @@ Generator and grain fetch on the template             The generator writes only 
 AHB Gaussian access and the generator                 The AHB access takes the next free cycle and the generator pauses for it.
                                                       An entry written while a generation runs may or may not be used by it.
 AHB Gaussian access and MBIST                         The access waits until MBIST ends.
-MBIST request and pixel traffic                       MBIST waits for the end of the frame. Beats offered while it runs wait.
+MBIST request and pixel traffic                       MBIST waits for the end of the frame and the build of its last tile
+                                                      row. Beats offered while it runs wait.
 MBIST request and the clearing after reset or test    MBIST starts when the clearing has ended.
 Settings transfer and ``sof``                         As in Transfers and commands: an image is applied whole, at one ``sof``,
                                                       in the top and in every lane stage.
