@@ -28,5 +28,6 @@ include tools/tools.mk
 -include scripts/spares.mk
 -include eco/curve_hold/sources.mk
 -include eco/port_fix/port_fix.mk
+-include eco/status_order/status_order.mk
 -include scripts/power.mk
 -include tests/unit/unit.mk
