@@ -98,6 +98,8 @@ def main():
     parser.add_argument("--lane-keepout", type=float, default=2.0, help="distance kept from the lanes, um")
     parser.add_argument("--long-nets", type=float, default=0.0,
                         help="two-pin nets longer than this get points along them, where repair buffers them, um")
+    parser.add_argument("--long-net-paths", choices=["straight", "manhattan"], default="straight",
+                        help="points on the straight line between the cells, or on both L-shaped routes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -125,7 +127,8 @@ def main():
 
     # Repair buffers long wires where no logic stands, such as a scan link between distant flops. Where a cell of
     # a net lies more than --long-nets from every other cell of the net, the straight line to the nearest one gets
-    # points at most half that length apart.
+    # points at most half that length apart. Repair follows the route, which runs along the rows and columns, so
+    # with manhattan paths both L-shaped routes between the two cells get the points instead.
     spine_cells = {name: (x, y) for name, x, y in logic}
     wire_points = []
     if args.long_nets > 0:
@@ -141,8 +144,15 @@ def main():
                 span = tuple(sorted([(x0, y0), (x1, y1)]))
                 if length > args.long_nets and span not in spans_taken:
                     spans_taken.add(span)
-                    steps = int(numpy.ceil(length / (args.long_nets / 2)))
-                    wire_points += [(x0 + (x1 - x0) * k / steps, y0 + (y1 - y0) * k / steps) for k in range(1, steps)]
+                    if args.long_net_paths == "straight":
+                        legs = [((x0, y0), (x1, y1))]
+                    else:
+                        legs = [((x0, y0), (x1, y0)), ((x1, y0), (x1, y1)), ((x0, y0), (x0, y1)), ((x0, y1), (x1, y1))]
+                        wire_points += [(x1, y0), (x0, y1)]
+                    for (xa, ya), (xb, yb) in legs:
+                        leg = ((xb - xa) ** 2 + (yb - ya) ** 2) ** 0.5
+                        steps = int(numpy.ceil(leg / (args.long_nets / 2)))
+                        wire_points += [(xa + (xb - xa) * k / steps, ya + (yb - ya) * k / steps) for k in range(1, steps)]
     points = numpy.vstack([cells, numpy.array(edge_pins).reshape(-1, 2), numpy.array(wire_points).reshape(-1, 2)])
 
     # A group starts only where rows run on for as many of its cells as they hold, so that legalization does not
