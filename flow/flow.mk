@@ -371,7 +371,7 @@ early-top: $(EARLY_TOP)
 # modes. The kit has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: gds-lane views-lane gds-top views-top handoff-1g1 handoff-spare handoff-fix
+handoff: gds-lane views-lane gds-top views-top handoff-1g1 handoff-spare handoff-fix handoff-order
 	for level in tmo_lane delphos_tmo; do \
 		mkdir -p $(HANDOFF)/$$level && \
 		cell=$$level && \
@@ -385,8 +385,8 @@ handoff: gds-lane views-lane gds-top views-top handoff-1g1 handoff-spare handoff
 	done
 
 # SIGN-OFF
-# Every laid-out level of every release from its sources to GDS, then the final layouts of releases 1.0, 2.0 and
-# 2.1 against their committed digests. make signoff then runs the sign-off command on the current release's
+# Every laid-out level of every release from its sources to GDS, then the final layouts of releases 1.0, 2.0, 2.1
+# and 2.3 against their committed digests. make signoff then runs the sign-off command on the current release's
 # configurations and the project's checks on its top, and make signoff-all does so for every laid-out release.
 # Each lane runs before the tops that read it, because a top's check of levels reads the lane's run. Each step
 # goes on when the one before failed, and the target fails at the end. The project's own checks are the targets
@@ -395,7 +395,7 @@ SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 SIGNOFF_LOCK_MODE ?= --exclusive
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FAILED := $(BUILD)/signoff/failed
-SIGNOFF_BUILD := handoff $(TOP)/bumps.toml grade-design base-design fix-design
+SIGNOFF_BUILD := handoff $(TOP)/bumps.toml grade-design base-design fix-design order-design
 
 # A line for each configuration's run: its name, threads, start and end in UTC from the moment it holds the
 # lock, and its exit status.
@@ -412,8 +412,8 @@ signoff_run = (flock $(SIGNOFF_LOCK_MODE) 9 || exit 1; start=$$(date -u +%FT%TZ)
 SIGNOFF_CHAINS := tmo_lane tmo_lane_1g1_spare tmo_lane_1g1
 SIGNOFF_CHAIN_tmo_lane := tmo_lane delphos_tmo
 SIGNOFF_CHAIN_tmo_lane_1g1 := tmo_lane_1g1 delphos_tmo_1g1
-SIGNOFF_CHAIN_tmo_lane_1g1_spare := tmo_lane_1g1_spare delphos_tmo_1g1_fix delphos_tmo_1g1_spare
-SIGNOFF_CURRENT := tmo_lane_1g1_spare delphos_tmo_1g1_fix
+SIGNOFF_CHAIN_tmo_lane_1g1_spare := tmo_lane_1g1_spare delphos_tmo_1g1_order delphos_tmo_1g1_fix delphos_tmo_1g1_spare
+SIGNOFF_CURRENT := tmo_lane_1g1_spare delphos_tmo_1g1_order
 
 .PHONY: signoff signoff-all signoff-chains signoff-current $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
 $(addprefix signoff-chain-,$(SIGNOFF_CHAINS)): signoff-chain-%:
@@ -433,7 +433,7 @@ signoff: $(SIGNOFF_BUILD)
 	mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_TIMES)
 	$(MAKE) check-release-digests || touch $(SIGNOFF_FAILED)
 	$(MAKE) signoff-current || touch $(SIGNOFF_FAILED)
-	$(MAKE) checks-fix || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks-order || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
 # EVERY RELEASE
@@ -446,13 +446,13 @@ signoff-all: $(SIGNOFF_BUILD)
 	mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_TIMES)
 	$(MAKE) check-release-digests || touch $(SIGNOFF_FAILED)
 	$(MAKE) -j$(SIGNOFF_CHAIN_JOBS) signoff-chains SIGNOFF_THREADS=$(SIGNOFF_PAIR_THREADS) SIGNOFF_LOCK_MODE=--shared || touch $(SIGNOFF_FAILED)
-	for checks in checks checks-1g1 checks-spare checks-fix; do \
+	for checks in checks checks-1g1 checks-spare checks-fix checks-order; do \
 		$(MAKE) $$checks || touch $(SIGNOFF_FAILED); \
 	done
 	test ! -e $(SIGNOFF_FAILED)
 
 # RELEASE DIGESTS
-# The sha256 of the final DEF, routed netlist and GDS of every level of releases 1.0, 2.0 and 2.1. The list is
+# The sha256 of the final DEF, routed netlist and GDS of every level of releases 1.0, 2.0, 2.1 and 2.3. The list is
 # written from a build of those levels and committed. Neither target builds a level, so a file that is missing fails.
 # The bad case alters the digest of one file in a copy of the list, and the check must fail at that file alone.
 RELEASE_DIGESTS := signoff/release_digests.tsv
@@ -464,7 +464,8 @@ release_level = --level $1 $2 6_2_final.def 6_2_final.v $3
 RELEASE_LEVELS := $(call release_level,1.0,tmo_lane,tmo_lane.gds) $(call release_level,1.0,delphos_tmo,delphos_tmo.gds) \
 	$(call release_level,2.0,tmo_lane_1g1,tmo_lane_1g1.gds) $(call release_level,2.0,delphos_tmo_1g1,delphos_tmo_1g1.gds) \
 	$(call release_level,2.1,tmo_lane_1g1_spare,tmo_lane_1g1_spare.gds) \
-	$(call release_level,2.1,delphos_tmo_1g1_spare,delphos_tmo_1g1_spare.gds)
+	$(call release_level,2.1,delphos_tmo_1g1_spare,delphos_tmo_1g1_spare.gds) \
+	$(call release_level,2.3,delphos_tmo_1g1_fix,delphos_tmo_1g1_fix.gds)
 release_digests = $(PYTHON) scripts/release_digests.py $1 --build $(BUILD) $(RELEASE_LEVELS)
 
 .PHONY: release-digests check-release-digests
