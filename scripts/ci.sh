@@ -67,15 +67,21 @@ step floorplan_lane_spare make check-floorplan-spare
 step spares_lane make -s check-spares-lane
 step revision_bad make -s check-revision-bad
 
-# RELEASE 2.3: the model, the cases patch against its patched generator, the new runs on both RTLs, lock,
-# design and bench of the port fixes, the unit testbench on both RTLs, and the top's early check on the base's lane
-step fix_model make -s check-fix-model
+# RELEASE 2.3: the cases patch against its patched generator, the new runs and the fabric reset's unit testbench,
+# each passing on release 2.3's RTL and failing on release 2.2's at its recorded fault
 step fix_cases make -s check-fix-cases
 step fix_runs make -s check-fix-runs
-step signoff_fix bash -c "make -s fix-design && \
-    signoff run signoff/delphos_tmo_1g1_fix.toml --only lock,design,bench -j 8 --out build/signoff/ci_fix"
 step unit_fix make -s check-unit-fix
-step early_top_fix make synth-top-fix early-top-fix
+
+# RELEASE 2.4: the model, the cases patch against its patched generator, release 2.3's new runs, lock, design and
+# bench of the status order, the read order testbench on both RTLs, and the top's early check on the base's lane
+step order_model make -s check-order-model
+step order_cases make -s check-order-cases
+step order_runs make -s check-order-runs
+step signoff_order bash -c "make -s order-design && \
+    signoff run signoff/delphos_tmo_1g1_order.toml --only lock,design,bench -j 8 --out build/signoff/ci_order"
+step unit_order make -s check-unit-order
+step early_top_order make synth-top-order early-top-order
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
