@@ -324,7 +324,9 @@ iterations, and then adds groups until every logic cell and signal pin has a gro
 group starts within 25 um. The 3 and 5 um left of the 20 um reach and of the class's 30 um are for legalization
 and for the buffers that the placement repair adds where no logic stood. From release 2.3 on, the top's plan also takes points along
 long wires (``--long-nets 20``): where a cell of a net lies more than 20 um from every other cell of the net, the
-line to the nearest one gets points at most 10 um apart, since the repair buffers such a wire where no logic stands. A group starts only on a site where
+line to the nearest one gets points at most 10 um apart, since the repair buffers such a wire where no logic stands.
+Release 2.4's plan puts these points on both L-shaped routes between the two cells instead
+(``--long-net-paths manhattan``), because the repair follows the route. A group starts only on a site where
 rows run on for its cells: two rows of 3.5 um in the open, or a column of seven rows in the 2.1 um slivers
 beside the grain SRAMs at the north edge of the spine, where the top's signal pins are. The top's groups stay in
 the spine, 2 um clear of the lanes and out of the channels.
@@ -464,3 +466,28 @@ farthest logic cell from a group            17.4 um
 fabric within 30 um of the worst-served     10 flops, 45 gates,
 logic cell (class: 8, 40, 8)                10 buffers
 ==========================================  ===================
+
+Release 2.4
+-----------
+
+Release 2.4 lays the top out again from release 2.3's sources with the status order mend, the same way and on the
+same lane. The mend adds two flops (one on each clock) to the crossing, and synthesis gives 23,976 cells and 7,476
+registers against release 2.3's 23,924 and 7,474.
+
+On the first layout the spare check failed at one slew buffer. A scan link of 91 um from the histogram builder to
+the output collector shares its net with a functional load, and the repair buffered it along its route, which runs
+east along the south edge of the spine and then north. The buffer at the end of the horizontal leg stood 30 um
+from the straight line that gave the plan its points, with 6 flops, 27 gates and 6 buffers within 30 um. With the
+points on both L-shaped routes the plan has 109 groups and the check passes.
+
+============================================  ======================
+figure (routed top, make check-spares-order)  release 2.4
+============================================  ======================
+groups, spare cells                           109, 1,635
+share of placed cells                         3.7%
+spare flops by clock                          174 on clk, 44 on hclk
+farthest logic cell from a group              18.6 um
+fabric within 30 um of the worst-served       10 flops, 44 gates,
+logic cell (class: 8, 40, 8)                  8 buffers
+============================================  ======================
+

@@ -911,6 +911,24 @@ again (floorplan notes, Release 2.3). For the integrator:
   to 2.2 differ from them.
 * The constraints are the grade's, unchanged. The timing views are ``delphos_tmo_1g1_fix_ss`` and so on.
 
+Release 2.4, status order
+-------------------------
+
+Release 2.4 is release 2.3's function with the order of levels and events in ``STATUS`` mended and ``ID`` 0x544D0104,
+its top laid out again (floorplan notes, Release 2.4). For the integrator:
+
+* The top drops in place of release 2.3's: ports, pins, pin order and outline are release 2.1's (``frozen`` of the
+  release's run against ``build/delphos_tmo_1g1_spare/6_2_final.def``). The lane is release 2.1's
+  ``tmo_lane_1g1_spare``, unchanged. Every mask of the top differs from release 2.3's.
+* The views, the spare list and the grade's constraints under the level's name are in
+  ``build/handoff/delphos_tmo_1g1_order/`` (``make handoff``).
+* Scan chains 8, 9 and 10 hold 2,962, 2,962 and 1,552 flops (``make check-scan`` in ``make checks-order``), so test
+  patterns of earlier releases must be regenerated.
+* Software reads ``ID`` 0x544D0104. The register map is release 2.2's. A ``STATUS`` read that shows ``BIST_DONE`` shows
+  ``TEMPLATE_VALID`` 0 and the test's ``BIST_FAIL_ANY``, as the interface states. A driver that must also run on
+  release 2.3 or earlier should read ``STATUS`` once more after the first read that shows ``BIST_DONE``.
+* The constraints are the grade's, unchanged. The timing views are ``delphos_tmo_1g1_order_ss`` and so on.
+
 Estimates
 ---------
 

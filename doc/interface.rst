@@ -314,8 +314,9 @@ runs starts a second test after it.
 MBIST tests all 27 macros and then sets ``STATUS.BIST_DONE`` and ``BIST_FAIL``. Afterwards the histogram banks
 are cleared, the lanes get the linear default curve until one frame of curves has been built, the template
 is invalid and the Gaussian table must be loaded again. ``TEMPLATE_VALID`` keeps its value during the test and reads
-0 from the first ``STATUS`` read that shows ``BIST_DONE``. A grain command that reaches the core while MBIST is
-pending or runs is cancelled with the test, without ``GRAIN_DONE``. A core reset during MBIST ends the test without
+0 from the first ``STATUS`` read that shows ``BIST_DONE``, and ``BIST_FAIL_ANY`` gives the test's result from that read
+on. A grain command that reaches the core while MBIST is pending or runs is cancelled with the test, without
+``GRAIN_DONE``. A core reset during MBIST ends the test without
 ``BIST_DONE``: ``BIST_FAIL`` keeps the result of the last completed test, ``COMMAND[2]`` reads 0 after the
 reset, and the table must be loaded again.
 
@@ -427,15 +428,15 @@ A settings write after ``LINE_EVENT``          ``LINE_EVENT`` keeps its value.
 MBIST                                          No beat leaves the output, so no event is set.
 =============================================  ==========================================================================
 
-Revision field (releases 2.0 to 2.3)
+Revision field (releases 2.0 to 2.4)
 ------------------------------------
 
 ``ID[31:8]`` is 0x544D01 in every release, and ``ID[7:0]`` is the minor revision: 0x00 in release 1.0, 0x01 in
-releases 1.1, 2.0 and 2.1, 0x02 in release 2.2 and 0x03 in release 2.3, whose register map is release 2.2's. The
-register map and every behaviour at the ports of releases 2.0 and 2.1 are release 1.1's. In release 2.1 each bit
-of ``ID[7:0]`` comes from a pair of tie cells, so that a later release built from release 2.1's base by metal alone
-reads its own minor revision there, and release 2.3 keeps the pairs. Software should identify a release by the
-whole of ``ID``.
+releases 1.1, 2.0 and 2.1, 0x02 in release 2.2, 0x03 in release 2.3 and 0x04 in release 2.4. The register map of
+releases 2.3 and 2.4 is release 2.2's. The register map and every behaviour at the ports of releases 2.0 and 2.1 are
+release 1.1's. In release 2.1 each bit of ``ID[7:0]`` comes from a pair of tie cells, so that a later release built
+from release 2.1's base by metal alone reads its own minor revision there, and releases 2.3 and 2.4 keep the pairs.
+Software should identify a release by the whole of ``ID``.
 
 Curve hold (release 2.2)
 ------------------------

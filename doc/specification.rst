@@ -368,6 +368,15 @@ up, and the core copies it into its pending registers when it sees the synchroni
 fabric as toggles through ``sync_bit``. Levels (``CORE_RESET``, ``TEMPLATE_VALID``, ``BIST_FAIL``) cross through
 ``sync_bit`` and, for the fail bits, are qualified by the done toggle.
 
+A level that an event reports must reach ``STATUS`` no later than the event. On its way to ``STATUS`` a toggle passes
+one ``hclk`` register more than a level, so a level that changes at the same ``clk`` edge as the toggle, or earlier, is
+never behind it, at any phase of the two clocks and with either synchronizer resolving a cycle late. The core
+invalidates the template three cycles after the test ends. The crossing's copy of ``TEMPLATE_VALID`` therefore falls
+at the edge that flips the ``BIST_DONE`` toggle and stays low until the core's level has fallen, and it rises at the
+edge that flips the ``GRAIN_DONE`` toggle. The fail bits are captured at the edge of the ``BIST_DONE`` toggle, and the
+event is set in ``STATUS`` one ``hclk`` cycle later, so that ``BIST_FAIL_ANY`` is final in the read that first shows
+it.
+
 When the core has a pending image it broadcasts the 41 lane entries on ``cfg_*``, one a cycle, and marks the image
 ready. The next ``sof`` accepted after that carries ``switch``: the top's own settings change at that beat, and each lane
 stage at the same beat. The core starts no new broadcast until that beat has left the lanes.

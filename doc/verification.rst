@@ -2152,3 +2152,102 @@ Limits:
   stops in frame 2, so its frame 4 is reached only on release 2.3.
 * The model does not stop on an ``sof`` offered while a grain transfer is still crossing between frames, although
   the RTL can take that ``sof`` before the command arrives.
+
+Release 2.4, status order
+-------------------------
+
+Release 2.4 is release 2.3's function with the order of levels and events in ``STATUS`` mended in the RTL and ``ID``
+0x544D0104. The patches in ``eco/status_order/`` apply to a copy of release 2.3's sources: the RTL, the model's ``ID``
+and its two tests that read it, the cases, and one testbench. The top is laid out again, so every sign-off check
+runs on it, ``rtl`` and ``equiv`` included. The generator writes release 2.3's eighteen runs byte for byte but for
+the ``ID`` reads of ``gauss`` and ``fabric_reset``, which expect 0x544D0104 (``make check-order-cases``).
+
+The rule under test is the interface's: ``TEMPLATE_VALID`` keeps its value during MBIST and reads 0 from the first
+``STATUS`` read that shows ``BIST_DONE``, and ``BIST_FAIL_ANY`` gives the test's result from that read on. The
+top-level testbench cannot check it. Its ``STATUS`` poll (op 07) compares no bit of the reads that it makes, and a
+compared read (op 02) expects one fixed value, so a case folder cannot see the one read in which a level lags its
+event, and the testbench is locked. ``tests/unit/status_order_unit_tb.sv`` checks it instead. It was written from the
+interface by a writer who did not write the RTL change, and it was run on release 2.3's RTL first.
+
+The testbench drives the top's AHB port with no pixels, ``hclk`` at 2.026 ns and ``clk`` at 0.908 or 1.0 ns
+(``+period_ns``). Each of its ten trials loads the Gaussian table, writes a settings image with ``TILE_W`` 8 and
+``TILE_H`` 2 and ``COMMAND`` = 3, reads ``STATUS`` in every ``hclk`` cycle until ``GRAIN_DONE``, clears the events,
+writes ``COMMAND`` = 4 and reads ``STATUS`` in every cycle until ``BIST_DONE`` and eight reads beyond. Every read is
+compared:
+
+* A read more than four reads before the first one that shows the event must show the old ``TEMPLATE_VALID`` and
+  ``BIST_FAIL_ANY``. The test ends at a ``clk`` edge inside the core, and its event reaches ``STATUS`` three to five
+  ``hclk`` edges later, so only the last four reads before it can fall after the end. They may show either value,
+  but a level that has changed must not change back.
+* The first read that shows the event, and every read after it, must show the new values. After MBIST that is
+  ``TEMPLATE_VALID`` 0 and the test's result, after a generation ``TEMPLATE_VALID`` 1.
+* ``BIST_FAIL`` must read the previous result before the test and the planted macro's bit after it. Trials 5 and 6
+  plant a stuck-at fault in macro 2 and macro 20 (a frame store macro, then a lane bank), and trial 7 passes
+  behind them, so ``BIST_FAIL_ANY`` rises, stays and falls.
+
+The test ends a fixed number of ``clk`` cycles after the edge that takes the request, so the testbench sets the
+phase at which the end meets ``hclk`` by waiting before each request until the distance from the last ``clk`` edge
+to the request's ``hclk`` edge is within 1/40 of a ``clk`` period of its target. The ten targets cover one ``clk``
+period. ``make check-unit-order`` runs the testbench at both periods on release 2.4's RTL, which must pass with no
+error, and on release 2.3's, which must fail at the first error recorded in ``tests/cases/order_faults/expected``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - RTL and period
+     - Result
+     - First error
+   * - release 2.4, 0.908 ns
+     - 10 trials, 220,589 reads, 0 errors
+     - none
+   * - release 2.4, 1.0 ns
+     - 10 trials, 242,904 reads, 0 errors
+     - none
+   * - release 2.3, 0.908 ns
+     - 6 errors: ``TEMPLATE_VALID`` 1 in the first ``BIST_DONE`` read of trials 3, 4, 7 and 10, the old
+       ``BIST_FAIL_ANY`` in trials 5 and 7
+     - trial 3, read 10,911 returned 0x00000402
+   * - release 2.3, 1.0 ns
+     - 9 errors: ``TEMPLATE_VALID`` 1 in trials 1, 2, 3, 5, 6, 8 and 9, the old ``BIST_FAIL_ANY`` in trials 5 and 7
+     - trial 1, read 12,016 returned 0x00000402
+
+On release 2.4 ``TEMPLATE_VALID`` falls two reads before the first ``BIST_DONE`` read in every trial, inside the
+window. A copy of the testbench with a window of one read failed on release 2.4 with 10 errors, so the window's
+check was seen to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it does
+     - Bad case
+   * - ``check-unit-order``
+     - The read order testbench at 0.908 and 1.0 ns on release 2.4's RTL, which must pass, and on release 2.3's,
+       which must fail at its recorded first error. Runs in CI.
+     - release 2.3's RTL; a missing or empty record fails the check
+   * - ``check-order-runs``
+     - Release 2.3's six new runs on release 2.4's RTL with its testbench and cases, each of which must pass. The
+       sign-off bench takes twelve runs at most. Runs in CI.
+     - none of its own, the runs' faults are those of ``check-fix-runs``
+   * - ``check-order-cases``
+     - The committed cases patch is what the patched generator writes over release 2.3's cases. Runs in CI.
+     - none: the patch is a generated file
+   * - ``check-order-model``
+     - The model's unit tests and the fraction check on the patched copy. Runs in CI.
+     - as for release 1.0's model
+   * - ``checks-order``
+     - The five project checks on the release's top with the base's lane, the spare checks of both levels on the
+       release's plan, and the revision check at 0x544D0104.
+     - those of each check
+
+Limits:
+
+* The testbench reads ``STATUS`` from the request on, with no pixels. MBIST behind a frame, a core or fabric reset
+  during the test, ``COMMAND[2]`` and ``irq`` are not driven or compared there. The window of four reads comes from
+  the interface's figure of three to five ``hclk`` edges, not from a view of the core's edge.
+* The phases are those that the request can produce, one ``clk`` period at ten points, with ``hclk`` at 2.026 ns
+  alone. The order itself rests on the crossing's structure, which the specification gives (Settings crossing and
+  configuration bus).
+* Faults are planted in macros 2 and 20 alone. The testbench was not run in Verilator.
