@@ -499,6 +499,26 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - 55,788
      - ``2026-12-24-release-2.3.rst``
+   * - Release 2.4 run 1 (status order, top laid out again on release 2.1's lane)
+     - top
+     - final
+     - +45.6
+     - 0
+     - +15.0
+     -
+     - 0
+     - 55,814
+     - ``2026-12-25-status-order.rst``: spare check FAIL, 1 cell with 27 gates within 30 um
+   * - Release 2.4 run 2 (long-wire points on both L-shaped routes)
+     - top
+     - final; sign-off on the working checkout with ``--record``
+     - +38.1
+     - 0
+     - +13.7
+     - 5
+     - 0
+     - 55,847
+     - ``2026-12-25-status-order.rst``: SIGNOFF PASS (30), checks 5 of 5, spare and revision checks pass
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and

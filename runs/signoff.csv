@@ -79,6 +79,26 @@ delphos_tmo_1g1_hold,setup_slack_ns,0.056191
 delphos_tmo_1g1_hold,synth_cells,23337
 delphos_tmo_1g1_hold,timed_endpoints,32506
 delphos_tmo_1g1_hold,wire_length_um,311392
+delphos_tmo_1g1_order,bench_cycles,143513
+delphos_tmo_1g1_order,bench_gpixels_per_s,4.4053
+delphos_tmo_1g1_order,bench_latency_cycles,22
+delphos_tmo_1g1_order,bench_traffic_end_ns,145249
+delphos_tmo_1g1_order,bench_traffic_start_ns,69860.2
+delphos_tmo_1g1_order,bench_virus_end_ns,127324
+delphos_tmo_1g1_order,bench_virus_start_ns,94635.8
+delphos_tmo_1g1_order,cell_area_um2,5699.19
+delphos_tmo_1g1_order,core_area_um2,34218.2
+delphos_tmo_1g1_order,die_area_um2,70819.4
+delphos_tmo_1g1_order,excepted_endpoints,3100
+delphos_tmo_1g1_order,exceptions,16
+delphos_tmo_1g1_order,hold_slack_ns,0.014145
+delphos_tmo_1g1_order,max_delays_ns,0.908
+delphos_tmo_1g1_order,period_ns,0.908
+delphos_tmo_1g1_order,power_mw,204.601
+delphos_tmo_1g1_order,setup_slack_ns,0.039546
+delphos_tmo_1g1_order,synth_cells,23961
+delphos_tmo_1g1_order,timed_endpoints,33518
+delphos_tmo_1g1_order,wire_length_um,318367
 delphos_tmo_1g1_spare,bench_cycles,143513
 delphos_tmo_1g1_spare,bench_gpixels_per_s,4.4053
 delphos_tmo_1g1_spare,bench_latency_cycles,22
