@@ -519,6 +519,17 @@ run the deck's markers beyond the rules that stock blocks break too.
      - 0
      - 55,847
      - ``2026-12-25-status-order.rst``: SIGNOFF PASS (30), checks 5 of 5, spare and revision checks pass
+   * - ``make signoff`` from a clean checkout of ``e17337e`` (release 2.4)
+     - lane, top
+     - GDS, views and whole sign-off of ``tmo_lane_1g1_spare`` and ``delphos_tmo_1g1_order``, PASS; digests of
+       releases 1.0, 2.0, 2.1 and 2.3 equal; checks 5 of 5, spare and revision checks on the top
+     - +39.5 top
+     - 0
+     - +14.1 top
+     - 5
+     - 0
+     - 55,847
+     - ``2026-12-25-release-2.4.rst``
 
 Flat timing across the levels is recorded in ``2026-12-21-flat-timing.rst`` and the clock tree across them in
 ``doc/verification.rst`` (Clock tree across the levels). Function runs are recorded in ``2026-12-21-bench.rst`` (the top-level testbench) and

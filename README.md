@@ -20,14 +20,17 @@ its own drives the top through ten MBIST and generation trials at swept phases a
 release 2.3's RTL at both clock periods at its recorded first error and passes on release 2.4's (`make
 check-unit-order`). Record: `runs/2026-12-25-status-order.rst`.
 
-**Release 2.4's working sign-off passed on the sources of commit `480b989`**: **SIGNOFF PASS** for
-`delphos_tmo_1g1_order` (30 passed, its figures written to `runs/signoff.csv`), and `make checks-order` passed (5 of
-5, the spare checks of both levels, the revision check at 0x544D0104). Figures: setup +39.5 / +156.2 / +207.4 ps at
-SS / TT / FF, hold +35.2 / +23.5 / +14.1 ps, 204.6 mW at the virus, drop 1.386% / 1.478%, DRC 0, `frozen` ports,
-pins, pin order and outline unchanged against release 2.1's top, mutants 26 of 30 and 18 of 20, coverage 98.8% /
-96.3%, flat boundary slack +50.0 / +38.6 ps, skew 23.0 / 24.5 ps over both levels. The release run (`make signoff`
-in a clean clone) has not been made yet, so release 2.4 is not signed off, and release 2.3 below remains the
-signed-off release.
+**Release 2.4 is commit `e17337e`, and it is signed off.** `make signoff` in a fresh clone of that commit, with an
+empty `build/`, rebuilt every laid-out level of releases 1.0, 2.0, 2.1, 2.3 and 2.4, held releases 1.0, 2.0, 2.1
+and 2.3 byte-equal to the committed digest list (21 of 21 files), and gave **SIGNOFF PASS** for `tmo_lane_1g1_spare`
+(30 passed) and `delphos_tmo_1g1_order` (31, `record` included); `make checks-order` passed (5 of 5, the spare
+checks of both levels, the revision check at 0x544D0104), in 1 h 47 min (`runs/2026-12-25-release-2.4.rst`).
+Release 2.4's figures: setup +39.5 / +156.2 / +207.4 ps at SS / TT / FF, hold +35.2 / +23.5 / +14.1 ps, 204.6 mW
+at the virus, drop 1.386% / 1.478%, DRC 0, `frozen` ports, pins, pin order and outline unchanged against release
+2.1's top, mutants 26 of 30 and 19 of 20, coverage 98.8% / 96.3%, flat boundary slack +50.0 / +38.6 ps, skew 23.0
+/ 24.5 ps over both levels. The read order testbench is outside the sign-off bench, which takes twelve runs at
+most; CI runs it on both RTLs. CI passed on `e17337e` in a clean clone with an empty HOME (32 of 32 in 38
+minutes). The commits after `e17337e` change documents and run records only.
 
 **Release 2.3 mends seven faults at the ports**: release 2.2's function with the early-`sof` refill race, the grain
 command queued behind a running generation, the command torn by a fabric reset, MBIST waiting for a generation, the
@@ -113,14 +116,15 @@ lane run 3 and top run 1 of `runs/2026-12-23-base.rst`, and for release 2.2 its 
 (`runs/2026-12-23-release-2.2.rst`, the lane is release 2.1's), in which every earlier level gave the figures below
 again (`record` within 2% at each), and for release 2.3 its release run (`runs/2026-12-24-release-2.3.rst`, the
 lane is release 2.1's), whose figures equal those of the working run in `runs/2026-12-24-port-fix.rst`, and for
-release 2.4 its working run (`runs/2026-12-25-status-order.rst`, the lane is release 2.1's).
+release 2.4 its release run (`runs/2026-12-25-release-2.4.rst`, the lane is release 2.1's), whose figures equal
+those of the working run in `runs/2026-12-25-status-order.rst` but for the control mutants (19 of 20 against 18).
 
 | target | limit | lane 1.0 | top 1.0 | top 1.1 | lane 2.0 | top 2.0 | lane 2.1 | top 2.1 | top 2.2 | top 2.3 | top 2.4 | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | Throughput, workload at minimum blanking | 4.0 Gpixel/s (2.x: 4.4) | | 4.0000 | 4.0000 | 4.4053 | 4.4053 | 4.4053 | 4.4053 | 4.4053 | 4.4053 | 4.4053 | bench `workload` |
 | Latency with no stall | 24 cycles | | 22 | 22 | 22 | 22 | 22 | 22 | 22 | 22 | 22 | bench `workload` |
 | Top-level testbench | every run passes | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12, with the hold's cases | 12 of 12, and the six new runs | 12 of 12, the six runs of 2.3, the read order testbench | bench and gate simulation of both netlists |
-| Mutants caught, all / control | 85% of 30, 70% of 20 | 26, 18 | 26, 19 | 26, 19 | 26, 18 | 26, 19 | 26, 18 | 26, 19 | 26, 20 | 26, 18 | 26, 18 | sign-off runs |
+| Mutants caught, all / control | 85% of 30, 70% of 20 | 26, 18 | 26, 19 | 26, 19 | 26, 18 | 26, 19 | 26, 18 | 26, 19 | 26, 20 | 26, 18 | 26, 19 | sign-off runs |
 | Coverage, lines and branches | 90% | 100%, 97.8% | 99.0%, 97.1% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | 100%, 97.8% | 99.0%, 97.1% | 99.0%, 97.1% | 98.8%, 96.3% | 98.8%, 96.3% | sign-off runs |
 | Setup / hold, extracted, SS, TT and FF | 0 ps | +41.6 / +8.3 | +87.5 / +10.0 | +66.7 / +4.5 | +44.3 / +9.4 | +36.2 / +6.1 | +44.5 / +8.4 | +54.6 / +13.0 | +56.2 / +13.1 | +57.7 / +16.3 | +39.5 / +14.1 | sign-off runs |
 | Flat timing across the lane boundary, setup / hold | 0 ps | | +125.9 / +36.8 | +125.0 / +36.7 | | +62.2 / +43.2 | | +59.3 / +38.8 | +59.3 / +38.8 | +67.1 / +42.2 | +50.0 / +38.6 | `make check-flat-timing`, `checks-eco`, `checks-1g1`, `checks-spare` |
